@@ -1,0 +1,260 @@
+Interface of dpd_adapt
+======================
+
+This page gives what is seen at the ports and through the registers of ``dpd_adapt``. You can verify the block
+from it alone. Numeric formats and the passes themselves are in the specification.
+
+Ports
+-----
+
+All ports are synchronous to the clock in the third column, except the two resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction and width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in, 1
+     -
+     - Sample clock, 1228.8 MHz
+   * - ``axi_clk``
+     - in, 1
+     -
+     - Register clock, 614.4 MHz, ``core_clk`` divided by two outside the block
+   * - ``core_rst_n``
+     - in, 1
+     - asynchronous
+     - Reset of the ``core_clk`` domain, active low
+   * - ``axi_rst_n``
+     - in, 1
+     - asynchronous
+     - Reset of the ``axi_clk`` domain, active low
+   * - ``tx_in_data``
+     - in, 128
+     - ``core_clk``
+     - Predistorted samples of four chains. Chain c is bits 32c+31 to 32c, I in the low and Q in the high 16 bits
+   * - ``tx_in_valid``
+     - in, 4
+     - ``core_clk``
+     - One valid for each chain
+   * - ``tx_out_data``
+     - out, 128
+     - ``core_clk``
+     - ``tx_in_data`` exactly two cycles later
+   * - ``tx_out_valid``
+     - out, 4
+     - ``core_clk``
+     - ``tx_in_valid`` exactly two cycles later
+   * - ``obs_data``
+     - in, 32
+     - ``core_clk``
+     - Observation receiver sample, I in the low and Q in the high 16 bits
+   * - ``obs_bin``
+     - in, 7
+     - ``core_clk``
+     - Magnitude bin of the observation sample
+   * - ``obs_valid``
+     - in, 1
+     - ``core_clk``
+     - Observation valid
+   * - ``s_axi_*``
+     - AXI4-Lite slave
+     - ``axi_clk``
+     - 16-bit byte addresses, 32-bit data, ``wstrb``, no protection signals
+   * - ``irq``
+     - out, 1
+     - ``axi_clk``
+     - Level interrupt, straight from a register
+   * - ``scan_en``
+     - in, 1
+     - static
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in 16, out 16
+     - both
+     - Scan chains, stitched in the layout. The RTL drives ``scan_out`` low
+
+Chain c of the sample bus leaves the block exactly two ``core_clk`` cycles after it enters, data and valid alike.
+While the core reset is in effect ``tx_out_valid`` is low and ``tx_in_valid`` is ignored. ``tx_out_data`` is not
+reset and has no meaning while its valid is low.
+
+Every AXI output comes from a register. The slave takes one transfer at a time and answers it before it takes the
+next. A write needs ``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together
+for one cycle, one or more cycles later.
+
+Register map
+------------
+
+Addresses are byte addresses. Every register is 32 bits wide, and bits that a table does not name read as 0 and
+ignore writes. All values reset to 0 on a core reset unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``INFO``
+     - read only
+     - [3:0] number of lanes (``LANES``)
+   * - 0x0004
+     - ``COMMAND``
+     - write only, reads 0
+     - [0] ``CAPTURE``, [1] ``TABLE_PASS``, [2] ``CORRELATE``
+   * - 0x0008
+     - ``STATUS``
+     - see fields
+     - [0] ``BUSY`` (read only), [1] ``CAPTURE_DONE``, [2] ``TABLE_DONE``, [3] ``CORRELATE_DONE``,
+       [4] ``CAPTURE_ERROR`` (each of [4:1] is set by the engine and cleared by writing 1)
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - read and write
+     - [4:1] enable of the ``STATUS`` bit of the same number
+   * - 0x0010
+     - ``CAPTURE_CONFIG``
+     - read and write
+     - [1:0] ``CHAIN``, [25:16] ``ALIGN`` (0 to 1023 cycles)
+   * - 0x0100 + 4k
+     - ``TAP[k]``, k < ``LANES``
+     - read and write
+     - [11:0] I, [27:16] Q of filter tap k, 12-bit two's complement with 10 fraction bits
+   * - 0x0200 + 32k + 4j
+     - lane k results, k < ``LANES``
+     - read only
+     - j = 0 to 7: R[k] real low, real high, imaginary low, imaginary high, then p[k] in the same order
+   * - 0x1000 + 32b + 4j
+     - bin b, b < 128
+     - read only
+     - j = 0 to 6: cross-product real low, real high, imaginary low, imaginary high, energy low, energy high,
+       hit count [11:0]. j = 7 is unmapped
+   * - 0x2000 + 4b
+     - ``TABLE[b]``, b < 128
+     - read and write
+     - [11:0] I, [27:16] Q of the complex gain of bin b, 12-bit two's complement with 10 fraction bits
+   * - 0x8000 + 4n
+     - ``REF[n]``, n < 2048
+     - read only
+     - [15:0] I, [31:16] Q of captured reference sample n
+   * - 0xA000 + 4n
+     - ``RES[n]``, n < 2048
+     - read only
+     - [15:0] I, [31:16] Q of u[n], written by the second pass
+   * - 0xC000 + 8n
+     - ``OBS[n]``, n < 2048
+     - read only
+     - [15:0] I, [31:16] Q of captured observation sample n
+   * - 0xC004 + 8n
+     - ``OBS_BIN[n]``, n < 2048
+     - read only
+     - [6:0] bin of captured observation sample n
+
+A 40-bit sum is read as two words. The low word holds bits 31 to 0, and the high word holds bits 39 to 32
+sign-extended to 32 bits. Every address that the table does not list is unmapped, including taps and lane results
+of k at or above ``LANES``.
+
+The bin sums, ``TABLE``, ``REF``, ``RES`` and ``OBS`` are the memory windows. The memories are not cleared by any
+reset. A bin whose valid bit is clear reads as 0 in every word. The valid bits are cleared by a core reset and at
+the start of every table pass, and a bin's bit is set when the table pass first adds a sample into it.
+
+The lane results hold no reset value. They are defined once a ``CORRELATE`` command has completed.
+
+Responses
+---------
+
+Each transfer gets exactly one response. The first rule in this list that applies decides it, and read data is 0
+with every response other than OKAY.
+
+1. An address with bit 1 or bit 0 set is answered with SLVERR.
+2. An unmapped address is answered with DECERR.
+3. A write whose ``wstrb`` is not 0xF is answered with SLVERR.
+4. A write to a read-only location is answered with SLVERR.
+5. An access to a memory window while ``BUSY`` is 1 is answered with SLVERR.
+6. A write to ``COMMAND`` while ``BUSY`` is 1, or with more than one of bits [2:0] set, is answered with SLVERR.
+7. Every other transfer is answered with OKAY.
+
+A transfer that is answered with SLVERR or DECERR has no effect. A write of 0 to ``COMMAND`` is answered with OKAY
+and starts nothing.
+
+Commands
+--------
+
+Write one bit of ``COMMAND`` to start a command. ``BUSY`` is set before the write response is given, and is
+cleared when the command ends. When it ends the engine sets its done bit, or ``CAPTURE_ERROR`` for a failed
+capture, in the same cycle as it clears ``BUSY``.
+
+``CAPTURE`` copies ``CHAIN`` and ``ALIGN`` when it starts. Later writes to ``CAPTURE_CONFIG`` apply to the next
+capture. The capture then waits for the first ``core_clk`` cycle t0 in which ``tx_in_valid[CHAIN]`` is 1 at the
+ports. ``REF[n]`` receives chain ``CHAIN`` of ``tx_in_data`` from cycle t0 + n, and ``OBS[n]`` and
+``OBS_BIN[n]`` receive ``obs_data`` and ``obs_bin`` from cycle t0 + ``ALIGN`` + n, for n from 0 to 2047. If
+``tx_in_valid[CHAIN]`` is 0 in one of the cycles t0 + 1 to t0 + 2047, or ``obs_valid`` is 0 in one of the cycles
+t0 + ``ALIGN`` to t0 + ``ALIGN`` + 2047, the capture ends at once with ``CAPTURE_ERROR``, and the contents of
+``REF`` and ``OBS`` are undefined. The cycles are counted at the ports.
+
+``TABLE_PASS`` runs the first replay. It loads every lane's tap from ``TAP[k]`` when it starts, so a tap written
+while the engine is busy applies to the next table pass. It clears every bin's valid bit, then adds the cross
+product, energy and a hit of each sample into its bin. It ends with ``TABLE_DONE``.
+
+``CORRELATE`` runs the second and third replays back to back. It reads ``TABLE`` as it stands when the command is
+given, writes ``RES``, leaves R[k] and p[k] in the lane results, and ends with ``CORRELATE_DONE``.
+
+One iteration is a ``TABLE_PASS`` and a ``CORRELATE``. Between them firmware reads the bins, solves the table and
+writes ``TABLE``. The time from each command's write to its done bit, summed over the two commands, is at most
+6,400 ``core_clk`` cycles.
+
+Interrupt
+---------
+
+``irq`` is 1 while any of ``STATUS`` bits [4:1] is 1 together with its ``IRQ_ENABLE`` bit. It follows a change of
+``STATUS`` or ``IRQ_ENABLE`` within four ``axi_clk`` cycles.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write are presented in the same ``axi_clk`` cycle
+     - The write is taken first. The read is taken after the write response, and returns the value after the write
+   * - The engine sets a ``STATUS`` bit in the cycle in which a write of 1 clears it
+     - The bit stays set
+   * - A memory window is accessed while ``BUSY`` is 1
+     - SLVERR, and a write has no effect
+   * - A command is written while ``BUSY`` is 1
+     - SLVERR, and the running command goes on unchanged
+   * - A tap is written during a command
+     - The register takes the value at once. The lanes use it from the next table pass
+   * - ``CAPTURE_CONFIG`` is written during a capture
+     - The register takes the value at once. The capture in progress keeps the values it copied
+   * - ``TABLE`` is written between ``TABLE_PASS`` and ``CORRELATE``
+     - ``CORRELATE`` uses the new table
+   * - A bin whose valid bit is clear is read
+     - OKAY with 0 in every word
+   * - Lane results are read while ``BUSY`` is 1
+     - OKAY with the value that the register holds in that cycle, which is undefined while a ``CORRELATE`` runs
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the block. Hold ``core_rst_n`` low for at
+least 8 ``core_clk`` cycles and ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles, with both clocks running.
+
+While ``core_rst_n`` is in effect:
+
+- ``tx_out_valid`` is low, ``tx_in_valid`` and the observation inputs are ignored,
+- any capture or command ends without a done bit, and ``BUSY`` is 0,
+- every register of the map returns to its reset value, and every bin's valid bit is cleared,
+- the AXI slave accepts no new transfer, and a transfer that it has already accepted is answered with SLVERR.
+
+While ``axi_rst_n`` alone is in effect the core keeps running. A command in progress completes, and sets its done
+bit. The AXI slave drops any transfer in progress without a response, and its outputs are low. ``irq`` is low.
+
+The AXI slave accepts its first transfer no earlier than the cycle in which both resets have ended inside the
+block. ``awready``, ``wready`` and ``arready`` stay low until then, so a request that is presented in the first
+cycle after a reset ends waits, and is then answered as above.
