@@ -81,8 +81,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
 	$(SYNTH_EXE) ref --top dpd_adapt $(addprefix --lib ,$(KIT_CELLS) $(KIT_MEMORIES)) --remove-port scan_out \
 		--threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES)
-	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/ or die "no scan_out in the port list\n"; \
-		s/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/ or die "no scan_out declaration\n"' \
+	perl -0pe 's{(module\s+dpd_adapt\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*\bscan_out\b(?=\s*$$)// or $$ports =~ s/\bscan_out\b\s*,\s*// or die "no scan_out in the port list\n"; "$$head$$ports$$tail"}e or die "no module header\n"; s/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/ or die "no scan_out declaration\n"' \
 		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	if [ -d "$(EQUIV_HINTS)" ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints; fi
 	@{ echo "input_paths:"; \
