@@ -1,0 +1,411 @@
+# dpd_adapt floorplan
+
+set block [ord::get_db_block]
+
+proc microns { value } {
+  return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Round up to the placement grid
+# Steps of 0.432 um hold whole sites (0.054) and M5 tracks (0.048), and 2.16 um
+# also holds whole rows (0.27) and M4 tracks, so macros set on it keep their pins on track.
+proc snap { value { step 0.432 } } {
+  return [expr { ceil($value / $step - 1e-6) * $step }]
+}
+
+proc find_macro { master_name pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "floorplan: [llength $found] instances of $master_name match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Measure the standard cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set macro_height 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    set macro_height [expr { max($macro_height, [microns [$master getHeight]]) }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+# Size the core
+# The macros stand on the south edge of the core, so the height needs the tallest
+# macro, its halo and a band of 20 rows above it for routing and taps. Where that
+# height is more than 53% utilization gives, the core keeps its 1.3:1 shape and the
+# utilization falls instead, because the chip's floorplan depends on the shape.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set margin 2.16
+set core_area [expr { ($cell_area + 11365.0) / 0.53 }]
+set height_min [expr { $macro_height + $halo_y + 20 * 0.27 }]
+set core_height [snap [expr { max(sqrt($core_area / 1.3), $height_min) }] 0.27]
+set core_width [snap [expr { 1.3 * $core_height }]]
+set die_width [expr { $core_width + 2 * $margin }]
+set die_height [expr { $core_height + 2 * $margin }]
+set core_right [expr { $margin + $core_width }]
+set core_top [expr { $margin + $core_height }]
+
+puts [format "floorplan: cell area %.0f um2, macros %.0f um2 (%.0f assumed)" \
+  $cell_area $macro_area 11365.0]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
+  $core_width $core_height $die_width $die_height [expr { $core_width / $core_height }]]
+puts [format "floorplan: utilization %.1f%% (cells and macros over core)" \
+  [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+
+# Initialize rows and tracks
+# The outline also goes to DIE_AREA and CORE_AREA, so the stock floorplan step repeats
+# exactly this initialization after the hook.
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin $core_right $core_top]
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Extend the regfile's M4 obstruction to its pin edge
+# fakeregfile_128x64 starts its M4 obstruction 0.1 um inside the pin edge, and its
+# supply stripes 0.048 um in, beside every third pin. The router puts pin vias into
+# that strip and shorts them to the stripes and to each other: a trial left over
+# 1,000 markers at the regfiles' pins, and none with the strip obstructed from the
+# edge, as the other macros' LEFs have it.
+set m4 [[ord::get_db_tech] findLayer M4]
+set masters {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend masters [$inst getMaster]
+  }
+}
+foreach master [lsort -unique $masters] {
+  set obstruction_edge [$master getWidth]
+  foreach box [$master getObstructions] {
+    if { [$box getTechLayer] eq $m4 && [$box xMin] < $obstruction_edge } {
+      set obstruction_edge [$box xMin]
+    }
+  }
+  if { $obstruction_edge > 0 && $obstruction_edge < [$master getWidth] } {
+    odb::dbBox_create $master $m4 0 0 $obstruction_edge [$master getHeight]
+    puts "floorplan: M4 obstruction of [$master getName] extended to its pin edge"
+  }
+}
+
+# Place the capture memories
+# REF and OBS face each other across one pin channel, OBS and RES stand back to back,
+# and RES faces east to table_apply. Stage 1 of the sample bus keeps a band at the west edge.
+set ref [find_macro fakeram7_2048x39 *u_ref*]
+set obs [find_macro fakeram7_2048x39 *u_obs*]
+set res [find_macro fakeram7_2048x39 *u_res*]
+set table [find_macro fakeram7_128x64 *u_table*]
+set bin_macros [list \
+  [find_macro fakeregfile_128x64 *u_bin*u_xre*] \
+  [find_macro fakeregfile_128x64 *u_bin*u_xim*] \
+  [find_macro fakeregfile_128x64 *u_bin*u_energy*]]
+
+set stage1_band 6.48
+set channel_width 10.8
+set table_channel 8.64
+set capture_width [microns [[$ref getMaster] getWidth]]
+
+set ref_x [snap [expr { $margin + $stage1_band + $halo_x }]]
+set obs_x [snap [expr { $ref_x + $capture_width + 2 * $halo_x + $channel_width }]]
+set res_x [snap [expr { $obs_x + $capture_width + 2 * $halo_x }]]
+place_macro -macro_name [$ref getName] -location [list $ref_x $margin] -orientation MY
+place_macro -macro_name [$obs getName] -location [list $obs_x $margin] -orientation R0
+place_macro -macro_name [$res getName] -location [list $res_x $margin] -orientation MY
+
+# Place TABLE beside RES, pins facing it
+set table_height [microns [[$table getMaster] getHeight]]
+set table_x [snap [expr { $res_x + $capture_width + 2 * $halo_x + $table_channel }]]
+set table_y [snap [expr { $margin + ($core_height - $table_height) / 2 }] 2.16]
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0
+
+# Stack the bin regfiles in the middle-east, pins facing west
+set regfile_height [microns [[[lindex $bin_macros 0] getMaster] getHeight]]
+set regfile_gap [expr { 2 * $halo_y + 4.32 }]
+set stack_height [expr { 3 * $regfile_height + 2 * $regfile_gap }]
+set regfile_x [snap [expr { $margin + 0.72 * $core_width }]]
+set regfile_y [snap [expr { $margin + ($core_height - $stack_height) / 2 }] 2.16]
+foreach inst $bin_macros {
+  place_macro -macro_name [$inst getName] -location [list $regfile_x $regfile_y] -orientation R0
+  set regfile_y [snap [expr { $regfile_y + $regfile_height + $regfile_gap }] 2.16]
+}
+
+# Block placement over each macro and its halo
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr { max($margin, [microns [$box xMin]] - $halo_x) }] \
+    [expr { max($margin, [microns [$box yMin]] - $halo_y) }] \
+    [expr { min($core_right, [microns [$box xMax]] + $halo_x) }] \
+    [expr { min($core_top, [microns [$box yMax]] + $halo_y) }]]
+}
+
+set ref_box [$ref getBBox]
+set obs_box [$obs getBBox]
+
+# Collect port bits in index order
+proc port_bits { args } {
+  set names {}
+  foreach pattern $args {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend matched [$bterm getName]
+      }
+    }
+    if { $matched eq "" } {
+      error "floorplan: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# Spread pins evenly along one edge
+# Layers alternate by pin, and place_pin moves each pin onto the nearest free track.
+proc place_edge { names edge layers from to } {
+  set count [llength $names]
+  set step [expr { ($to - $from) / double(max($count, 1)) }]
+  set die [[ord::get_db_block] getDieArea]
+  set die_right [microns [$die xMax]]
+  set die_top [microns [$die yMax]]
+  set index 0
+  foreach name $names {
+    set along [expr { $from + ($index + 0.5) * $step }]
+    set layer [lindex $layers [expr { $index % [llength $layers] }]]
+    switch $edge {
+      west { set location [list 0 $along] }
+      east { set location [list $die_right $along] }
+      south { set location [list $along 0] }
+      north { set location [list $along $die_top] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts "floorplan: $count pins on the $edge edge, [format %.3f $step] um apart"
+}
+
+# Place the sample bus straight across
+# Each bit lies at the same height on both edges. The four chains' bits of one
+# position stand together, so that the capture tap, which picks one chain after
+# stage 1, finds its four inputs side by side. The valids come last.
+set bus_in {}
+set bus_out {}
+for { set bit 0 } { $bit < 32 } { incr bit } {
+  for { set chain 0 } { $chain < 4 } { incr chain } {
+    lappend bus_in "tx_in_data\[[expr { 32 * $chain + $bit }]\]"
+    lappend bus_out "tx_out_data\[[expr { 32 * $chain + $bit }]\]"
+  }
+}
+for { set chain 0 } { $chain < 4 } { incr chain } {
+  lappend bus_in "tx_in_valid\[$chain\]"
+  lappend bus_out "tx_out_valid\[$chain\]"
+}
+set bus_from [expr { $margin + 2.16 }]
+set bus_to [expr { $core_top - 2.16 }]
+place_edge $bus_in west {M4 M6} $bus_from $bus_to
+place_edge $bus_out east {M4 M6} $bus_from $bus_to
+
+# Place the observation input under the REF and OBS channel
+set obs_pins [port_bits obs_data* obs_bin* obs_valid]
+set channel_middle [expr { ([microns [$ref_box xMax]] + [microns [$obs_box xMin]]) / 2 }]
+set obs_span [expr { [llength $obs_pins] * 0.384 }]
+place_edge $obs_pins south {M5} [expr { $channel_middle - $obs_span / 2 }] \
+  [expr { $channel_middle + $obs_span / 2 }]
+
+# Place clocks, resets and scan near the middle of the north edge
+set middle [expr { $die_width / 2 }]
+set control_pins [concat [port_bits scan_in*] core_rst_n core_clk axi_clk axi_rst_n scan_en \
+  [port_bits scan_out*]]
+set control_span [expr { [llength $control_pins] * 0.768 }]
+place_edge $control_pins north {M5} [expr { $middle - $control_span / 2 }] \
+  [expr { $middle + $control_span / 2 }]
+
+# Place the AXI slave in the north-east
+set axi_pins [concat [port_bits s_axi_*] irq]
+set axi_from [expr { $middle + $control_span / 2 + 4.32 }]
+place_edge $axi_pins north {M5} $axi_from [expr { $core_right - 2.16 }]
+
+# Find the sample bus registers by their ports
+# Stage 1 is every register that a tx_in port feeds, stage 2 every register that
+# drives a tx_out port, through buffers and inverters either way.
+proc register_master { master_name } {
+  return [regexp {^(DFF|SDF)} $master_name]
+}
+
+proc through_master { master_name } {
+  return [regexp {^(BUF|HB|INV|CKINV)} $master_name]
+}
+
+proc input_registers { bterm } {
+  set found {}
+  set nets [list [$bterm getNet]]
+  while { $nets ne "" } {
+    set nets [lassign $nets net]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [register_master $master_name] && [[$iterm getMTerm] getName] eq "D" } {
+        lappend found $inst
+      } elseif { [through_master $master_name] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc output_registers { bterm } {
+  set net [$bterm getNet]
+  while { $net ne "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [register_master $master_name] } {
+      return [list $inst]
+    }
+    if { ![through_master $master_name] } {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Hold cells in a band
+# The regions are inclusive: the cells must stay inside, others may join them.
+proc band_region { name insts x1 y1 x2 y2 } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
+    [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells in %s (%.2f %.2f %.2f %.2f)" [llength $insts] $name \
+    $x1 $y1 $x2 $y2]
+}
+
+# Hold the sample bus stages at their edges
+# The registers of every 16 pins (four bit positions of the four chains) keep to
+# the height of those pins, so the bus runs straight. The valids join the last slice.
+set stage1_right [expr { [microns [$ref_box xMin]] - $halo_x }]
+set stage2_left [expr { $core_right - $stage1_band }]
+set bus_registers 0
+set slice_count 8
+for { set slice 0 } { $slice < $slice_count } { incr slice } {
+  set first [expr { 16 * $slice }]
+  set last [expr { $slice == $slice_count - 1 ? [llength $bus_in] - 1 : $first + 15 }]
+  set stage1 {}
+  set stage2 {}
+  set low $core_top
+  set high $margin
+  foreach in_name [lrange $bus_in $first $last] out_name [lrange $bus_out $first $last] {
+    set in_term [$block findBTerm $in_name]
+    set out_term [$block findBTerm $out_name]
+    lappend stage1 {*}[input_registers $in_term]
+    lappend stage2 {*}[output_registers $out_term]
+    foreach term [list $in_term $out_term] {
+      set pin_box [[lindex [$term getBPins] 0] getBBox]
+      set low [expr { min($low, [microns [$pin_box yMin]]) }]
+      set high [expr { max($high, [microns [$pin_box yMax]]) }]
+    }
+  }
+  set low [expr { max($margin, $low - 1.08) }]
+  set high [expr { min($core_top, $high + 1.08) }]
+  set stage1 [lsort -unique $stage1]
+  set stage2 [lsort -unique $stage2]
+  band_region sample_stage1_$slice $stage1 $margin $low $stage1_right $high
+  band_region sample_stage2_$slice $stage2 $stage2_left $low $core_right $high
+  incr bus_registers [expr { [llength $stage1] + [llength $stage2] }]
+}
+if { $bus_registers < 256 } {
+  error "floorplan: only $bus_registers sample bus registers found"
+}
+
+# Hold each macro's pin cells on its pin side
+# Every signal pin is on the macro's west edge in R0, and on the east edge when
+# mirrored. The registers and gates on the pin nets stay in a band beside the pins,
+# which keeps the macro paths short, leaves the rest of the channel to routing and
+# hold buffers, and keeps the lanes out. Cells that serve two macros stay free, and
+# clock pins are left out.
+set pin_band 5.4
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [string match *clk* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell ne $inst && ![[$cell getMaster] isBlock] && [$cell getGroup] eq "NULL" } {
+        lappend cells $cell
+      }
+    }
+  }
+  set cells [lsort -unique $cells]
+  foreach cell $cells {
+    if { [info exists pin_owner($cell)] } {
+      set pin_owner($cell) shared
+    } else {
+      set pin_owner($cell) $inst
+    }
+  }
+  set macro_cells($inst) $cells
+}
+foreach inst [array names macro_cells] {
+  set cells {}
+  foreach cell $macro_cells($inst) {
+    if { $pin_owner($cell) eq $inst } {
+      lappend cells $cell
+    }
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] in {R0 MX} } {
+    set x2 [expr { [microns [$box xMin]] - $halo_x }]
+    set x1 [expr { $x2 - $pin_band }]
+  } else {
+    set x1 [expr { [microns [$box xMax]] + $halo_x }]
+    set x2 [expr { $x1 + $pin_band }]
+  }
+  band_region "pins_[string map {/ _ \\ {} . _} [$inst getName]]" $cells $x1 \
+    [expr { max($margin, [microns [$box yMin]] - $halo_y) }] $x2 \
+    [expr { min($core_top, [microns [$box yMax]] + $halo_y) }]
+}
