@@ -1,0 +1,79 @@
+include = "signoff/dpd_adapt.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/dpd_adapt.v"
+def = "build/flow/results/asap7/dpd_adapt/base/6_final.def"
+gds = "build/flow/results/asap7/dpd_adapt/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_adapt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_adapt_shift.sdc"]
+
+# Port budgets that the limits leave open
+# In shift the tester drives and samples every port 2 ns from the clock edge. In func the scan ports are unused,
+# and keep a budget of 400 ps.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Memories
+# The kit's Liberty is typical only. The copies leave out the power tables, since the limits give each
+# memory's power.
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
+lib = { typical = "build/macros/fakeram7_2048x39.lib" }
+model = ["sim/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "build/macros/fakeram7_128x64.lib" }
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout swaps the flip-flops for scan flip-flops and stitches the 16 chains after global placement."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+stages = 2
+reason = "Both are pins of the chip, asserted asynchronously. Each reaches only two-stage reset synchronizers, and core_rst_n has one in each domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+stages = 2
+reason = "The reset paths are the same in shift, because the synchronizers are left out of the scan chains."
+
+[power]
+workload = "test=workload"
