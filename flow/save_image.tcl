@@ -24,5 +24,6 @@ gui::set_display_controls "Blockages/*" visible true
 gui::fit
 
 set die [[ord::get_db_block] getDieArea]
+set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600 }]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 1600 [file normalize $::env(IMAGE_FILE)]
+  -width $width [file normalize $::env(IMAGE_FILE)]
