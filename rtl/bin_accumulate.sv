@@ -86,7 +86,10 @@ module bin_accumulate (
   logic signed [24:0] data_cross_re;
   logic signed [24:0] data_cross_im;
   logic [23:0]        data_energy;
-  logic               loop_select;
+  logic               loop_select_cross_re;
+  logic               loop_select_cross_im;
+  logic               loop_select_energy;
+  logic               loop_select_count;
   logic [39:0]        read_data_cross_re;
   logic [39:0]        read_data_cross_im;
   logic [39:0]        read_data_energy;
@@ -205,7 +208,15 @@ module bin_accumulate (
     forward_write <= match_sum;
     forward_hold <= match_write;
     stored_valid <= bin_valid[read_address];
-    loop_select <= forward_loop;
+  end
+
+  // Copy the loop select for each sum
+  // One register would drive all 132 mux selects through a buffer tree inside the one-cycle loop.
+  always_ff @(posedge clk) begin
+    loop_select_cross_re <= forward_loop;
+    loop_select_cross_im <= forward_loop;
+    loop_select_energy <= forward_loop;
+    loop_select_count <= forward_loop;
   end
 
   // Carry the increments and bins
@@ -295,10 +306,10 @@ module bin_accumulate (
   end
 
   // Add the increment to the old sum or to the sum just made
-  assign loop_base_cross_re = loop_select ? loop_sum_cross_re : read_data_cross_re;
-  assign loop_base_cross_im = loop_select ? loop_sum_cross_im : read_data_cross_im;
-  assign loop_base_energy = loop_select ? loop_sum_energy : read_data_energy;
-  assign loop_base_count = loop_select ? loop_sum_count : read_data_count;
+  assign loop_base_cross_re = loop_select_cross_re ? loop_sum_cross_re : read_data_cross_re;
+  assign loop_base_cross_im = loop_select_cross_im ? loop_sum_cross_im : read_data_cross_im;
+  assign loop_base_energy = loop_select_energy ? loop_sum_energy : read_data_energy;
+  assign loop_base_count = loop_select_count ? loop_sum_count : read_data_count;
 
   prefix_adder #(.WIDTH(40)) u_add_cross_re (
     .a   (loop_base_cross_re),
