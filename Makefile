@@ -9,7 +9,7 @@ include tools/tools.mk
 CONFIG = signoff/dpd_adapt.toml
 FLOW_WORK = $(BUILD)/flow
 FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/base
 FLOW_VARS = $(FLOW_WORK)/objects/asap7/dpd_adapt/base/vars.sh
 PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def

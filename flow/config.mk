@@ -9,7 +9,8 @@ export PLATFORM = asap7
 export NUM_CORES = 8
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/dpd_adapt.v
+export BUILD_DIR ?= $(PROJECT_DIR)/build
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/dpd_adapt.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/dpd_adapt_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 
@@ -17,7 +18,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # Liberty comes from the build's copies with the power tables removed, where they exist.
 MACRO_NAMES = fakeram7_2048x39 fakeregfile_128x64 fakeram7_128x64
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(firstword \
-  $(wildcard $(PROJECT_DIR)/build/macros/$(macro).lib) $(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
+  $(wildcard $(BUILD_DIR)/macros/$(macro).lib) $(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
