@@ -134,3 +134,262 @@ comparison is qualified by the stage valid bits. These bits are cleared by reset
 pass, so a sample of one pass never forwards into the next. The 40-bit adder is a parallel-prefix (Kogge-Stone)
 adder. The loop is reported as the path group ``bin_loop``, every path that ends at a ``loop_sum`` register, and
 keeps 30 ps of setup slack at the slow corner.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Source
+   * - ``core_clk``
+     - 813.8 ps (1228.8 MHz, 30.72 MHz x 40)
+     - 24 ps, 8 ps
+     - input port
+   * - ``axi_clk``
+     - 1627.6 ps (614.4 MHz)
+     - 49 ps, 8 ps
+     - input port, ``core_clk`` divided by two outside the block
+
+``axi_clk`` is synchronous to ``core_clk``, and every rising edge of ``axi_clk`` coincides with one of
+``core_clk`` at the block's pins. Paths between the two clocks are therefore timed as synchronous paths and need no
+synchronizer. The chip must deliver the two pins within 20 ps of each other, and the constraints add 20 ps to the
+setup and hold uncertainty of every path between the clocks for that skew. A path from ``core_clk`` to ``axi_clk``
+has one ``core_clk`` period for setup, because the capturing ``axi_clk`` edge can follow the launching
+``core_clk`` edge by one period.
+
+The block has two modes. In ``func`` both clocks run at their rates and ``scan_en`` is 0. In ``shift`` both clocks
+run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a signed-off mode.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each goes through a two-stage reset
+synchronizer in its own domain, which asserts at once and releases on the second clock edge. Every other flip-flop
+is reset synchronously from the synchronizer's output, because the kit's scan flip-flops have no asynchronous
+reset. Datapath registers without a control role have no reset.
+
+The clock gates are held open while their domain's synchronized reset is asserted, so that the synchronous reset
+reaches the gated units. The minimum reset lengths count the cycles that must pass while the reset is held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``core_clk`` cycles
+   * - Synchronizer output asserts (asynchronous)
+     - 0
+   * - Reset register after the synchronizer, and the gate enable that it opens
+     - 2
+   * - Clock gate latch opens, and the gated flip-flops take the reset
+     - 2
+   * - The ``axi_clk`` side sees the core reset (at most one ``axi_clk`` period) and clears its request toggle
+     - 2
+   * - Margin
+     - 2
+   * - Minimum length of ``core_rst_n``
+     - 8
+
+``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and one edge of
+``core_clk`` for the core side to clear its toggles, which fits in 2 ``axi_clk`` cycles. With margin its minimum
+length is 4 ``axi_clk`` cycles. What each reset does alone is given in the interface description.
+
+Clock gating and scan
+---------------------
+
+Each unit that idles has its own clock gate, an ICG cell behind the ``clock_gate`` wrapper with its test enable on
+``scan_en``. The gated units are the capture unit, the replay unit with the lanes and the adder tree, the bin
+accumulation unit and the table unit. A gate is open while its unit is active, while the core reset is asserted,
+or while a firmware access to that unit is in flight. Every value that firmware writes (taps, capture
+configuration, commands and interrupt enables) is held in the register file on the ungated clock, so no firmware
+write is lost behind a closed gate. The sample pipe, the sequencer, the register file and the AXI slave are not
+gated. The macros' clock pins are never gated.
+
+Every flip-flop except those of the reset synchronizers is a scan flip-flop. The layout replaces the flip-flops
+with their scan versions after the floorplan and stitches 16 chains by location after the first global placement.
+The ``axi_clk`` flip-flops form chain 0 and the ``core_clk`` flip-flops share chains 1 to 15 in lengths that
+differ by at most one. No chain ends on the first stage of a synchronizer. The kit's scan flip-flop has only an
+inverted output, so a chain inverts the data once at every stage.
+
+Macro clocks and hold
+---------------------
+
+The macros' timing is typical only, and sign-off derates it by 10%. Their figures are estimates for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty
+     - Derated
+   * - Clock to read data
+     - 218 ps
+     - 240 ps
+   * - Setup of every input
+     - 50 ps
+     - 55 ps
+   * - Hold of every input
+     - 50 ps
+     - 55 ps
+   * - Clock pin capacitance
+     - 25 fF
+     -
+
+A flip-flop beside a macro launches its data about 38 ps after its clock edge at the fast corner. With aligned
+clocks a macro input would miss hold by 55 + 8 - 38 = 25 ps, where 8 ps is the hold uncertainty. The macros' clocks
+therefore lead their flip-flops by a designed amount L, and hold at a macro input needs L of at least 25 ps. The
+plan takes L = 40 ps, which leaves 15 ps for skew among the flip-flops that feed the macro. A macro input then has
+813.8 - 40 - 55 - 24 = 695 ps for its path from a register beside the pins, and a macro output gains the 40 ps.
+
+A macro clock pin loads 25 fF, as much as about fifty flip-flops, so each macro has its own clock buffer with no
+flip-flop on that net and no clock gate above it.
+
+Power grid and IR drop
+----------------------
+
+The grid runs from the M1 and M2 rails through M5 and M6 straps to M7 straps, which are the block's supply pins.
+M8 and M9 belong to the chip. The static drop on each rail must stay within 3% of 0.63 V, which is 18.9 mV, at the
+slow corner. The drop counts from the block's M7 pins, fed where the chip's M8 straps cross them, so the chip
+must hold its own drop at those points within its share of the chip's budget, since the drops of the two levels
+add. Each 2048x39 macro counts 3 mW and each 128x64 macro 1.5 mW, 15 mW for the seven.
+
+Pipelines and iteration time
+----------------------------
+
+The replay unit reads one address per cycle, from the cycle after a pass starts. The latencies below are counted
+in ``core_clk`` cycles from that start. A pass ends when the replay unit has issued its 2,048 reads and every
+unit's stage valid bits have cleared, so the sequencer needs no table of depths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Sample n reaches
+     - Last stage
+   * - 1, table pass
+     - the lanes at n + 4, the filter output at n + 9, its bin's write at n + 15
+     - bin write of sample 2,047 at cycle 2,062
+   * - 2, autocorrelation
+     - TABLE lookup and u at n + 11, RES write at n + 10, the lanes at n + 12
+     - accumulation of sample 2,047 at cycle 2,063
+   * - 3, cross-correlation
+     - the lanes at n + 4
+     - accumulation of sample 2,047 at cycle 2,054
+
+The testbench measures each command from the cycle in which its write is presented to the rise of ``irq``, which
+includes the AXI request path. Its workload run gives 2,074 cycles for ``TABLE_PASS`` and 4,132 for
+``CORRELATE``, 6,206 together, against the limit of 6,400.
+
+Sizes
+-----
+
+The plan put the block at about 52,000 logic cells. The first synthesis at the slow corner, with every register
+kept under its name and polarity for the equivalence checks, gives 30,997 cells with ``LANES`` = 7, of which 5,356
+are flip-flops. Each lane adds 2,479 cells, so no value of ``LANES`` from 4 to 7 comes near 52,000, and 7 is the
+nearest. The planned size of the block is therefore about 31,000 logic cells. Nothing is added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Flip-flops
+     - Area (um²)
+   * - lanes, each of 7
+     - 2,479
+     - 355
+     - 355.4
+   * - ``bin_accumulate``
+     - 5,873
+     - 1,090
+     - 818.9
+   * - ``table_apply``
+     - 2,032
+     - 337
+     - 299.5
+   * - ``register_file``
+     - 1,781
+     - 352
+     - 274.7
+   * - ``adder_tree``
+     - 974
+     - 255
+     - 165.1
+   * - ``capture``
+     - 699
+     - 273
+     - 114.7
+   * - ``replay``
+     - 504
+     - 180
+     - 82.8
+   * - ``sample_pipe``
+     - 400
+     - 264
+     - 83.1
+   * - ``axi_slave``
+     - 230
+     - 87
+     - 39.7
+   * - ``sequencer``
+     - 70
+     - 26
+     - 11.7
+   * - memory wrappers, clock gates, reset synchronizers and top level
+     - 784
+     - 7
+     - 45.7
+
+The counts come from a second synthesis that groups the cells into their modules, so their total (30,700)
+differs slightly from the block's count. Of the block's cells, 20% are LVT, 72% RVT and 7.5% SLVT at synthesis.
+
+Floorplan
+---------
+
+The floorplan script measures the standard-cell area S of the netlist that it reads, 4,435 um² in the placed
+run against 4,301 um² in the synthesis report (the difference was not traced), and the seven macros take
+11,365 um². At 53% the core would need (S + 11,365) / 0.53 = 29,811 um², and a 1.3:1 core of that area would be
+151.4 um high. The 2048x39
+memories stand upright, 166.6 um high, because their devices must keep the die's orientation. With a 1.08 um halo
+and 20 rows of routing and tap space above them the core must be at least 173.1 um high. The core keeps its
+1.3:1 shape at that height, because the chip's floorplan and the edge assignment of the ports depend on it, and
+the utilization falls instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 225.504 x 173.340 um (aspect 1.30, long side west to east)
+   * - Die
+     - 229.824 x 177.660 um, the core plus 2.16 um on every side
+   * - Utilization at the floorplan
+     - 40.4% (cells, taps and macros over the core), against the 53% planned
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge
+     - stage 1 of the sample bus, each group of 16 pins with its registers beside it
+   * - West part
+     - REF, OBS and RES upright on the south core edge. REF and OBS face each other across a 10.8 um pin
+       channel, and RES's pins face east towards TABLE and the table unit
+   * - Middle band
+     - TABLE, the lanes, the adder tree and the bin accumulation unit with its three register files, whose pins
+       face west
+   * - North-east
+     - the AXI slave and the register file, near the north pins
+   * - East edge
+     - stage 2 of the sample bus at the same heights as stage 1
+
+Every macro stands on the 0.432 um placement grid with a hard placement blockage over it and its halo. The cells
+of each macro's pin nets are held in a 5.4 um band on its pin side, which keeps the lanes out of the pin
+channels. The sample bus pins go bit position first on both edges (bit k of every chain, then bit k + 1), so that
+every bit crosses the block at one height. The bus needs about 5% of the M6 tracks, and no routing blockage
+reserves them. Signals route on M1 to M7.

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack at SS and the worst hold slack at FF,
+in ps, with the run's own parasitics (placement estimates before routing). Overflow is global routing's; a
+placement-only run gives the placer's density overflow in parentheses. Area is the design area that the flow
+reports, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - ``floorplan_regfile_pins`` (generated trial netlist, not kept)
+     - routed
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 1,049, then 0
+     - not kept
+   * - ``place_first_netlist`` (LANES = 6, outline at 53%)
+     - placed
+     - +16.0
+     - 0
+     - -0.8 (ideal clocks)
+     - (0.092)
+     - not run
+     - 15,400, 55.5%
+   * - ``place_outline_lanes7`` (LANES = 7, 1.3:1 outline)
+     - placed
+     - +14.8
+     - 0
+     - not reported
+     - (0.095)
+     - not run
+     - 16,600, 43%
+   * - ``place_bin_loop_select`` (one loop select for each sum)
+     - placed
+     - +23.2
+     - 0
+     - -7.1 (ideal clocks)
+     - (0.095)
+     - not run
+     - 16,618, 43%
+
+The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
+one floorplan choice each and are summarized in their own tables.
