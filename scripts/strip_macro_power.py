@@ -153,8 +153,15 @@ def strip(text, spans):
 
 
 def inside_repository(path):
+    # The build folder is ignored by version control, so copies there stay out of the repository.
+    resolved = path.resolve()
     try:
-        path.resolve().relative_to(REPOSITORY)
+        resolved.relative_to((REPOSITORY / "build").resolve())
+        return False
+    except ValueError:
+        pass
+    try:
+        resolved.relative_to(REPOSITORY)
         return True
     except ValueError:
         return False
@@ -174,7 +181,7 @@ def main():
     views = Path(views)
     out = Path(arguments.out)
     if inside_repository(out):
-        sys.exit(f"error: {out} resolves to {out.resolve()}, inside the repository; write the copies outside it")
+        sys.exit(f"error: {out} resolves to {out.resolve()}, inside the repository but outside build/; write the copies under build/ or elsewhere")
     out.mkdir(parents=True, exist_ok=True)
 
     for macro in MACROS:
