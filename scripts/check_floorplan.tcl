@@ -286,6 +286,38 @@ if { $high_shapes } {
   pass "no shapes on M8 or M9"
 }
 
+# Check the supplies
+# Every supply pin of every instance must sit on VDD or VSS, and each net must form one grid.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ne "POWER" && $type ne "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set expected [expr { $type eq "POWER" ? "VDD" : "VSS" }]
+    if { $net eq "NULL" || [$net getName] ne $expected } {
+      incr unconnected
+      if { $unconnected <= 5 } {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+}
+if { $unconnected } {
+  fail "$unconnected supply pins are not on their supply"
+} else {
+  pass "every supply pin is on VDD or VSS"
+}
+foreach supply {VDD VSS} {
+  if { [catch { check_power_grid -net $supply } message] } {
+    fail "$supply grid: $message"
+  } else {
+    pass "$supply grid is connected"
+  }
+}
+
 # Check the scan chains
 # Each chain is followed from scan_in through SI and QN pins, passing buffers and
 # inverters that repair put in, to scan_out.
