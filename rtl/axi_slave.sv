@@ -39,6 +39,7 @@ module axi_slave (
   localparam logic [1:0] WAIT = 2'd2;
   localparam logic [1:0] RESPOND = 2'd3;
 
+  localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
   // Take a write first, and nothing while the core is in reset
@@ -141,15 +142,25 @@ module axi_slave (
     end
   end
 
+  // Reset the response codes, so that bresp and rresp are known while their valids are low
   always_ff @(posedge clk) begin
-    if (write_answer) begin
+    if (rst) begin
+      write_code <= OKAY;
+    end else if (write_answer) begin
       write_code <= core_reset ? SLVERR : response_code;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_answer) begin
+    if (rst) begin
+      read_code <= OKAY;
+    end else if (read_answer) begin
       read_code <= core_reset ? SLVERR : response_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_answer) begin
       read_word <= core_reset ? 32'd0 : response_data;
     end
   end
