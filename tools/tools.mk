@@ -106,4 +106,8 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 		if [ $$status -ne 0 ]; then echo "equiv: the checker ended with $$status"; exit 1; fi
 	touch $@
 
+# Four-state simulation of a testbench, from unknown register and memory contents
+# $(call four_state_sim,TOP,FILES,LOG) ends with status 0 only if the run raised no error.
+four_state_sim = $(SIM_EXE) sim --top $(1) --timescale 1ns/1ps --threads 1 $(2) > $(3) 2>&1
+
 .DEFAULT_GOAL := $(tools_previous_goal)
