@@ -1230,41 +1230,65 @@ package dpd_tests;
       check_registers();
     endtask
 
-    // AXI reset in each early cycle of a transfer: no response, then a clean slave
+    // AXI reset in each early cycle of a TAP write, a TABLE read and a TABLE write: no response, then a clean slave
     task axi_reset_sweep();
       int write_response;
       int read_response;
       logic [31:0] data;
-      for (int offset = 0; offset < 4; offset++) begin
-        bit is_write;
-        is_write = offset % 2 == 1;
-        fork
-          begin
-            if (is_write)
-              master.transfer(1, TAP_BASE, 32'h0222_0111, 4'hF, 0, 16'h0, write_response, read_response, data);
+      for (int offset = 0; offset < 6; offset++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          bit is_write;
+          int b;
+          int response;
+          logic [15:0] address;
+          logic [31:0] value;
+          logic [31:0] previous;
+          is_write = kind != 1;
+          b = offset + 8 * kind;
+          address = kind == 0 ? TAP_BASE : TABLE_BASE + 16'(4 * b);
+          value = pack12(random_range(-2048, 2047), random_range(-2048, 2047));
+          previous = kind == 0 ? model.tap_word[0] : model.table_word[b];
+          fork
+            begin
+              if (is_write)
+                master.transfer(1, address, value, 4'hF, 0, 16'h0, write_response, read_response, data);
+              else
+                master.transfer(0, 16'h0, 32'h0, 4'h0, 1, address, write_response, read_response, data);
+            end
+            begin
+              master.wait_early();
+              master.idle(offset);
+              vif.axi_rst_n = 0;
+              master.idle(4);
+              vif.axi_rst_n = 1;
+            end
+          join
+          response = is_write ? write_response : read_response;
+          if (response != DROPPED)
+            note($sformatf("AXI reset at offset %0d came after the response to %h (%s)", offset, address,
+                           response_name(response)));
+          if (response != DROPPED && response != OKAY)
+            fail($sformatf("cycle %0d: %h answered %s around an AXI reset", vif.cycle, address,
+                           response_name(response)));
+          if (!is_write && response == OKAY && data !== previous)
+            fail($sformatf("cycle %0d: TABLE[%0d] read %h around an AXI reset, expected %h", vif.cycle, b, data,
+                           previous));
+          master.idle(8);
+
+          // A dropped write may or may not have been stored, an answered one was
+          if (is_write) begin
+            logic [31:0] stored;
+            read_register(address, stored);
+            if (stored !== value && (response == OKAY || stored !== previous))
+              fail($sformatf("cycle %0d: %h reads %h after a write of %h answered %s, before %h", vif.cycle,
+                             address, stored, value, response_name(response), previous));
+            if (kind == 0)
+              model.tap_word[0] = stored;
             else
-              master.transfer(0, 16'h0, 32'h0, 4'h0, 1, TABLE_BASE + 16'h0008, write_response, read_response, data);
+              model.table_word[b] = stored;
           end
-          begin
-            master.wait_early();
-            master.idle(offset);
-            vif.axi_rst_n = 0;
-            master.idle(4);
-            vif.axi_rst_n = 1;
-          end
-        join
-        if ((is_write ? write_response : read_response) != DROPPED)
-          note($sformatf("AXI reset at offset %0d came after the response (%s)", offset,
-                         response_name(is_write ? write_response : read_response)));
-        master.idle(8);
-        if (is_write) begin
-          logic [31:0] tap;
-          read_register(TAP_BASE, tap);
-          if (tap !== model.tap_word[0] && tap !== 32'h0222_0111)
-            fail($sformatf("cycle %0d: TAP[0] reads %h after a dropped write", vif.cycle, tap));
-          model.tap_word[0] = tap;
+          expect_register(TABLE_BASE + 16'h0008, model.table_word[2], "TABLE[2] after an AXI reset");
         end
-        expect_register(TABLE_BASE + 16'h0008, model.table_word[2], "TABLE[2] after an AXI reset");
       end
     endtask
 
