@@ -17,7 +17,7 @@ PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 FLOW_INPUTS = flow/config.mk $(wildcard flow/*.tcl) constraints/dpd_adapt_func.sdc $(SYNTH_DIR)/dpd_adapt.v
 
 .PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv \
-	check-floorplan placed-image early clean
+	check-floorplan placed-image early scan-shift xcheck xcheck-rtl xcheck-netlist clean
 
 all: check
 
@@ -30,12 +30,12 @@ macros: $(MACRO_LIB)
 $(MACRO_LIB): scripts/strip_macro_power.py
 	python3 scripts/strip_macro_power.py $(BUILD)/macros
 
-# Testbench on the RTL, and mutants once it passes
+# Testbench on the RTL, and its coverage and mutants once it passes
 bench: $(MACRO_LIB)
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
 mutants: $(MACRO_LIB)
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_mutants
 
 # Floorplan and placement
 # The flow's own make works by dates, so the placement is redone only when the content of its inputs changes.
@@ -82,8 +82,41 @@ placed-image: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
+# Scan shift through every chain of a stitched netlist
+# The placed netlist is the first with chains. Give the routed one as SCAN_NETLIST once it exists.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR ?= $(BUILD)/scan_shift
+
+scan-shift: $(SCAN_NETLIST)
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_DIR) $(THREADS)
+
+# Control outputs known after reset, in four-state runs of the RTL and the synthesized netlist
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_NETLIST ?= $(SYNTH_DIR)/dpd_adapt.v
+XCHECK_BENCH = tests/xcheck/tb_xcheck.sv
+MACRO_MODELS = $(wildcard sim/macros/*.v)
+MACRO_NAMES = $(basename $(notdir $(MACRO_MODELS)))
+
+# Pass only if the run ends without an error and the bench's verdict is a pass
+xcheck_verdict = tail -5 $(1); [ $$status -eq 0 ] && [ "$$(grep XCHECK $(1) | tail -1)" = "XCHECK PASS" ] \
+	|| { echo "xcheck: $(2) failed, see $(1)"; exit 1; }
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(XCHECK_BENCH) scripts/cell_models.py
+	mkdir -p $(XCHECK_DIR)
+	python3 scripts/cell_models.py $(XCHECK_DIR)/rtl_cells.v rtl/clock_gate.sv
+	$(call four_state_sim,tb_xcheck,-f $(RTL_LIST) $(MACRO_MODELS) $(XCHECK_DIR)/rtl_cells.v $(XCHECK_BENCH), \
+		$(XCHECK_DIR)/rtl.log); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/rtl.log,RTL)
+
+xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_BENCH) scripts/cell_models.py
+	mkdir -p $(XCHECK_DIR)
+	python3 scripts/cell_models.py $(XCHECK_DIR)/netlist_cells.v $(XCHECK_NETLIST) $(addprefix --provided ,$(MACRO_NAMES))
+	$(call four_state_sim,tb_xcheck,$(XCHECK_NETLIST) $(MACRO_MODELS) $(XCHECK_DIR)/netlist_cells.v $(XCHECK_BENCH), \
+		$(XCHECK_DIR)/netlist.log); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,$(XCHECK_NETLIST))
+
 # Everything that CI runs
-check: mutants check-floorplan placed-equiv early
+check: mutants check-floorplan placed-equiv early xcheck
 
 clean:
 	rm -rf $(BUILD)/*
