@@ -19,9 +19,17 @@ export ASAP7_USE_VT = LVT RVT SLVT
 MACRO_NAMES = fakeram7_2048x39 fakeregfile_128x64 fakeram7_128x64
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(firstword \
   $(wildcard $(BUILD_DIR)/macros/$(macro).lib) $(PLATFORM_DIR)/lib/NLDM/$(macro).lib))
-export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# The regfile's LEF is the build's copy, whose M4 obstruction starts at the pin edge.
+# The kit's starts 0.1 um inside that edge, and its supply stripes 0.048 um in, beside
+# every third pin. The router put pin vias into the strip between and shorted them to
+# the stripes and to each other: over 1,000 markers at the regfiles in a trial, none
+# with the strip obstructed, as the other macros' LEFs have it.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+  $(BUILD_DIR)/macros/fakeregfile_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # Corners
 export CORNER = WC
@@ -54,6 +62,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Timing repair
-# Hold margin in ps, for the repairs after the clock tree.
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+
+# Clock tree, routing and finishing
+# Their settings stand apart, so that a change to them leaves the placement as it is.
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk

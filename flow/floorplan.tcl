@@ -73,32 +73,6 @@ initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
-# Extend the regfile's M4 obstruction to its pin edge
-# fakeregfile_128x64 starts its M4 obstruction 0.1 um inside the pin edge, and its
-# supply stripes 0.048 um in, beside every third pin. The router puts pin vias into
-# that strip and shorts them to the stripes and to each other: a trial left over
-# 1,000 markers at the regfiles' pins, and none with the strip obstructed from the
-# edge, as the other macros' LEFs have it.
-set m4 [[ord::get_db_tech] findLayer M4]
-set masters {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend masters [$inst getMaster]
-  }
-}
-foreach master [lsort -unique $masters] {
-  set obstruction_edge [$master getWidth]
-  foreach box [$master getObstructions] {
-    if { [$box getTechLayer] eq $m4 && [$box xMin] < $obstruction_edge } {
-      set obstruction_edge [$box xMin]
-    }
-  }
-  if { $obstruction_edge > 0 && $obstruction_edge < [$master getWidth] } {
-    odb::dbBox_create $master $m4 0 0 $obstruction_edge [$master getHeight]
-    puts "floorplan: M4 obstruction of [$master getName] extended to its pin edge"
-  }
-}
-
 # Place the capture memories
 # REF and OBS face each other across one pin channel, OBS and RES stand back to back,
 # and RES faces east to table_apply. Stage 1 of the sample bus keeps a band at the west edge.

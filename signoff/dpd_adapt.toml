@@ -43,9 +43,10 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
 lib = { typical = "build/macros/fakeram7_2048x39.lib" }
 model = ["sim/macros/fakeram7_2048x39.v"]
 
+# The layout takes the regfile's LEF from the build, a copy whose M4 obstruction starts at the pin edge.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/macros/fakeregfile_128x64.lef"
 lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 model = ["sim/macros/fakeregfile_128x64.v"]
 
