@@ -5,6 +5,7 @@ THREADS ?= 8
 SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
+include signoff/own_checks.mk
 
 CONFIG = signoff/dpd_adapt.toml
 FLOW_WORK = $(BUILD)/flow
@@ -14,37 +15,46 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/base
 FLOW_VARS = $(FLOW_WORK)/objects/asap7/dpd_adapt/base/vars.sh
 PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
-FLOW_INPUTS = flow/config.mk $(wildcard flow/*.tcl) constraints/dpd_adapt_func.sdc $(SYNTH_DIR)/dpd_adapt.v
+ROUTE_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_tree.tcl flow/figures.tcl \
+	flow/global_route_report.tcl flow/final_figures.tcl
+FLOW_INPUTS = flow/config.mk $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/dpd_adapt_func.sdc \
+	$(SYNTH_DIR)/dpd_adapt.v
 
-.PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv \
-	check-floorplan placed-image early scan-shift xcheck xcheck-rtl xcheck-netlist clean
+.PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv cts route \
+	routed-timing routed-equiv signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
+	xcheck-netlist clean
 
 all: check
 
 # Memory views without power tables
 # Sign-off adds each memory's power from the specification, so the kit's tables would count twice.
 MACRO_LIB = $(BUILD)/macros/fakeram7_2048x39.lib
+MACRO_LEF = $(BUILD)/macros/fakeregfile_128x64.lef
 
-macros: $(MACRO_LIB)
+macros: $(MACRO_LIB) $(MACRO_LEF)
 
 $(MACRO_LIB): scripts/strip_macro_power.py
 	python3 scripts/strip_macro_power.py $(BUILD)/macros
 
+# Regfile LEF with its M4 obstruction from the pin edge, for the layout and sign-off
+$(MACRO_LEF): scripts/regfile_lef.py
+	python3 scripts/regfile_lef.py $(BUILD)/macros
+
 # Testbench on the RTL, and its coverage and mutants once it passes
-bench: $(MACRO_LIB)
+bench: $(MACRO_LIB) $(MACRO_LEF)
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
-mutants: $(MACRO_LIB)
+mutants: $(MACRO_LIB) $(MACRO_LEF)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_mutants
 
 # Floorplan and placement
 # The flow's own make works by dates, so the placement is redone only when the content of its inputs changes.
-$(FLOW_WORK)/inputs.sha256: tools_force $(SYNTH_DIR)/dpd_adapt.v $(MACRO_LIB)
+$(FLOW_WORK)/inputs.sha256: tools_force $(SYNTH_DIR)/dpd_adapt.v $(MACRO_LIB) $(MACRO_LEF)
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_INPUTS) $(wildcard $(BUILD)/macros/*.lib) scripts/check_floorplan.tcl > $@.new
+	@sha256sum $(FLOW_INPUTS) $(wildcard $(BUILD)/macros/*.lib $(BUILD)/macros/*.lef) scripts/check_floorplan.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/inputs.sha256 $(MACRO_LIB)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_WORK)/inputs.sha256 $(MACRO_LIB) $(MACRO_LEF)
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/place.log
 	for stage in synth do-floorplan do-place; do \
 		$(FLOW) $$stage >> $(FLOW_WORK)/place.log 2>&1 || { tail -30 $(FLOW_WORK)/place.log; exit 1; }; \
@@ -82,6 +92,61 @@ placed-image: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
+# Clock tree, routing and finishing
+# Each stage keeps its database and is done again when the content of its own inputs
+# changes, or when an earlier stage was done again. A stage clears the later ones first.
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_tree.tcl flow/figures.tcl \
+	constraints/dpd_adapt_flow.sdc
+ROUTE_INPUTS = flow/route.mk flow/global_route_report.tcl flow/clock_tree.tcl flow/figures.tcl
+FINISH_INPUTS = flow/route.mk flow/final_figures.tcl flow/clock_tree.tcl flow/figures.tcl
+ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+ROUTED_GDS = $(FLOW_RESULTS)/6_final.gds
+
+define hash_inputs
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_WORK)/cts.sha256: tools_force
+	$(call hash_inputs,$(CTS_INPUTS))
+
+$(FLOW_WORK)/route.sha256: tools_force
+	$(call hash_inputs,$(ROUTE_INPUTS))
+
+$(FLOW_WORK)/finish.sha256: tools_force
+	$(call hash_inputs,$(FINISH_INPUTS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.sha256
+	$(FLOW) clean_cts clean_route clean_finish > $(FLOW_WORK)/cts.log 2>&1
+	$(FLOW) do-cts >> $(FLOW_WORK)/cts.log 2>&1 || { tail -30 $(FLOW_WORK)/cts.log; exit 1; }
+	grep -E "^cts(_tree)?:" $(FLOW_WORK)/cts.log
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/route.sha256
+	$(FLOW) clean_route clean_finish > $(FLOW_WORK)/global_route.log 2>&1
+	$(FLOW) do-5_1_grt >> $(FLOW_WORK)/global_route.log 2>&1 || { tail -30 $(FLOW_WORK)/global_route.log; exit 1; }
+	grep -E "^global_route:|^Total +[0-9]" $(FLOW_WORK)/global_route.log
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/route.sha256
+	$(FLOW) clean_finish > $(FLOW_WORK)/detail_route.log 2>&1
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc >> $(FLOW_WORK)/detail_route.log 2>&1 \
+		|| { tail -30 $(FLOW_WORK)/detail_route.log; exit 1; }
+	grep -E "Number of violations" $(FLOW_WORK)/detail_route.log | tail -1
+	grep -E "ANT-000[12]|filler instances" $(FLOW_WORK)/detail_route.log | tail -3
+
+$(ROUTED_GDS) $(ROUTED_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+	$(FLOW) clean_finish > $(FLOW_WORK)/finish.log 2>&1
+	$(FLOW) do-finish do-gds >> $(FLOW_WORK)/finish.log 2>&1 || { tail -30 $(FLOW_WORK)/finish.log; exit 1; }
+	grep -E "^final:" $(FLOW_WORK)/finish.log
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+route: $(ROUTED_GDS)
+
+# Timing, electrical rules and clock trees of the routed layout
+routed-timing: $(ROUTED_GDS)
+	signoff run $(CONFIG) --only slack,electrical,clocks -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_timing
+
 # Scan shift through every chain of a stitched netlist
 # The placed netlist is the first with chains. Give the routed one as SCAN_NETLIST once it exists.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
@@ -114,6 +179,23 @@ xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_BENCH) scripts/cell_models.py
 	python3 scripts/cell_models.py $(XCHECK_DIR)/netlist_cells.v $(XCHECK_NETLIST) $(addprefix --provided ,$(MACRO_NAMES))
 	$(call four_state_sim,tb_xcheck,$(XCHECK_NETLIST) $(MACRO_MODELS) $(XCHECK_DIR)/netlist_cells.v $(XCHECK_BENCH), \
 		$(XCHECK_DIR)/netlist.log); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,$(XCHECK_NETLIST))
+
+# Equivalence of the routed netlist with the RTL
+ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
+
+routed-equiv: $(ROUTED_GDS)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_DIR=$(BUILD)/equiv_routed EQUIV_HINTS=
+
+# Everything from the sources to GDS, the sign-off command and the project's own checks
+# Each part runs even where an earlier one fails, and make ends with an error if any failed.
+signoff: $(ROUTED_GDS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory routed-equiv || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # Everything that CI runs
 check: mutants check-floorplan placed-equiv early xcheck

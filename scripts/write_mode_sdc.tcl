@@ -1,0 +1,23 @@
+# Constraints of one mode, as the layout resolves them
+
+source [file join [file dirname [info script]] load_stage.tcl]
+
+require_env ODB_FILE MODE_SDC SDC_OUT CLOCK_TREE_BUILT
+
+# Load the stage at the slow corner
+# The SPEF of this session is scratch, and goes beside the written constraints.
+load_stage SS $::env(ODB_FILE) [file rootname $::env(SDC_OUT)]_scratch.spef
+
+# Read the mode's constraints
+# The budgets count from the register nearest the mean clock arrival, which the sign-off command's sdc.tcl
+# picks on this layout. The written file names that register and sources nothing.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(MODE_SDC)
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
+# Write them out
+write_sdc -no_timestamp $::env(SDC_OUT)
+file delete [file rootname $::env(SDC_OUT)]_scratch.spef
+puts "views: wrote $::env(SDC_OUT)"

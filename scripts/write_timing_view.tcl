@@ -1,0 +1,24 @@
+# Liberty view of one corner
+
+source [file join [file dirname [info script]] load_stage.tcl]
+
+require_env ODB_FILE CORNER VIEWS_SDC VIEWS_DIR CLOCK_TREE_BUILT
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# Load the stage at this corner alone
+load_stage $corner $::env(ODB_FILE) [file join $views_dir dpd_adapt_$corner.spef]
+
+# Read the constraints without the input drivers
+# The view would count the driving cell into every arc from an input, and the top adds its own driver again.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(VIEWS_SDC)
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
+# Write the view
+set view [file join $views_dir dpd_adapt_$corner.lib]
+write_timing_model -library_name dpd_adapt_$corner -cell_name dpd_adapt $view
+puts "views: wrote $view"

@@ -1,0 +1,144 @@
+# Own sign-off checks and hand-off views
+
+BUILD ?= build
+CONFIG ?= signoff/dpd_adapt.toml
+FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/dpd_adapt/base
+OWN_THREADS ?= 4
+
+.PHONY: own-checks check-slvt check-utilization check-bin-loop check-clock-lead views handoff \
+	signoff-run record-excerpts
+
+# Flow settings
+# The layout's files are read here and never named as prerequisites, so that none of these targets can start
+# the flow. The flow's variables (kit files, corners, extraction rules) are written from flow/config.mk into
+# build/own_checks/.
+OWN_CHECKS = $(BUILD)/own_checks
+OWN_VARS = $(OWN_CHECKS)/orfs/objects/asap7/dpd_adapt/base/vars.sh
+
+$(OWN_VARS): flow/config.mk
+	@mkdir -p $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(CURDIR)/$(OWN_CHECKS)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) vars > $(OWN_CHECKS)/vars.log 2>&1 \
+		|| { tail -20 $(OWN_CHECKS)/vars.log; exit 1; }
+	test -s $@
+
+# Checks that the sign-off command does not make
+# Each prints FIGURE lines and a PASS or FAIL line, and exits non-zero on a miss. The full output stays in
+# build/own_checks/, and only the figures and verdicts are shown. The timing checks read sign-off's parasitics
+# of their corner where they are newer than the layout, else they extract the layout themselves.
+OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/dpd_adapt/parasitics
+CLOCK_CORNERS ?= FF SS
+OWN_LOGS = $(addprefix $(OWN_CHECKS)/,slvt_share.log utilization.log bin_loop.log \
+	$(foreach corner,$(CLOCK_CORNERS),clock_lead_$(corner).log))
+OWN_ENV = . ./$(OWN_VARS) && export DEF_FILE=$(OWN_DEF) WORK_DIR=$(OWN_CHECKS)
+OPENROAD = openroad -threads $(OWN_THREADS) -no_init -exit
+SHOW_VERDICT = grep -E '^(FIGURE |PASS |FAIL |fail: |parasitics: |Error)'
+
+own-checks: check-slvt check-utilization check-bin-loop check-clock-lead
+
+check-slvt:
+	@mkdir -p $(OWN_CHECKS)
+	@echo "own check: SLVT share of $(OWN_DEF)"
+	@python3 scripts/check_slvt_share.py $(OWN_DEF) > $(OWN_CHECKS)/slvt_share.log 2>&1; status=$$?; \
+		$(SHOW_VERDICT) $(OWN_CHECKS)/slvt_share.log; exit $$status
+
+check-utilization: $(OWN_VARS)
+	@echo "own check: utilization of $(OWN_DEF)"
+	@$(OWN_ENV) && $(OPENROAD) scripts/check_utilization.tcl > $(OWN_CHECKS)/utilization.log 2>&1; status=$$?; \
+		$(SHOW_VERDICT) $(OWN_CHECKS)/utilization.log; exit $$status
+
+check-bin-loop: $(OWN_VARS)
+	@echo "own check: bin_loop setup slack of $(OWN_DEF) at SS"
+	@$(OWN_ENV) SPEF_FILE=$(SIGNOFF_PARASITICS)/SS.spef && $(OPENROAD) scripts/check_bin_loop.tcl \
+		> $(OWN_CHECKS)/bin_loop.log 2>&1; status=$$?; $(SHOW_VERDICT) $(OWN_CHECKS)/bin_loop.log; exit $$status
+
+check-clock-lead: $(OWN_VARS)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		echo "own check: clock insertion and macro clock lead of $(OWN_DEF) at $$corner"; \
+		( $(OWN_ENV) CORNER=$$corner SPEF_FILE=$(SIGNOFF_PARASITICS)/$$corner.spef && \
+			$(OPENROAD) scripts/check_clock_lead.tcl ) > $(OWN_CHECKS)/clock_lead_$$corner.log 2>&1 || status=1; \
+		$(SHOW_VERDICT) $(OWN_CHECKS)/clock_lead_$$corner.log; \
+	done; exit $$status
+
+# Hand-off views of a saved stage
+# Each Liberty view is written in a session of its own, with one corner loaded, from the functional SDC
+# without its set_driving_cell line. A routed stage also gives the SPEF of each corner. The views are written
+# afresh on every call, in seconds. Set VIEWS_STAGE=3_place to try them before routing.
+VIEWS_STAGE ?= 6_final
+VIEW_CORNERS = SS TT FF
+VIEW_ENV = . ./$(OWN_VARS) && export
+PNR_RUN = $(PNR_EXE) -threads $(OWN_THREADS) -no_init -exit
+
+# Write the views of stage $(1) into build/views/$(1)/
+define write_views
+	test -s $(FLOW_RESULTS)/$(1).odb || { echo "views: no $(FLOW_RESULTS)/$(1).odb"; exit 1; }
+	rm -rf $(BUILD)/views/$(1)
+	mkdir -p $(BUILD)/views/$(1)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/dpd_adapt_func.sdc > $(BUILD)/views/$(1)/dpd_adapt_func_views.sdc
+	! grep -q set_driving_cell $(BUILD)/views/$(1)/dpd_adapt_func_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+		echo "views: $(1) at $$corner"; \
+		( $(VIEW_ENV) CORNER=$$corner && $(PNR_RUN) scripts/write_timing_view.tcl ) \
+			> $(BUILD)/views/$(1)/timing_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/views/$(1)/timing_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		echo "views: $(1) constraints of $$mode"; \
+		( $(VIEW_ENV) MODE_SDC=constraints/dpd_adapt_$$mode.sdc SDC_OUT=$(BUILD)/views/$(1)/dpd_adapt_$$mode.sdc && \
+		  $(PNR_RUN) scripts/write_mode_sdc.tcl ) > $(BUILD)/views/$(1)/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(BUILD)/views/$(1)/sdc_$$mode.log; exit 1; }; \
+	done
+	$(PNR_RUN) scripts/write_block_views.tcl > $(BUILD)/views/$(1)/block.log 2>&1 \
+		|| { tail -20 $(BUILD)/views/$(1)/block.log; exit 1; }
+	ls -l $(BUILD)/views/$(1)
+endef
+
+views: export ODB_FILE = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+views: export VIEWS_DIR = $(BUILD)/views/$(VIEWS_STAGE)
+views: export VIEWS_SDC = $(BUILD)/views/$(VIEWS_STAGE)/dpd_adapt_func_views.sdc
+views: export CLOCK_TREE_BUILT = $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
+views: $(OWN_VARS)
+	$(call write_views,$(VIEWS_STAGE))
+
+# Gather the final views for the chip
+HANDOFF = $(BUILD)/handoff
+FINAL_VIEWS = $(BUILD)/views/6_final
+
+handoff: export ODB_FILE = $(FLOW_RESULTS)/6_final.odb
+handoff: export VIEWS_DIR = $(FINAL_VIEWS)
+handoff: export VIEWS_SDC = $(FINAL_VIEWS)/dpd_adapt_func_views.sdc
+handoff: export CLOCK_TREE_BUILT = 1
+handoff: $(OWN_VARS)
+	test -s $(FLOW_RESULTS)/6_final.gds || { echo "handoff: no $(FLOW_RESULTS)/6_final.gds"; exit 1; }
+	$(call write_views,6_final)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/dpd_adapt.gds
+	cp $(FINAL_VIEWS)/dpd_adapt.lef $(FINAL_VIEWS)/dpd_adapt.v $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dpd_adapt_$(corner).lib $(FINAL_VIEWS)/dpd_adapt_$(corner).spef) \
+		$(HANDOFF)/
+	cp $(FINAL_VIEWS)/dpd_adapt_func.sdc $(FINAL_VIEWS)/dpd_adapt_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# Whole sign-off run, then the own checks
+# The sign-off command writes build/signoff/dpd_adapt/, and its console output goes to build/own_checks/. The
+# own checks run after it, so that the timing checks can read its parasitics, and also when it fails.
+signoff-run:
+	@mkdir -p $(OWN_CHECKS)
+	signoff run $(CONFIG) -j 8 > $(OWN_CHECKS)/signoff.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF ' $(OWN_CHECKS)/signoff.log || tail -20 $(OWN_CHECKS)/signoff.log
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k own-checks
+	python3 scripts/signoff_summary.py --signoff-log $(OWN_CHECKS)/signoff.log \
+		--report $(BUILD)/signoff/dpd_adapt/report.json $(OWN_LOGS) > $(OWN_CHECKS)/summary.txt; \
+		status=$$?; cat $(OWN_CHECKS)/summary.txt; exit $$status
+
+# Excerpts of the last run for the README
+EXCERPTS ?= runs/signoff_excerpts.txt
+
+record-excerpts:
+	test -s $(OWN_CHECKS)/summary.txt
+	grep -q '^SIGNOFF ' $(OWN_CHECKS)/summary.txt
+	{ echo "Generated by 'make record-excerpts' from build/own_checks/summary.txt, which 'make signoff-run' writes."; \
+	  echo; cat $(OWN_CHECKS)/summary.txt; } > $(EXCERPTS)
+	@echo "wrote $(EXCERPTS)"
