@@ -49,6 +49,22 @@ reports, macros included.
      - (0.095)
      - not run
      - 16,618, 43%
+   * - ``cts_placement_regions`` (tree step alone, trial on the first seven-lane placement)
+     - clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not kept
+   * - ``cts_macro_clocks``, ``route_port_buffers``, ``route_regfile_lef``, ``route_first_layout``
+     - routed
+     - +17.9
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 16,817, 43%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

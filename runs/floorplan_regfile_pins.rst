@@ -20,9 +20,9 @@ Two changes did not help. Holding the cells of each macro's pin nets on its pin 
 unchanged (1,068). A block-level M4 obstruction over the strip only, beside the pins, raised it to
 2,262, because the router kept its pin access inside the strip.
 
-The floorplan script now adds an M4 box from x = 0 to the obstruction's start to the regfile master
-in the database, as TABLE's LEF has it. The kit's LEF is left alone, and the layout is legal
-against it too, since its obstruction is the smaller one.
+The layout now reads a copy of the regfile's LEF, written at build time, whose M4 obstruction starts
+at x = 0, as TABLE's LEF has it (``route_regfile_lef``). The kit's LEF is left alone, and the
+layout is legal against it too, since its obstruction is the smaller one.
 
 .. list-table::
    :header-rows: 1
