@@ -75,7 +75,7 @@ All ports are synchronous to the clock in the third column, except the two reset
    * - ``scan_in``, ``scan_out``
      - in 16, out 16
      - both
-     - Scan chains, stitched in the layout. The RTL drives ``scan_out`` low
+     - Scan chains, stitched in the layout. ``scan_out`` has no meaning while ``scan_en`` is 0
 
 Chain c of the sample bus leaves the block exactly two ``core_clk`` cycles after it enters, data and valid alike.
 While the core reset is in effect ``tx_out_valid`` is low and ``tx_in_valid`` is ignored. ``tx_out_data`` is not

@@ -72,11 +72,6 @@ module tb_dpd_adapt;
     end
   end
 
-  // Scan outputs stay low until the layout stitches the chains
-  always @(negedge core_clk)
-    if (test != null && test.source.checking && scan_out !== 16'b0)
-      fail($sformatf("cycle %0d: scan_out %h", ports.cycle, scan_out));
-
   // Watchdog
   event watchdog_start;
 
