@@ -21,7 +21,7 @@ FLOW_INPUTS = flow/config.mk $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl
 	$(SYNTH_DIR)/dpd_adapt.v
 
 .PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv cts route \
-	routed-timing routed-equiv signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
+	routed-timing routed-equiv power-sources signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
 	xcheck-netlist clean
 
 all: check
@@ -180,6 +180,15 @@ xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_BENCH) scripts/cell_models.py
 	$(call four_state_sim,tb_xcheck,$(XCHECK_NETLIST) $(MACRO_MODELS) $(XCHECK_DIR)/netlist_cells.v $(XCHECK_BENCH), \
 		$(XCHECK_DIR)/netlist.log); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,$(XCHECK_NETLIST))
 
+# Feed points of the supplies for the drop analysis, from the routed grid
+POWER_SOURCES = $(BUILD)/power_sources.toml
+
+$(POWER_SOURCES): $(ROUTED_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(ROUTED_DEF) $@
+
+power-sources: $(POWER_SOURCES)
+	cp $(POWER_SOURCES) signoff/power_sources.toml
+
 # Equivalence of the routed netlist with the RTL
 ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
@@ -188,7 +197,7 @@ routed-equiv: $(ROUTED_GDS)
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Each part runs even where an earlier one fails, and make ends with an error if any failed.
-signoff: $(ROUTED_GDS)
+signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || status=1; \
