@@ -21,7 +21,7 @@ FLOW_INPUTS = flow/config.mk $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl
 	$(SYNTH_DIR)/dpd_adapt.v
 
 .PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv cts route \
-	routed-timing routed-equiv power-sources signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
+	routed-timing routed-equiv power-sources routed-image signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
 	xcheck-netlist clean
 
 all: check
@@ -87,6 +87,13 @@ placed-image: $(PLACED_DEF)
 	. ./$(FLOW_VARS) && DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(FLOW_WORK)/placed.png IMAGE_WIDTH=1600 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/save_image.tcl
 	python3 scripts/shrink_png.py $(FLOW_WORK)/placed.png doc/images/placed.png 2
+
+# Picture of the routed layout for the README
+routed-image: $(ROUTED_GDS)
+	mkdir -p doc/images
+	. ./$(FLOW_VARS) && DEF_FILE=$(ROUTED_DEF) IMAGE_FILE=$(FLOW_WORK)/routed.png IMAGE_WIDTH=1600 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/save_image.tcl
+	python3 scripts/shrink_png.py $(FLOW_WORK)/routed.png doc/images/routed.png 2
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(PLACED_DEF)

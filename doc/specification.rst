@@ -247,6 +247,34 @@ plan takes L = 40 ps, which leaves 15 ps for skew among the flip-flops that feed
 A macro clock pin loads 25 fF, as much as about fifty flip-flops, so each macro has its own clock buffer with no
 flip-flop on that net and no clock gate above it.
 
+Clock trees
+-----------
+
+``core_clk`` and ``axi_clk`` enter on the north edge near the middle. The two trees are built to the same
+insertion delay, so that the paths between the clocks see no skew from the block itself, and the registers at
+the ports stay within 30 ps of their clock's mean arrival. The memories are taken off the clock before the tree
+is built and hung back on the ungated ``core_clk`` tree afterwards, each through repeaters to a buffer of its
+own beside its pins, tuned until it leads the registers that feed it by about 40 ps at the fast corner. The
+tree wires are estimated on M5, where most of them run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed layout
+   * - Insertion delay, ``core_clk`` and ``axi_clk``, SS
+     - 228.3 and 227.8 ps
+   * - Insertion delay, ``core_clk`` and ``axi_clk``, FF
+     - 138.2 and 137.8 ps
+   * - Port registers, largest distance from the mean
+     - 10.6 ps
+   * - Memory clock lead over the registers that feed it, FF
+     - 33.0 to 39.4 ps
+   * - Hold slack at the memory inputs, FF
+     - +30 to +34 ps, with no hold buffer at the pins
+
+These figures are estimates, because they rest on the memories' typical-only timing.
+
 Power grid and IR drop
 ----------------------
 

@@ -65,6 +65,14 @@ reports, macros included.
      - 0
      - 0
      - 16,817, 43%
+   * - ``signoff_first_full`` (whole sign-off, second run)
+     - signed off by the command
+     - +21.2
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 16,817, 43%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
