@@ -43,13 +43,13 @@ a second one.
      - The kit's macro Liberty adds 1.345 pJ a clock edge to the 3 mW and 1.5 mW that the requirements state
      - high
      - The build writes copies of the macro Liberty without internal and leakage power, and sign-off uses them
-     - the first full sign-off run (macro power in its instance list)
+     - whole sign-off run ``signoff_first_full``: 15.04 mW in the seven memories, the locked 3 mW and 1.5 mW each
    * - R6
      - Macro inputs miss 50 ps of hold against a 38 ps clock-to-output, and a 25 fF macro clock pin on a leaf net
        breaks the slew limit
      - medium
      - Each macro gets its own clock buffer and leads its flip-flops by a designed amount. Hold repair is budgeted
-     - the first routed sign-off run (hold at the fast corner, clock slew)
+     - whole sign-off run ``signoff_first_full``: hold +12.7 ps at FF, memory inputs +30 ps or more, clock slew 24.2 ps
    * - R7
      - Negating the imaginary part of -2048 to form a conjugate wraps back to -2048
      - medium
@@ -65,7 +65,7 @@ a second one.
      - IR drop would be judged at the typical corner while every target is at the slow corner
      - medium
      - Power and IR drop are computed at SS
-     - the sign-off drop check
+     - whole sign-off run ``signoff_first_full``: drop 0.33% at SS
    * - R10
      - A FIGURE line for every iteration keeps only the last value, which can hide a slow first iteration
      - medium
