@@ -81,8 +81,15 @@ def pins(text):
 
 
 def inside_repository(path):
+    # The build folder is ignored by version control, so a copy there stays out of the repository.
+    resolved = path.resolve()
     try:
-        path.resolve().relative_to(REPOSITORY)
+        resolved.relative_to((REPOSITORY / "build").resolve())
+        return False
+    except ValueError:
+        pass
+    try:
+        resolved.relative_to(REPOSITORY)
         return True
     except ValueError:
         return False
@@ -102,7 +109,7 @@ def main():
     source = Path(source)
     out = Path(arguments.out)
     if inside_repository(out):
-        sys.exit(f"error: {out} resolves to {out.resolve()}, inside the repository; write the copy outside it")
+        sys.exit(f"error: {out} resolves to {out.resolve()}, inside the repository but outside build/; write the copy under build/ or elsewhere")
     out.mkdir(parents=True, exist_ok=True)
 
     print(f"{MACRO}: reading {source}", flush=True)
