@@ -81,7 +81,8 @@ Chain c of the sample bus leaves the block exactly two ``core_clk`` cycles after
 While the core reset is in effect ``tx_out_valid`` is low and ``tx_in_valid`` is ignored. ``tx_out_data`` is not
 reset and has no meaning while its valid is low.
 
-Every AXI output comes from a register. The slave takes one transfer at a time and answers it before it takes the
+Every AXI output comes from a register, gated only by the synchronized resets so that it falls as soon as a
+reset asserts. The slave takes one transfer at a time and answers it before it takes the
 next. A write needs ``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together
 for one cycle, one or more cycles later.
 

@@ -168,7 +168,9 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each goes through a two-stage reset
-synchronizer in its own domain, which asserts at once and releases on the second clock edge. Every other flip-flop
+synchronizer in its own domain, which asserts at once and releases on the second clock edge. ``core_rst_n`` also
+has a synchronizer on ``axi_clk``, so that the AXI slave can drop its readies at once on a core reset while its
+own paths stay in its own domain. Every other flip-flop
 is reset synchronously from the synchronizer's output, because the kit's scan flip-flops have no asynchronous
 reset. Datapath registers without a control role have no reset.
 
