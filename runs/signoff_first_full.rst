@@ -51,3 +51,10 @@ listed as pending. The scan shift simulation of the routed netlist passed on all
 check passed on the RTL and the synthesized netlist, and the routed netlist was proved equal to the RTL.
 ``runs/signoff_excerpts.txt`` holds the verdict lines. Sign-off judges the memories by their typical-only
 timing with a 10% derate, so every figure that rests on them is an estimate.
+
+``make signoff`` was then run once from a fresh clone of commit fe21f47 into an empty build folder, with no
+folder of locked limits beside it. It rebuilt synthesis, placement, the clock tree, routing and GDS and gave
+SIGNOFF PASS with 29 checks passed (lock not applicable there), and the record check found every figure within
+2% of ``runs/signoff.csv``. The own checks, the scan shift of the routed netlist, the four-state check, the
+routed equivalence and the hand-off views all ran, with the same figures as above. It took 17 minutes 18
+seconds.
