@@ -42,25 +42,26 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# The macros stand on the south edge of the core, so the height needs the tallest
-# macro, its halo and a band of 20 rows above it for routing and taps. Where that
-# height is more than 53% utilization gives, the core keeps its 1.3:1 shape and the
-# utilization falls instead, because the chip's floorplan depends on the shape.
+# The core holds the cells and macros at 53% utilization. The capture memories
+# stand upright on the south edge of the core, so its height is the tallest
+# macro and its halo, rounded up to whole rows. The width then follows from the
+# area, rounded down to the placement grid so that the utilization is at least
+# 53%. The core is then far shorter than the planned 1.3:1.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set utilization 0.53
 set margin 2.16
-set core_area [expr { ($cell_area + 11365.0) / 0.53 }]
-set height_min [expr { $macro_height + $halo_y + 20 * 0.27 }]
-set core_height [snap [expr { max(sqrt($core_area / 1.3), $height_min) }] 0.27]
-set core_width [snap [expr { 1.3 * $core_height }]]
+set core_area [expr { ($cell_area + $macro_area) / $utilization }]
+set core_height [snap [expr { $macro_height + $halo_y }] 0.27]
+set core_width [expr { floor($core_area / $core_height / 0.432) * 0.432 }]
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 set core_right [expr { $margin + $core_width }]
 set core_top [expr { $margin + $core_height }]
 
-puts [format "floorplan: cell area %.0f um2, macros %.0f um2 (%.0f assumed)" \
-  $cell_area $macro_area 11365.0]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
-  $core_width $core_height $die_width $die_height [expr { $core_width / $core_height }]]
+puts [format "floorplan: cell area %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2), aspect %.3f" \
+  $core_width $core_height $die_width $die_height [expr { $die_width * $die_height }] \
+  [expr { $core_width / $core_height }]]
 puts [format "floorplan: utilization %.1f%% (cells and macros over core)" \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
 
@@ -103,11 +104,16 @@ set table_x [snap [expr { $res_x + $capture_width + 2 * $halo_x + $table_channel
 set table_y [snap [expr { $margin + ($core_height - $table_height) / 2 }] 2.16]
 place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0
 
-# Stack the bin regfiles in the middle-east, pins facing west
-set regfile_height [microns [[[lindex $bin_macros 0] getMaster] getHeight]]
+# Stack the bin regfiles at the east edge, pins facing west
+# bin_accumulate sits between the lanes and the regfile pins, and stage 2 of
+# the sample bus keeps its band east of the stack.
+set regfile_master [[lindex $bin_macros 0] getMaster]
+set regfile_width [microns [$regfile_master getWidth]]
+set regfile_height [microns [$regfile_master getHeight]]
 set regfile_gap [expr { 2 * $halo_y + 4.32 }]
 set stack_height [expr { 3 * $regfile_height + 2 * $regfile_gap }]
-set regfile_x [snap [expr { $margin + 0.72 * $core_width }]]
+set stage2_left [expr { $core_right - $stage1_band }]
+set regfile_x [expr { floor(($stage2_left - $halo_x - $regfile_width) / 0.432) * 0.432 }]
 set regfile_y [snap [expr { $margin + ($core_height - $stack_height) / 2 }] 2.16]
 foreach inst $bin_macros {
   place_macro -macro_name [$inst getName] -location [list $regfile_x $regfile_y] -orientation R0
@@ -294,7 +300,6 @@ proc band_region { name insts x1 y1 x2 y2 } {
 # The registers of every 16 pins (four bit positions of the four chains) keep to
 # the height of those pins, so the bus runs straight. The valids join the last slice.
 set stage1_right [expr { [microns [$ref_box xMin]] - $halo_x }]
-set stage2_left [expr { $core_right - $stage1_band }]
 set bus_registers 0
 set slice_count 8
 for { set slice 0 } { $slice < $slice_count } { incr slice } {

@@ -22,3 +22,19 @@ With the wildcard connection of VDD removed from the DEF's special nets it exite
 
 A missing input, such as an unset ``TECH_LEF``, also ends it with exit code 1. On the placed design of the same
 commit it printed ``check_floorplan: passed``.
+
+Outline
+-------
+
+Once the check held the core to 53% utilization and to the least height that the memories allow, it was run on a
+placed DEF of the earlier 1.3:1 outline (core 225.504 x 173.340 um, written from that layout's placed database).
+It exited 1 with the two outline failures and passed everything else::
+
+    design: die 229.824 x 177.660 um, core 225.504 x 173.340 um
+    FAIL: utilization 42.6% of the core, outside 53% to 65%
+    FAIL: core height 173.340 um, not the least that the macros allow (167.940 um)
+    ok: core aspect 1.301, long along the bus
+    check_floorplan: 2 failures
+
+The check reads placed designs only. On a routed DEF it stops with an error where it looks for M8 and M9 shapes in
+the signal wires, which ends it with exit code 1.

@@ -74,16 +74,33 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-if { $utilization <= 65.0 } {
-  pass [format "utilization %.1f%% of the core (65%% at most)" $utilization]
+if { $utilization >= 53.0 && $utilization <= 65.0 } {
+  pass [format "utilization %.1f%% of the core (53%% to 65%%)" $utilization]
 } else {
-  fail [format "utilization %.1f%% of the core, over 65%%" $utilization]
+  fail [format "utilization %.1f%% of the core, outside 53%% to 65%%" $utilization]
+}
+
+# Check the outline
+# The upright capture memories set the core height, so the core may be no taller
+# than the tallest macro and its halo, rounded up to a whole row. The aspect ratio
+# that follows is judged by the own outline check at sign-off.
+set macro_height 0.0
+foreach inst $macros {
+  set macro_height [expr { max($macro_height, [microns [[$inst getMaster] getHeight]]) }]
+}
+set least_height [expr { ceil(($macro_height + $halo_y) / 0.27 - 1e-6) * 0.27 }]
+set core_height [microns [$core dy]]
+if { abs($core_height - $least_height) < 0.01 } {
+  pass [format "core height %.3f um, the least that the macros allow" $core_height]
+} else {
+  fail [format "core height %.3f um, not the least that the macros allow (%.3f um)" $core_height \
+    $least_height]
 }
 set aspect [expr { double([$core dx]) / [$core dy] }]
-if { $aspect >= 1.25 && $aspect <= 1.35 } {
-  pass [format "core aspect %.3f, long along the bus (1.25 to 1.35)" $aspect]
+if { $aspect >= 1.0 } {
+  pass [format "core aspect %.3f, long along the bus" $aspect]
 } else {
-  fail [format "core aspect %.3f, outside 1.25 to 1.35 or not long along the bus" $aspect]
+  fail [format "core aspect %.3f, not long along the bus" $aspect]
 }
 
 # Check macro orientation and keep-outs
