@@ -102,9 +102,13 @@ early: $(PLACED_DEF)
 # Clock tree, routing and finishing
 # Each stage keeps its database and is done again when the content of its own inputs
 # changes, or when an earlier stage was done again. A stage clears the later ones first.
+include flow/eco.mk
+ROUTE_SCRIPTS += flow/eco.tcl
+
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_tree.tcl flow/figures.tcl \
 	constraints/dpd_adapt_flow.sdc
 ROUTE_INPUTS = flow/route.mk flow/global_route_report.tcl flow/clock_tree.tcl flow/figures.tcl
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/clock_tree.tcl flow/figures.tcl
 FINISH_INPUTS = flow/route.mk flow/final_figures.tcl flow/clock_tree.tcl flow/figures.tcl
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 ROUTED_GDS = $(FLOW_RESULTS)/6_final.gds
@@ -121,6 +125,12 @@ $(FLOW_WORK)/cts.sha256: tools_force
 $(FLOW_WORK)/route.sha256: tools_force
 	$(call hash_inputs,$(ROUTE_INPUTS))
 
+# The ECO's margins can come from the command line, so their values count as inputs too.
+$(FLOW_WORK)/eco.sha256: tools_force
+	@mkdir -p $(@D)
+	@{ env | grep '^ECO_' | sort; sha256sum $(ECO_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(FLOW_WORK)/finish.sha256: tools_force
 	$(call hash_inputs,$(FINISH_INPUTS))
 
@@ -134,12 +144,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/route.sha256
 	$(FLOW) do-5_1_grt >> $(FLOW_WORK)/global_route.log 2>&1 || { tail -30 $(FLOW_WORK)/global_route.log; exit 1; }
 	grep -E "^global_route:|^Total +[0-9]" $(FLOW_WORK)/global_route.log
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/route.sha256
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/route.sha256
 	$(FLOW) clean_finish > $(FLOW_WORK)/detail_route.log 2>&1
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc >> $(FLOW_WORK)/detail_route.log 2>&1 \
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc >> $(FLOW_WORK)/detail_route.log 2>&1 \
 		|| { tail -30 $(FLOW_WORK)/detail_route.log; exit 1; }
 	grep -E "Number of violations" $(FLOW_WORK)/detail_route.log | tail -1
 	grep -E "ANT-000[12]|filler instances" $(FLOW_WORK)/detail_route.log | tail -3
+
+# Timing ECO on the routed layout
+# Its database is the one that the finishing stage reads.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/eco.sha256
+	$(FLOW) clean_finish > $(FLOW_WORK)/eco.log 2>&1
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco >> $(FLOW_WORK)/eco.log 2>&1 \
+		|| { tail -30 $(FLOW_WORK)/eco.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	grep -E "^eco" $(FLOW_WORK)/eco.log
 
 $(ROUTED_GDS) $(ROUTED_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
 	$(FLOW) clean_finish > $(FLOW_WORK)/finish.log 2>&1

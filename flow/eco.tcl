@@ -1,0 +1,307 @@
+# Timing ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set bin_loop_margin [expr { $setup_margin + $::env(ECO_BIN_LOOP_MARGIN) }]
+set spef_file $::env(OBJECTS_DIR)/5_4_eco.spef
+
+# Drop the reports and failed database of an earlier run
+file delete -force {*}[glob -nocomplain $::env(REPORTS_DIR)/5_4_eco_*] $::env(RESULTS_DIR)/5_4_eco-failed.odb
+
+# Extract the routed nets and give each corner the result
+proc read_routed_parasitics { spef_file } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Endpoints with slack at or under a margin, over every group and corner unless narrowed
+proc ends_under { side margin args } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1 {*}$args] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  return [llength [lsort -unique $ends]]
+}
+
+# Worst slack, and total and count of the failing ends, at a corner
+proc worst_and_total { side corner args } {
+  set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack {*}$args]
+  set failing [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1 {*}$args]
+  set total 0.0
+  foreach path $failing {
+    set total [expr { $total + [get_property $path slack] }]
+  }
+  if { [llength $worst] == 0 } {
+    error "eco: no $side path is timed at $corner"
+  }
+  return [format "wns %.1f tns %.1f (%d)" [get_property [lindex $worst 0] slack] $total [llength $failing]]
+}
+
+# Print the figures of a stage, and return the count of ends and pins to repair
+proc eco_figures { stage } {
+  global setup_margin hold_margin bin_loop_margin
+  slack_figures eco_$stage
+  set misses [dict create \
+    setup [ends_under max $setup_margin] \
+    hold [ends_under min $hold_margin] \
+    bin_loop [ends_under max $bin_loop_margin -path_group bin_loop -scenes slow] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts [format "eco: %-6s SS setup %s, FF hold %s, bin_loop SS setup %s" $stage \
+    [worst_and_total max slow] [worst_and_total min fast] [worst_and_total max slow -path_group bin_loop]]
+  puts [format "eco: %-6s ends under margin: setup %d (%.1f ps), hold %d (%.1f ps), %s" \
+    $stage [dict get $misses setup] $setup_margin [dict get $misses hold] $hold_margin \
+    [format "bin_loop %d (%.1f ps at SS)" [dict get $misses bin_loop] $bin_loop_margin]]
+  puts [format "eco: %-6s limit violations: slew %d, capacitance %d, fanout %d" $stage \
+    [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
+  return $misses
+}
+
+# Pins of a net, as instance/pin names
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# Wire encoding of each wired net
+proc wire_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set codes {}
+    for { set index 0 } { $index < [$wire length] } { incr index } {
+      lappend codes [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] $codes
+  }
+  return $signatures
+}
+
+# Take the figures of the routed layout
+read_routed_parasitics $spef_file
+set misses [eco_figures before]
+set total_misses [tcl::mathop::+ {*}[dict values $misses]]
+
+# Keep the database as it is when nothing misses
+# The routed file is copied, so that the later stages see exactly the layout that was
+# routed and timed.
+if { $total_misses == 0 } {
+  puts "eco: nothing to fix; no cell, net or wire changed"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# Record cells and connections ahead of the repair
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections [dict create]
+set wired [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  dict set connections [$net getName] [net_pins $net]
+  if { [$net getWire] ne "NULL" } {
+    dict set wired [$net getName] 1
+  }
+}
+
+# Repair limits, setup and hold on the routed parasitics
+# A pin uncertainty replaces the clock's own, so that of core_clk is measured at the
+# bin_loop registers before their margin is added to it for the setup repair.
+global_route -start_incremental
+if { [dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout] > 0 } {
+  repair_design
+}
+if { [dict get $misses setup] + [dict get $misses bin_loop] > 0 } {
+  set loop_clock_pins [get_pins u_bin.loop_sum_*/CLK]
+  set loaded [get_property [lindex [find_timing_paths -path_group bin_loop -scenes slow] 0] slack]
+  set_clock_uncertainty -setup 0 $loop_clock_pins
+  set bare [get_property [lindex [find_timing_paths -path_group bin_loop -scenes slow] 0] slack]
+  set loop_uncertainty [expr { $bare - $loaded }]
+  set_clock_uncertainty -setup [expr { $loop_uncertainty + $::env(ECO_BIN_LOOP_MARGIN) }] $loop_clock_pins
+  repair_timing -setup -setup_margin $setup_margin
+  set_clock_uncertainty -setup $loop_uncertainty $loop_clock_pins
+}
+if { [ends_under min $hold_margin] > 0 } {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Sort the cells into new, resized and moved ones
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if { [[$inst getMaster] getName] ne $master } {
+    lappend resized $inst
+  } elseif { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
+    lappend moved $inst
+  }
+}
+set removed [expr { [dict size $before] + [llength $added] - [llength [$block getInsts]] }]
+
+# Keep the routed database where the repair changed no cell
+if { [llength $added] + [llength $resized] + [llength $moved] + $removed == 0 } {
+  puts "eco: the repair found no change that helps; no cell, net or wire changed"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# Place the new and resized cells, with every other cell locked
+set free [dict create]
+foreach inst [concat $added $resized $moved] {
+  dict set free [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets whose pins changed or moved, or whose wires the repair took off
+set touched [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]
+       || ([dict exists $wired $name] && [$net getWire] eq "NULL") } {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location orient
+    if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
+         && [$inst getOrient] eq $orient } {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Take the wires off the touched nets and route them again
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+set kept_wires [wire_signatures]
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if { [env_var_exists_and_non_empty OR_SEED] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Count the other nets that the router wired anew to make way
+set shifted {}
+set signatures [wire_signatures]
+dict for {name signature} $kept_wires {
+  if { ![dict exists $signatures $name] || [dict get $signatures $name] ne $signature } {
+    lappend shifted $name
+  }
+}
+
+# Count the router's violations
+set markers 0
+if { [file exists $drc_report] } {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if { [string match "violation type:*" $line] } {
+      incr markers
+    }
+  }
+  close $report
+}
+
+# Report the changes
+set buffers [llength [lsearch -all -regexp [lmap inst $added { [$inst getMaster] getName }] {^(BUF|HB)}]]
+set changes [open $::env(REPORTS_DIR)/5_4_eco_changes.rpt w]
+foreach inst $added {
+  puts $changes "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+  set master [lindex [dict get $before [$inst getName]] 0]
+  puts $changes "resized [$inst getName] $master [[$inst getMaster] getName]"
+}
+foreach inst $moved {
+  puts $changes "moved [$inst getName] [[$inst getMaster] getName]"
+}
+dict for {name net} $touched {
+  puts $changes "rerouted $name"
+}
+foreach name $shifted {
+  puts $changes "rewired $name"
+}
+close $changes
+puts [format "eco: %d cells resized, %d added (%d buffers), %d removed, %d moved by the repair" \
+  [llength $resized] [llength $added] $buffers $removed [llength $moved]]
+puts [format "eco: %d nets rerouted (%d wires taken off here, the rest new or unwired by the repair)" \
+  [dict size $touched] $unwired]
+puts [format "eco: %d other nets rewired by the router" [llength $shifted]]
+puts "eco: $markers router violations left"
+if { $markers > 0 || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "eco: the router left $markers violations or open nets, see $drc_report"
+}
+
+# Fill the rows again and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Take the figures of the new routing
+read_routed_parasitics $spef_file
+eco_figures after
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
