@@ -88,7 +88,7 @@ set bin_macros [list \
 
 set stage1_band 6.48
 set channel_width 10.8
-set table_channel 8.64
+set table_channel 12.096
 set capture_width [microns [[$ref getMaster] getWidth]]
 
 set ref_x [snap [expr { $margin + $stage1_band + $halo_x }]]
@@ -194,30 +194,34 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
   lappend bus_in "tx_in_valid\[$chain\]"
   lappend bus_out "tx_out_valid\[$chain\]"
 }
-set bus_from [expr { $margin + 2.16 }]
-set bus_to [expr { $core_top - 2.16 }]
+# Pins stand 1.152 um apart, 24 M4 and 18 M6 tracks, centred on the core.
+set bus_span [expr { [llength $bus_in] * 1.152 }]
+set bus_from [expr { $margin + ($core_height - $bus_span) / 2 }]
+set bus_to [expr { $bus_from + $bus_span }]
 place_edge $bus_in west {M4 M6} $bus_from $bus_to
 place_edge $bus_out east {M4 M6} $bus_from $bus_to
 
 # Place the observation input under the REF and OBS channel
 set obs_pins [port_bits obs_data* obs_bin* obs_valid]
 set channel_middle [expr { ([microns [$ref_box xMax]] + [microns [$obs_box xMin]]) / 2 }]
-set obs_span [expr { [llength $obs_pins] * 0.384 }]
+set obs_span [expr { [llength $obs_pins] * 0.24 }]
 place_edge $obs_pins south {M5} [expr { $channel_middle - $obs_span / 2 }] \
   [expr { $channel_middle + $obs_span / 2 }]
 
 # Place clocks, resets and scan near the middle of the north edge
-set middle [expr { $die_width / 2 }]
+# They start at RES's halo, since no row stands above the memories, and keep 12 M5
+# tracks apart, which puts the clocks within 8 um of the middle.
+set res_box [$res getBBox]
 set control_pins [concat [port_bits scan_in*] core_rst_n core_clk axi_clk axi_rst_n scan_en \
   [port_bits scan_out*]]
-set control_span [expr { [llength $control_pins] * 0.768 }]
-place_edge $control_pins north {M5} [expr { $middle - $control_span / 2 }] \
-  [expr { $middle + $control_span / 2 }]
+set control_from [expr { [microns [$res_box xMax]] + $halo_x }]
+set control_to [expr { $control_from + [llength $control_pins] * 0.576 }]
+place_edge $control_pins north {M5} $control_from $control_to
 
-# Place the AXI slave in the north-east
+# Place the AXI slave in the north-east, 11 M5 tracks apart
 set axi_pins [concat [port_bits s_axi_*] irq]
-set axi_from [expr { $middle + $control_span / 2 + 4.32 }]
-place_edge $axi_pins north {M5} $axi_from [expr { $core_right - 2.16 }]
+set axi_from [expr { $control_to + 4.32 }]
+place_edge $axi_pins north {M5} $axi_from [expr { $axi_from + [llength $axi_pins] * 0.528 }]
 
 # Find the sample bus registers by their ports
 # Stage 1 is every register that a tx_in port feeds, stage 2 every register that
