@@ -61,6 +61,14 @@ proc port_register_pins { } {
   return [dict map {clock pins} $found { dict values $pins }]
 }
 
+# Clock repeaters in the threshold flavour of the tree's own buffers
+proc repeater_cell { } {
+  if { ![regexp {_([A-Z]+)$} [lindex $::env(CTS_BUF_LIST) 0] -> flavor] } {
+    error "repeater_cell: no flavour in CTS_BUF_LIST $::env(CTS_BUF_LIST)"
+  }
+  return BUFx16f_ASAP7_75t_$flavor
+}
+
 proc is_tree_buffer { inst } {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
@@ -248,16 +256,26 @@ proc hang_on_tree { name loads measured source target tolerance corner own_buffe
         lappend net_loads $iterm
       }
     }
-    if { $net in $own_nets || $driver eq "NULL" || ![llength [registers_below $net_loads 1]] } {
+    if { $net in $own_nets || ![llength [registers_below $net_loads 1]] } {
       continue
     }
-    lappend candidates [list [clock_arrival [sta_pin $driver] $corner] $net $driver]
+    if { $driver ne "NULL" } {
+      lappend candidates [list [clock_arrival [sta_pin $driver] $corner] $net $driver]
+      continue
+    }
+
+    # Take the clock port's own net last, where the tree's nets are all too late
+    set port [lindex [$net getBTerms] 0]
+    if { $port ne "" && [$port getIoType] eq "INPUT" } {
+      lappend candidates [list 0.0 $net $port]
+    }
   }
   set candidates [lsort -real -decreasing -index 0 $candidates]
 
   set load_pins [lmap load $loads { sta_pin $load }]
   set first_nets [lmap load $loads { $load getNet }]
   set to [centroid $loads]
+  set closest ""
   foreach candidate $candidates {
     lassign $candidate driver_arrival net driver
     if { $driver_arrival > $target } {
@@ -284,11 +302,14 @@ proc hang_on_tree { name loads measured source target tolerance corner own_buffe
       }
       set added {}
       foreach place $places {
-        lappend added [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $load_pins \
+        lappend added [insert_buffer -buffer_cell [repeater_cell] -load_pins $load_pins \
           -location $place -buffer_name ${name}_clock -net_name ${name}_clock]
       }
       estimate_parasitics -placement
       set arrival [mean_arrival $measured $corner]
+      if { $closest eq "" || $arrival < [lindex $closest 0] } {
+        set closest [list $arrival [$net getName] [llength $places]]
+      }
       if { $arrival <= $target + $tolerance } {
         lassign [delay_loads $name $loads $measured $target $tolerance $corner] arrival steps
         return [list $net $arrival [expr { $steps + [llength $added] }]]
@@ -297,6 +318,13 @@ proc hang_on_tree { name loads measured source target tolerance corner own_buffe
         drop_buffer [$block findInst [get_full_name $inst]]
       }
     }
+  }
+
+  # Report the nearest miss
+  if { $closest ne "" } {
+    lassign $closest arrival net_name buffers
+    puts [format "cts: %s reached %.1f ps at best, below %s with %d buffers, against a target of %.1f" \
+      $name $arrival $net_name $buffers $target]
   }
 
   # Put the loads back where they were

@@ -7,7 +7,10 @@
 # repair timing.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The tree's buffers are SLVT. Each LVT level took 30 to 36 ps at SS, and the
+# eight levels from the pin to a lane's flops gave 221 ps of insertion; SLVT
+# buffers gave 187 ps on the same placement, for 261 cells of the SLVT share.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 
 # Timing repair
 # The stock repair after the tree would time the ports against the ideal clock, so

@@ -62,8 +62,16 @@ foreach inst [$block getInsts] {
   set name [string map {. _} [$inst getName]]
   set hung [hang_on_tree $name $clock_pins [list [sta_pin [lindex $clock_pins 0]]] $core_root \
     $target 5 fast 1]
+
+  # Settle for 30 ps where the full lead is out of reach
+  # A macro far from the clock pins can lie too many repeaters away. Hold repair
+  # then covers the part of its registers' spread that 30 ps leaves.
   if { $hung eq "" } {
-    error "cts: no net of the core_clk tree clocks [$inst getName] 40 ps ahead of its registers"
+    set hung [hang_on_tree $name $clock_pins [list [sta_pin [lindex $clock_pins 0]]] $core_root \
+      [expr { $target + 5.0 }] 5 fast 1]
+  }
+  if { $hung eq "" } {
+    error "cts: no net of the core_clk tree clocks [$inst getName] 30 ps ahead of its registers"
   }
   lassign $hung parent arrival steps
   puts [format "cts: macro %s clocked at %.1f ps, %.1f ahead of %d registers, below %s, %d buffers" \
