@@ -31,6 +31,7 @@ package dpd_tests;
   localparam int CAPTURE_ERROR = 4;
   localparam logic [31:0] ALL_DONE_BITS = 32'h1E;
   localparam longint ITERATION_LIMIT = 6400;
+  localparam int CROSSING_CYCLES = 20;
 
   class dpd_test;
     virtual dpd_signals vif;
@@ -106,7 +107,7 @@ package dpd_tests;
     endtask
 
     task run(string test_name);
-      power_on_reset();
+      power_on_reset(test_name == "start");
       case (test_name)
         "workload": test_workload();
         "same_bin": test_same_bin();
@@ -528,6 +529,29 @@ package dpd_tests;
         vif.axi_rst_n = 1;
     endtask
 
+    // Drive point of the core_clk cycle count cycles ahead, a quarter period after its rising edge. The sample at
+    // the falling edge of that cycle then sees the new input, also in the second core_clk cycle of an axi_clk cycle.
+    task wait_core_cycles(int count);
+      if (count > 0) begin
+        repeat (count)
+          @(posedge vif.core_clk);
+        #(period_ns / 4.0);
+      end
+    endtask
+
+    // Hold a reset for its minimum length, 8 core_clk and so 4 axi_clk periods
+    task pulse_minimum(bit core);
+      if (core)
+        vif.core_rst_n = 0;
+      else
+        vif.axi_rst_n = 0;
+      #(8.0 * period_ns);
+      if (core)
+        vif.core_rst_n = 1;
+      else
+        vif.axi_rst_n = 1;
+    endtask
+
     // Core reset clears every register of the map
     task core_reset_state();
       irq_enable_shadow = 0;
@@ -549,7 +573,9 @@ package dpd_tests;
         expect_register(TAP_BASE + 16'(4 * k), model.tap_word[k], $sformatf("TAP[%0d]", k));
     endtask
 
-    task power_on_reset();
+    // Both resets from time zero. The minimum form releases them after exactly 8 core_clk and 4 axi_clk rising
+    // edges, the shortest reset that the interface allows.
+    task power_on_reset(bit minimum);
       logic [31:0] info;
       vif.core_rst_n = 0;
       vif.axi_rst_n = 0;
@@ -558,8 +584,17 @@ package dpd_tests;
       wait_cycles(4);
       source.checking = 1;
       master.checking = 1;
-      wait_cycles(12);
-      release_resets(1, 1);
+      if (minimum) begin
+        wait_cycles(4);
+        #(period_ns / 4.0);
+        note("both resets released after their minimum lengths");
+        vif.core_rst_n = 1;
+        vif.axi_rst_n = 1;
+      end
+      else begin
+        wait_cycles(12);
+        release_resets(1, 1);
+      end
       master.idle(2);
 
       read_register(INFO, info);
@@ -1155,14 +1190,15 @@ package dpd_tests;
       expect_register(address, expected, name);
     endtask
 
-    // Core reset asserted in each axi_clk cycle of a transfer into the core domain
+    // Core reset of minimum length asserted in each core_clk cycle of a transfer, from the cycle in which it is
+    // presented to a few cycles after its response
     task core_reset_sweep(bit is_write);
       int write_response;
       int read_response;
       logic [31:0] data;
       int outcome[4];
       outcome = '{0, 0, 0, 0};
-      for (int offset = 0; offset < 10; offset++) begin
+      for (int offset = 0; offset < CROSSING_CYCLES; offset++) begin
         int b;
         int n;
         logic [31:0] new_value;
@@ -1171,9 +1207,9 @@ package dpd_tests;
         n = (offset * 201) % SAMPLES;
         new_value = pack12(random_range(-2048, 2047), random_range(-2048, 2047));
         assert_cycle = -1;
+        master.wait_early();
         fork
           begin
-            master.wait_early();
             if (is_write)
               master.transfer(1, TABLE_BASE + 16'(4 * b), new_value, 4'hF, 0, 16'h0, write_response, read_response,
                               data);
@@ -1182,12 +1218,9 @@ package dpd_tests;
             outcome[is_write ? write_response : read_response]++;
           end
           begin
-            master.wait_early();
-            master.idle(offset);
+            wait_core_cycles(offset);
             assert_cycle = vif.cycle;
-            vif.core_rst_n = 0;
-            master.idle(4);
-            vif.core_rst_n = 1;
+            pulse_minimum(1);
           end
         join
         core_reset_state();
@@ -1230,12 +1263,13 @@ package dpd_tests;
       check_registers();
     endtask
 
-    // AXI reset in each early cycle of a TAP write, a TABLE read and a TABLE write: no response, then a clean slave
+    // AXI reset of minimum length in each core_clk cycle of a TAP write, a TABLE read and a TABLE write: no
+    // response, then a clean slave
     task axi_reset_sweep();
       int write_response;
       int read_response;
       logic [31:0] data;
-      for (int offset = 0; offset < 6; offset++) begin
+      for (int offset = 0; offset < CROSSING_CYCLES; offset++) begin
         for (int kind = 0; kind < 3; kind++) begin
           bit is_write;
           int b;
@@ -1244,10 +1278,11 @@ package dpd_tests;
           logic [31:0] value;
           logic [31:0] previous;
           is_write = kind != 1;
-          b = offset + 8 * kind;
+          b = offset + 32 * kind;
           address = kind == 0 ? TAP_BASE : TABLE_BASE + 16'(4 * b);
           value = pack12(random_range(-2048, 2047), random_range(-2048, 2047));
           previous = kind == 0 ? model.tap_word[0] : model.table_word[b];
+          master.wait_early();
           fork
             begin
               if (is_write)
@@ -1256,11 +1291,8 @@ package dpd_tests;
                 master.transfer(0, 16'h0, 32'h0, 4'h0, 1, address, write_response, read_response, data);
             end
             begin
-              master.wait_early();
-              master.idle(offset);
-              vif.axi_rst_n = 0;
-              master.idle(4);
-              vif.axi_rst_n = 1;
+              wait_core_cycles(offset);
+              pulse_minimum(0);
             end
           join
           response = is_write ? write_response : read_response;
@@ -1445,6 +1477,14 @@ package dpd_tests;
         end
       join
       core_reset_state();
+      check_registers();
+
+      // Writes presented in the first cycle after each reset ends
+      reset_pulse(0, 1, 4);
+      set_irq_enable(32'h6);
+      expect_register(IRQ_ENABLE, 32'h6, "IRQ_ENABLE written in the first cycle after an AXI reset");
+      reset_pulse(1, 0, 4);
+      write_capture_config(2, 77);
       check_registers();
 
       // Inputs are ignored while the core reset is held
