@@ -61,12 +61,14 @@ proc port_register_pins { } {
   return [dict map {clock pins} $found { dict values $pins }]
 }
 
-# Clock repeaters in the threshold flavour of the tree's own buffers
-proc repeater_cell { } {
+# Clock cells in the threshold flavour of the tree's own buffers
+# A macro's lead and the match of the two trees are tuned at the fast corner. Cells
+# of another flavour in those paths would scale otherwise than the tree at SS.
+proc tree_cell { base } {
   if { ![regexp {_([A-Z]+)$} [lindex $::env(CTS_BUF_LIST) 0] -> flavor] } {
-    error "repeater_cell: no flavour in CTS_BUF_LIST $::env(CTS_BUF_LIST)"
+    error "tree_cell: no flavour in CTS_BUF_LIST $::env(CTS_BUF_LIST)"
   }
-  return BUFx16f_ASAP7_75t_$flavor
+  return ${base}_ASAP7_75t_$flavor
 }
 
 proc is_tree_buffer { inst } {
@@ -209,7 +211,7 @@ proc delay_loads { name loads measured target tolerance corner } {
   set steps 0
   while { $arrival < $target - $tolerance && $steps < 8 } {
     set best ""
-    foreach cell {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+    foreach cell [lmap base {BUFx16f BUFx8 BUFx4f BUFx2} { tree_cell $base }] {
       set step [insert_buffer -buffer_cell $cell -load_pins $load_pins -location [centroid $loads] \
         -buffer_name ${name}_delay -net_name ${name}_delay]
       estimate_parasitics -placement
@@ -302,7 +304,7 @@ proc hang_on_tree { name loads measured source target tolerance corner own_buffe
       }
       set added {}
       foreach place $places {
-        lappend added [insert_buffer -buffer_cell [repeater_cell] -load_pins $load_pins \
+        lappend added [insert_buffer -buffer_cell [tree_cell BUFx16f] -load_pins $load_pins \
           -location $place -buffer_name ${name}_clock -net_name ${name}_clock]
       }
       estimate_parasitics -placement

@@ -86,7 +86,7 @@ set axi_pins [register_clock_pins axi_clk]
 set axi_mean [mean_arrival $axi_pins fast]
 set axi_top [lindex [tree_nets $axi_root] 1]
 while { $core_mean - $axi_mean > 5 } {
-  set step [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$axi_top getName]] \
+  set step [insert_buffer -buffer_cell [tree_cell BUFx12f] -net [get_nets [$axi_top getName]] \
     -location [location_of [net_driver $axi_top]] -buffer_name axi_clk_delay -net_name axi_clk_delay]
   estimate_parasitics -placement
   set next [mean_arrival $axi_pins fast]
@@ -106,7 +106,7 @@ foreach clock {core_clk axi_clk} {
     set net [[$block findITerm [get_full_name $pin]] getNet]
     set driver [net_driver $net]
     if { $driver eq "NULL" || ![is_tree_buffer [$driver getInst]] } {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] \
+      insert_buffer -buffer_cell [tree_cell BUFx4f] -net [get_nets [$net getName]] \
         -buffer_name [$net getName]_tree -net_name [$net getName]_tree
       puts "cts: [$net getName] of $clock given a buffer"
     }

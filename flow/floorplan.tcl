@@ -86,6 +86,8 @@ set bin_macros [list \
   [find_macro fakeregfile_128x64 *u_bin*u_xim*] \
   [find_macro fakeregfile_128x64 *u_bin*u_energy*]]
 
+# Channel widths
+# The table channel holds the RES and TABLE pin bands of 5.4 um side by side.
 set stage1_band 6.48
 set channel_width 10.8
 set table_channel 12.096
