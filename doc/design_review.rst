@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by readers who had no part in it, each working concrete cases through
 it. Every fault below was shown with a failing case. The plan was changed as the fix column says, and the last
 column names the test or run that covers the fault. R1 to R11 come from the first review of the plan, S1 to S5 from
-a second one.
+a second one, and F1 to F10 from a review of the floorplan at the 53% outline, whose reader had only the
+requirements and the specification's floorplan section.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +108,63 @@ a second one.
      - medium
      - ``CAPTURE`` copies ``CHAIN`` and ``ALIGN`` when it starts. Later writes apply to the next capture
      - bench run ``test=axi`` (configuration written during a capture)
+   * - F1
+     - The die (31,329 um²) lies one grid step under the 31,400 um² limit. The script sizes the core from the
+       netlist, so 36 um² more of standard cells (4,477 um²) would widen the core by 0.432 um and the die to
+       31,404 um²
+     - high
+     - The RTL is frozen, and the specification states the standard-cell area that keeps both 53% and the die
+       limit (4,439 to 4,477 um²). The floorplan prints the die area it derives
+     - ``make signoff`` (goal ``die_area_um2``) in ``signoff_outline_53``
+   * - F2
+     - 1.3:1 cannot hold with 53% and upright memories, and the memory LEF allows R90
+     - medium
+     - No change. The memories stand upright as case S3 decided, because their devices must keep the die's
+       orientation. The area is held and the aspect ratio is a listed miss
+     - own check ``aspect_ratio`` (listed in ``signoff/pending``)
+   * - F3
+     - The M6 straps keep a 2.7 um pitch that the bus pins do not follow, so about 30 of the 132 bits meet a strap
+       over the memories, where M6 is the only horizontal layer
+     - medium
+     - No change to the grid. Those bits jog to the nearest free M6 track over the memories, which the
+       specification now says. The bus has more than 400 ps of slack
+     - routed layout with no router marker, and the sample bus paths in sign-off timing (``signoff_outline_53``)
+   * - F4
+     - The IR-drop limit is not shared between the block and the chip, although their drops add
+     - medium
+     - The integration notes state the block's measured drop as its share of the 3% and what remains for the
+       chip's grid
+     - sign-off ``ir`` in ``signoff_outline_53``
+   * - F5
+     - The RES and TABLE pin bands overlapped by 1.76 um in a 9.04 um table channel
+     - medium
+     - TABLE moved 3.456 um east, to a 12.1 um channel with bands that do not overlap
+     - ``floorplan_outline_53`` and the floorplan check in CI
+   * - F6
+     - 40 south pins 0.384 um apart spanned 15 um, wider than the 11.2 um capture channel, so ten lay under REF,
+       OBS or their halos
+     - low
+     - The south pins stand 0.24 um apart (5 M5 tracks) and span 9.6 um inside the channel
+     - the floorplan check in CI (pin sides) and the routed layout
+   * - F7
+     - 15 of the 37 north control pins lay over RES, where no row stands above the memories
+     - low
+     - The control pins start at RES's halo, 0.576 um apart, and the clocks stay 7.1 um from the die's middle
+     - the floorplan check in CI (clocks near the middle)
+   * - F8
+     - The pin pitches were not whole tracks (1.24 um is 25.8 M4 tracks), and the specification quoted spans that
+       the script did not give
+     - low
+     - Every pitch is a whole number of tracks (bus 1.152 um, south 0.24 um, north 0.576 and 0.528 um), and the
+       specification quotes the placed pins in die coordinates
+     - the placed DEF of ``signoff_outline_53``
+   * - F9
+     - The bin regfiles stand 7.44 um apart, not the 6.48 um that the specification gave
+     - low
+     - The specification gives 7.44 um
+     - the placed DEF
+   * - F10
+     - The specification mixed the core height with the core's top edge in die coordinates
+     - low
+     - Heights are quoted in die coordinates
+     - the specification

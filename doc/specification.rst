@@ -254,10 +254,17 @@ Clock trees
 
 ``core_clk`` and ``axi_clk`` enter on the north edge near the middle. The two trees are built to the same
 insertion delay, so that the paths between the clocks see no skew from the block itself, and the registers at
-the ports stay within 30 ps of their clock's mean arrival. The memories are taken off the clock before the tree
-is built and hung back on the ungated ``core_clk`` tree afterwards, each through repeaters to a buffer of its
-own beside its pins, tuned until it leads the registers that feed it by about 40 ps at the fast corner. The
-tree wires are estimated on M5, where most of them run.
+the ports stay within 30 ps of their clock's mean arrival. The tree's buffers are SLVT, because each LVT level
+took 30 to 36 ps at SS and the deepest branch, through the replay unit's clock gate to the lanes, has eight
+levels. Every cell that the clock hooks add is of the same flavour, so that delays tuned at FF keep their
+proportions at SS.
+
+The memories are taken off the clock before the tree is built and hung back on the ungated ``core_clk`` tree
+afterwards, each through repeaters to a buffer of its own beside its pins, tuned until it leads the registers
+that feed it by about 40 ps at the fast corner. Where no tree net is early enough, the repeaters start from the
+clock pin's own net. A memory that still cannot reach 40 ps takes the nearest lead of 30 ps or more, which covers
+the 25 ps that hold needs, and hold repair covers the rest of its registers' spread. BIN_XRE, at the bottom of
+the stack at the east edge, is the one such memory. The tree wires are estimated on M5, where most of them run.
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +272,15 @@ tree wires are estimated on M5, where most of them run.
    * - Figure
      - Routed layout
    * - Insertion delay, ``core_clk`` and ``axi_clk``, SS
-     - 228.3 and 227.8 ps
+     - 190.1 and 190.1 ps
    * - Insertion delay, ``core_clk`` and ``axi_clk``, FF
-     - 138.2 and 137.8 ps
+     - 121.9 and 124.6 ps
    * - Port registers, largest distance from the mean
-     - 10.6 ps
+     - 8.4 ps
    * - Memory clock lead over the registers that feed it, FF
-     - 33.0 to 39.4 ps
-   * - Hold slack at the memory inputs, FF
-     - +30 to +34 ps, with no hold buffer at the pins
+     - 34.6 to 46.7 ps
+   * - Memory clock lead over the registers that feed it, SS
+     - 36.3 to 71.5 ps
 
 These figures are estimates, because they rest on the memories' typical-only timing.
 
@@ -284,7 +291,8 @@ The grid runs from the M1 and M2 rails through M5 and M6 straps to M7 straps, wh
 M8 and M9 belong to the chip. The static drop on each rail must stay within 3% of 0.63 V, which is 18.9 mV, at the
 slow corner. The drop counts from the block's M7 pins, fed where the chip's M8 straps cross them, so the chip
 must hold its own drop at those points within its share of the chip's budget, since the drops of the two levels
-add. Each 2048x39 macro counts 3 mW and each 128x64 macro 1.5 mW, 15 mW for the seven.
+add. The block takes 1% of the supply, 6.3 mV, as its share, and the chip's grid keeps the other 2%. Each 2048x39
+macro counts 3 mW and each 128x64 macro 1.5 mW, 15 mW for the seven.
 
 Pipelines and iteration time
 ----------------------------
@@ -379,14 +387,18 @@ differs slightly from the block's count. Of the block's cells, 20% are LVT, 72% 
 Floorplan
 ---------
 
-The floorplan script measures the standard-cell area S of the netlist that it reads, 4,435 um² in the placed
-run against 4,301 um² in the synthesis report (the difference was not traced), and the seven macros take
-11,365 um². At 53% the core would need (S + 11,365) / 0.53 = 29,811 um², and a 1.3:1 core of that area would be
-151.4 um high. The 2048x39
-memories stand upright, 166.6 um high, because their devices must keep the die's orientation. With a 1.08 um halo
-and 20 rows of routing and tap space above them the core must be at least 173.1 um high. The core keeps its
-1.3:1 shape at that height, because the chip's floorplan and the edge assignment of the ports depend on it, and
-the utilization falls instead.
+Outline
+~~~~~~~
+
+The outline follows from 53% starting utilization, standard cells and macros over the core at the floorplan. The
+floorplan script measures both in the netlist that it reads: 4,441 um² of standard cells in the synthesized
+netlist and 11,365 um² for the seven macros, so the core needs (4,441 + 11,365) / 0.53 = 29,823 um².
+
+The 2048x39 memories stand upright, because their devices must keep the die's orientation, and they are 166.6 um
+tall. They sit on the south edge of the core with a 1.08 um halo above them, so the core is 167.68 um tall at
+least, 167.94 um in whole 0.27 um rows. No band is kept above the memories, because nothing that the block places
+needs one: the north pins reach the logic on M5 and M6 over the halo. The width is the area over that height,
+rounded down to the 0.432 um placement grid so that the utilization stays at 53% or above.
 
 .. list-table::
    :header-rows: 1
@@ -394,32 +406,135 @@ the utilization falls instead.
    * - Figure
      - Value
    * - Core
-     - 225.504 x 173.340 um (aspect 1.30, long side west to east)
+     - 177.552 x 167.940 um, 29,818 um², from (2.16, 2.16)
    * - Die
-     - 229.824 x 177.660 um, the core plus 2.16 um on every side
+     - 181.872 x 172.260 um, 31,329 um², the core plus 2.16 um on every side
    * - Utilization at the floorplan
-     - 40.4% (cells, taps and macros over the core), against the 53% planned
+     - 53.0%
+   * - Aspect ratio
+     - 1.057, long side west to east
+
+The die stays within the limit of 31,400 um² while the standard cells that the floorplan measures stay under
+4,477 um². At that area the width would step to 177.984 um and the die to 31,404 um². The RTL is frozen, so the
+figure holds, and the floorplan prints the die area that it derives.
+
+The requirements ask for about 1.3:1 at 53%. A 1.3:1 core of 29,823 um² would be 151.5 um tall, lower than one
+memory, so the two cannot hold together with upright memories at this size. The area is kept, because the chip
+pays for it, and the aspect ratio is a listed miss of the block. Its figure comes from the own outline check of
+the routed layout.
+
+Placement
+~~~~~~~~~
+
+The units are placed west to east in the order of the data flow, with x given from the die's west edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
+     - x (um)
      - Contents
-   * - West edge
+   * - West band
+     - 2.16 to 8.86
      - stage 1 of the sample bus, each group of 16 pins with its registers beside it
-   * - West part
-     - REF, OBS and RES upright on the south core edge. REF and OBS face each other across a 10.8 um pin
-       channel, and RES's pins face east towards TABLE and the table unit
-   * - Middle band
-     - TABLE, the lanes, the adder tree and the bin accumulation unit with its three register files, whose pins
-       face west
-   * - North-east
-     - the AXI slave and the register file, near the north pins
-   * - East edge
+   * - REF
+     - 9.936 to 30.266
+     - mirrored, pins facing east
+   * - Capture channel
+     - 31.35 to 42.55
+     - REF and OBS pin cells in bands of 5.4 um on either side, the capture and replay logic, the observation
+       input below it
+   * - OBS and RES
+     - 43.632 to 63.962 and 66.528 to 86.858
+     - back to back, OBS's pins facing west and RES's pins facing east
+   * - Table channel
+     - 87.94 to 100.44
+     - RES and TABLE pin cells in bands of 5.4 um that do not overlap, ``table_apply``
+   * - TABLE
+     - 101.52 to 118.24, y 75.6 to 97.2
+     - pins facing west towards RES
+   * - Middle
+     - 101 to 157
+     - the lanes, the adder tree, the sequencer, the register file and the AXI slave, placed by timing
+   * - Bin channel
+     - 157.25 to 162.65
+     - ``bin_accumulate``'s pin cells and loop beside the register files
+   * - BIN_XRE, BIN_XIM, BIN_EN
+     - 163.728 to 172.088, y from 30.24, 71.28 and 112.32
+     - stacked with 7.44 um between them, pins facing west
+   * - East band
+     - 173.232 to 179.712
      - stage 2 of the sample bus at the same heights as stage 1
 
 Every macro stands on the 0.432 um placement grid with a hard placement blockage over it and its halo. The cells
 of each macro's pin nets are held in a 5.4 um band on its pin side, which keeps the lanes out of the pin
-channels. The sample bus pins go bit position first on both edges (bit k of every chain, then bit k + 1), so that
-every bit crosses the block at one height. The bus needs about 5% of the M6 tracks, and no routing blockage
-reserves them. Signals route on M1 to M7.
+channels and leaves the rest of each channel to routing and hold buffers. The placement regions are dropped
+before the clock tree, so that clock buffers can stand in the bands.
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+Pin positions are given in die coordinates, from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placing
+   * - West
+     - ``tx_in_data``, ``tx_in_valid`` (132)
+     - M4 and M6 in turn, 1.152 um apart (24 M4 and 18 M6 tracks) at y = 10.674 to 161.586 um, centred on the
+       core, bit position first (bit k of every chain, then bit k + 1), the valids last
+   * - East
+     - ``tx_out_data``, ``tx_out_valid`` (132)
+     - the same heights and order as the west edge
+   * - South
+     - ``obs_data``, ``obs_bin``, ``obs_valid`` (40)
+     - M5, 0.24 um apart (5 tracks), at x = 32.27 to 41.63 um under the capture channel
+   * - North
+     - ``scan_in``, ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``, ``scan_en``, ``scan_out`` (37)
+     - M5, 0.576 um apart (12 tracks), at x = 88.23 to 108.96 um, east of RES's halo because no row stands above
+       the memories. ``core_clk`` is at x = 98.02 um and ``axi_clk`` at 98.59 um, 7.1 um east of the die's middle
+   * - North
+     - ``s_axi_*`` and ``irq`` (115)
+     - M5, 0.528 um apart (11 tracks), at x = 113.83 to 174.03 um
+
+The macros block M1 to M4, so every signal that crosses a memory runs on M5 to M7. Over REF, OBS and RES the
+sample bus runs west to east on M6, the only horizontal layer there. Along the memories' 166.6 um the M6 pitch of
+0.064 um gives 2,603 tracks, of which the M6 supply straps (two of 0.288 um in every 2.7 um) take about 30%. That
+leaves about 1,800 tracks, and the bus needs 132 of them. Every bus bit keeps one height from edge to edge, so no
+track is reserved for it. The pins stand on whole tracks, but the M6 straps keep their own 2.7 um pitch, so about
+a quarter of the bits meet a strap over the memories and jog to the nearest free M6 track there. The memories'
+pins are on M4 on their pin edge, and the channels' vertical wiring runs on M3 and M5.
+
+Clock entry
+~~~~~~~~~~~
+
+``core_clk`` and ``axi_clk`` enter in the middle of the north edge, between RES and the logic. The memories'
+clock buffers are hung on the ``core_clk`` tree after it is built (see Clock trees), and the three register
+files at the east edge are reached by repeaters from the tree or, where no tree net is early enough, from the
+clock pin's own net.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails on every row, 0.018 um
+   * - M5
+     - 0.216 um, VDD and VSS every 2.7 um
+   * - M6
+     - 0.288 um, VDD and VSS every 2.7 um
+   * - M7
+     - 0.544 um, VDD and VSS every 5.4 um over the whole die height, the block's supply pins
+   * - over the macros
+     - M5 straps of 0.12 um every 2.16 um join the macros' M4 supply stripes to the M6 grid
+
+The 177.552 um core carries 33 M7 straps of each supply. The drop is judged with a feed point wherever a chip M8
+strap crosses an M7 pin, with the chip's straps 21.6 um apart along each pin, VDD's at 5.4 um from the die's south
+edge and VSS's at 16.2 um.
