@@ -27,13 +27,51 @@ Both resets are asynchronous and active low. Hold ``core_rst_n`` low for at leas
 synchronizers, one in each clock domain. The reset inputs are bounded by a maximum delay of 400 ps to their
 synchronizers and have no hold requirement.
 
+A core reset drops ``tx_out_valid``, ignores the sample bus and the observation input, ends any capture or
+command without a done bit, returns every register to its reset value and clears every bin's valid bit. The AXI
+slave takes no transfer during it and answers one that it had already taken with SLVERR. The memories keep their
+contents. An AXI reset alone leaves the core running, and a command in progress completes. The slave drops a
+transfer in progress without a response and holds its outputs and ``irq`` low. After either reset, the slave
+takes its first transfer once both resets have ended inside the block, so a request in the first cycle after a
+release waits.
+
 Ports
 -----
 
 The sample bus enters on the west edge and leaves on the east edge at the same heights, bit position first:
 bit k of every chain, then the next bit position, and the valids last. The observation input is on the south
 edge, and the AXI4-Lite slave, the interrupt, the clocks, the resets and the scan ports are on the north edge.
-Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with a 4 fF load.
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with a 4 fF load. Positions are in die
+coordinates from the south-west corner, and the LEF view gives each pin exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer and pitch
+     - Span
+   * - West
+     - ``tx_in_data[0]``, ``[32]``, ``[64]``, ``[96]``, ``[1]``, ... ``[127]``, then ``tx_in_valid[0]`` to ``[3]``
+     - M4 and M6 in turn, 1.152 um
+     - y = 10.67 to 161.62 um
+   * - East
+     - ``tx_out_data`` and ``tx_out_valid`` in the same order
+     - M4 and M6 in turn, 1.152 um
+     - the same heights as the west edge
+   * - South
+     - ``obs_data[0]`` to ``[31]``, ``obs_bin[0]`` to ``[6]``, ``obs_valid``
+     - M5, 0.24 um
+     - x = 32.27 to 41.63 um
+   * - North
+     - ``scan_in[0]`` to ``[15]``, ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``, ``scan_en``,
+       ``scan_out[0]`` to ``[15]``
+     - M5, 0.576 um
+     - x = 88.24 to 108.97 um (``core_clk`` at 98.03 um)
+   * - North
+     - ``s_axi_*`` in name order, then ``irq``
+     - M5, 0.528 um
+     - x = 113.83 to 174.01 um
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +97,45 @@ Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver, and every output with 
 
 The budgets count from the mean clock arrival at the block's registers, and every minimum is 0 ps.
 
+Outline
+-------
+
+The die is 181.872 x 172.260 um (31,329 um²), with the core 2.16 um inside it on every side. The block is
+long along the sample bus, west to east, but its aspect ratio is 1.057, not the 1.3:1 that was planned: the
+upright 2048x39 memories set the core's least height at 167.94 um, and 53% utilization then sets its width. The
+aspect ratio stands as a listed miss of the block. Signals route on M1 to M7, and M8 and M9 are free for the chip
+over the whole block.
+
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS. M8 and M9 are free for the chip over the whole block.
-The block keeps its static drop within 3% of the supply, measured from its M7 pins with feed points where the
-chip's M8 straps cross them. The chip must cross every M7 pin at least every 21.6 um, the pitch at which the
-block's grid was judged, and must hold its own drop at those points within the chip's share of the budget.
+The block's supply pins are its M7 straps, 33 of VDD and 33 of VSS, 0.544 um wide, every 5.4 um across the die
+and over its whole height. The drop is judged from feed points where the chip's M8 straps cross these pins, with
+the chip's straps 21.6 um apart along each pin. The chip must cross every M7 pin at least every 21.6 um.
 
-The memories are counted with 3 mW for each 2048x39 and 1.5 mW for each 128x64 macro. Their timing is typical
-only and carries a 10% derate at every corner, so every figure that depends on it is an estimate.
+The requirements allow 3% of the supply (18.9 mV at 0.63 V) for each rail, and the drops of the block and the
+chip add. The block takes 1% (6.3 mV) of that budget, and the chip's grid keeps 2% (12.6 mV) from its bumps to
+the M8 crossings over the block. At SS with the workload's activity the block drops 0.28% on VDD and 0.32% on VSS
+(2.0 mV), well inside its share (sign-off run ``signoff_outline_53``).
+
+The memories are counted with 3 mW for each 2048x39 and 1.5 mW for each 128x64 macro, 15 mW together. The block
+draws 23.9 mW at SS with the workload's activity.
+
+Scan
+----
+
+The block has 16 scan chains, all of scan flip-flops, stitched by location. Chain 0 holds the 87 ``axi_clk``
+flip-flops and chains 1 to 15 the ``core_clk`` flip-flops, 350 or 351 each. ``scan_in[c]`` and ``scan_out[c]``
+are the ends of chain c. The kit's scan flip-flop has only an inverted output, so the data inverts at every stage,
+and the polarity of each chain (an even or odd count of inversions) is printed by ``make scan-shift``. The reset
+synchronizers are not on the chains. To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz. The shift
+mode is timed at SS and FF with 2 ns of input and output budget at the scan ports. Capture cycles of a scan test
+are not a signed-off mode, and the block has no test pattern of its own.
+
+Memories
+--------
+
+The memory macros are the kit's abstracts. Their timing is typical only and carries a 10% derate at every corner,
+so every figure that depends on it is an estimate: the paths into and out of the memories, the bin loop's slack
+and the memories' clock lead. The GDS holds the memories as the kit's abstracts, and the real memories' layout
+must be merged into it before tape-out.
