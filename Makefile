@@ -186,7 +186,7 @@ scan-shift: $(SCAN_NETLIST)
 # Control outputs known after reset, in four-state runs of the RTL and the synthesized netlist
 XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_NETLIST ?= $(SYNTH_DIR)/dpd_adapt.v
-XCHECK_BENCH = tests/xcheck/tb_xcheck.sv
+XCHECK_BENCH = tests/cases/xcheck/tb_xcheck.sv
 MACRO_MODELS = $(wildcard sim/macros/*.v)
 MACRO_NAMES = $(basename $(notdir $(MACRO_MODELS)))
 

@@ -42,7 +42,7 @@ fi
 echo "scan_shift: compiling with $threads threads"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \
   --x-assign unique --top-module tb_scan_shift -j "$threads" -Mdir "$output/obj" -o tb_scan_shift \
-  "$output/cells.v" "${macro_models[@]}" "$netlist" tests/scan/tb_scan_shift.sv > "$output/build.log" 2>&1 \
+  "$output/cells.v" "${macro_models[@]}" "$netlist" tests/cases/scan/tb_scan_shift.sv > "$output/build.log" 2>&1 \
   || { tail -30 "$output/build.log"; echo "scan_shift: compile failed"; exit 1; }
 
 # Shift from a random start state
