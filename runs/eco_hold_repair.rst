@@ -55,7 +55,16 @@ The list of every change is written to ``reports/asap7/dpd_adapt/base/5_4_eco_ch
 folder (561 added, 26 resized, 1,035 rerouted and 3 rewired nets). The whole ``make route`` of that variant took
 1 minute 45 seconds on 4 threads.
 
-Not done on that variant: a sign-off run, the equivalence check of its netlist and the SLVT share. It was made to
-show the stage at work and is not kept. The stage makes one round; an end still under its margin afterwards is
+Sign-off's timing, electrical and clock checks (``--only slack,electrical,clocks``, with a scratch copy of the
+configuration that names the variant's files) passed on the repaired layout, with +20.5 ps of setup slack at SS
+and +8.6 ps of hold slack at FF::
+
+    PASS  electrical   13 of 13 items passed, 73 s
+    PASS  slack        42 of 42 items passed, 73 s
+    PASS  clocks       16 of 16 items passed, 218 s
+    figures: period_ns=0.8138 setup_slack_ns=0.020474 hold_slack_ns=0.008629
+
+Not done on that variant: the rest of sign-off, the equivalence check of its netlist and the SLVT share. It was
+made to show the stage at work and is not kept. The stage makes one round; an end still under its margin afterwards is
 printed and does not stop it, while a router violation or an open net does (seen once, with the router's passes
 cut to none, in a trial on the 1.3:1 layout).
