@@ -1,0 +1,151 @@
+Hand-off views
+==============
+
+``dpd_adapt`` goes to the chip as a hard block, with its seven memories inside. You receive it as GDS, a LEF
+abstract, a Liberty view for each of the corners SS, TT and FF, the routed netlist, a SPEF for each corner and
+the constraints of the functional and scan shift modes. Every view comes from the same routed layout, the one
+that the sign-off command checks, and the views are read back in a clean timing session before they are handed
+over. The conditions that the chip must meet are in the integration notes.
+
+Building the views
+------------------
+
+``make handoff`` writes the views of the routed layout into ``build/views/6_final/`` and gathers them in
+``build/handoff/``. It then runs ``make check-views`` on that folder, so the target fails when a view does not
+read back. ``make signoff`` ends with ``make handoff``. The views take under a minute and the read-back about
+two minutes. ``make views VIEWS_STAGE=3_place`` writes the same views of an earlier stage for a trial, with
+placement estimates in place of extracted wires.
+
+The final DEF is extracted first, by OpenROAD's extractor with the kit's rules and via resistances, which gives
+the same parasitics as sign-off's own extraction. The Liberty views, the reference register of the constraints
+and the SPEF files all take these parasitics. The router's own extractor is not used for the final views,
+because it put the port timing up to 11 ps away from sign-off's (run ``handoff_readback``).
+
+Each Liberty view is written in a session that loads only its own corner's cells, because a session with
+several corners gives the fast view the slow clock-to-output. The views are written from the functional
+constraints without their ``set_driving_cell`` line, so that no arc holds the delay of an input driver that
+the chip then adds again.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - File
+     - Contents and how it is made
+     - Corner
+     - Left out
+   * - ``dpd_adapt.gds``
+     - The layout flow's final GDS, copied unchanged: the routed block with the kit's standard cells merged in,
+       and pins and labels on M4 to M7. This is the file that sign-off checks.
+     - none
+     - The memories are the kit's abstracts only. Their cells (``fakeram7_2048x39``, ``fakeregfile_128x64``,
+       ``fakeram7_128x64``) are placed and named but empty, because the kit gives these macros as LEF and
+       Liberty alone. The chip's GDS merge must supply their layout by cell name. The layout has no metal fill.
+   * - ``dpd_adapt.lef``
+     - Abstract of the block, written from the routed database with ``write_abstract_lef
+       -bloat_occupied_layers``: the outline of the die, 456 signal pins at the edges the interface gives
+       them, VDD and VSS as the M7 straps over the full height, and obstructions over the
+       whole outline on M1 to M7 and the threshold-voltage layers.
+     - none
+     - Antenna data. Because M1 to M7 are blocked whole, the chip routes over the block on M8 and M9 only.
+   * - ``dpd_adapt_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the routed block (library ``dpd_adapt_<corner>``, cell ``dpd_adapt``), written with
+       ``write_timing_model`` from the routed database, that corner's cells and the extracted parasitics. It
+       holds the setup and hold of every input against its clock, a late and an early clock-to-output arc of
+       every output, the clock pins' insertion delay (``min_clock_tree_path``, ``max_clock_tree_path``) and the
+       pin capacitances. Times are in ps and tables run over slew and load.
+     - its own
+     - No path inside the block, no power, no function and no scan shift mode. The eight write data bits that
+       no register reads (``s_axi_wdata[15:12]``, ``s_axi_wdata[31:28]``) have no arc. The memories' timing
+       is their typical view with a 10% derate at every corner.
+   * - ``dpd_adapt.v``
+     - The routed netlist, written by ``write_verilog``, with the clock trees, the hold buffers and the 16
+       stitched scan chains.
+     - none
+     - Filler, tap and decap cells, and the supply connections. Use the GDS for LVS at the chip.
+   * - ``dpd_adapt_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of every routed signal net, extracted from the final DEF with the kit's rules
+       (``rcx_patterns.rules``) and the same as the sign-off command's.
+     - its own
+     - The kit has one set of extraction rules, so the three files are copies of one extraction. Supply nets
+       are left out.
+   * - ``dpd_adapt_func.sdc``, ``dpd_adapt_shift.sdc``
+     - The constraints of each mode as ``write_sdc`` resolves them on the routed layout, from
+       ``constraints/dpd_adapt_func.sdc`` and ``constraints/dpd_adapt_shift.sdc``. Each file stands alone and
+       sources nothing. The port budgets count from the register nearest the mean clock arrival, and that
+       register's clock pin is written out as the ``-reference_pin`` of every port delay.
+     - SS, where the reference register is picked
+     - Comments and grouping of the source files. The reference pins and the ``bin_loop`` group name the
+       block's own cells, so these files time the block with its netlist, not the chip with the Liberty view.
+
+Using the views at the chip
+---------------------------
+
+Read one corner's Liberty view with the chip's cells of that corner, in a session of its own.
+
+The setup and hold arcs already hold the block's own derates (5% on every delay, 10% on the memories), while
+the clock-to-output arcs hold none. Apply the chip's ``set_timing_derate -early`` and ``-late`` as usual, which
+scales the block's delay arcs, but do not give ``dpd_adapt`` a ``-cell_check`` derate. The read-back confirmed
+this split at SS and FF with the block's derates of 0.95 and 1.05 on the chip level.
+
+A Liberty pin has one lumped capacitance, so a driver at the chip sees the block's input net without its
+resistance. With a ``BUFx2_ASAP7_75t_R`` on every input, as the constraints assume, the view asks up to 8.7 ps
+more setup and 7.5 ps less hold at an ``obs_*`` pin than the routed block does (run ``handoff_readback``), and
+up to 3.5 ps at the other inputs. The setup side is pessimistic. For hold, keep 8 ps of extra margin at the
+block's inputs, or time those paths flat, with ``dpd_adapt.v`` read as a module of the chip and the corner's
+SPEF read with ``read_spef -path`` and the instance name.
+
+The clock pins' insertion delay in the view is that of the block's own trees, from each clock pin to its
+sinks. Balance the chip's tree against it, and keep the two clock pins within 20 ps of each other, as the
+integration notes require.
+
+Read-back
+---------
+
+``make check-views`` reads each view once in clean OpenROAD sessions and prints a PASS or FAIL line for each
+step and for the whole. It exits with an error on any miss, and a missing view or an unreadable table
+is a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What must hold
+   * - Netlist, at SS, FF and TT
+     - It links with the kit's LEF and Liberty files and the memory views, every cell has a timing model, and
+       each of the 16 ``scan_out`` pins is driven by a chain, not a tie cell.
+   * - SPEF of each corner
+     - It reads onto the netlist without a warning.
+   * - SDC of each mode
+     - It sources no other file, reads without a warning (a missing clock or object warns) and defines
+       ``core_clk`` and ``axi_clk``.
+   * - LEF
+     - It reads without a warning. Its pins are exactly the netlist's ports, with their directions. Every
+       signal pin touches its edge (``tx_in_*`` west, ``tx_out_*`` east, ``obs_*`` south, the rest north) on a
+       routing layer that runs across that edge, VDD and VSS are on M7 only, and M1 to M7, and no other
+       routing layer, are blocked over the whole outline.
+   * - Liberty of each corner
+     - It reads without a warning, and a chip level that holds only the block links it with the LEF macro.
+   * - Port timing at SS and FF
+     - For every ``tx_in_*``, ``obs_*``, ``s_axi_*`` input and every ``tx_out_*``, ``s_axi_*`` output and
+       ``irq``, the view's setup and hold, or its late and early clock-to-output time, for each edge, is
+       within 2 ps of the routed netlist's.
+
+The port timing is taken the same way on both sides. Every compared port gets a zero delay from its clock and
+no uncertainty, and the clocks, output loads and derates are those of the functional constraints. The routed
+block is the netlist with the corner's SPEF and the functional constraints. The chip level holds the Liberty
+cell. Both sides drive their pins ideally, as the views were written. A port that the netlist leaves
+unconnected must have no arc in the view.
+
+The tolerance of 2 ps is above what the router's timer, which writes the views, and OpenROAD's timer, which
+reads them back, differ by in delay calculation and table interpolation (1.2 ps at most in run
+``handoff_readback``). It is well below the 6 ps that the clock port's driver, counted twice, would add at FF.
+The read-back repeats the comparison with the input drivers of the constraints and prints those differences
+without judging them, for the reason given above.
+
+The read-back does not open the GDS, does not compare the TT view's timing, and does not compare the timing of
+the scan shift mode, for which no Liberty view is written. It checks that each SDC reads, not that each of its
+values equals the source constraints'.
