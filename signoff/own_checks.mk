@@ -5,7 +5,7 @@ CONFIG ?= signoff/dpd_adapt.toml
 FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/dpd_adapt/base
 OWN_THREADS ?= 4
 
-.PHONY: own-checks check-slvt check-utilization check-bin-loop check-clock-lead views handoff \
+.PHONY: own-checks check-slvt check-aspect check-utilization check-bin-loop check-clock-lead views handoff check-views \
 	signoff-run record-excerpts
 
 # Flow settings
@@ -29,19 +29,24 @@ $(OWN_VARS): flow/config.mk
 OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/dpd_adapt/parasitics
 CLOCK_CORNERS ?= FF SS
-OWN_LOGS = $(addprefix $(OWN_CHECKS)/,slvt_share.log utilization.log bin_loop.log \
+OWN_LOGS = $(addprefix $(OWN_CHECKS)/,slvt_share.log aspect.log utilization.log bin_loop.log \
 	$(foreach corner,$(CLOCK_CORNERS),clock_lead_$(corner).log))
 OWN_ENV = . ./$(OWN_VARS) && export DEF_FILE=$(OWN_DEF) WORK_DIR=$(OWN_CHECKS)
 OPENROAD = openroad -threads $(OWN_THREADS) -no_init -exit
 SHOW_VERDICT = grep -E '^(FIGURE |PASS |FAIL |fail: |parasitics: |Error)'
 
-own-checks: check-slvt check-utilization check-bin-loop check-clock-lead
+own-checks: check-slvt check-aspect check-utilization check-bin-loop check-clock-lead
 
 check-slvt:
 	@mkdir -p $(OWN_CHECKS)
 	@echo "own check: SLVT share of $(OWN_DEF)"
 	@python3 scripts/check_slvt_share.py $(OWN_DEF) > $(OWN_CHECKS)/slvt_share.log 2>&1; status=$$?; \
 		$(SHOW_VERDICT) $(OWN_CHECKS)/slvt_share.log; exit $$status
+
+check-aspect: $(OWN_VARS)
+	@echo "own check: aspect ratio of $(OWN_DEF)"
+	@$(OWN_ENV) && $(OPENROAD) scripts/check_aspect.tcl > $(OWN_CHECKS)/aspect.log 2>&1; status=$$?; \
+		$(SHOW_VERDICT) $(OWN_CHECKS)/aspect.log; exit $$status
 
 check-utilization: $(OWN_VARS)
 	@echo "own check: utilization of $(OWN_DEF)"
@@ -63,8 +68,11 @@ check-clock-lead: $(OWN_VARS)
 
 # Hand-off views of a saved stage
 # Each Liberty view is written in a session of its own, with one corner loaded, from the functional SDC
-# without its set_driving_cell line. A routed stage also gives the SPEF of each corner. The views are written
-# afresh on every call, in seconds. Set VIEWS_STAGE=3_place to try them before routing.
+# without its set_driving_cell line. A stage with a DEF (the final one) is extracted by the open extractor
+# with the kit's rules, as sign-off does, and every view and the SPEF of each corner take those parasitics.
+# The kit has one set of rules, so the three SPEF files are copies. A stage without a DEF is extracted by the
+# router, or estimated before routing. The views are written afresh on every call, in under a minute. Set
+# VIEWS_STAGE=3_place to try them before routing.
 VIEWS_STAGE ?= 6_final
 VIEW_CORNERS = SS TT FF
 VIEW_ENV = . ./$(OWN_VARS) && export
@@ -77,18 +85,27 @@ define write_views
 	mkdir -p $(BUILD)/views/$(1)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/dpd_adapt_func.sdc > $(BUILD)/views/$(1)/dpd_adapt_func_views.sdc
 	! grep -q set_driving_cell $(BUILD)/views/$(1)/dpd_adapt_func_views.sdc
+	if [ -s $(FLOW_RESULTS)/$(1).def ]; then \
+		echo "views: extraction of $(1).def"; \
+		( $(VIEW_ENV) DEF_FILE=$(FLOW_RESULTS)/$(1).def SPEF_OUT=$(BUILD)/views/$(1)/dpd_adapt.spef && \
+		  $(OPENROAD) scripts/extract_views_spef.tcl ) > $(BUILD)/views/$(1)/extract.log 2>&1 \
+			|| { tail -20 $(BUILD)/views/$(1)/extract.log; exit 1; }; \
+	fi
+	spef=; if [ -s $(BUILD)/views/$(1)/dpd_adapt.spef ]; then spef=$(BUILD)/views/$(1)/dpd_adapt.spef; fi; \
 	for corner in $(VIEW_CORNERS); do \
 		echo "views: $(1) at $$corner"; \
-		( $(VIEW_ENV) CORNER=$$corner && $(PNR_RUN) scripts/write_timing_view.tcl ) \
+		( $(VIEW_ENV) CORNER=$$corner SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_timing_view.tcl ) \
 			> $(BUILD)/views/$(1)/timing_$$corner.log 2>&1 \
 			|| { tail -20 $(BUILD)/views/$(1)/timing_$$corner.log; exit 1; }; \
-	done
+		if [ -n "$$spef" ]; then cp $$spef $(BUILD)/views/$(1)/dpd_adapt_$$corner.spef; fi; \
+	done; \
 	for mode in func shift; do \
 		echo "views: $(1) constraints of $$mode"; \
-		( $(VIEW_ENV) MODE_SDC=constraints/dpd_adapt_$$mode.sdc SDC_OUT=$(BUILD)/views/$(1)/dpd_adapt_$$mode.sdc && \
-		  $(PNR_RUN) scripts/write_mode_sdc.tcl ) > $(BUILD)/views/$(1)/sdc_$$mode.log 2>&1 \
+		( $(VIEW_ENV) MODE_SDC=constraints/dpd_adapt_$$mode.sdc SDC_OUT=$(BUILD)/views/$(1)/dpd_adapt_$$mode.sdc \
+		  SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_mode_sdc.tcl ) > $(BUILD)/views/$(1)/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(BUILD)/views/$(1)/sdc_$$mode.log; exit 1; }; \
 	done
+	rm -f $(BUILD)/views/$(1)/dpd_adapt.spef
 	$(PNR_RUN) scripts/write_block_views.tcl > $(BUILD)/views/$(1)/block.log 2>&1 \
 		|| { tail -20 $(BUILD)/views/$(1)/block.log; exit 1; }
 	ls -l $(BUILD)/views/$(1)
@@ -120,6 +137,41 @@ handoff: $(OWN_VARS)
 		$(HANDOFF)/
 	cp $(FINAL_VIEWS)/dpd_adapt_func.sdc $(FINAL_VIEWS)/dpd_adapt_shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views CHECK_VIEWS_DIR=$(HANDOFF)
+
+# Read the views back
+# Each view is read once in a clean timing session. The netlist links with the kit, every SPEF and SDC reads
+# without a warning, and the LEF and each Liberty link as the only cell of a chip level. At SS and FF the
+# Liberty's port timing is compared with the routed netlist's, timed with that corner's SPEF and the
+# functional SDC, with the pins driven ideally as the views were written. The tolerance of 2 ps lies above
+# what the two timers' delay calculation and the view's table interpolation can differ by, and well below
+# the 6 ps that the clock port's driver, counted twice, adds at FF.
+CHECK_VIEWS_DIR ?= $(HANDOFF)
+READ_BACK = $(OWN_CHECKS)/read_back
+VIEWS_TOLERANCE_PS ?= 2
+SHOW_READ_BACK = grep -E '^(read-back: |compare: |FIGURE |PASS |FAIL |fail: |Error)'
+READ_BACK_ENV = $(VIEW_ENV) VIEWS_DIR=$(CHECK_VIEWS_DIR) WORK_DIR=$(READ_BACK) TOLERANCE_PS=$(VIEWS_TOLERANCE_PS)
+
+check-views: $(OWN_VARS)
+	@rm -rf $(READ_BACK)
+	@mkdir -p $(READ_BACK)
+	@status=0; \
+	for step in SS:func:1 FF:func:1 TT:func:0 TT:shift:0; do \
+		corner=$${step%%:*}; mode=$${step#*:}; mode=$${mode%:*}; measure=$${step##*:}; \
+		log=$(READ_BACK)/block_$${corner}_$$mode.log; \
+		( $(READ_BACK_ENV) CORNER=$$corner MODE=$$mode MEASURE=$$measure && \
+		  $(OPENROAD) scripts/read_back_block.tcl ) > $$log 2>&1 || status=1; \
+		$(SHOW_READ_BACK) $$log; \
+	done; \
+	for step in SS:1 FF:1 TT:0; do \
+		corner=$${step%:*}; measure=$${step#*:}; log=$(READ_BACK)/abstract_$$corner.log; \
+		( $(READ_BACK_ENV) CORNER=$$corner MEASURE=$$measure && \
+		  $(OPENROAD) scripts/read_back_abstract.tcl ) > $$log 2>&1 || status=1; \
+		$(SHOW_READ_BACK) $$log; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS views read-back of $(CHECK_VIEWS_DIR)"; \
+	else echo "FAIL views read-back of $(CHECK_VIEWS_DIR), logs in $(READ_BACK)"; fi; \
+	exit $$status
 
 # Whole sign-off run, then the own checks
 # The sign-off command writes build/signoff/dpd_adapt/, and its console output goes to build/own_checks/. The
@@ -136,9 +188,19 @@ signoff-run:
 # Excerpts of the last run for the README
 EXCERPTS ?= runs/signoff_excerpts.txt
 
+# The bin_loop group's worst path at SS comes from sign-off's own setup report.
+SIGNOFF_SETUP_SS = $(BUILD)/signoff/dpd_adapt/timing/func/SS/setup.rpt
+
 record-excerpts:
 	test -s $(OWN_CHECKS)/summary.txt
 	grep -q '^SIGNOFF ' $(OWN_CHECKS)/summary.txt
-	{ echo "Generated by 'make record-excerpts' from build/own_checks/summary.txt, which 'make signoff-run' writes."; \
-	  echo; cat $(OWN_CHECKS)/summary.txt; } > $(EXCERPTS)
+	grep -q '^Path Group: bin_loop' $(SIGNOFF_SETUP_SS)
+	{ echo "Generated by 'make record-excerpts' from build/own_checks/summary.txt, which 'make signoff-run' writes,"; \
+	  echo "and from sign-off's setup report of mode func at SS."; \
+	  echo; cat $(OWN_CHECKS)/summary.txt; echo; \
+	  echo "Worst bin_loop path, func, SS (sign-off's timing/func/SS/setup.rpt)"; \
+	  awk '/^Startpoint:/ { start = $$0 } /^Endpoint:/ { end = $$0 } /^Path Group:/ { group = $$3 } \
+		group == "bin_loop" && /slack/ { print start; print end; print "Path Group: bin_loop"; print; exit }' \
+		$(SIGNOFF_SETUP_SS); } > $(EXCERPTS)
+	grep -q 'slack' $(EXCERPTS)
 	@echo "wrote $(EXCERPTS)"
