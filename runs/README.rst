@@ -73,6 +73,38 @@ reports, macros included.
      - 0
      - 0
      - 16,817, 43%
+   * - ``floorplan_outline_53`` (53% outline, LVT tree)
+     - routed
+     - +24.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 16,850, 56.5%
+   * - ``cts_slvt_tree`` (SLVT tree on the same placement)
+     - routed
+     - +13.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 16,760, 56.2%
+   * - ``eco_hold_repair`` (repairs after the tree at a -30 ps hold margin, then the ECO stage)
+     - routed, ECO
+     - +15.2
+     - 0
+     - -19.1, then +8.7
+     - 0
+     - 0
+     - 16,730, 56.1%
+   * - ``signoff_outline_53`` (whole sign-off, first run, commit e6b93bd)
+     - sign-off failed: record, and the own memory clock check at SS
+     - +21.1
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 16,790, 56.3%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

@@ -104,5 +104,18 @@ The read-back does not open the GDS. Its memory cells were seen to be empty, and
 (229.824 x 177.660 um), in a separate look with KLayout. The TT view is read and linked but its timing is not
 compared, the clock pins' insertion delay in the views is not compared with the routed trees, and the scan
 shift mode has no Liberty view. The SDC files are checked to read, to source nothing and to define both clocks,
-not to carry the source constraints' values. All of this is one layout, the one before the 53% outline and the
-routed ECO, whose views have not been read back.
+not to carry the source constraints' values. The bad views were tried on the views of the earlier layout only.
+
+On the 53% outline
+------------------
+
+``make handoff`` was run again on the routed layout of the 53% outline (commit c398bb8's flow, the layout of run
+``signoff_outline_53``), and the read-back passed in 3 minutes::
+
+    PASS views read-back: 1652 port values at SS within 2.0 ps of the routed block (largest 1.69 ps)
+    PASS views read-back: 1652 port values at FF within 2.0 ps of the routed block (largest 0.65 ps)
+    PASS views read-back: LEF and Liberty at TT read and linked
+    PASS views read-back of build/handoff
+
+The LEF gives the new outline, 181.872 x 172.260 um, with 456 signal pins and the VDD and VSS straps on M7. With
+the ``BUFx2_ASAP7_75t_R`` drivers the largest difference, not judged, is 9.04 ps at SS and 8.23 ps at FF.
