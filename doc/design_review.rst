@@ -20,94 +20,105 @@ requirements and the specification's floorplan section.
      - With 6 lanes, pass 3 clears the accumulators that hold R[k] after pass 2, so firmware can read p but never R
      - high
      - Each lane copies its accumulator into a result register at the end of pass 2
-     - bench run ``test=workload`` checks R and p after every iteration
+     - bench run ``test=workload`` checks R and p after every iteration: passes on the RTL and on both netlists in
+       ``signoff_outline_53``
    * - R2
      - All 2,048 samples in bin 37, iterated twice: sample 0 of the second pass matches the stale bin of sample
        2,047 in the pipeline, the count wraps to 0 and the sums double
      - high
      - A valid bit in every stage of the bin pipeline, cleared by reset and at each table-pass start, qualifies
        every forwarding compare
-     - bench run ``test=same_bin`` (two iterations on one capture, first sample in bin 127)
+     - bench run ``test=same_bin`` (two iterations on one capture, first sample in bin 127): passes in
+       ``signoff_outline_53``
    * - R3
      - A second capture hits fewer bins than the first, and bins it never hit read back the first capture's sums
      - high
      - A valid bit per bin, cleared by core reset and at each table-pass start. A bin whose bit is clear reads 0
-     - bench run ``test=capture`` (two captures with different bin ranges, every bin read)
+     - bench run ``test=capture`` (two captures with different bin ranges, every bin read): passes in
+       ``signoff_outline_53``
    * - R4
      - From a random start the busy bit is 0, every clock gate is closed, and the synchronous reset never reaches
        the gated units
      - high
      - A gate's enable includes its domain's reset and firmware accesses to its unit. Firmware values live on the
        ungated clock, and the minimum reset length counts the gate's latch cycle
-     - bench run ``test=resets`` from a random start, and gate-level simulation in sign-off
+     - bench runs ``test=resets`` and ``test=start``, and gate-level simulation from three random starts and all
+       ones: 12 of 12 pass in ``signoff_outline_53``
    * - R5
      - The kit's macro Liberty adds 1.345 pJ a clock edge to the 3 mW and 1.5 mW that the requirements state
      - high
      - The build writes copies of the macro Liberty without internal and leakage power, and sign-off uses them
-     - whole sign-off run ``signoff_first_full``: 15.04 mW in the seven memories, the locked 3 mW and 1.5 mW each
+     - whole sign-off run ``signoff_outline_53``: 15.04 mW in the seven memories, the locked 3 mW and 1.5 mW each
    * - R6
      - Macro inputs miss 50 ps of hold against a 38 ps clock-to-output, and a 25 fF macro clock pin on a leaf net
        breaks the slew limit
      - medium
      - Each macro gets its own clock buffer and leads its flip-flops by a designed amount. Hold repair is budgeted
-     - whole sign-off run ``signoff_first_full``: hold +12.7 ps at FF, memory inputs +30 ps or more, clock slew 24.2 ps
+     - whole sign-off run ``signoff_outline_53``: hold +13.5 ps at FF, clock slew 22.3 ps, every memory clock
+       34.6 ps or more ahead of its registers at FF (own check)
    * - R7
      - Negating the imaginary part of -2048 to form a conjugate wraps back to -2048
      - medium
      - Conjugate products are formed as (ar·br + ai·bi) + j(ai·br - ar·bi), with no negated operand
-     - bench run ``test=same_bin`` with -2048 on every operand
+     - bench run ``test=same_bin`` with -2048 on every operand: passes in ``signoff_outline_53``
    * - R8
      - Unread address bits and constant response bits fail the structure check
      - medium
      - Unaligned addresses and partial strobes answer SLVERR, unmapped addresses DECERR, and the port has no
        protection signals
-     - bench run ``test=axi``, and the structure check of sign-off
+     - bench run ``test=axi`` and sign-off's structure check: both pass in ``signoff_outline_53``
    * - R9
      - IR drop would be judged at the typical corner while every target is at the slow corner
      - medium
      - Power and IR drop are computed at SS
-     - whole sign-off run ``signoff_first_full``: drop 0.33% at SS
+     - whole sign-off run ``signoff_outline_53``: drop 0.33% at SS
    * - R10
      - A FIGURE line for every iteration keeps only the last value, which can hide a slow first iteration
      - medium
      - Each run checks every iteration against 6,400 cycles and prints the figure once, with its largest count
-     - every bench run that iterates
+     - every bench run that iterates: largest 6,206 cycles, goal ``bench_max_iteration_cycles`` passes in
+       ``signoff_outline_53``
    * - R11
      - The size bar is twice the planned 52,000 cells
      - medium
      - No change. The figure is an estimate, and ``LANES`` is set from the first synthesis to come nearest it
-     - the synthesis report in the run records
+     - sign-off's size check: 30,891 logic cells against the corrected plan of 31,000 and the ceiling of 62,000
+       (``signoff_outline_53``)
    * - S1
      - One command ran all three passes while TABLE could not be written, so the table fit was always one
        iteration behind the filter fit and the alternating fit did not settle
      - high
      - ``TABLE_PASS`` and ``CORRELATE`` are separate commands. Firmware writes TABLE between them, and the two
        commands' active cycles together count against 6,400
-     - bench run ``test=workload`` (a new table for every iteration, cycles summed over both commands)
+     - bench run ``test=workload`` (a new table for every iteration, cycles summed over both commands): 6,206
+       cycles, passes in ``signoff_outline_53``
    * - S2
      - A sample four places behind a write of the same bin reads the macro at the edge of that write
      - high
      - The bin pipeline is specified edge by edge, with forwarding at distances 1 to 4, newest first. The macro
        models return X for a read of the address written at the same edge
-     - bench run ``test=same_bin`` with runs of every fourth and every fifth sample
+     - bench run ``test=same_bin`` with runs of every fourth and every fifth sample: passes in
+       ``signoff_outline_53``
    * - S3
      - The three 2048x39 macros were to be turned by 90 degrees, which turns their devices against the rest of the
        die
      - high
      - Macros stand upright (R0, R180, MX or MY only), and the core height is set above the macro height plus
        halos
-     - the floorplan check in CI (macro orientation)
+     - the floorplan check in CI (macro orientation): passes on the placed design of ``signoff_outline_53``
    * - S4
      - Paths between core_clk and axi_clk were signed off with no allowance for skew between the two clock pins
      - medium
      - The integration notes bound the pin-to-pin skew at 20 ps, and the constraints add 20 ps to the setup and
        hold uncertainty of every path between the clocks
-     - the timing constraints of both modes, and sign-off timing
+     - the timing constraints of both modes, and sign-off timing: setup and hold pass in both modes in
+       ``signoff_outline_53``
    * - S5
      - Writing the chain select during a capture could mix two chains into REF without an error
      - medium
      - ``CAPTURE`` copies ``CHAIN`` and ``ALIGN`` when it starts. Later writes apply to the next capture
-     - bench run ``test=axi`` (configuration written during a capture)
+     - bench runs ``test=axi`` and ``test=workload`` (configuration written during a capture): pass in
+       ``signoff_outline_53``
    * - F1
      - The die (31,329 um²) lies one grid step under the 31,400 um² limit. The script sizes the core from the
        netlist, so 36 um² more of standard cells (4,477 um²) would widen the core by 0.432 um and the die to
@@ -115,56 +126,56 @@ requirements and the specification's floorplan section.
      - high
      - The RTL is frozen, and the specification states the standard-cell area that keeps both 53% and the die
        limit (4,439 to 4,477 um²). The floorplan prints the die area it derives
-     - ``make signoff`` (goal ``die_area_um2``) in ``signoff_outline_53``
+     - goal ``die_area_um2`` in ``signoff_outline_53``: 31,329 um², passes
    * - F2
      - 1.3:1 cannot hold with 53% and upright memories, and the memory LEF allows R90
      - medium
      - No change. The memories stand upright as case S3 decided, because their devices must keep the die's
        orientation. The area is held and the aspect ratio is a listed miss
-     - own check ``aspect_ratio`` (listed in ``signoff/pending``)
+     - own check ``aspect_ratio``: 1.057, fails and is listed in ``signoff/pending``
    * - F3
      - The M6 straps keep a 2.7 um pitch that the bus pins do not follow, so about 30 of the 132 bits meet a strap
        over the memories, where M6 is the only horizontal layer
      - medium
      - No change to the grid. Those bits jog to the nearest free M6 track over the memories, which the
        specification now says. The bus has more than 400 ps of slack
-     - routed layout with no router marker, and the sample bus paths in sign-off timing (``signoff_outline_53``)
+     - ``signoff_outline_53``: no router marker, routing and drc pass, and the sample bus paths meet setup and hold
    * - F4
      - The IR-drop limit is not shared between the block and the chip, although their drops add
      - medium
      - The integration notes state the block's measured drop as its share of the 3% and what remains for the
        chip's grid
-     - sign-off ``ir`` in ``signoff_outline_53``
+     - sign-off ``ir`` in ``signoff_outline_53``: 0.33% (2.1 mV) on VSS, within the block's 1% share
    * - F5
      - The RES and TABLE pin bands overlapped by 1.76 um in a 9.04 um table channel
      - medium
      - TABLE moved 3.456 um east, to a 12.1 um channel with bands that do not overlap
-     - ``floorplan_outline_53`` and the floorplan check in CI
+     - the floorplan check in CI and the placed layout of ``signoff_outline_53``: the bands meet and do not overlap
    * - F6
      - 40 south pins 0.384 um apart spanned 15 um, wider than the 11.2 um capture channel, so ten lay under REF,
        OBS or their halos
      - low
      - The south pins stand 0.24 um apart (5 M5 tracks) and span 9.6 um inside the channel
-     - the floorplan check in CI (pin sides) and the routed layout
+     - the floorplan check in CI (pin sides): passes, and the 40 pins lie at x = 32.27 to 41.63 um
    * - F7
      - 15 of the 37 north control pins lay over RES, where no row stands above the memories
      - low
      - The control pins start at RES's halo, 0.576 um apart, and the clocks stay 7.1 um from the die's middle
-     - the floorplan check in CI (clocks near the middle)
+     - the floorplan check in CI (clocks near the middle): passes, ``core_clk`` at x = 98.03 um
    * - F8
      - The pin pitches were not whole tracks (1.24 um is 25.8 M4 tracks), and the specification quoted spans that
        the script did not give
      - low
      - Every pitch is a whole number of tracks (bus 1.152 um, south 0.24 um, north 0.576 and 0.528 um), and the
        specification quotes the placed pins in die coordinates
-     - the placed DEF of ``signoff_outline_53``
+     - the placed DEF of ``signoff_outline_53``: every pin on the pitch given
    * - F9
      - The bin regfiles stand 7.44 um apart, not the 6.48 um that the specification gave
      - low
      - The specification gives 7.44 um
-     - the placed DEF
+     - the placed DEF of ``signoff_outline_53``: 7.44 um
    * - F10
      - The specification mixed the core height with the core's top edge in die coordinates
      - low
      - Heights are quoted in die coordinates
-     - the specification
+     - the specification's floorplan section
