@@ -150,7 +150,7 @@ requirements and the specification's floorplan section.
      - The RES and TABLE pin bands overlapped by 1.76 um in a 9.04 um table channel
      - medium
      - TABLE moved 3.456 um east, to a 12.1 um channel with bands that do not overlap
-     - the floorplan check in CI and the placed layout of ``signoff_outline_53``: the bands meet and do not overlap
+     - the floorplan check in CI and the placed layout of ``signoff_outline_53``: the RES band ends at x = 93.34 um and the TABLE band starts at 95.04 um
    * - F6
      - 40 south pins 0.384 um apart spanned 15 um, wider than the 11.2 um capture channel, so ten lay under REF,
        OBS or their halos
