@@ -105,6 +105,14 @@ reports, macros included.
      - 0
      - 0
      - 16,790, 56.3%
+   * - ``signoff_outline_53`` (whole sign-off, second run, commit 21c4da0, recorded)
+     - signed off by the command
+     - +21.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 16,790, 56.3%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
