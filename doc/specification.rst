@@ -420,7 +420,7 @@ figure holds, and the floorplan prints the die area that it derives.
 
 The requirements ask for about 1.3:1 at 53%. A 1.3:1 core of 29,823 um² would be 151.5 um tall, lower than one
 memory, so the two cannot hold together with upright memories at this size. The area is kept, because the chip
-pays for it, and the aspect ratio is a listed miss of the block. Its figure comes from the own outline check of
+pays for it, and the aspect ratio is a listed miss of the block. Its figure comes from the own aspect-ratio check of
 the routed layout.
 
 Placement
