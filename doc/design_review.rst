@@ -55,7 +55,7 @@ requirements and the specification's floorplan section.
      - medium
      - Each macro gets its own clock buffer and leads its flip-flops by a designed amount. Hold repair is budgeted
      - whole sign-off run ``signoff_outline_53``: hold +13.5 ps at FF, clock slew 22.3 ps, every memory clock
-       34.6 ps or more ahead of its registers at FF (own check)
+       31.7 ps or more ahead of its registers at FF (own check, ``release_1_0``)
    * - R7
      - Negating the imaginary part of -2048 to form a conjugate wraps back to -2048
      - medium

@@ -272,17 +272,18 @@ the stack at the east edge, is the one such memory. The tree wires are estimated
    * - Figure
      - Routed layout
    * - Insertion delay, ``core_clk`` and ``axi_clk``, SS
-     - 190.1 and 190.1 ps
+     - 190.2 and 190.1 ps
    * - Insertion delay, ``core_clk`` and ``axi_clk``, FF
      - 121.9 and 124.6 ps
    * - Port registers, largest distance from the mean
-     - 8.4 ps
+     - 10.6 ps
    * - Memory clock lead over the registers that feed it, FF
-     - 34.6 to 46.7 ps
+     - 31.7 to 46.8 ps
    * - Memory clock lead over the registers that feed it, SS
-     - 36.3 to 71.5 ps
+     - 32.7 to 71.7 ps
 
-These figures are estimates, because they rest on the memories' typical-only timing.
+The figures come from the sign-off runs ``signoff_outline_53`` and ``release_1_0`` on sign-off's parasitics. They
+are estimates, because they rest on the memories' typical-only timing.
 
 Power grid and IR drop
 ----------------------

@@ -71,7 +71,7 @@ The test command is
 
 It runs the testbench with its coverage and mutants under the sign-off command, then synthesis, floorplan and
 placement, the floorplan and scan check on the placed design, equivalence of the placed netlist with the RTL,
-the early sign-off run on the placed DEF and the four-state check. It takes about five minutes on 15 cores.
+the early sign-off run on the placed DEF and the four-state check. It takes about three minutes on 15 cores.
 
 `make signoff` builds from the sources to GDS through the ECO stage, runs the whole sign-off command and the
 project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and memory clock
