@@ -14,8 +14,11 @@ Clocks
 - The two clock pins must be driven within 20 ps of each other at every corner. The block's constraints add
   that 20 ps to the setup and hold uncertainty of every path between the clocks, so a larger skew at the pins
   breaks those paths.
-- Both clocks enter on the north edge near the middle. The block's two trees are built to the same insertion
-  delay, which the Liberty views give as the clock pins' latency.
+- Both clocks enter on the north edge near the middle, ``core_clk`` at x = 98.03 um and ``axi_clk`` at
+  98.60 um. The block's two trees are built to the same insertion delay, which the Liberty views give as the
+  clock pins' latency: 190.2 and 190.1 ps at SS, 121.9 and 124.6 ps at FF (sign-off run ``signoff_outline_53``).
+  Balance the chip's clock tree to these figures so that the block's registers and the chip's meet the pins'
+  20 ps bound.
 - In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a
   signed-off mode of the block.
 
