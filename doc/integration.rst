@@ -17,8 +17,8 @@ Clocks
 - Both clocks enter on the north edge near the middle, ``core_clk`` at x = 98.03 um and ``axi_clk`` at
   98.60 um. The block's two trees are built to the same insertion delay, which the Liberty views give as the
   clock pins' latency: 190.2 and 190.1 ps at SS, 121.9 and 124.6 ps at FF (sign-off run ``signoff_outline_53``).
-  Balance the chip's clock tree to these figures so that the block's registers and the chip's meet the pins'
-  20 ps bound.
+  The port budgets count from the mean arrival at the block's registers, so the chip's tree must allow for this
+  insertion at the registers on the other side of each port.
 - In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a
   signed-off mode of the block.
 
