@@ -538,4 +538,6 @@ Power grid
 
 The 177.552 um core carries 33 M7 straps of each supply. The drop is judged with a feed point wherever a chip M8
 strap crosses an M7 pin, with the chip's straps 21.6 um apart along each pin, VDD's at 5.4 um from the die's south
-edge and VSS's at 16.2 um.
+edge and VSS's at 16.2 um. On the narrower core the logic draws the same power from a smaller area, and the drop
+at SS came to 0.29% on VDD and 0.33% on VSS (run ``signoff_outline_53``), against 0.33% on the 1.3:1 core. That
+is a third of the block's 1% share, so the straps and the feed pitch of the earlier grid were kept.
