@@ -113,6 +113,14 @@ reports, macros included.
      - 0
      - 0
      - 16,790, 56.3%
+   * - ``release_1_0`` (``make signoff`` and the release bars, commit 14c529d)
+     - signed off by the command, release bars passed
+     - +21.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 16,790, 56.3%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
