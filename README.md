@@ -12,6 +12,10 @@ The picture shows the routed block (177.6 x 167.9 um core, drawn by `make routed
 in the west, TABLE beside RES, the lanes and the bin accumulation in the middle, and the three bin register files
 at the east edge beside stage 2 of the sample bus.
 
+**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. The outline is a core of 177.552 x
+167.940 um and a die of 181.872 x 172.260 um (31,329 um², within the specification's 31,400 um²). A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Targets and results
 
 The sign-off figures come from the whole sign-off run `signoff_outline_53` on a clean checkout of commit
