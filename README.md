@@ -40,9 +40,9 @@ a clean checkout of commit 14c529d, which rebuilt the same layout and matched th
 | Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | `signoff_outline_53` |
 | Power at SS | | 23.9 mW, 15.0 mW of it in the memories | `signoff_outline_53` |
 | Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | `signoff_outline_53` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff_outline_53` |
+| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | `signoff_outline_53` |
 | DRC, LVS | no error beyond a stock block's | pass | `signoff_outline_53` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_outline_53` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | `signoff_outline_53`, `release_1_0` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
 is an estimate.
