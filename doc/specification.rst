@@ -505,8 +505,9 @@ The macros block M1 to M4, so every signal that crosses a memory runs on M5 to M
 sample bus runs west to east on M6, the only horizontal layer there. Along the memories' 166.6 um the M6 pitch of
 0.064 um gives 2,603 tracks, of which the M6 supply straps (two of 0.288 um in every 2.7 um) take about 30%. That
 leaves about 1,800 tracks, and the bus needs 132 of them. Every bus bit enters and leaves the block at one
-height, so no track is reserved for it. The pins stand on whole tracks, but the M6 straps keep their own 2.7 um pitch, so about
-a quarter of the bits meet a strap over the memories and jog to the nearest free M6 track there. The memories'
+height, so no track is reserved for it. The pins stand on whole tracks, but the M6 straps keep their own 2.7 um pitch, so by the
+pitches 33 to 42 of the 132 bits meet a strap over the memories and must jog to the nearest free M6 track there.
+The routes themselves were not counted. The memories'
 pins are on M4 on their pin edge, and the channels' vertical wiring runs on M3 and M5.
 
 Clock entry
