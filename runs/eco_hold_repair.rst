@@ -8,9 +8,12 @@ corners, and repairs only where an end is under its margin (5 ps for setup and h
 every other cell locked, the touched nets are routed again incrementally, and fill and supply connections are
 redone. With nothing under its margins it copies the database unchanged.
 
-The final layout left nothing for it (``signoff_outline_53``)::
+The margins cover the gap between the stage's extraction and sign-off's. On the final layout the flow read the
+worst setup slack at SS 5.4 ps lower than sign-off (+15.8 against +21.2 ps) and the worst hold slack at FF 0.4 ps
+higher (+13.9 against +13.5 ps), so 5 ps keeps both on the safe side. The final layout left nothing for it
+(``signoff_outline_53``)::
 
-    eco: before SS setup wns 14.7 tns 0.0 (0), FF hold wns 14.9 tns 0.0 (0), bin_loop SS setup wns 73.4 tns 0.0 (0)
+    eco: before SS setup wns 15.8 tns 0.0 (0), FF hold wns 13.9 tns 0.0 (0), bin_loop SS setup wns 75.5 tns 0.0 (0)
     eco: before ends under margin: setup 0 (5.0 ps), hold 0 (5.0 ps), bin_loop 0 (35.0 ps at SS)
     eco: before limit violations: slew 0, capacitance 0, fanout 0
     eco: nothing to fix; no cell, net or wire changed
