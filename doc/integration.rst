@@ -129,7 +129,8 @@ Scan
 
 The block has 16 scan chains, all of scan flip-flops, stitched by location. Chain 0 holds the 87 ``axi_clk``
 flip-flops and chains 1 to 15 the ``core_clk`` flip-flops, 350 or 351 each. ``scan_in[c]`` and ``scan_out[c]``
-are the ends of chain c. The kit's scan flip-flop has only an inverted output, so the data inverts at every stage,
+are the ends of chain c. Each chain runs through its flip-flops in the order of their places on the die, and the
+routed netlist of the hand-off views gives that order, flip-flop by flip-flop. The kit's scan flip-flop has only an inverted output, so the data inverts at every stage,
 and the polarity of each chain (an even or odd count of inversions) is printed by ``make scan-shift``. The reset
 synchronizers are not on the chains. To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz. The shift
 mode is timed at SS and FF with 2 ns of input and output budget at the scan ports. Capture cycles of a scan test
