@@ -80,7 +80,7 @@ the early sign-off run on the placed DEF and the four-state check. It takes abou
 `make signoff` builds from the sources to GDS through the ECO stage, runs the whole sign-off command and the
 project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and memory clock
 lead), the scan shift simulation of the routed netlist, the four-state check and the equivalence of the routed
-netlist, and writes and reads back the hand-off views in `build/handoff/`. It takes about 25 minutes. Other
+netlist, and writes and reads back the hand-off views in `build/handoff/`. It took 21 minutes in `release_1_0`. Other
 targets are `make synth`, `make place`, `make cts`, `make route`, `make routed-timing`, `make scan-shift`,
 `make xcheck`, `make handoff` and `make check-views`.
 
