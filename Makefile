@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 include signoff/own_checks.mk
+include eco/eco1/eco1.mk
 
 CONFIG = signoff/dpd_adapt.toml
 FLOW_WORK = $(BUILD)/flow
