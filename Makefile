@@ -6,7 +6,6 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 include signoff/own_checks.mk
-include eco/eco1/eco1.mk
 
 CONFIG = signoff/dpd_adapt.toml
 FLOW_WORK = $(BUILD)/flow
@@ -234,6 +233,8 @@ signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(MAKE) --no-print-directory routed-equiv || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+include eco/eco1/eco1.mk
 
 # Everything that CI runs
 check: mutants check-floorplan placed-equiv early xcheck

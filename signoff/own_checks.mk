@@ -27,7 +27,8 @@ $(OWN_VARS): flow/config.mk
 # build/own_checks/, and only the figures and verdicts are shown. The timing checks read sign-off's parasitics
 # of their corner where they are newer than the layout, else they extract the layout themselves.
 OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/dpd_adapt/parasitics
+SIGNOFF_NAME ?= dpd_adapt
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 CLOCK_CORNERS ?= FF SS
 OWN_LOGS = $(addprefix $(OWN_CHECKS)/,slvt_share.log aspect.log utilization.log bin_loop.log \
 	$(foreach corner,$(CLOCK_CORNERS),clock_lead_$(corner).log))
@@ -79,48 +80,50 @@ VIEW_ENV = . ./$(OWN_VARS) && export
 PNR_RUN = $(PNR_EXE) -threads $(OWN_THREADS) -no_init -exit
 
 # Write the views of stage $(1) into build/views/$(1)/
+VIEWS_ROOT ?= $(BUILD)/views
+
 define write_views
 	test -s $(FLOW_RESULTS)/$(1).odb || { echo "views: no $(FLOW_RESULTS)/$(1).odb"; exit 1; }
-	rm -rf $(BUILD)/views/$(1)
-	mkdir -p $(BUILD)/views/$(1)
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/dpd_adapt_func.sdc > $(BUILD)/views/$(1)/dpd_adapt_func_views.sdc
-	! grep -q set_driving_cell $(BUILD)/views/$(1)/dpd_adapt_func_views.sdc
+	rm -rf $(VIEWS_ROOT)/$(1)
+	mkdir -p $(VIEWS_ROOT)/$(1)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/dpd_adapt_func.sdc > $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
+	! grep -q set_driving_cell $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
 	if [ -s $(FLOW_RESULTS)/$(1).def ]; then \
 		echo "views: extraction of $(1).def"; \
-		( $(VIEW_ENV) DEF_FILE=$(FLOW_RESULTS)/$(1).def SPEF_OUT=$(BUILD)/views/$(1)/dpd_adapt.spef && \
-		  $(OPENROAD) scripts/extract_views_spef.tcl ) > $(BUILD)/views/$(1)/extract.log 2>&1 \
-			|| { tail -20 $(BUILD)/views/$(1)/extract.log; exit 1; }; \
+		( $(VIEW_ENV) DEF_FILE=$(FLOW_RESULTS)/$(1).def SPEF_OUT=$(VIEWS_ROOT)/$(1)/dpd_adapt.spef && \
+		  $(OPENROAD) scripts/extract_views_spef.tcl ) > $(VIEWS_ROOT)/$(1)/extract.log 2>&1 \
+			|| { tail -20 $(VIEWS_ROOT)/$(1)/extract.log; exit 1; }; \
 	fi
-	spef=; if [ -s $(BUILD)/views/$(1)/dpd_adapt.spef ]; then spef=$(BUILD)/views/$(1)/dpd_adapt.spef; fi; \
+	spef=; if [ -s $(VIEWS_ROOT)/$(1)/dpd_adapt.spef ]; then spef=$(VIEWS_ROOT)/$(1)/dpd_adapt.spef; fi; \
 	for corner in $(VIEW_CORNERS); do \
 		echo "views: $(1) at $$corner"; \
 		( $(VIEW_ENV) CORNER=$$corner SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_timing_view.tcl ) \
-			> $(BUILD)/views/$(1)/timing_$$corner.log 2>&1 \
-			|| { tail -20 $(BUILD)/views/$(1)/timing_$$corner.log; exit 1; }; \
-		if [ -n "$$spef" ]; then cp $$spef $(BUILD)/views/$(1)/dpd_adapt_$$corner.spef; fi; \
+			> $(VIEWS_ROOT)/$(1)/timing_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_ROOT)/$(1)/timing_$$corner.log; exit 1; }; \
+		if [ -n "$$spef" ]; then cp $$spef $(VIEWS_ROOT)/$(1)/dpd_adapt_$$corner.spef; fi; \
 	done; \
 	for mode in func shift; do \
 		echo "views: $(1) constraints of $$mode"; \
-		( $(VIEW_ENV) MODE_SDC=constraints/dpd_adapt_$$mode.sdc SDC_OUT=$(BUILD)/views/$(1)/dpd_adapt_$$mode.sdc \
-		  SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_mode_sdc.tcl ) > $(BUILD)/views/$(1)/sdc_$$mode.log 2>&1 \
-			|| { tail -20 $(BUILD)/views/$(1)/sdc_$$mode.log; exit 1; }; \
+		( $(VIEW_ENV) MODE_SDC=constraints/dpd_adapt_$$mode.sdc SDC_OUT=$(VIEWS_ROOT)/$(1)/dpd_adapt_$$mode.sdc \
+		  SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_mode_sdc.tcl ) > $(VIEWS_ROOT)/$(1)/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(VIEWS_ROOT)/$(1)/sdc_$$mode.log; exit 1; }; \
 	done
-	rm -f $(BUILD)/views/$(1)/dpd_adapt.spef
-	$(PNR_RUN) scripts/write_block_views.tcl > $(BUILD)/views/$(1)/block.log 2>&1 \
-		|| { tail -20 $(BUILD)/views/$(1)/block.log; exit 1; }
-	ls -l $(BUILD)/views/$(1)
+	rm -f $(VIEWS_ROOT)/$(1)/dpd_adapt.spef
+	$(PNR_RUN) scripts/write_block_views.tcl > $(VIEWS_ROOT)/$(1)/block.log 2>&1 \
+		|| { tail -20 $(VIEWS_ROOT)/$(1)/block.log; exit 1; }
+	ls -l $(VIEWS_ROOT)/$(1)
 endef
 
 views: export ODB_FILE = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
-views: export VIEWS_DIR = $(BUILD)/views/$(VIEWS_STAGE)
-views: export VIEWS_SDC = $(BUILD)/views/$(VIEWS_STAGE)/dpd_adapt_func_views.sdc
+views: export VIEWS_DIR = $(VIEWS_ROOT)/$(VIEWS_STAGE)
+views: export VIEWS_SDC = $(VIEWS_ROOT)/$(VIEWS_STAGE)/dpd_adapt_func_views.sdc
 views: export CLOCK_TREE_BUILT = $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
 views: $(OWN_VARS)
 	$(call write_views,$(VIEWS_STAGE))
 
 # Gather the final views for the chip
-HANDOFF = $(BUILD)/handoff
-FINAL_VIEWS = $(BUILD)/views/6_final
+HANDOFF ?= $(BUILD)/handoff
+FINAL_VIEWS = $(VIEWS_ROOT)/6_final
 
 handoff: export ODB_FILE = $(FLOW_RESULTS)/6_final.odb
 handoff: export VIEWS_DIR = $(FINAL_VIEWS)
@@ -182,14 +185,14 @@ signoff-run:
 	@grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF ' $(OWN_CHECKS)/signoff.log || tail -20 $(OWN_CHECKS)/signoff.log
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k own-checks
 	python3 scripts/signoff_summary.py --signoff-log $(OWN_CHECKS)/signoff.log \
-		--report $(BUILD)/signoff/dpd_adapt/report.json $(OWN_LOGS) > $(OWN_CHECKS)/summary.txt; \
+		--report $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json $(OWN_LOGS) > $(OWN_CHECKS)/summary.txt; \
 		status=$$?; cat $(OWN_CHECKS)/summary.txt; exit $$status
 
 # Excerpts of the last run for the README
 EXCERPTS ?= runs/signoff_excerpts.txt
 
 # The bin_loop group's worst path at SS comes from sign-off's own setup report.
-SIGNOFF_SETUP_SS = $(BUILD)/signoff/dpd_adapt/timing/func/SS/setup.rpt
+SIGNOFF_SETUP_SS = $(BUILD)/signoff/$(SIGNOFF_NAME)/timing/func/SS/setup.rpt
 
 record-excerpts:
 	test -s $(OWN_CHECKS)/summary.txt

@@ -34,3 +34,66 @@ eco1-sources: $(ECO1_DESIGN)
 # every time.
 eco1-synth: $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH) RTL_LIST=$(ECO1_RTL_LIST)
+
+# Start of the ECO: the released layout as make rebuilds it
+# The rebuilt start must equal the released 1.0 layout, whose digest is committed.
+ECO1_DIGEST = eco/eco1/release_1_0.digest
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/eco1
+ECO1_FLOW = $(FLOW) FLOW_VARIANT=eco1
+ECO1_PATCH = $(ECO1)/patch.tcl
+ECO1_DEF = $(ECO1_RESULTS)/6_final.def
+ECO1_GDS = $(ECO1_RESULTS)/6_final.gds
+ECO1_NETLIST = $(ECO1_RESULTS)/6_final.v
+
+.PHONY: eco1-start eco1-patch eco1-route eco1-digest
+
+$(ECO1)/start.checked: $(ROUTED_GDS) $(ROUTED_DEF) $(ECO1_DIGEST) scripts/layout_digest.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/layout_digest.py compare $(ECO1_DIGEST) $(ROUTED_DEF) $(ROUTED_GDS) > $(ECO1)/start_digest.log 2>&1 \
+		|| { cat $(ECO1)/start_digest.log; echo "eco1: the rebuilt start is not the released layout"; exit 1; }
+	tail -1 $(ECO1)/start_digest.log
+	touch $@
+
+eco1-start: $(ECO1)/start.checked
+
+# Write the digest of a released layout (only when a release is made)
+eco1-digest: $(ROUTED_GDS) $(ROUTED_DEF)
+	python3 scripts/layout_digest.py write $(ROUTED_DEF) $(ROUTED_GDS) $(ECO1_DIGEST)
+
+# Cells of the patch, from the patched netlist and the start's netlist
+$(ECO1)/patch.sha256: tools_force eco1-synth $(ROUTED_GDS)
+	@sha256sum $(ECO1_SYNTH)/dpd_adapt.v $(ROUTED_NETLIST) scripts/eco_patch.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_PATCH): $(ECO1)/patch.sha256
+	python3 scripts/eco_patch.py --patched $(ECO1_SYNTH)/dpd_adapt.v --start $(ROUTED_NETLIST) \
+		--liberty $(KIT_CELLS) $(wildcard $(BUILD)/macros/*.lib) --out $@ > $(ECO1)/patch.log 2>&1 \
+		|| { tail -20 $(ECO1)/patch.log; exit 1; }
+	grep -v -E "^eco_patch: (changed|new) " $(ECO1)/patch.log
+
+eco1-patch: $(ECO1_PATCH)
+
+# ECO on the routed database, into the flow's variant eco1
+# Its margins are those of the timing ECO of 1.0, so their values count as inputs too.
+$(ECO1)/eco.sha256: tools_force
+	@mkdir -p $(@D)
+	@{ env | grep '^ECO_' | sort; sha256sum eco/eco1/eco.tcl flow/figures.tcl flow/clock_tree.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1)/start.checked $(ECO1_PATCH) $(ECO1)/eco.sha256
+	rm -rf $(ECO1_RESULTS) $(FLOW_WORK)/logs/asap7/dpd_adapt/eco1 $(FLOW_WORK)/reports/asap7/dpd_adapt/eco1
+	mkdir -p $(ECO1_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=eco1 \
+		ECO_PATCH=$(CURDIR)/$(ECO1_PATCH) > $(ECO1)/eco.log 2>&1 || true
+	test -s $@ || { grep -E "^eco1|Error" $(ECO1)/eco.log | tail -30; echo "eco1: the ECO wrote no database"; exit 1; }
+	cp $(ECO1_RESULTS)/eco1_start.sdc $(ECO1_RESULTS)/5_route.sdc
+	grep -E "^eco1: " $(ECO1)/eco.log
+
+$(ECO1_GDS) $(ECO1_DEF) $(ECO1_NETLIST): $(ECO1_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+	$(ECO1_FLOW) do-finish do-gds > $(ECO1)/finish.log 2>&1 || { tail -30 $(ECO1)/finish.log; exit 1; }
+	grep -E "^final:" $(ECO1)/finish.log
+
+eco1-route: $(ECO1_GDS)

@@ -1,0 +1,669 @@
+# Functional ECO of release 1.1 on the released routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+load_design eco1_start.odb eco1_start.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set bin_loop_margin [expr { $setup_margin + $::env(ECO_BIN_LOOP_MARGIN) }]
+set spef_file $::env(OBJECTS_DIR)/eco1.spef
+set changes_file $::env(REPORTS_DIR)/eco1_changes.rpt
+source $::env(ECO_PATCH)
+
+# Extract the routed nets and give each corner the result
+proc read_routed_parasitics { spef_file } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Endpoints with slack at or under a margin
+proc ends_under { side margin args } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1 {*}$args] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  return [llength [lsort -unique $ends]]
+}
+
+# Worst slack, and total and count of the failing ends, at a corner
+proc worst_and_total { side corner args } {
+  set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack {*}$args]
+  set failing [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1 {*}$args]
+  set total 0.0
+  foreach path $failing {
+    set total [expr { $total + [get_property $path slack] }]
+  }
+  if { [llength $worst] == 0 } {
+    error "eco1: no $side path is timed at $corner"
+  }
+  return [format "wns %.1f tns %.1f (%d)" [get_property [lindex $worst 0] slack] $total [llength $failing]]
+}
+
+# Print the timing of a stage, and return the count of ends and pins to repair
+proc eco_figures { stage } {
+  global setup_margin hold_margin bin_loop_margin
+  slack_figures eco1_$stage
+  set misses [dict create \
+    setup [ends_under max $setup_margin] \
+    hold [ends_under min $hold_margin] \
+    bin_loop [ends_under max $bin_loop_margin -path_group bin_loop -scenes slow] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts [format "eco1: %-6s SS setup %s, FF hold %s, bin_loop SS setup %s" $stage \
+    [worst_and_total max slow] [worst_and_total min fast] [worst_and_total max slow -path_group bin_loop]]
+  puts [format "eco1: %-6s ends under margin: setup %d (%.1f ps), hold %d (%.1f ps), bin_loop %d (%.1f ps at SS)" \
+    $stage [dict get $misses setup] $setup_margin [dict get $misses hold] $hold_margin \
+    [dict get $misses bin_loop] $bin_loop_margin]
+  puts [format "eco1: %-6s limit violations: slew %d, capacitance %d, fanout %d" $stage \
+    [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
+  return $misses
+}
+
+# Pins of a net, as instance/pin names
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# Wire encoding of each wired net
+proc wire_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set codes {}
+    for { set index 0 } { $index < [$wire length] } { incr index } {
+      lappend codes [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] $codes
+  }
+  return $signatures
+}
+
+# Driver of a net: an input port or an output pin
+proc net_driver { net } {
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "INPUT" } {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_point { net } {
+  set driver [net_driver $net]
+  if { $driver eq "NULL" } {
+    return {}
+  }
+  if { [string match "*dbBTerm*" $driver] } {
+    lassign [$driver getFirstPinLocation] found x y
+    return [expr { $found ? [list $x $y] : {} }]
+  }
+  return [[$driver getInst] getLocation]
+}
+
+proc sequential_master { name } {
+  return [regexp {^(DFF|SDF|ICG|fake)} $name]
+}
+
+proc clock_master { name } {
+  return [regexp {^(BUF|HB)} $name]
+}
+
+proc distance { first second } {
+  return [expr { abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1]) }]
+}
+
+# Record cells, connections and wires of the start
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set connections_before [dict create]
+set wired [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  dict set connections_before [$net getName] [net_pins $net]
+  if { [$net getWire] ne "NULL" } {
+    dict set wired [$net getName] 1
+  }
+}
+puts "eco1: start has [dict size $before] cells and [dict size $connections_before] signal and clock nets"
+read_routed_parasitics $spef_file
+eco_figures start
+
+# Take the fill out and open the incremental global route
+remove_fillers
+global_route -start_incremental
+
+# Create the new nets
+set new_nets [dict create]
+proc patch_net { kind name } {
+  global new_nets block
+  if { $kind eq "new" } {
+    if { ![dict exists $new_nets $name] } {
+      dict set new_nets $name [odb::dbNet_create $block $name]
+    }
+    return [dict get $new_nets $name]
+  }
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "eco1: start net $name is not in the layout"
+  }
+  return $net
+}
+
+# Add the gates and the registers, the registers as scan flops
+set added {}
+foreach gate $eco_gates {
+  lassign $gate name master_name
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "eco1: no master $master_name"
+  }
+  lappend added [odb::dbInst_create $block $master $name]
+}
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master_name root
+  if { ![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor] } {
+    error "eco1: register $name is $master_name, which has no scan twin here"
+  }
+  set master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}]
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  lappend new_registers [list $inst $root]
+}
+if { [llength $added] == 0 } {
+  error "eco1: the patch adds no cell"
+}
+
+# Connect them
+foreach connection $eco_connections {
+  lassign $connection name pin kind target
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "eco1: $name has no pin $pin"
+  }
+  $iterm connect [patch_net $kind $target]
+}
+
+# Move the changed register inputs onto the new cones
+set released_nets {}
+foreach move $eco_moves {
+  lassign $move name pin kind target
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $kind $target]
+  if { $old ne "NULL" } {
+    lappend released_nets [$old getName]
+  }
+}
+puts "eco1: added [llength $eco_gates] gates and [llength $eco_registers] registers, moved [llength $eco_moves] register inputs"
+
+# Remove the cells that the change leaves without a load
+# Registers, macros and clock gates stay even without a load. Their removal would be a change of function.
+set removed {}
+set pending $released_nets
+while { [llength $pending] } {
+  set net [$block findNet [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if { $net eq "NULL" || [llength [$net getBTerms]] } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver ne "NULL" } {
+    set inst [$driver getInst]
+    if { [sequential_master [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if { $input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] eq "SIGNAL" } {
+        lappend pending [$input getName]
+      }
+    }
+    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+  }
+  if { [llength [$net getITerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco1: removed [llength $removed] cells left without a load"
+
+# Place each new cell at the mean of what it connects to
+# Start cells count where they are; new cells take the places found in the rounds before.
+set places [dict create]
+foreach inst $added {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $new_nets [$net getName]] } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [dict exists $before [[$load getInst] getName]] } {
+          lappend points [[$load getInst] getLocation]
+        }
+      }
+    } else {
+      set point [driver_point $net]
+      if { $point ne {} } {
+        lappend points $point
+      }
+    }
+  }
+  dict set places [$inst getName] [list $points {}]
+}
+for { set round 0 } { $round < 20 } { incr round } {
+  foreach inst $added {
+    set name [$inst getName]
+    lassign [dict get $places $name] fixed current
+    set points $fixed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![dict exists $new_nets [$net getName]] } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if { $other_name ne $name && [dict exists $places $other_name] } {
+          set point [lindex [dict get $places $other_name] 1]
+          if { $point ne {} } {
+            lappend points $point
+          }
+        }
+      }
+    }
+    if { [llength $points] } {
+      set x [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]) }]
+      set y [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]) }]
+      dict set places $name [list $fixed [list $x $y]]
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach inst $added {
+  set point [lindex [dict get $places [$inst getName]] 1]
+  if { $point eq {} } {
+    error "eco1: [$inst getName] connects to nothing placed"
+  }
+  lassign $point x y
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Join each new register to the nearest leaf of its clock's tree
+# The root is the clock port or the clock gate that clocks the register in the patched netlist.
+proc tree_leaves { net } {
+  set leaves {}
+  set front [list $net]
+  while { [llength $front] } {
+    set current [lindex $front end]
+    set front [lrange $front 0 end-1]
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [clock_master $master_name] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif { [string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "CLK" } {
+        incr sinks
+      }
+    }
+    if { $sinks } {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+set clock_joins [dict create]
+foreach entry $new_registers {
+  lassign $entry inst root
+  set root_inst [$block findInst $root]
+  if { $root_inst ne "NULL" } {
+    set root_net [[$root_inst findITerm GCLK] getNet]
+  } else {
+    set root_net [$block findNet $root]
+  }
+  if { $root_net eq "NULL" } {
+    error "eco1: clock root $root of [$inst getName] is not in the layout"
+  }
+  set best {}
+  set best_distance {}
+  foreach leaf [tree_leaves $root_net] {
+    set point [driver_point $leaf]
+    set gap [distance $point [$inst getLocation]]
+    if { $best eq {} || $gap < $best_distance } {
+      set best $leaf
+      set best_distance $gap
+    }
+  }
+  if { $best eq {} } {
+    error "eco1: no leaf of the tree under $root"
+  }
+  [$inst findITerm CLK] connect $best
+  dict lappend clock_joins [$best getName] [$inst getName]
+}
+dict for {leaf registers} $clock_joins {
+  puts "eco1: clock leaf $leaf takes [llength $registers] new registers"
+}
+
+# Stitch the new registers into the scan chain that runs nearest to them
+# Each unit's registers go in one piece behind the nearest scan flop that is clocked from core_clk and whose
+# output reaches the next scan input without a buffer, in the order of a walk from it to the nearest next
+# register. The scan enable comes from that flop's net.
+proc chain_successor { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && [llength [$output getBTerms]] } {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+set units [dict create]
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  dict lappend units [lindex [split [$inst getName] .] 0] $inst
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] && [dict exists $before [$inst getName]]
+       && ![string match *reset_sync* [$inst getName]] } {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if { $clock_net ne "NULL" && [string match *core_clk* [$clock_net getName]] } {
+      lappend scan_flops $inst
+    }
+  }
+}
+dict for {unit registers} $units {
+  set xs [lmap inst $registers { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $registers { lindex [$inst getLocation] 1 }]
+  set centre [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+  set anchor {}
+  foreach inst $scan_flops {
+    set gap [distance [$inst getLocation] $centre]
+    if { ($anchor eq {} || $gap < $anchor_distance)
+         && [chain_successor [[$inst findITerm QN] getNet]] ne "NULL" } {
+      set anchor $inst
+      set anchor_distance $gap
+    }
+  }
+  if { $anchor eq {} } {
+    error "eco1: no scan flop of core_clk drives its successor directly"
+  }
+  set tail_net [[$anchor findITerm QN] getNet]
+  set successor [chain_successor $tail_net]
+  $successor disconnect
+  set scan_enable [[$anchor findITerm SE] getNet]
+  set position [$anchor getLocation]
+  set left $registers
+  set order {}
+  while { [llength $left] } {
+    set next_index 0
+    set next_distance {}
+    for { set index 0 } { $index < [llength $left] } { incr index } {
+      set gap [distance [[lindex $left $index] getLocation] $position]
+      if { $next_distance eq {} || $gap < $next_distance } {
+        set next_index $index
+        set next_distance $gap
+      }
+    }
+    set inst [lindex $left $next_index]
+    set left [lreplace $left $next_index $next_index]
+    [$inst findITerm SI] connect $tail_net
+    [$inst findITerm SE] connect $scan_enable
+    set tail_net [[$inst findITerm QN] getNet]
+    set position [$inst getLocation]
+    lappend order [$inst getName]
+  }
+  $successor connect $tail_net
+  puts "eco1: scan: [llength $order] registers of $unit follow [$anchor getName], ahead of\
+    [[$successor getInst] getName]/[[$successor getMTerm] getName]"
+}
+
+# Legalize the new cells with every start cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set shift 0
+foreach inst $added {
+  set shift [expr { max($shift, [distance [$inst getLocation] [lindex [dict get $places [$inst getName]] 1]]) }]
+}
+puts [format "eco1: new cells placed, the farthest %.2f um from its target" \
+  [expr { $shift / double([$block getDbUnitsPerMicron]) }]]
+
+# Route the nets whose pins changed, and report what else the router had to move
+proc route_touched { } {
+  global block connections_before wired before
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $connections_before $name] || [dict get $connections_before $name] ne [net_pins $net]
+         || ([dict exists $wired $name] && [$net getWire] eq "NULL") } {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      lassign [dict get $before $name] master location orient
+      if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
+           && [$inst getOrient] eq $orient } {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set kept_wires [wire_signatures]
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
+  set shifted {}
+  set signatures [wire_signatures]
+  dict for {name signature} $kept_wires {
+    if { ![dict exists $signatures $name] || [dict get $signatures $name] ne $signature } {
+      lappend shifted $name
+    }
+  }
+  set markers 0
+  if { [file exists $drc_report] } {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if { [string match "violation type:*" $line] } {
+        incr markers
+      }
+    }
+    close $report
+  }
+  puts "eco1: [dict size $touched] nets routed again, [llength $shifted] other nets rewired by the router,\
+    $markers router violations"
+  if { $markers > 0 || ![design_is_routed] } {
+    write_db $::env(RESULTS_DIR)/eco1-failed.odb
+    error "eco1: the router left $markers violations or open nets, see $drc_report"
+  }
+  return [list [dict keys $touched] $shifted]
+}
+
+lassign [route_touched] rerouted rewired
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the patched layout, and repair what misses its margin
+read_routed_parasitics $spef_file
+set misses [eco_figures patched]
+if { [tcl::mathop::+ {*}[dict values $misses]] > 0 } {
+  remove_fillers
+  global_route -start_incremental
+  if { [dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout] > 0 } {
+    repair_design
+  }
+  if { [dict get $misses setup] + [dict get $misses bin_loop] > 0 } {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if { [ends_under min $hold_margin] > 0 } {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+      continue
+    }
+    if { [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  lassign [route_touched] rerouted rewired
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  read_routed_parasitics $spef_file
+  eco_figures repaired
+}
+
+# Sort the cells into added, removed, resized and moved ones
+# Fill cells are taken out and put back around every change, so they are not counted.
+proc fill_master { name } {
+  foreach pattern $::env(FILL_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set after [dict create]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set changes [open $changes_file w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [fill_master $master] } {
+    continue
+  }
+  dict set after $name 1
+  if { ![dict exists $before $name] } {
+    puts $changes "added $name $master"
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] old_master location orient
+  if { $master ne $old_master } {
+    puts $changes "resized $name $old_master $master"
+    dict incr counts resized
+  }
+  if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
+    puts $changes "moved $name $master"
+    dict incr counts moved
+  }
+}
+dict for {name entry} $before {
+  if { ![dict exists $after $name] && ![fill_master [lindex $entry 0]] } {
+    puts $changes "removed $name [lindex $entry 0]"
+    dict incr counts removed
+  }
+}
+foreach name $rerouted {
+  puts $changes "rerouted $name"
+}
+foreach name $rewired {
+  puts $changes "rewired $name"
+}
+close $changes
+puts [format "eco1: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted, %d others rewired" \
+  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+  [llength $rerouted] [llength $rewired]]
+puts "eco1: changes listed in $changes_file"
+write_db $::env(RESULTS_DIR)/5_route.odb

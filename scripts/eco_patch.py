@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two synthesized netlists
+
+Compares the released and the patched synthesized netlists register by register, and writes the cells that the
+routed start lacks as a Tcl file for the layout's ECO script. Each net of the patched netlist is matched by its
+structure back to registers, ports, macros and constants, whose names both netlists share. A changed or new
+register's input cone is copied from the patched netlist until it reaches a net that the released netlist already
+has and that the routed start still drives from the same cell.
+"""
+
+import argparse
+import gzip
+import hashlib
+import random
+import re
+import sys
+from collections import Counter, defaultdict
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fake)")
+BUFFER = re.compile(r"^(BUF|HB)")
+TIE = re.compile(r"^TIE(HI|LO)")
+COMMUTATIVE = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)[0-9]$|^MAJ$")
+
+
+def base_name(cell):
+    match = re.match(r"^([A-Z0-9]+?)(x[0-9p]+|xp[0-9]+)?_ASAP7_75t_[A-Z]+$", cell)
+    return match.group(1) if match else cell
+
+
+# Liberty pin directions and output functions
+def read_liberty(paths):
+    directions = defaultdict(dict)
+    functions = defaultdict(dict)
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    pin = None
+                    continue
+                match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(2)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+                if match and cell and pin:
+                    directions[cell][pin] = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    functions[cell][pin] = match.group(1)
+    if not directions:
+        sys.exit("eco_patch: no cell was read from the Liberty files")
+    return directions, functions
+
+
+# Netlist
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'b[01]+|\d+|[(){},.;\[\]:]|\S")
+
+
+# An escaped name keeps its brackets as characters, which the layout database writes as \[ and \]
+def tokens(text):
+    for token in TOKEN.findall(text):
+        if token.startswith("\\"):
+            yield token[1:].replace("[", "\\[").replace("]", "\\]")
+        else:
+            yield token
+
+
+class Netlist:
+    def __init__(self, path, liberty):
+        self.path = path
+        self.ports = {}
+        self.cells = {}
+        self.pins = {}
+        self.aliases = []
+        self.read(path)
+        self.directions, self.functions = liberty
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, cell in self.cells.items():
+            for pin, net in self.pins[name].items():
+                if self.is_output(cell, pin):
+                    if net in self.driver:
+                        sys.exit(f"eco_patch: {path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def is_output(self, cell, pin):
+        bus = pin.split("[")[0]
+        table = self.directions_for(cell)
+        direction = table.get(pin) or table.get(bus)
+        if direction is None:
+            sys.exit(f"eco_patch: {self.path}: no direction for {cell}/{pin}")
+        return direction == "output"
+
+    def directions_for(self, cell):
+        if cell not in self.directions:
+            sys.exit(f"eco_patch: {self.path}: cell {cell} is in no Liberty file")
+        return self.directions[cell]
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index(";") + 1: text.rindex("endmodule")]
+        for statement in body.split(";"):
+            words = list(tokens(statement))
+            if not words:
+                continue
+            if words[0] in ("input", "output", "inout", "wire"):
+                self.declare(words)
+            elif words[0] == "assign":
+                self.aliases.append((words[1], words[-1]))
+            else:
+                self.instance(words)
+
+    def declare(self, words):
+        kind = words[0]
+        width = None
+        rest = words[1:]
+        if rest and rest[0] == "[":
+            width = (int(rest[1]), int(rest[3]))
+            rest = rest[5:]
+        if kind == "wire":
+            return
+        for name in rest:
+            if name == ",":
+                continue
+            if width:
+                high, low = width
+                for bit in range(min(high, low), max(high, low) + 1):
+                    self.ports[f"{name}[{bit}]"] = kind
+            else:
+                self.ports[name] = kind
+
+    def instance(self, words):
+        cell, name = words[0], words[1]
+        if words[2] != "(":
+            sys.exit(f"eco_patch: {self.path}: cannot read the statement of {name}")
+        pins = {}
+        index = 3
+        while index < len(words):
+            if words[index] != ".":
+                index += 1
+                continue
+            pin = words[index + 1]
+            index += 3
+            nets = []
+            depth = 0
+            while True:
+                word = words[index]
+                if word == "(":
+                    depth += 1
+                elif word == ")":
+                    if depth == 0:
+                        break
+                    depth -= 1
+                elif word not in ("{", "}", ","):
+                    nets.append(word)
+                index += 1
+            index += 1
+            if len(nets) == 1:
+                pins[pin] = nets[0]
+            else:
+                for bit, net in enumerate(reversed(nets)):
+                    pins[f"{pin}[{bit}]"] = net
+        self.cells[name] = cell
+        self.pins[name] = pins
+
+
+# Signatures of each net by random simulation from registers, ports, macros and constants
+# Cut points of the same name get the same random word in every netlist, so nets of equal function get equal
+# signatures. Equal signatures are only probable equality: the equivalence checks of the result decide.
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+
+
+# Each eighth of the word has its own density of ones (1/2, 1/4, 3/4, 1/8, 7/8, 1/32, 31/32, 1/2), so that
+# a difference that needs many cut points at 0 or at 1 together is still seen.
+DENSITIES = [(1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (5, "and"), (5, "or"), (1, "or")]
+CHUNK = WIDTH // len(DENSITIES)
+
+
+def cut_value(*name):
+    generator = random.Random(repr(name))
+    value = 0
+    for position, (words, kind) in enumerate(DENSITIES):
+        chunk = generator.getrandbits(CHUNK)
+        for _ in range(words - 1):
+            if kind == "and":
+                chunk &= generator.getrandbits(CHUNK)
+            else:
+                chunk |= generator.getrandbits(CHUNK)
+        value |= chunk << (position * CHUNK)
+    return value
+
+
+class Signatures:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+        self.compiled = {}
+
+    def function(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.compiled:
+            text = self.netlist.functions.get(cell, {}).get(pin)
+            if text is None:
+                sys.exit(f"eco_patch: {self.netlist.path}: no function for {cell}/{pin}")
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+            self.compiled[key] = (names, compile(expression, f"{cell}/{pin}", "eval"))
+        return self.compiled[key]
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            inputs = self.inputs(current)
+            waiting = [item for item in inputs.values() if item not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.memo[current] = self.evaluate(current, inputs)
+            stack.pop()
+        return self.memo[net]
+
+    def inputs(self, net):
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return {}
+        name, pin = driver
+        cell = self.netlist.cells[name]
+        if SEQUENTIAL.match(cell) or TIE.match(cell):
+            return {}
+        pins = self.netlist.pins[name]
+        return {item: pins[item] for item in pins if not self.netlist.is_output(cell, item)}
+
+    def evaluate(self, net, inputs):
+        netlist = self.netlist
+        driver = netlist.driver.get(net)
+        if driver is None:
+            if netlist.ports.get(net) == "input":
+                return cut_value("port", net)
+            sys.exit(f"eco_patch: {netlist.path}: net {net} has no driver")
+        name, pin = driver
+        cell = netlist.cells[name]
+        if SEQUENTIAL.match(cell):
+            return cut_value("register", name, pin)
+        if TIE.match(cell):
+            return MASK if cell.startswith("TIEHI") else 0
+        names, code = self.function(cell, pin)
+        values = {item: self.memo[inputs[item]] for item in names}
+        return eval(code, {}, values) & MASK
+
+
+def input_pins(netlist, name):
+    cell = netlist.cells[name]
+    return [pin for pin in sorted(netlist.pins[name]) if not netlist.is_output(cell, pin)]
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + " ".join("{" + str(part) + "}" for part in item) + "}" for item in items) + "}"
+
+
+def rare(signature):
+    ones = bin(signature).count("1")
+    return ones < RARE or ones > WIDTH - RARE
+
+
+RARE = 64
+CLOCK_PINS = ("CLK", "clk")
+INVERTER = "INVx1_ASAP7_75t_R"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="functional ECO patch from a synthesized netlist")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--start", required=True, help="netlist of the routed start")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", default="eco1_", help="prefix of new gate and net names")
+    parser.add_argument("--out", required=True, help="Tcl file of the patch")
+    arguments = parser.parse_args()
+
+    liberty = read_liberty(arguments.liberty)
+    print("eco_patch: reading the netlists", flush=True)
+    patched = Netlist(arguments.patched, liberty)
+    start = Netlist(arguments.start, liberty)
+    print(f"eco_patch: patched {len(patched.cells)} cells, start {len(start.cells)}", flush=True)
+    new = Signatures(patched)
+    old = Signatures(start)
+
+    # Find the nets that a new register reaches
+    # An input that a new register reaches changes, at least in states that the design never enters, and the
+    # equivalence checks compare next states in every state, so its cone is copied too.
+    added_registers = [name for name, cell in sorted(patched.cells.items())
+                       if SEQUENTIAL.match(cell) and name not in start.cells]
+    reached = set()
+    front = [net for name in added_registers for pin, net in patched.pins[name].items()
+             if patched.is_output(patched.cells[name], pin)]
+    while front:
+        net = front.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for name, pin in patched.loads.get(net, []):
+            cell = patched.cells[name]
+            if SEQUENTIAL.match(cell):
+                continue
+            front.extend(item for output, item in patched.pins[name].items() if patched.is_output(cell, output))
+
+    # Compare the inputs of every register and macro, and every output port
+    # Any other difference is found by the signatures, which can miss one that only a rare state shows; the
+    # equivalence checks of the result would then fail.
+    changed = []
+    for name, cell in sorted(patched.cells.items()):
+        if not SEQUENTIAL.match(cell) or name in added_registers:
+            continue
+        for pin in input_pins(patched, name):
+            if pin in CLOCK_PINS:
+                continue
+            start_net = start.pins[name].get(pin)
+            if start_net is None:
+                sys.exit(f"eco_patch: {name}/{pin} is not connected in the start")
+            net = patched.pins[name][pin]
+            if net in reached or new.of(net) != old.of(start_net):
+                changed.append((name, pin))
+    for port, kind in patched.ports.items():
+        if kind == "output" and not port.startswith("scan_out") and new.of(port) != old.of(port):
+            sys.exit(f"eco_patch: output port {port} changes, which this script does not handle")
+    print(f"eco_patch: {len(added_registers)} new registers, {len(changed)} changed register inputs", flush=True)
+    for name, pin in changed:
+        print(f"eco_patch: changed {name}/{pin}")
+    for name in added_registers:
+        print(f"eco_patch: new {name} ({patched.cells[name]})")
+    if not changed and not added_registers:
+        sys.exit("eco_patch: the patched netlist does not differ from the start; there is nothing to patch")
+
+    # Index the start's nets by signature
+    # A net that is rarely or almost always 1 over the random words is too weak a match, and is not indexed.
+    # Port nets come last, so that a match takes the inner side of a port buffer.
+    index = {}
+    clocks = {old.of(net) for name in start.cells for pin, net in start.pins[name].items()
+              if pin in CLOCK_PINS and net in start.driver or net in start.ports}
+    for net in sorted(start.driver, key=lambda item: (item in start.ports, item)):
+        signature = old.of(net)
+        if rare(signature) or signature in clocks:
+            continue
+        index.setdefault(signature, net)
+    for net, kind in sorted(start.ports.items()):
+        if kind == "input":
+            signature = old.of(net)
+            if not rare(signature):
+                index.setdefault(signature, net)
+    print(f"eco_patch: {len(index)} distinct start nets indexed", flush=True)
+
+    # Copy the cones
+    gates = {}
+    connections = []
+    references = {}
+    reused = Counter()
+
+    def resolve(net):
+        if net in references:
+            return references[net]
+        driver = patched.driver.get(net)
+        signature = new.of(net)
+        reference = None
+        if driver and driver[0] in added_registers:
+            reference = ("new", arguments.prefix + net)
+        elif net in reached and BUFFER.match(patched.cells[driver[0]]):
+            reference = resolve(patched.pins[driver[0]]["A"])
+        elif net in reached:
+            reference = copy(net)
+        elif signature in index:
+            reference = ("start", index[signature])
+            reused["net"] += 1
+        elif signature ^ MASK in index:
+            name = arguments.prefix + "inverter_" + net
+            gates[name] = INVERTER
+            connections.append((name, "A", "start", index[signature ^ MASK]))
+            connections.append((name, "Y", "new", arguments.prefix + net))
+            reference = ("new", arguments.prefix + net)
+            reused["complement"] += 1
+        elif driver is None:
+            sys.exit(f"eco_patch: net {net} of the patch matches no start net and has no driver")
+        elif SEQUENTIAL.match(patched.cells[driver[0]]):
+            sys.exit(f"eco_patch: {driver[0]}/{driver[1]} matches no net of the start")
+        elif BUFFER.match(patched.cells[driver[0]]):
+            reference = resolve(patched.pins[driver[0]]["A"])
+        else:
+            reference = copy(net)
+        references[net] = reference
+        return reference
+
+    def copy(net):
+        name, pin = patched.driver[net]
+        cell = patched.cells[name]
+        gates[arguments.prefix + name] = cell
+        connections.append((arguments.prefix + name, pin, "new", arguments.prefix + net))
+        references[net] = ("new", arguments.prefix + net)
+        for item in input_pins(patched, name):
+            kind, target = resolve(patched.pins[name][item])
+            connections.append((arguments.prefix + name, item, kind, target))
+        return references[net]
+
+    moves = []
+    for name, pin in changed:
+        kind, target = resolve(patched.pins[name][pin])
+        moves.append((name, pin, kind, target))
+    registers = []
+    for name in added_registers:
+        cell = patched.cells[name]
+        for pin, net in sorted(patched.pins[name].items()):
+            if patched.is_output(cell, pin):
+                connections.append((name, pin, "new", arguments.prefix + net))
+            elif pin not in CLOCK_PINS:
+                kind, target = resolve(net)
+                connections.append((name, pin, kind, target))
+        clock = patched.driver.get(patched.pins[name]["CLK"])
+        root = clock[0] if clock else patched.pins[name]["CLK"]
+        registers.append((name, cell, root))
+
+    # Write the patch
+    counts = Counter(base_name(cell) for cell in gates.values())
+    with open(arguments.out, "w") as handle:
+        handle.write("# Generated by scripts/eco_patch.py from\n")
+        handle.write(f"#   patched {arguments.patched}\n#   start {arguments.start}\n")
+        handle.write(f"set eco_gates {tcl_list(sorted(gates.items()))}\n")
+        handle.write(f"set eco_registers {tcl_list(registers)}\n")
+        handle.write(f"set eco_connections {tcl_list(connections)}\n")
+        handle.write(f"set eco_moves {tcl_list(moves)}\n")
+    print(f"eco_patch: {len(gates)} gates and {len(registers)} registers to add, {len(moves)} register inputs "
+          f"to move, {reused['net']} start nets reused, {reused['complement']} through an inverter")
+    print("eco_patch: gates by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+    print(f"eco_patch: wrote {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
