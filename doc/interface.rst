@@ -4,6 +4,9 @@ Interface of dpd_adapt
 This page gives what is seen at the ports and through the registers of ``dpd_adapt``. You can verify the block
 from it alone. Numeric formats and the passes themselves are in the specification.
 
+The page describes release 1.1. Release 1.0 has the same ports and behaviour, except that it has no
+``CAPTURE_ERROR_INFO`` register.
+
 Ports
 -----
 
@@ -120,6 +123,11 @@ ignore writes. All values reset to 0 on a core reset unless the table says other
      - ``CAPTURE_CONFIG``
      - read and write
      - [1:0] ``CHAIN``, [25:16] ``ALIGN`` (0 to 1023 cycles)
+   * - 0x0014
+     - ``CAPTURE_ERROR_INFO``
+     - read only, from release 1.1
+     - [0] ``REFERENCE``, [1] ``OBSERVATION``, [27:16] ``CYCLE``, the end of the last failed capture (see
+       `Capture error report`_)
    * - 0x0100 + 4k
      - ``TAP[k]``, k < ``LANES``
      - read and write
@@ -156,7 +164,8 @@ ignore writes. All values reset to 0 on a core reset unless the table says other
 
 A 40-bit sum is read as two words. The low word holds bits 31 to 0, and the high word holds bits 39 to 32
 sign-extended to 32 bits. Every address that the table does not list is unmapped, including taps and lane results
-of k at or above ``LANES``.
+of k at or above ``LANES``. In release 1.0 the address 0x0014 is unmapped too, and a read or a write of it is
+answered with DECERR.
 
 The bin sums, ``TABLE``, ``REF``, ``RES`` and ``OBS`` are the memory windows. The memories are not cleared by any
 reset. A bin whose valid bit is clear reads as 0 in every word. The valid bits are cleared by a core reset and at
@@ -207,6 +216,44 @@ One iteration is a ``TABLE_PASS`` and a ``CORRELATE``. Between them firmware rea
 writes ``TABLE``. The time from each command's write to its done bit, summed over the two commands, is at most
 6,400 ``core_clk`` cycles.
 
+Capture error report
+--------------------
+
+From release 1.1 ``CAPTURE_ERROR_INFO`` tells you in which cycle, and on which stream, the last failed capture
+ended. The engine writes it in the same cycle as it sets ``CAPTURE_ERROR``, so from the end of a failed capture to
+the next ``CAPTURE`` a read that sees ``CAPTURE_ERROR`` set also sees the report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - [0]
+     - ``REFERENCE``
+     - 1 if the capture ended with ``CAPTURE_ERROR`` in a cycle of the reference window, t0 + 1 to t0 + 2047, in
+       which ``tx_in_valid[CHAIN]`` was 0
+   * - [1]
+     - ``OBSERVATION``
+     - 1 if the capture ended with ``CAPTURE_ERROR`` in a cycle of the observation window, t0 + ``ALIGN`` to
+       t0 + ``ALIGN`` + 2047, in which ``obs_valid`` was 0
+   * - [27:16]
+     - ``CYCLE``
+     - That cycle, counted at the ports from t0 (0 to ``ALIGN`` + 2047)
+
+Both bits are set only when both streams drop inside their own windows in the same cycle. A drop of
+``tx_in_valid[CHAIN]`` after t0 + 2047 is legal and never sets ``REFERENCE``. With ``ALIGN`` at 0, a drop of
+``obs_valid`` in cycle t0 gives ``OBSERVATION`` with ``CYCLE`` 0.
+
+The register is cleared by a core reset and when a ``CAPTURE`` starts, and it reads 0 from the cycle after the
+``CAPTURE`` write is accepted. It then holds its value until the next ``CAPTURE`` starts, so it reads 0 during a
+capture and after a capture that completes. Clearing ``CAPTURE_ERROR`` by writing 1 to ``STATUS`` bit 4 leaves the
+report as it is, and so does an AXI reset alone. The register is not a memory window, so you can read it while
+``BUSY`` is 1. A write to it is answered with SLVERR, as for every read-only location.
+
+``STATUS`` stays sticky as in release 1.0. Clear ``CAPTURE_ERROR`` before you write ``CAPTURE`` again, because a
+later capture that completes leaves ``CAPTURE_ERROR`` set next to ``CAPTURE_DONE`` with a report of 0.
+
 Interrupt
 ---------
 
@@ -239,6 +286,12 @@ Requests that meet
      - OKAY with 0 in every word
    * - Lane results are read while ``BUSY`` is 1
      - OKAY with the value that the register holds in that cycle, which is undefined while a ``CORRELATE`` runs
+   * - ``CAPTURE_ERROR_INFO`` is read in the cycle in which a capture ends with ``CAPTURE_ERROR``
+     - OKAY with either 0 or the whole report, never a part of it. The read returns the report exactly when a read
+       of ``STATUS`` in its place would return ``CAPTURE_ERROR`` set
+   * - ``CAPTURE_ERROR_INFO`` is read right after a ``CAPTURE`` write is accepted, for example presented in the
+       same cycle as the write
+     - OKAY with 0, also when the last capture failed, because the read is taken after the write's response
 
 Resets
 ------
