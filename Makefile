@@ -225,19 +225,25 @@ routed-equiv: $(ROUTED_GDS)
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Each part runs even where an earlier one fails, and make ends with an error if any failed.
+# Release 1.0 comes first, then the ECO of 1.1 on its layout.
 signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory routed-equiv || status=1; \
+	$(MAKE) --no-print-directory eco1-route || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 include eco/eco1/eco1.mk
 
 # Everything that CI runs
-check: mutants check-floorplan placed-equiv early xcheck
+check: mutants check-floorplan placed-equiv early xcheck eco1-mutants
 
 clean:
 	rm -rf $(BUILD)/*

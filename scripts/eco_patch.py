@@ -349,20 +349,27 @@ def main():
     # Index the start's nets by signature
     # A net that is rarely or almost always 1 over the random words is too weak a match, and is not indexed.
     # Port nets come last, so that a match takes the inner side of a port buffer.
+    # Every net of a signature is kept, since a buffer tree carries one signal on several nets, and the layout
+    # script takes the one nearest to each new cell.
     index = {}
+    alternatives = defaultdict(list)
     clocks = {old.of(net) for name in start.cells for pin, net in start.pins[name].items()
               if pin in CLOCK_PINS and net in start.driver or net in start.ports}
     for net in sorted(start.driver, key=lambda item: (item in start.ports, item)):
         signature = old.of(net)
         if rare(signature) or signature in clocks:
             continue
-        index.setdefault(signature, net)
+        if signature in index:
+            alternatives[index[signature]].append(net)
+        else:
+            index[signature] = net
     for net, kind in sorted(start.ports.items()):
         if kind == "input":
             signature = old.of(net)
             if not rare(signature):
                 index.setdefault(signature, net)
-    print(f"eco_patch: {len(index)} distinct start nets indexed", flush=True)
+    print(f"eco_patch: {len(index)} distinct start nets indexed, "
+          f"{sum(len(item) for item in alternatives.values())} more that carry one of them", flush=True)
 
     # Copy the cones
     gates = {}
@@ -440,6 +447,10 @@ def main():
         handle.write(f"set eco_registers {tcl_list(registers)}\n")
         handle.write(f"set eco_connections {tcl_list(connections)}\n")
         handle.write(f"set eco_moves {tcl_list(moves)}\n")
+        used = {target for _, _, kind, target in connections + moves if kind == "start"}
+        choices = [(net, "{" + " ".join("{" + item + "}" for item in alternatives[net]) + "}")
+                   for net in sorted(used) if alternatives.get(net)]
+        handle.write("set eco_alternatives {" + " ".join("{" + net + "} " + items for net, items in choices) + "}\n")
     print(f"eco_patch: {len(gates)} gates and {len(registers)} registers to add, {len(moves)} register inputs "
           f"to move, {reused['net']} start nets reused, {reused['complement']} through an inverter")
     print("eco_patch: gates by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))

@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/eco1/synth/dpd_adapt.v"
-def = "build/eco1/layout/6_final.def"
-gds = "build/eco1/layout/6_final.gds"
+def = "build/flow/results/asap7/dpd_adapt/eco1/6_final.def"
+gds = "build/flow/results/asap7/dpd_adapt/eco1/6_final.gds"
 
 # Start of the ECO
 # The sign-off reader cannot open the router's own database, so the start is the released layout's DEF. The

@@ -5,7 +5,7 @@ CONFIG ?= signoff/dpd_adapt.toml
 FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/dpd_adapt/base
 OWN_THREADS ?= 4
 
-.PHONY: own-checks check-slvt check-aspect check-utilization check-bin-loop check-clock-lead views handoff check-views \
+.PHONY: own-checks check-slvt check-aspect check-utilization check-bin-loop check-clock-lead views release-views check-views \
 	signoff-run record-excerpts
 
 # Flow settings
@@ -121,15 +121,16 @@ views: export CLOCK_TREE_BUILT = $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
 views: $(OWN_VARS)
 	$(call write_views,$(VIEWS_STAGE))
 
-# Gather the final views for the chip
+# Gather the final views of a release for the chip
+# FLOW_RESULTS, VIEWS_ROOT and HANDOFF name the release; 'make handoff' gathers those of each release.
 HANDOFF ?= $(BUILD)/handoff
 FINAL_VIEWS = $(VIEWS_ROOT)/6_final
 
-handoff: export ODB_FILE = $(FLOW_RESULTS)/6_final.odb
-handoff: export VIEWS_DIR = $(FINAL_VIEWS)
-handoff: export VIEWS_SDC = $(FINAL_VIEWS)/dpd_adapt_func_views.sdc
-handoff: export CLOCK_TREE_BUILT = 1
-handoff: $(OWN_VARS)
+release-views: export ODB_FILE = $(FLOW_RESULTS)/6_final.odb
+release-views: export VIEWS_DIR = $(FINAL_VIEWS)
+release-views: export VIEWS_SDC = $(FINAL_VIEWS)/dpd_adapt_func_views.sdc
+release-views: export CLOCK_TREE_BUILT = 1
+release-views: $(OWN_VARS)
 	test -s $(FLOW_RESULTS)/6_final.gds || { echo "handoff: no $(FLOW_RESULTS)/6_final.gds"; exit 1; }
 	$(call write_views,6_final)
 	rm -rf $(HANDOFF)

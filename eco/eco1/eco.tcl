@@ -224,6 +224,102 @@ foreach move $eco_moves {
 }
 puts "eco1: added [llength $eco_gates] gates and [llength $eco_registers] registers, moved [llength $eco_moves] register inputs"
 
+# Place each new cell at the mean of what it connects to
+# Start cells count where they are; new cells take the places found in the rounds before.
+proc place_targets { } {
+  global added new_nets before
+  set places [dict create]
+  foreach inst $added {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [dict exists $new_nets [$net getName]] } {
+        foreach other [$net getITerms] {
+          if { [dict exists $before [[$other getInst] getName]] } {
+            lappend points [[$other getInst] getLocation]
+          }
+        }
+      } else {
+        set point [driver_point $net]
+        if { $point ne {} } {
+          lappend points $point
+        }
+      }
+    }
+    dict set places [$inst getName] [list $points {}]
+  }
+  for { set round 0 } { $round < 20 } { incr round } {
+    foreach inst $added {
+      set name [$inst getName]
+      lassign [dict get $places $name] fixed current
+      set points $fixed
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || ![dict exists $new_nets [$net getName]] } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if { $other_name ne $name && [dict exists $places $other_name] } {
+            set point [lindex [dict get $places $other_name] 1]
+            if { $point ne {} } {
+              lappend points $point
+            }
+          }
+        }
+      }
+      if { [llength $points] } {
+        set x [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]) }]
+        set y [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]) }]
+        dict set places $name [list $fixed [list $x $y]]
+      }
+    }
+  }
+  return $places
+}
+
+set places [place_targets]
+
+# Take for each input of a new cell the nearest net that carries its signal
+# A signal that the start buffers reaches its far loads through the tree, and the register that drives it
+# keeps its own load.
+set retargeted 0
+foreach inst $added {
+  set target [lindex [dict get $places [$inst getName]] 1]
+  if { $target eq {} } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || ![dict exists $eco_alternatives [$net getName]] } {
+      continue
+    }
+    set best $net
+    set best_distance [distance [driver_point $net] $target]
+    foreach name [dict get $eco_alternatives [$net getName]] {
+      set other [$block findNet $name]
+      if { $other eq "NULL" } {
+        error "eco1: start net $name is not in the layout"
+      }
+      set gap [distance [driver_point $other] $target]
+      if { $gap < $best_distance } {
+        set best $other
+        set best_distance $gap
+      }
+    }
+    if { $best ne $net } {
+      $iterm disconnect
+      $iterm connect $best
+      incr retargeted
+    }
+  }
+}
+puts "eco1: $retargeted inputs of new cells moved to a nearer net of the same signal"
+set places [place_targets]
+
 # Remove the cells that the change leaves without a load
 # Registers, macros and clock gates stay even without a load. Their removal would be a change of function.
 set removed {}
@@ -264,58 +360,6 @@ while { [llength $pending] } {
 }
 puts "eco1: removed [llength $removed] cells left without a load"
 
-# Place each new cell at the mean of what it connects to
-# Start cells count where they are; new cells take the places found in the rounds before.
-set places [dict create]
-foreach inst $added {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $new_nets [$net getName]] } {
-      continue
-    }
-    if { [$iterm isOutputSignal] } {
-      foreach load [$net getITerms] {
-        if { [$load isInputSignal] && [dict exists $before [[$load getInst] getName]] } {
-          lappend points [[$load getInst] getLocation]
-        }
-      }
-    } else {
-      set point [driver_point $net]
-      if { $point ne {} } {
-        lappend points $point
-      }
-    }
-  }
-  dict set places [$inst getName] [list $points {}]
-}
-for { set round 0 } { $round < 20 } { incr round } {
-  foreach inst $added {
-    set name [$inst getName]
-    lassign [dict get $places $name] fixed current
-    set points $fixed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || ![dict exists $new_nets [$net getName]] } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if { $other_name ne $name && [dict exists $places $other_name] } {
-          set point [lindex [dict get $places $other_name] 1]
-          if { $point ne {} } {
-            lappend points $point
-          }
-        }
-      }
-    }
-    if { [llength $points] } {
-      set x [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]) }]
-      set y [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]) }]
-      dict set places $name [list $fixed [list $x $y]]
-    }
-  }
-}
 set core [$block getCoreArea]
 foreach inst $added {
   set point [lindex [dict get $places [$inst getName]] 1]

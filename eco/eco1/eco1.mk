@@ -97,3 +97,40 @@ $(ECO1_GDS) $(ECO1_DEF) $(ECO1_NETLIST): $(ECO1_RESULTS)/5_route.odb $(FLOW_WORK
 	grep -E "^final:" $(ECO1)/finish.log
 
 eco1-route: $(ECO1_GDS)
+
+# Sign-off of 1.1, and the own checks on its layout
+# The own-check targets take the release's configuration, layout and folders as variables.
+.PHONY: eco1-signoff-run eco1-scan-shift eco1-xcheck eco1-equiv eco1-mutants handoff check-lef
+
+ECO1_OWN = CONFIG=signoff/dpd_adapt_eco1.toml SIGNOFF_NAME=dpd_adapt_eco1 OWN_CHECKS=$(BUILD)/own_checks_eco1 \
+	OWN_DEF=$(ECO1_DEF) FLOW_RESULTS=$(ECO1_RESULTS) VIEWS_ROOT=$(ECO1)/views HANDOFF=$(ECO1)/handoff
+
+eco1-signoff-run:
+	$(MAKE) --no-print-directory signoff-run $(ECO1_OWN)
+
+eco1-scan-shift: $(ECO1_NETLIST)
+	scripts/scan_shift.sh $(ECO1_NETLIST) $(ECO1)/scan_shift $(THREADS)
+
+eco1-xcheck: eco1-synth
+	$(MAKE) --no-print-directory xcheck RTL_LIST=$(ECO1_RTL_LIST) XCHECK_NETLIST=$(ECO1_SYNTH)/dpd_adapt.v \
+		XCHECK_DIR=$(ECO1)/xcheck
+
+eco1-equiv: $(ECO1_NETLIST) eco1-synth
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO1_NETLIST) EQUIV_DIR=$(ECO1)/equiv_routed EQUIV_HINTS= \
+		RTL_LIST=$(ECO1_RTL_LIST)
+
+# Bench, coverage and mutants of the patched copy
+eco1-mutants: $(ECO1_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
+	signoff run signoff/dpd_adapt_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+		--out $(ECO1)/signoff_mutants
+
+# Hand-off views of both releases
+# The chip's top takes 1.1 in place of 1.0 only if the abstracts agree in outline, pins, pin order and layers.
+handoff: $(ROUTED_GDS) $(ECO1_GDS)
+	$(MAKE) --no-print-directory release-views
+	$(MAKE) --no-print-directory release-views $(ECO1_OWN)
+	$(MAKE) --no-print-directory check-lef
+
+check-lef:
+	python3 scripts/compare_lef.py $(BUILD)/handoff/dpd_adapt.lef $(ECO1)/handoff/dpd_adapt.lef \
+		> $(ECO1)/lef_compare.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|fail:)" $(ECO1)/lef_compare.log; exit $$status
