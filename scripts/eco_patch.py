@@ -12,6 +12,7 @@ import argparse
 import gzip
 import hashlib
 import random
+import subprocess
 import re
 import sys
 from collections import Counter, defaultdict
@@ -264,6 +265,122 @@ class Signatures:
         return eval(code, {}, values) & MASK
 
 
+# Proof of each match by the solver
+# A match by signature is taken only when the solver shows that the two nets are equal (or complementary) for
+# every value of the shared registers, ports and macro outputs. Undecided is taken as different.
+class Prover:
+    def __init__(self, netlists):
+        self.netlists = netlists
+        self.symbols = {}
+        self.lines = []
+
+    def cut_symbol(self, key):
+        symbol = "c" + hashlib.sha1(repr(key).encode()).hexdigest()[:16]
+        if symbol not in self.symbols:
+            self.symbols[symbol] = True
+            self.lines.append(f"(declare-const {symbol} Bool)")
+        return symbol
+
+    def symbol(self, tag, net):
+        netlist = self.netlists[tag]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.symbols:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                if netlist.ports.get(current) != "input":
+                    sys.exit(f"eco_patch: {netlist.path}: net {current} has no driver")
+                self.symbols[(tag, current)] = self.cut_symbol(("port", current))
+                stack.pop()
+                continue
+            name, pin = driver
+            cell = netlist.cells[name]
+            if SEQUENTIAL.match(cell):
+                self.symbols[(tag, current)] = self.cut_symbol(("register", name, pin))
+                stack.pop()
+                continue
+            if TIE.match(cell):
+                self.symbols[(tag, current)] = "true" if cell.startswith("TIEHI") else "false"
+                stack.pop()
+                continue
+            pins = netlist.pins[name]
+            inputs = {item: pins[item] for item in pins if not netlist.is_output(cell, item)}
+            waiting = [item for item in inputs.values() if (tag, item) not in self.symbols]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            text = netlist.functions[cell][pin]
+            expression = self.expression(text, {item: self.symbols[(tag, value)] for item, value in inputs.items()})
+            symbol = f"n{tag}{len(self.symbols)}"
+            self.lines.append(f"(define-fun {symbol} () Bool {expression})")
+            self.symbols[(tag, current)] = symbol
+            stack.pop()
+        return self.symbols[(tag, net)]
+
+    # Liberty's function syntax: ! binds tightest, then *, then +
+    @staticmethod
+    def expression(text, values):
+        words = re.findall(r"[A-Za-z_]\w*|[!*+()]", text)
+        position = 0
+
+        def sum_():
+            nonlocal position
+            terms = [product()]
+            while position < len(words) and words[position] == "+":
+                position += 1
+                terms.append(product())
+            return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+
+        def product():
+            nonlocal position
+            factors = [factor()]
+            while position < len(words) and words[position] == "*":
+                position += 1
+                factors.append(factor())
+            return factors[0] if len(factors) == 1 else "(and " + " ".join(factors) + ")"
+
+        def factor():
+            nonlocal position
+            word = words[position]
+            position += 1
+            if word == "!":
+                return "(not " + factor() + ")"
+            if word == "(":
+                inner = sum_()
+                position += 1
+                return inner
+            return values[word]
+
+        result = sum_()
+        if position != len(words):
+            sys.exit(f"eco_patch: cannot read the function {text}")
+        return result
+
+    def prove(self, pairs):
+        """Each pair is (tag, net, tag, net, complement); returns the pairs shown equal."""
+        queries = []
+        for first_tag, first, second_tag, second, complement in pairs:
+            left = self.symbol(first_tag, first)
+            right = self.symbol(second_tag, second)
+            if complement:
+                right = f"(not {right})"
+            queries.append(f"(push 1) (assert (not (= {left} {right}))) (check-sat) (pop 1)")
+        script = "\n".join(["(set-option :timeout 20000)"] + self.lines + queries) + "\n"
+        self.lines = []
+        result = subprocess.run(["z3", "-in"], input=script, capture_output=True, text=True)
+        answers = result.stdout.split()
+        if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+            sys.exit(f"eco_patch: the solver gave {len(answers)} answers to {len(pairs)} questions: "
+                     f"{result.stderr.strip()[:300]} {result.stdout.strip()[:300]}")
+        proved = {pair for pair, answer in zip(pairs, answers) if answer == "unsat"}
+        print(f"eco_patch: solver: {len(proved)} of {len(pairs)} matches proved, "
+              f"{answers.count('sat')} refuted, {answers.count('unknown')} undecided", flush=True)
+        return proved
+
+
 def input_pins(netlist, name):
     cell = netlist.cells[name]
     return [pin for pin in sorted(netlist.pins[name]) if not netlist.is_output(cell, pin)]
@@ -351,92 +468,121 @@ def main():
     # Port nets come last, so that a match takes the inner side of a port buffer.
     # Every net of a signature is kept, since a buffer tree carries one signal on several nets, and the layout
     # script takes the one nearest to each new cell.
-    index = {}
-    alternatives = defaultdict(list)
+    index = defaultdict(list)
     clocks = {old.of(net) for name in start.cells for pin, net in start.pins[name].items()
               if pin in CLOCK_PINS and net in start.driver or net in start.ports}
     for net in sorted(start.driver, key=lambda item: (item in start.ports, item)):
         signature = old.of(net)
-        if rare(signature) or signature in clocks:
-            continue
-        if signature in index:
-            alternatives[index[signature]].append(net)
-        else:
-            index[signature] = net
+        if not rare(signature) and signature not in clocks:
+            index[signature].append(net)
     for net, kind in sorted(start.ports.items()):
-        if kind == "input":
-            signature = old.of(net)
-            if not rare(signature):
-                index.setdefault(signature, net)
-    print(f"eco_patch: {len(index)} distinct start nets indexed, "
-          f"{sum(len(item) for item in alternatives.values())} more that carry one of them", flush=True)
+        if kind == "input" and not rare(old.of(net)) and net not in index[old.of(net)]:
+            index[old.of(net)].append(net)
+    print(f"eco_patch: {len(index)} distinct signals among {sum(len(item) for item in index.values())} "
+          "start nets indexed", flush=True)
 
     # Copy the cones
-    gates = {}
-    connections = []
-    references = {}
-    reused = Counter()
+    # Each round takes the matches that are not yet decided as proved, and the solver then decides them. A
+    # refuted match is copied in the next round, which can ask for new matches, until none is left.
+    prover = Prover({"p": patched, "s": start})
+    verdicts = {}
 
-    def resolve(net):
-        if net in references:
+    def build():
+        gates = {}
+        connections = []
+        references = {}
+        asked = set()
+        reused = Counter()
+
+        def candidates(net, complement):
+            signature = new.of(net) ^ (MASK if complement else 0)
+            found = []
+            for item in index.get(signature, []):
+                pair = ("p", net, "s", item, complement)
+                if pair not in verdicts:
+                    asked.add(pair)
+                    found.append(item)
+                elif verdicts[pair]:
+                    found.append(item)
+            return found
+
+        def resolve(net):
+            if net in references:
+                return references[net]
+            driver = patched.driver.get(net)
+            if driver and driver[0] in added_registers:
+                reference = ("new", arguments.prefix + net)
+            elif driver and BUFFER.match(patched.cells[driver[0]]):
+                reference = resolve(patched.pins[driver[0]]["A"])
+            elif net in reached:
+                reference = copy(net)
+            elif candidates(net, False):
+                reference = ("start", candidates(net, False)[0])
+                reused["net"] += 1
+            elif candidates(net, True):
+                name = arguments.prefix + "inverter_" + net
+                gates[name] = INVERTER
+                connections.append((name, "A", "start", candidates(net, True)[0]))
+                connections.append((name, "Y", "new", arguments.prefix + net))
+                reference = ("new", arguments.prefix + net)
+                reused["complement"] += 1
+            elif driver is None:
+                sys.exit(f"eco_patch: net {net} of the patch matches no start net and has no driver")
+            elif SEQUENTIAL.match(patched.cells[driver[0]]):
+                sys.exit(f"eco_patch: {driver[0]}/{driver[1]} matches no net of the start")
+            else:
+                reference = copy(net)
+            references[net] = reference
+            return reference
+
+        def copy(net):
+            name, pin = patched.driver[net]
+            gates[arguments.prefix + name] = patched.cells[name]
+            connections.append((arguments.prefix + name, pin, "new", arguments.prefix + net))
+            references[net] = ("new", arguments.prefix + net)
+            for item in input_pins(patched, name):
+                kind, target = resolve(patched.pins[name][item])
+                connections.append((arguments.prefix + name, item, kind, target))
             return references[net]
-        driver = patched.driver.get(net)
-        signature = new.of(net)
-        reference = None
-        if driver and driver[0] in added_registers:
-            reference = ("new", arguments.prefix + net)
-        elif net in reached and BUFFER.match(patched.cells[driver[0]]):
-            reference = resolve(patched.pins[driver[0]]["A"])
-        elif net in reached:
-            reference = copy(net)
-        elif signature in index:
-            reference = ("start", index[signature])
-            reused["net"] += 1
-        elif signature ^ MASK in index:
-            name = arguments.prefix + "inverter_" + net
-            gates[name] = INVERTER
-            connections.append((name, "A", "start", index[signature ^ MASK]))
-            connections.append((name, "Y", "new", arguments.prefix + net))
-            reference = ("new", arguments.prefix + net)
-            reused["complement"] += 1
-        elif driver is None:
-            sys.exit(f"eco_patch: net {net} of the patch matches no start net and has no driver")
-        elif SEQUENTIAL.match(patched.cells[driver[0]]):
-            sys.exit(f"eco_patch: {driver[0]}/{driver[1]} matches no net of the start")
-        elif BUFFER.match(patched.cells[driver[0]]):
-            reference = resolve(patched.pins[driver[0]]["A"])
-        else:
-            reference = copy(net)
-        references[net] = reference
-        return reference
 
-    def copy(net):
-        name, pin = patched.driver[net]
-        cell = patched.cells[name]
-        gates[arguments.prefix + name] = cell
-        connections.append((arguments.prefix + name, pin, "new", arguments.prefix + net))
-        references[net] = ("new", arguments.prefix + net)
-        for item in input_pins(patched, name):
-            kind, target = resolve(patched.pins[name][item])
-            connections.append((arguments.prefix + name, item, kind, target))
-        return references[net]
+        moves = []
+        for name, pin in changed:
+            kind, target = resolve(patched.pins[name][pin])
+            moves.append((name, pin, kind, target))
+        registers = []
+        for name in added_registers:
+            cell = patched.cells[name]
+            for pin, net in sorted(patched.pins[name].items()):
+                if patched.is_output(cell, pin):
+                    connections.append((name, pin, "new", arguments.prefix + net))
+                elif pin not in CLOCK_PINS:
+                    kind, target = resolve(net)
+                    connections.append((name, pin, kind, target))
+            clock = patched.driver.get(patched.pins[name]["CLK"])
+            root = clock[0] if clock else patched.pins[name]["CLK"]
+            registers.append((name, cell, root))
 
-    moves = []
-    for name, pin in changed:
-        kind, target = resolve(patched.pins[name][pin])
-        moves.append((name, pin, kind, target))
-    registers = []
-    for name in added_registers:
-        cell = patched.cells[name]
-        for pin, net in sorted(patched.pins[name].items()):
-            if patched.is_output(cell, pin):
-                connections.append((name, pin, "new", arguments.prefix + net))
-            elif pin not in CLOCK_PINS:
-                kind, target = resolve(net)
-                connections.append((name, pin, kind, target))
-        clock = patched.driver.get(patched.pins[name]["CLK"])
-        root = clock[0] if clock else patched.pins[name]["CLK"]
-        registers.append((name, cell, root))
+        # Every net that carries a reused signal, each proved equal to it
+        alternatives = {}
+        for net, reference in references.items():
+            if reference[0] != "start":
+                continue
+            for item in candidates(net, False):
+                if item != reference[1]:
+                    alternatives.setdefault(reference[1], []).append(item)
+        return gates, connections, moves, registers, alternatives, reused, asked
+
+    for round_number in range(1, 20):
+        gates, connections, moves, registers, alternatives, reused, asked = build()
+        if not asked:
+            break
+        print(f"eco_patch: round {round_number}: {len(gates)} gates to add, {len(asked)} matches to decide",
+              flush=True)
+        proved = prover.prove(sorted(asked))
+        for pair in asked:
+            verdicts[pair] = pair in proved
+    else:
+        sys.exit("eco_patch: the matches were still not decided after 19 rounds")
 
     # Write the patch
     counts = Counter(base_name(cell) for cell in gates.values())
@@ -447,9 +593,8 @@ def main():
         handle.write(f"set eco_registers {tcl_list(registers)}\n")
         handle.write(f"set eco_connections {tcl_list(connections)}\n")
         handle.write(f"set eco_moves {tcl_list(moves)}\n")
-        used = {target for _, _, kind, target in connections + moves if kind == "start"}
-        choices = [(net, "{" + " ".join("{" + item + "}" for item in alternatives[net]) + "}")
-                   for net in sorted(used) if alternatives.get(net)]
+        choices = [(net, "{" + " ".join("{" + item + "}" for item in sorted(set(items))) + "}")
+                   for net, items in sorted(alternatives.items())]
         handle.write("set eco_alternatives {" + " ".join("{" + net + "} " + items for net, items in choices) + "}\n")
     print(f"eco_patch: {len(gates)} gates and {len(registers)} registers to add, {len(moves)} register inputs "
           f"to move, {reused['net']} start nets reused, {reused['complement']} through an inverter")

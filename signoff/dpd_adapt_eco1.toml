@@ -99,3 +99,26 @@ reason = "No register holds write data bits 15 to 12 or 31 to 28. Taps and gains
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/power_sources.toml"
+
+# Bounds of the ECO from the size of its patch
+# The patch adds 588 gates and 29 registers (617 cells) and connects 1,272 nets. Added cells may exceed it by
+# the repair's buffers, at most a tenth of it. The removed cells are the released cones of the 236 register
+# inputs that the patch replaces, which come from the same RTL but for the change, so they are bounded like
+# the added ones. Only a resized cell may move, when it no longer fits its site. A rerouted net is one that
+# the patch connects, one that a removed cell leaves, or one that the router moves to make way, so at most
+# twice the nets of the patch.
+[[goal]]
+figure = "cells_added"
+max = 679
+
+[[goal]]
+figure = "cells_removed"
+max = 679
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2544
