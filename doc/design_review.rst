@@ -5,7 +5,9 @@ The plan was read against the requirements by readers who had no part in it, eac
 it. Every fault below was shown with a failing case. The plan was changed as the fix column says, and the last
 column names the test or run that covers the fault. R1 to R11 come from the first review of the plan, S1 to S5 from
 a second one, and F1 to F10 from a review of the floorplan at the 53% outline, whose reader had only the
-requirements and the specification's floorplan section.
+requirements and the specification's floorplan section. E1 to E5 come from a review of release 1.1, the capture
+error report made as a functional ECO, whose reader had the requirements, the plan and the released
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,39 @@ requirements and the specification's floorplan section.
      - low
      - Heights are quoted in die coordinates
      - the specification's floorplan section
+   * - E1
+     - ``ALIGN`` = 1, the chain's valid falls legally at t0 + 2048 and ``obs_valid`` falls in the same cycle, the
+       last of the observation window: a report of both streams would send firmware to capture again instead of
+       moving ``ALIGN``
+     - high
+     - Each bit counts only inside its own window, t0 + 1 to t0 + 2047 for the reference
+     - bench run ``test=error_info`` of the patched copy: ``OBSERVATION`` alone with ``CYCLE`` 2048, against the
+       model
+   * - E2
+     - Answering 0x0014 changes the next state of existing answer registers, and their released cones lose their
+       loads, so either start cells are removed, which a frozen placement forbids, or cells without a function stay
+     - medium
+     - The ECO removes the cells left without a load. The frozen check keeps ports, pins, pin order and outline,
+       and the cells added, removed and moved and the nets rerouted are goals bounded from the patch's size
+     - frozen check and goals of ``dpd_adapt_eco1`` in ``signoff_release_1_1``
+   * - E3
+     - The ECO edits the database that make rebuilds, and the frozen check compares 1.1 only with that rebuild, so
+       a rebuild that differed from the released 1.0 would pass unseen
+     - medium
+     - A digest of the released layout is committed, and the ECO build stops when the rebuilt start differs
+     - the start comparison of every ECO build (it passed on three builds of the release and failed on an altered
+       component, wire and GDS shape, ``runs/eco1_start_digest.rst``)
+   * - E4
+     - The new flip-flops join the nearest core_clk chain, which breaks the rule that the chains differ in length
+       by at most one
+     - low
+     - The specification states the chain lengths of release 1.1
+     - scan shift of the ECO's routed netlist through every chain in ``signoff_release_1_1``
+   * - E5
+     - A failed capture, then a second ``CAPTURE`` without clearing ``STATUS[4]`` that completes: ``STATUS`` shows
+       the error while the report reads 0
+     - low
+     - The interface description limits the report to the time up to the next ``CAPTURE``, and tells firmware to
+       clear ``CAPTURE_ERROR`` before it writes ``CAPTURE``
+     - bench run ``test=error_info_access`` of the patched copy: ``STATUS`` 0x12 with a report of 0, against the
+       model

@@ -212,9 +212,48 @@ gated. The macros' clock pins are never gated.
 
 Every flip-flop except those of the reset synchronizers is a scan flip-flop. The layout replaces the flip-flops
 with their scan versions after the floorplan and stitches 16 chains by location after the first global placement.
-The ``axi_clk`` flip-flops form chain 0 and the ``core_clk`` flip-flops share chains 1 to 15 in lengths that
-differ by at most one. No chain ends on the first stage of a synchronizer. The kit's scan flip-flop has only an
-inverted output, so a chain inverts the data once at every stage.
+The ``axi_clk`` flip-flops form chain 0 and the ``core_clk`` flip-flops share chains 1 to 15. No chain ends on
+the first stage of a synchronizer. The kit's scan flip-flop has only an inverted output, so a chain inverts the
+data once at every stage.
+
+In release 1.0 the ``core_clk`` chains differ in length by at most one. Release 1.1 adds the 29 flip-flops of the
+capture error report by ECO, and each unit's new flip-flops join the chain that runs nearest to them in one piece:
+the 14 of ``capture`` follow ``u_register_file.align[7]`` in chain 4, and the 15 of ``register_file`` follow
+``u_register_file.tap_im[4]`` in chain 5. The chain lengths, traced from the routed netlist of each release, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Release 1.0
+     - Release 1.1
+   * - 0
+     - ``axi_clk``
+     - 87
+     - 87
+   * - 1 and 8
+     - ``core_clk``
+     - 350
+     - 350
+   * - 4
+     - ``core_clk``
+     - 351
+     - 365
+   * - 5
+     - ``core_clk``
+     - 351
+     - 366
+   * - 2, 3, 6, 7 and 9 to 15
+     - ``core_clk``
+     - 351
+     - 351
+   * - all
+     -
+     - 5,350
+     - 5,379
+
+A shift through chain 5 of release 1.1 therefore takes 366 cycles.
 
 Macro clocks and hold
 ---------------------

@@ -3,6 +3,7 @@
 BUILD ?= build
 CONFIG ?= signoff/dpd_adapt.toml
 FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/dpd_adapt/base
+RELEASE_RESULTS ?= $(FLOW_RESULTS)
 OWN_THREADS ?= 4
 
 .PHONY: own-checks check-slvt check-aspect check-utilization check-bin-loop check-clock-lead views release-views check-views \
@@ -26,7 +27,7 @@ $(OWN_VARS): flow/config.mk
 # Each prints FIGURE lines and a PASS or FAIL line, and exits non-zero on a miss. The full output stays in
 # build/own_checks/, and only the figures and verdicts are shown. The timing checks read sign-off's parasitics
 # of their corner where they are newer than the layout, else they extract the layout themselves.
-OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
+OWN_DEF ?= $(RELEASE_RESULTS)/6_final.def
 SIGNOFF_NAME ?= dpd_adapt
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 CLOCK_CORNERS ?= FF SS
@@ -83,14 +84,14 @@ PNR_RUN = $(PNR_EXE) -threads $(OWN_THREADS) -no_init -exit
 VIEWS_ROOT ?= $(BUILD)/views
 
 define write_views
-	test -s $(FLOW_RESULTS)/$(1).odb || { echo "views: no $(FLOW_RESULTS)/$(1).odb"; exit 1; }
+	test -s $(RELEASE_RESULTS)/$(1).odb || { echo "views: no $(RELEASE_RESULTS)/$(1).odb"; exit 1; }
 	rm -rf $(VIEWS_ROOT)/$(1)
 	mkdir -p $(VIEWS_ROOT)/$(1)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/dpd_adapt_func.sdc > $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
 	! grep -q set_driving_cell $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
-	if [ -s $(FLOW_RESULTS)/$(1).def ]; then \
+	if [ -s $(RELEASE_RESULTS)/$(1).def ]; then \
 		echo "views: extraction of $(1).def"; \
-		( $(VIEW_ENV) DEF_FILE=$(FLOW_RESULTS)/$(1).def SPEF_OUT=$(VIEWS_ROOT)/$(1)/dpd_adapt.spef && \
+		( $(VIEW_ENV) DEF_FILE=$(RELEASE_RESULTS)/$(1).def SPEF_OUT=$(VIEWS_ROOT)/$(1)/dpd_adapt.spef && \
 		  $(OPENROAD) scripts/extract_views_spef.tcl ) > $(VIEWS_ROOT)/$(1)/extract.log 2>&1 \
 			|| { tail -20 $(VIEWS_ROOT)/$(1)/extract.log; exit 1; }; \
 	fi
@@ -114,7 +115,7 @@ define write_views
 	ls -l $(VIEWS_ROOT)/$(1)
 endef
 
-views: export ODB_FILE = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
+views: export ODB_FILE = $(RELEASE_RESULTS)/$(VIEWS_STAGE).odb
 views: export VIEWS_DIR = $(VIEWS_ROOT)/$(VIEWS_STAGE)
 views: export VIEWS_SDC = $(VIEWS_ROOT)/$(VIEWS_STAGE)/dpd_adapt_func_views.sdc
 views: export CLOCK_TREE_BUILT = $(if $(filter 1_% 2_% 3_%,$(VIEWS_STAGE)),0,1)
@@ -122,20 +123,20 @@ views: $(OWN_VARS)
 	$(call write_views,$(VIEWS_STAGE))
 
 # Gather the final views of a release for the chip
-# FLOW_RESULTS, VIEWS_ROOT and HANDOFF name the release; 'make handoff' gathers those of each release.
+# RELEASE_RESULTS, VIEWS_ROOT and HANDOFF name the release; 'make handoff' gathers those of each release.
 HANDOFF ?= $(BUILD)/handoff
 FINAL_VIEWS = $(VIEWS_ROOT)/6_final
 
-release-views: export ODB_FILE = $(FLOW_RESULTS)/6_final.odb
+release-views: export ODB_FILE = $(RELEASE_RESULTS)/6_final.odb
 release-views: export VIEWS_DIR = $(FINAL_VIEWS)
 release-views: export VIEWS_SDC = $(FINAL_VIEWS)/dpd_adapt_func_views.sdc
 release-views: export CLOCK_TREE_BUILT = 1
 release-views: $(OWN_VARS)
-	test -s $(FLOW_RESULTS)/6_final.gds || { echo "handoff: no $(FLOW_RESULTS)/6_final.gds"; exit 1; }
+	test -s $(RELEASE_RESULTS)/6_final.gds || { echo "handoff: no $(RELEASE_RESULTS)/6_final.gds"; exit 1; }
 	$(call write_views,6_final)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/dpd_adapt.gds
+	cp $(RELEASE_RESULTS)/6_final.gds $(HANDOFF)/dpd_adapt.gds
 	cp $(FINAL_VIEWS)/dpd_adapt.lef $(FINAL_VIEWS)/dpd_adapt.v $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS)/dpd_adapt_$(corner).lib $(FINAL_VIEWS)/dpd_adapt_$(corner).spef) \
 		$(HANDOFF)/

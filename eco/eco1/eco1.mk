@@ -13,13 +13,13 @@ ECO1_DESIGN = $(ECO1)/design.json
 # The copy is made again only when a patch or a source changes in content.
 $(ECO1)/sources.sha256: tools_force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*.sv tb/files.f)) > $@.new
+	@sha256sum $(ECO1_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*.sv tb/files.f tests/cases/*/*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_DESIGN): $(ECO1)/sources.sha256 eco/eco1/design.py
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb design.json $(ECO1_SRC)/
+	cp -r rtl model tb tests design.json $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do \
 		echo "eco1: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $$patch || exit 1; \
@@ -103,7 +103,7 @@ eco1-route: $(ECO1_GDS)
 .PHONY: eco1-signoff-run eco1-scan-shift eco1-xcheck eco1-equiv eco1-mutants handoff check-lef
 
 ECO1_OWN = CONFIG=signoff/dpd_adapt_eco1.toml SIGNOFF_NAME=dpd_adapt_eco1 OWN_CHECKS=$(BUILD)/own_checks_eco1 \
-	OWN_DEF=$(ECO1_DEF) FLOW_RESULTS=$(ECO1_RESULTS) VIEWS_ROOT=$(ECO1)/views HANDOFF=$(ECO1)/handoff
+	OWN_DEF=$(ECO1_DEF) RELEASE_RESULTS=$(ECO1_RESULTS) VIEWS_ROOT=$(ECO1)/views HANDOFF=$(ECO1)/handoff
 
 eco1-signoff-run:
 	$(MAKE) --no-print-directory signoff-run $(ECO1_OWN)
@@ -113,7 +113,7 @@ eco1-scan-shift: $(ECO1_NETLIST)
 
 eco1-xcheck: eco1-synth
 	$(MAKE) --no-print-directory xcheck RTL_LIST=$(ECO1_RTL_LIST) XCHECK_NETLIST=$(ECO1_SYNTH)/dpd_adapt.v \
-		XCHECK_DIR=$(ECO1)/xcheck
+		XCHECK_DIR=$(ECO1)/xcheck XCHECK_BENCH=$(ECO1_SRC)/tests/cases/xcheck/tb_xcheck.sv
 
 eco1-equiv: $(ECO1_NETLIST) eco1-synth
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO1_NETLIST) EQUIV_DIR=$(ECO1)/equiv_routed EQUIV_HINTS= \
