@@ -195,7 +195,7 @@ specification.
      - medium
      - The ECO removes the cells left without a load. The frozen check keeps ports, pins, pin order and outline,
        and the cells added, removed and moved and the nets rerouted are goals bounded from the patch's size
-     - frozen check and goals of ``dpd_adapt_eco1`` in ``signoff_release_1_1``
+     - frozen check and goals of ``dpd_adapt_eco1`` in ``release_1_1``
    * - E3
      - The ECO edits the database that make rebuilds, and the frozen check compares 1.1 only with that rebuild, so
        a rebuild that differed from the released 1.0 would pass unseen
@@ -208,7 +208,7 @@ specification.
        by at most one
      - low
      - The specification states the chain lengths of release 1.1
-     - scan shift of the ECO's routed netlist through every chain in ``signoff_release_1_1``
+     - scan shift of the ECO's routed netlist through every chain in ``release_1_1``
    * - E5
      - A failed capture, then a second ``CAPTURE`` without clearing ``STATUS[4]`` that completes: ``STATUS`` shows
        the error while the report reads 0

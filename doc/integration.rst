@@ -128,7 +128,9 @@ Scan
 ----
 
 The block has 16 scan chains, all of scan flip-flops, stitched by location. Chain 0 holds the 87 ``axi_clk``
-flip-flops and chains 1 to 15 the ``core_clk`` flip-flops, 350 or 351 each. ``scan_in[c]`` and ``scan_out[c]``
+flip-flops and chains 1 to 15 the ``core_clk`` flip-flops, 350 or 351 each in release 1.0. Release 1.1 adds 14
+flip-flops to chain 4 (365) and 15 to chain 5 (366), as the specification's table of chain lengths gives, so a
+full shift of 1.1 takes 366 cycles. ``scan_in[c]`` and ``scan_out[c]``
 are the ends of chain c. Each chain runs through its flip-flops in the order of their places on the die, and the
 routed netlist of the hand-off views gives that order, flip-flop by flip-flop. The kit's scan flip-flop has only an inverted output, so the data inverts at every stage,
 and the polarity of each chain (an even or odd count of inversions) is printed by ``make scan-shift``. The reset

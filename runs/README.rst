@@ -124,3 +124,29 @@ reports, macros included.
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
+   * - ``eco1_start_digest`` (release 1.0 rebuilt three times, and four altered starts)
+     - routed 1.0, digest compared
+     - not judged
+     - not judged
+     - not judged
+     -
+     -
+     - not judged
+   * - ``eco1_first_match`` (release 1.1 ECO, matches by random patterns only, not kept)
+     - ECO routed, sign-off equivalence failed on 189 registers
+     - +7.2 (flow)
+     - 0
+     - +14.5 (flow)
+     - 0
+     - 0
+     - not kept
+   * - ``signoff_eco1`` (release 1.1, whole sign-off of ``dpd_adapt_eco1`` in the work tree at commit 85e4037,
+       recorded)
+     - signed off by the command
+     - +19.7
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 16,806, 56.4%
+

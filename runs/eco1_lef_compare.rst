@@ -99,8 +99,24 @@ A pin moved along its edge without passing a neighbour keeps the order, so only 
 Release 1.1 against release 1.0
 -------------------------------
 
-Release 1.1's abstract had not been written when these trials were run, so its comparison with release 1.0
-was not made and is not part of this record.
+``make handoff`` writes the views of both releases and then compares the abstracts (``make check-lef``). In the
+work tree at commit 85e4037, the abstract written from the ECO's final database matched release 1.0's in every
+item, so the chip's top can take 1.1 in place of 1.0 without a change::
+
+    PASS outline: MACRO dpd_adapt, CLASS BLOCK, FOREIGN dpd_adapt 0 0, SIZE 181.872 BY 172.26, ORIGIN 0 0 (not given)
+    PASS pin names: the same 458 pins
+    PASS pin shapes: 654 port shapes of 458 pins agree
+    PASS pin order north: 154 pins at 218 places in the same order, VSS to VDD
+    PASS pin order south: 42 pins at 106 places in the same order, VSS to VDD
+    PASS pin order east: 132 pins at 132 places in the same order, tx_out_data[0] to tx_out_valid[3]
+    PASS pin order west: 132 pins at 132 places in the same order, tx_in_data[0] to tx_in_valid[3]
+    PASS pin layers: M4 M5 M6 M7
+    PASS obstruction layers: LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP SLVTN SLVTP
+    PASS obstruction shapes: 13 shapes agree
+    PASS compare_lef: build/eco1/handoff/dpd_adapt.lef matches build/handoff/dpd_adapt.lef in all 14 items
+
+Both abstracts were read back as the views of each release are (``PASS views read-back of build/handoff`` and
+``PASS views read-back of build/eco1/handoff``).
 
 Limits
 ------

@@ -13,3 +13,17 @@ dpd_adapt,setup_slack_ns,0.021226
 dpd_adapt,synth_cells,30910
 dpd_adapt,timed_endpoints,22516
 dpd_adapt,wire_length_um,277438
+dpd_adapt_eco1,bench_iteration_cycles,6206
+dpd_adapt_eco1,cell_area_um2,5247.2
+dpd_adapt_eco1,core_area_um2,29818.1
+dpd_adapt_eco1,die_area_um2,31329.3
+dpd_adapt_eco1,excepted_endpoints,24
+dpd_adapt_eco1,exceptions,6
+dpd_adapt_eco1,hold_slack_ns,0.01432
+dpd_adapt_eco1,max_delays_ns,0.4
+dpd_adapt_eco1,period_ns,0.8138
+dpd_adapt_eco1,power_mw,23.9414
+dpd_adapt_eco1,setup_slack_ns,0.019653
+dpd_adapt_eco1,synth_cells,31185
+dpd_adapt_eco1,timed_endpoints,22632
+dpd_adapt_eco1,wire_length_um,294443
