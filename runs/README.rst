@@ -121,9 +121,6 @@ reports, macros included.
      - 0
      - 0
      - 16,790, 56.3%
-
-The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
-one floorplan choice each and are summarized in their own tables.
    * - ``eco1_start_digest`` (release 1.0 rebuilt three times, and four altered starts)
      - routed 1.0, digest compared
      - not judged
@@ -134,9 +131,9 @@ one floorplan choice each and are summarized in their own tables.
      - not judged
    * - ``eco1_first_match`` (release 1.1 ECO, matches by random patterns only, not kept)
      - ECO routed, sign-off equivalence failed on 189 registers
-     - +7.2 (flow)
+     - +5.1 (flow)
      - 0
-     - +14.5 (flow)
+     - +14.7 (flow)
      - 0
      - 0
      - not kept
@@ -150,3 +147,5 @@ one floorplan choice each and are summarized in their own tables.
      - 0
      - 16,806, 56.4%
 
+The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
+one floorplan choice each and are summarized in their own tables.
