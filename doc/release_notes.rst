@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 adds the read-only register ``CAPTURE_ERROR_INFO`` at 0x0014, which tells firmware on which stream
+and in which cycle the last failed capture ended (``REFERENCE``, ``OBSERVATION`` and ``CYCLE``, as the interface
+description gives them). It adds no port, and ``STATUS`` behaves as in 1.0. The change is a functional ECO on the
+released layout of 1.0: the 1.0 RTL, constraints and flow are unchanged, and the RTL, model and bench change is a
+patch in ``eco/eco1/`` that make applies to a copy.
+
+Version 1.1 is commit 7dbdb6c. ``make signoff`` from a clean checkout of that commit rebuilt release 1.0 from its
+RTL to GDS, compared the rebuilt layout with the committed digest of the release, made the ECO on it, and ran
+both sign-off configurations with the project's own checks on each (run ``release_1_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on commit 7dbdb6c
+     - Verdict
+   * - ``make signoff``, ``dpd_adapt`` (1.0)
+     - SIGNOFF PASS, 30 checks passed. Own checks passed, aspect ratio open
+   * - ``make signoff``, ``dpd_adapt_eco1`` (1.1)
+     - SIGNOFF PASS, 31 checks passed, the frozen check and the ECO's goals among them. Own checks passed,
+       aspect ratio open
+   * - ``signoff run signoff/dpd_adapt_eco1.toml --release``
+     - SIGNOFF PASS
+
+The ECO
+~~~~~~~
+
+The patch's own logic is 29 flip-flops with their count and read mux. Because the equivalence checks compare
+every register's next state in every state, the ECO also re-wires the 236 register inputs of the register file
+that the new decode reaches, and copies their cones from the patched netlist down to the first net that the
+released layout already has, each such net proved equal by a solver. The ECO added 617 cells (588 gates and the
+29 scan flip-flops), removed the 551 cells that the change left without a load, resized 13 and moved 1, and
+sign-off counts 2,202 nets rerouted. Every figure is within the goals derived from the patch's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Setup slack at SS
+     - +21.2 ps
+     - +19.7 ps
+   * - Hold slack at FF
+     - +13.5 ps
+     - +14.3 ps
+   * - ``bin_loop`` setup slack at SS
+     - +83.0 ps
+     - +59.8 ps
+   * - Port registers from the mean arrival
+     - 10.6 ps
+     - 9.9 ps
+   * - Clock slew
+     - 22.3 ps
+     - 25.8 ps
+   * - Power at SS
+     - 23.9 mW
+     - 23.9 mW
+   * - Scan chains
+     - 350 or 351 flip-flops on chains 1 to 15
+     - chains 4 and 5 at 365 and 366
+
+The scan shift simulation of the ECO's routed netlist passes on all 16 chains, the four-state check passes on the
+patched RTL and its synthesized netlist, and the ECO's routed netlist is proved equal to the patched RTL.
+The abstract of 1.1 equals that of 1.0 in outline, pins, pin shapes, pin order and layers, so the chip's top takes
+1.1 in place of 1.0 without a change (``runs/eco1_lef_compare.rst``). The details are in
+``runs/eco1_capture_error_info.rst``.
+
+What stays open in 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The aspect ratio of 1.057, as in 1.0, so the block is not signed off as a whole.
+- The memories' timing is typical only, so every figure that rests on it is an estimate.
+- Three mutants of the 1.1 draw survive (0, 15 and 98, as in 1.0), none in the new logic.
+- The patch finds registers whose next state changed by random patterns and by what the new flip-flops reach. A
+  change that neither shows would leave a register unpatched, and the equivalence checks would fail. They passed.
+- The ``bin_loop`` slack is 23 ps lower than in 1.0, because the new read mux loads the bin read registers. It
+  keeps +59.8 ps against the 30 ps asked for.
+- The four-state check runs on the patched netlist from synthesis, not on the ECO's routed netlist.
+
 Version 1.0
 -----------
 

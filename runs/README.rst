@@ -146,6 +146,14 @@ reports, macros included.
      - 0
      - 0
      - 16,806, 56.4%
+   * - ``release_1_1`` (``make signoff`` of both releases and the release bars of 1.1, commit 7dbdb6c)
+     - both signed off by the command, release bars passed
+     - +19.7
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 16,806, 56.4%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

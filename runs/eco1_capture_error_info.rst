@@ -32,7 +32,8 @@ the patched netlist down to the first net that the start already has.
     eco_patch: 588 gates and 29 registers to add, 236 register inputs to move, 650 start nets reused, 8 through an inverter
 
 So the patch is 617 cells (588 gates, 238 of them AO32 for the tap and enable muxes, and the 29 registers), and
-it connects 1,272 nets. The goals of ``dpd_adapt_eco1`` are derived from these figures: at most 679 cells added
+it connects 1,272 nets. The patch's own logic, the 29 new registers and the 107 gates of their input cones, is
+136 cells; the read mux row of 0x0014 lies in the copied answer cones. The goals of ``dpd_adapt_eco1`` are derived from these figures: at most 679 cells added
 and 679 removed (the patch and a tenth more for the repair), 10 moved, and 2,544 nets rerouted (twice the patch's).
 
 Result

@@ -18,41 +18,49 @@ change needs a reason from a report, a review or a failing test, named in its co
 
 ## Targets and results
 
-The sign-off figures come from the whole sign-off run `signoff_outline_53` on a clean checkout of commit
-21c4da0, which recorded `runs/signoff.csv`. The own checks' figures come from `release_1_0`, a `make signoff` from
-a clean checkout of commit 14c529d, which rebuilt the same layout and matched that record.
+Release 1.1 adds the register `CAPTURE_ERROR_INFO` at 0x0014 as a functional ECO on the routed layout of release
+1.0, which stays buildable with its verdict (`eco/eco1/`, `runs/eco1_capture_error_info.rst`). The 1.0 sign-off
+figures come from `signoff_outline_53` on a clean checkout of commit 21c4da0, and its own checks' figures from
+`release_1_0`, a `make signoff` from a clean checkout of commit 14c529d. The 1.1 sign-off figures come from
+`signoff_eco1`, the recorded run of `dpd_adapt_eco1` in the work tree at commit 85e4037, and its own checks'
+figures from `release_1_1`, a `make signoff` from a clean checkout of commit 7dbdb6c, which rebuilt both layouts
+and matched both records.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core_clk setup at SS | 813.8 ps, 24 ps uncertainty, 5% OCV | +21.2 ps | `signoff_outline_53` |
-| Hold at FF | 8 ps uncertainty | +13.5 ps | `signoff_outline_53` |
-| Shift mode setup at SS | 10 ns | +7,625 ps on register paths, +165.7 ps on the reset recovery | `signoff_outline_53` |
-| bin_loop setup at SS | 30 ps of slack | +83.0 ps, `u_bin.loop_select_energy` to `u_bin.loop_sum_energy[35]` | sign-off's setup report, `signoff_outline_53` |
-| Port registers | within 30 ps of the mean | 10.6 ps at most (FF) | `signoff_outline_53` |
-| Clock slew | 60 ps | 22.3 ps | `signoff_outline_53` |
-| Clock insertion, core_clk / axi_clk | equal trees | 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF | `signoff_outline_53` |
-| Iteration time | at most 6,400 cycles | 6,206 cycles | bench run `test=workload` |
-| Same-bin test | bit-exact against the model | passes on the RTL and on the synthesized and routed netlists | bench run `test=same_bin`, sign-off gatesim |
-| Outline | about 1.3:1, long along the bus | 1.057, core 177.552 x 167.940 um (listed miss) | own check `aspect_ratio`, `release_1_0` |
-| Starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | floorplan log, own check, `release_1_0` |
-| Die area | at most 31,400 um² | 31,329 um² | `signoff_outline_53` |
-| SLVT share | at most 32% of cells | 5.5% | own check, `release_1_0` |
-| Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | `signoff_outline_53` |
-| Power at SS | | 23.9 mW, 15.0 mW of it in the memories | `signoff_outline_53` |
-| Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | `signoff_outline_53` |
-| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | `signoff_outline_53` |
-| DRC, LVS | no error beyond a stock block's | pass | `signoff_outline_53` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | `signoff_outline_53`, `release_1_0` |
+| Target | Specification | 1.0 | 1.1 | Runs (1.0, 1.1) |
+|---|---|---|---|---|
+| core_clk setup at SS | 813.8 ps, 24 ps uncertainty, 5% OCV | +21.2 ps | +19.7 ps | `signoff_outline_53`, `signoff_eco1` |
+| Hold at FF | 8 ps uncertainty | +13.5 ps | +14.3 ps | `signoff_outline_53`, `signoff_eco1` |
+| Shift mode setup at SS | 10 ns | +7,625 ps on register paths, +165.7 ps on the reset recovery | +164.5 ps on the worst path | `signoff_outline_53`, `signoff_eco1` |
+| bin_loop setup at SS | 30 ps of slack | +83.0 ps | +59.8 ps | sign-off's setup report, `signoff_outline_53`; own check, `release_1_1` |
+| Port registers | within 30 ps of the mean | 10.6 ps at most (FF) | 9.9 ps | `signoff_outline_53`, `signoff_eco1` |
+| Clock slew | 60 ps | 22.3 ps | 25.8 ps | `signoff_outline_53`, `signoff_eco1` |
+| Clock insertion, core_clk / axi_clk | equal trees | 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF | 192.0 / 190.2 ps at SS, 123.1 / 124.6 ps at FF | `signoff_outline_53`, `signoff_eco1` |
+| Iteration time | at most 6,400 cycles | 6,206 cycles | 6,206 cycles | bench run `test=workload` |
+| Same-bin test | bit-exact against the model | passes on the RTL and on the synthesized and routed netlists | the same | bench run `test=same_bin`, sign-off gatesim |
+| Capture error report | each case of the interface description | | passes against the model on the RTL and both netlists | bench runs `test=error_info`, `test=error_info_access` |
+| Outline | about 1.3:1, long along the bus | 1.057, core 177.552 x 167.940 um (listed miss) | the same outline | own check `aspect_ratio`, `release_1_0`, `release_1_1` |
+| Starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | 56.4% routed | own check, `release_1_0`, `release_1_1` |
+| Die area | at most 31,400 um² | 31,329 um² | 31,329 um² | `signoff_outline_53`, `signoff_eco1` |
+| SLVT share | at most 32% of cells | 5.5% | 5.5% | own check, `release_1_0`, `release_1_1` |
+| Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | 0.33% (2.1 mV) | `signoff_outline_53`, `signoff_eco1` |
+| Power at SS | | 23.9 mW, 15.0 mW of it in the memories | 23.9 mW, 15.0 mW in the memories | `signoff_outline_53`, `signoff_eco1` |
+| Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | 31,166 logic cells in the patched synthesis | `signoff_outline_53`, `signoff_eco1` |
+| ECO | goals from the patch's size | | 617 cells added, 551 removed, 1 moved, 2,202 nets rerouted | `signoff_eco1` |
+| Pin compatibility | 1.1 takes the place of 1.0 | | the abstracts agree in all 14 items | `make check-lef`, `eco1_lef_compare` |
+| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff_outline_53`, `signoff_eco1` |
+| DRC, LVS | no error beyond a stock block's | pass | pass | `signoff_outline_53`, `signoff_eco1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
 is an estimate.
 
 ## What is closed and what is open
 
-The sign-off command passes on the routed layout, and so do the project's own checks but one. The scan shift
-simulation of the routed netlist passes on all 16 chains, the four-state check passes on the RTL and the
-synthesized netlist, and the routed netlist is proved equal to the RTL. The hand-off views are written by
-`make handoff` and read back once (`doc/handoff.rst`).
+The sign-off command passes on the routed layouts of both releases, and so do the project's own checks but one.
+On each, the scan shift simulation of the routed netlist passes on all 16 chains, the four-state check passes on
+the RTL and the synthesized netlist, and the routed netlist is proved equal to its RTL. The ECO of 1.1 starts only
+from a rebuilt 1.0 layout that equals the committed digest of the release. The hand-off views of both releases
+are written by `make handoff` and read back, and the 1.1 abstract equals the 1.0 abstract (`doc/handoff.rst`).
 
 Open, and listed in `signoff/pending`:
 
@@ -66,6 +74,11 @@ Known weaknesses, written down where they apply:
   (the reasons are in `tb/README.rst`). The bars pass.
 - BIN_XRE, the memory farthest from the clock pins, leads its registers by about 37 ps at FF instead of the
   designed 40 ps (`runs/cts_slvt_tree.rst`).
+- In 1.1 the new read mux loads the bin read registers, and `bin_loop` keeps +59.8 ps against 83.0 ps in 1.0
+  (30 ps asked for).
+- The ECO's patch finds changed registers by random patterns and by what the new flip-flops reach, and proves
+  every net that it reuses with the solver. A change that neither shows would leave a register unpatched, which
+  the equivalence checks would then fail. They pass (`runs/eco1_capture_error_info.rst`).
 
 ## Build and test
 
@@ -75,18 +88,22 @@ The test command is
 
 It runs the testbench with its coverage and mutants under the sign-off command, then synthesis, floorplan and
 placement, the floorplan and scan check on the placed design, equivalence of the placed netlist with the RTL,
-the early sign-off run on the placed DEF and the four-state check. It takes about three minutes on 15 cores.
+the early sign-off run on the placed DEF and the four-state check. It also runs the bench, coverage and mutants
+of release 1.1's patched copy (`make eco1-mutants`).
 
-`make signoff` builds from the sources to GDS through the ECO stage, runs the whole sign-off command and the
-project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and memory clock
-lead), the scan shift simulation of the routed netlist, the four-state check and the equivalence of the routed
-netlist, and writes and reads back the hand-off views in `build/handoff/`. It took 21 minutes in `release_1_0`. Other
-targets are `make synth`, `make place`, `make cts`, `make route`, `make routed-timing`, `make scan-shift`,
-`make xcheck`, `make handoff` and `make check-views`.
+`make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
+command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
+memory clock lead), the scan shift simulation of the routed netlist, the four-state check and the equivalence of
+the routed netlist. It then makes release 1.1 (`make eco1-route`: the patched copy and its synthesis, the
+comparison of the rebuilt 1.0 layout with its digest, the patch and the ECO on the routed database), runs the
+same on it with `signoff/dpd_adapt_eco1.toml`, and writes, reads back and compares the hand-off views of both
+releases in `build/handoff/` and `build/eco1/handoff/`. Other targets are `make synth`, `make place`, `make cts`,
+`make route`, `make routed-timing`, `make scan-shift`, `make xcheck`, `make eco1-synth`, `make eco1-route`,
+`make eco1-equiv`, `make handoff`, `make check-lef` and `make check-views`.
 
 The build needs the installed tools that `tools/README.rst` names (synthesis, the router, the simulator and the
-equivalence checker), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, and the
-`signoff` command, which is the project's sign-off. Everything is built into `build/`.
+equivalence checker), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, the
+solver z3 (for the ECO's patch), and the `signoff` command, which is the project's sign-off. Everything is built into `build/`.
 
 ## Layout of the repository
 
@@ -98,7 +115,8 @@ equivalence checker), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HO
 | `tb/` | Self-checking top-level testbench, and unit tests in `tb/unit/` |
 | `tests/cases/` | Benches of the scan shift simulation and the four-state check |
 | `constraints/` | Timing constraints of the functional and scan shift modes |
-| `flow/` | Layout flow settings and hooks, the ECO stage among them |
+| `flow/` | Layout flow settings and hooks, the timing ECO stage among them |
+| `eco/eco1/` | Release 1.1: the RTL, bench and four-state bench patches, the ECO script, its make include and the digest of release 1.0 |
 | `scripts/` | The project's own checks and generators |
 | `tools/` | Everything that names the tools, and their versions |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
