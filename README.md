@@ -12,7 +12,7 @@ The picture shows the routed block (177.6 x 167.9 um core, drawn by `make routed
 in the west, TABLE beside RES, the lanes and the bin accumulation in the middle, and the three bin register files
 at the east edge beside stage 2 of the sample bus.
 
-**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. The outline is a core of 177.552 x
+**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. Release 1.1 changes it only through the patch in `eco/eco1/`, which make applies to a copy. The outline is a core of 177.552 x
 167.940 um and a die of 181.872 x 172.260 um (31,329 um², within the specification's 31,400 um²). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -89,7 +89,7 @@ The test command is
 It runs the testbench with its coverage and mutants under the sign-off command, then synthesis, floorplan and
 placement, the floorplan and scan check on the placed design, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF and the four-state check. It also runs the bench, coverage and mutants
-of release 1.1's patched copy (`make eco1-mutants`).
+of release 1.1's patched copy (`make eco1-mutants`). It took 211 seconds in a clean clone of commit 4be3cfd.
 
 `make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
 command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
@@ -97,7 +97,7 @@ memory clock lead), the scan shift simulation of the routed netlist, the four-st
 the routed netlist. It then makes release 1.1 (`make eco1-route`: the patched copy and its synthesis, the
 comparison of the rebuilt 1.0 layout with its digest, the patch and the ECO on the routed database), runs the
 same on it with `signoff/dpd_adapt_eco1.toml`, and writes, reads back and compares the hand-off views of both
-releases in `build/handoff/` and `build/eco1/handoff/`. Other targets are `make synth`, `make place`, `make cts`,
+releases in `build/handoff/` and `build/eco1/handoff/`. It took 37 minutes 45 seconds on 8 threads in `release_1_1`. Other targets are `make synth`, `make place`, `make cts`,
 `make route`, `make routed-timing`, `make scan-shift`, `make xcheck`, `make eco1-synth`, `make eco1-route`,
 `make eco1-equiv`, `make handoff`, `make check-lef` and `make check-views`.
 
