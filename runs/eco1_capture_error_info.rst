@@ -98,6 +98,11 @@ locked during legalization. The one moved cell is ``u_capture.state[0]``, which 
 The new flip-flops take the clock leaves nearest to them: 14 on a leaf of the capture unit's gated clock, 12 and 3
 on two leaves of ``core_clk``.
 
+``make eco1-image`` draws the new cells on the final layout (``doc/images/eco1_cells.png``): the 588 gates in
+green and the 29 registers in yellow, north of TABLE beside the register file and the capture unit's control.
+
+.. image:: ../doc/images/eco1_cells.png
+
 What failed on the way
 ----------------------
 

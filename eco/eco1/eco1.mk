@@ -134,3 +134,12 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS)
 check-lef:
 	python3 scripts/compare_lef.py $(BUILD)/handoff/dpd_adapt.lef $(ECO1)/handoff/dpd_adapt.lef \
 		> $(ECO1)/lef_compare.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|fail:)" $(ECO1)/lef_compare.log; exit $$status
+
+# Picture of the ECO's new cells for its record
+.PHONY: eco1-image
+
+eco1-image: $(ECO1_DEF) $(OWN_VARS)
+	mkdir -p doc/images
+	. ./$(OWN_VARS) && DEF_FILE=$(ECO1_DEF) IMAGE_FILE=$(ECO1)/eco1_cells.png IMAGE_WIDTH=1600 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco_image.tcl
+	python3 scripts/shrink_png.py $(ECO1)/eco1_cells.png doc/images/eco1_cells.png 2
