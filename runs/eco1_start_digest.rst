@@ -127,6 +127,16 @@ The moved component, the changed wire and the moved shape printed::
     FAIL layout_digest: build/hB/changed_wire.def and build/flow/results/asap7/dpd_adapt/base/6_final.gds differ from eco/eco1/release_1_0.digest in nets (other content, 39354 entries as in the digest)
     FAIL layout_digest: build/flow/results/asap7/dpd_adapt/base/6_final.def and build/hB/moved_shape.gds differ from eco/eco1/release_1_0.digest in gds (other content, 243 structures as in the digest)
 
+Later rebuilds
+--------------
+
+Every build of the ECO compares its start first (``make eco1-start``). Two later rebuilds from an empty flow
+folder, at 8 threads as every build here, matched too: the work tree's, after a fresh checkout left the memory
+views older than their scripts, and the clean checkout of ``release_1_1``. So at a pinned thread count the
+flow's rebuilds are exact, and nothing had to be explained::
+
+    PASS layout_digest: build/flow/results/asap7/dpd_adapt/base/6_final.def and build/flow/results/asap7/dpd_adapt/base/6_final.gds match eco/eco1/release_1_0.digest (106968 components, 39354 nets, 243 GDS structures)
+
 Limits
 ------
 
