@@ -36,6 +36,25 @@ it connects 1,272 nets. The patch's own logic, the 29 new registers and the 107 
 136 cells; the read mux row of 0x0014 lies in the copied answer cones. The goals of ``dpd_adapt_eco1`` are derived from these figures: at most 679 cells added
 and 679 removed (the patch and a tenth more for the repair), 10 moved, and 2,544 nets rerouted (twice the patch's).
 
+Scope of the patch
+------------------
+
+The change itself needs 29 flip-flops, but the ECO replaced the input cones of 236 register inputs, the 168 tap
+bits among them. The patched RTL added 0x0014 as one more item of the register file's address case, and synthesis
+built the write enables of every register from the decode flags of that case. With one more item it shared the
+terms differently, so the next states of those registers now differ from the release in states where two decode
+flags are set at once. The design never enters such a state, but the equivalence checks compare next states in
+every state, so each of those cones had to be copied to keep the layout equal to its synthesized netlist. The
+layout is correct and signed off, and release 1.1 stays as released, but the patch is about 20 times larger than
+the change and moved 2,202 nets.
+
+A later functional patch keeps the old registers' next states unchanged in every state by keeping the change out
+of their logic in the RTL. A new address gets a compare of its own, which only the new registers, the read data
+multiplexer and the response code read, in place of a new item in the shared address case. Before the layout is
+touched, the patch script's list of changed register inputs (``build/eco1/patch.log`` for this release) must then
+name only those registers. A longer list means that synthesis merged the change into shared decode logic, and the
+RTL change is rewritten before any ECO is run.
+
 Result
 ------
 

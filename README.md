@@ -79,6 +79,12 @@ Known weaknesses, written down where they apply:
 - The ECO's patch finds changed registers by random patterns and by what the new flip-flops reach, and proves
   every net that it reuses with the solver. A change that neither shows would leave a register unpatched, which
   the equivalence checks would then fail. They pass (`runs/eco1_capture_error_info.rst`).
+- The 1.1 ECO replaced the input cones of 236 register inputs, the 168 tap bits among them, for a change of 29
+  flip-flops. The patched RTL added 0x0014 to the shared address case, and synthesis folded the new decode into the
+  write enables of every register, so their next states differ in states that the design never enters. A later
+  functional patch gives a new address a compare of its own that only the changed registers read, and its list of
+  changed register inputs must name only those before any ECO runs (`runs/eco1_capture_error_info.rst`, "Scope of
+  the patch"). Release 1.1 stays as released.
 
 ## Build and test
 
