@@ -969,18 +969,17 @@ module tb_axi_regs;
     check_axi_reset();
     check_core_reset();
     check_table_write_reset();
-    $display("tb_axi_regs: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
-      $display("PASS");
+      $display("UNIT PASS: %0d checks", checks);
     end else begin
-      $error("FAIL");
+      $error("UNIT FAIL: %0d of %0d checks failed", errors, checks);
     end
     $finish;
   end
 
   initial begin
     #200000;
-    $error("watchdog");
+    $error("UNIT FAIL: watchdog");
     $finish;
   end
 

@@ -465,9 +465,9 @@ module tb_bin_accumulate;
     measure_busy();
 
     if (errors == 0) begin
-      $display("tb_bin_accumulate: %0d samples, %0d reads checked, PASS", samples_sent, reads_checked);
+      $display("UNIT PASS: %0d samples, %0d reads checked", samples_sent, reads_checked);
     end else begin
-      $error("tb_bin_accumulate: %0d mismatches, FAIL", errors);
+      $error("UNIT FAIL: %0d mismatches", errors);
     end
     $finish;
   end
@@ -475,7 +475,7 @@ module tb_bin_accumulate;
   // Stop a hung run
   initial begin
     #2ms;
-    $error("tb_bin_accumulate: watchdog expired");
+    $error("UNIT FAIL: watchdog");
     $finish;
   end
 

@@ -389,18 +389,17 @@ module tb_capture;
     if (end_cycle >= 0) fail("done bit after a core reset");
     if (u_capture.state != 2'd0) fail("capture running after a core reset");
     check_aligned(2'd3, 10'd12);
-    $display("tb_capture: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
-      $display("PASS");
+      $display("UNIT PASS: %0d checks", checks);
     end else begin
-      $error("FAIL");
+      $error("UNIT FAIL: %0d of %0d checks failed", errors, checks);
     end
     $finish;
   end
 
   initial begin
     #200000;
-    $error("watchdog");
+    $error("UNIT FAIL: watchdog");
     $finish;
   end
 

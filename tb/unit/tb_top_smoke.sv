@@ -474,18 +474,17 @@ module tb_top_smoke #(
       end
     end
 
-    $display("tb_top_smoke: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
-      $display("PASS");
+      $display("UNIT PASS: %0d checks", checks);
     end else begin
-      $error("FAIL");
+      $error("UNIT FAIL: %0d of %0d checks failed", errors, checks);
     end
     $finish;
   end
 
   initial begin
     #2000000;
-    $error("watchdog");
+    $error("UNIT FAIL: watchdog");
     $finish;
   end
 
