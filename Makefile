@@ -22,7 +22,7 @@ FLOW_INPUTS = flow/config.mk $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl
 
 .PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv cts route \
 	routed-timing routed-equiv power-sources routed-image signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
-	xcheck-netlist clean
+	xcheck-netlist unit clean
 
 all: check
 
@@ -207,6 +207,35 @@ xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_BENCH) scripts/cell_models.py
 	python3 scripts/cell_models.py $(XCHECK_DIR)/netlist_cells.v $(XCHECK_NETLIST) $(addprefix --provided ,$(MACRO_NAMES))
 	$(call four_state_sim,tb_xcheck,$(XCHECK_NETLIST) $(MACRO_MODELS) $(XCHECK_DIR)/netlist_cells.v $(XCHECK_BENCH), \
 		$(XCHECK_DIR)/netlist.log); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,$(XCHECK_NETLIST))
+
+# Unit benches on the RTL, each in four states from unknown register and memory contents
+# A bench passes only if the simulator ends without an error and the last line of its log is its UNIT PASS line.
+UNIT_DIR ?= $(BUILD)/unit
+UNIT_BENCH_DIR ?= tb/unit
+UNIT_BENCHES = tb_macros tb_bin_accumulate tb_capture tb_lanes tb_axi_regs tb_top_smoke
+UNIT_WALL_S ?= 300
+UNIT_FILES = -f $(RTL_LIST) $(MACRO_MODELS) $(UNIT_DIR)/rtl_cells.v
+
+unit: scripts/cell_models.py
+	mkdir -p $(UNIT_DIR)
+	python3 scripts/cell_models.py $(UNIT_DIR)/rtl_cells.v rtl/clock_gate.sv
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+		log=$(UNIT_DIR)/$$bench.log; \
+		echo "unit: running $$bench"; \
+		start=$$(date +%s%N); \
+		$(call unit_sim,$$bench,$(UNIT_FILES) $(UNIT_BENCH_DIR)/$$bench.sv,$$log,$(UNIT_WALL_S)); status=$$?; \
+		took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		if [ $$status -eq 0 ] && tail -1 $$log | grep -q "^UNIT PASS"; then \
+			echo "unit: $$bench passed in $$took ms ($$(tail -1 $$log))"; \
+		else \
+			tail -5 $$log; \
+			echo "unit: $$bench FAILED with status $$status in $$took ms, see $$log"; \
+			failed="$$failed $$bench"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit: failed:$$failed"; exit 1; fi; \
+	echo "unit: all $(words $(UNIT_BENCHES)) benches passed"
 
 # Feed points of the supplies for the drop analysis, from the routed grid
 POWER_SOURCES = $(BUILD)/power_sources.toml
