@@ -13,7 +13,8 @@ ECO1_DESIGN = $(ECO1)/design.json
 # The copy is made again only when a patch or a source changes in content.
 $(ECO1)/sources.sha256: tools_force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*.sv tb/files.f tests/cases/*/*)) > $@.new
+	@sha256sum $(ECO1_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*.sv tb/files.f tb/unit/* tests/cases/*/*)) \
+		> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_DESIGN): $(ECO1)/sources.sha256 eco/eco1/design.py
@@ -123,6 +124,12 @@ eco1-equiv: $(ECO1_NETLIST) eco1-synth
 eco1-mutants: $(ECO1_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
 	signoff run signoff/dpd_adapt_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out $(ECO1)/signoff_mutants
+
+# Unit benches of the patched copy, with the bench of the register file patched for CAPTURE_ERROR_INFO
+.PHONY: eco1-unit
+
+eco1-unit: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory unit RTL_LIST=$(ECO1_RTL_LIST) UNIT_BENCH_DIR=$(ECO1_SRC)/tb/unit UNIT_DIR=$(ECO1)/unit
 
 # Hand-off views of both releases
 # The chip's top takes 1.1 in place of 1.0 only if the abstracts agree in outline, pins, pin order and layers.
