@@ -272,7 +272,7 @@ signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 include eco/eco1/eco1.mk
 
 # Everything that CI runs
-check: mutants check-floorplan placed-equiv early xcheck eco1-mutants
+check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants
 
 clean:
 	rm -rf $(BUILD)/*
