@@ -10,11 +10,12 @@ ECO1_DESIGN = $(ECO1)/design.json
 .PHONY: eco1-sources eco1-synth
 
 # Patched copy of the sources
-# The copy is made again only when a patch or a source changes in content.
+# The copy is made again only when a patch or a source changes in content. The bench patch also patches the
+# testbench notes, so they count as a source.
 $(ECO1)/sources.sha256: tools_force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*.sv tb/files.f tb/unit/* tests/cases/*/*)) \
-		> $@.new
+	@sha256sum $(ECO1_PATCHES) design.json \
+		$(sort $(wildcard rtl/* model/* tb/*.sv tb/*.rst tb/files.f tb/unit/* tests/cases/*/*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_DESIGN): $(ECO1)/sources.sha256 eco/eco1/design.py
