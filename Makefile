@@ -22,7 +22,7 @@ FLOW_INPUTS = flow/config.mk $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl
 
 .PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv cts route \
 	routed-timing routed-equiv power-sources routed-image signoff check-floorplan placed-image early scan-shift xcheck xcheck-rtl \
-	xcheck-netlist unit clean
+	xcheck-netlist xcheck-routed xcheck-routed-netlist unit clean
 
 all: check
 
@@ -251,6 +251,24 @@ ROUTED_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 routed-equiv: $(ROUTED_GDS)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_DIR=$(BUILD)/equiv_routed EQUIV_HINTS=
+
+# Four-state check of a routed netlist
+# Its scan flip-flops and clock gates end the run on a scan enable that is not 0 at a clock edge, so the run
+# passes only while the bench's drive of scan_en holds the layout in functional mode.
+XCHECK_ROUTED_NETLIST ?= $(ROUTED_NETLIST)
+XCHECK_ROUTED_DIR ?= $(BUILD)/xcheck_routed
+
+xcheck-routed: $(ROUTED_GDS)
+	$(MAKE) --no-print-directory xcheck-routed-netlist
+
+xcheck-routed-netlist: $(XCHECK_BENCH) scripts/cell_models.py
+	@test -s $(XCHECK_ROUTED_NETLIST) || { echo "xcheck: no routed netlist $(XCHECK_ROUTED_NETLIST)"; exit 1; }
+	mkdir -p $(XCHECK_ROUTED_DIR)
+	python3 scripts/cell_models.py $(XCHECK_ROUTED_DIR)/cells.v $(XCHECK_ROUTED_NETLIST) --scan-held \
+		$(addprefix --provided ,$(MACRO_NAMES))
+	$(call four_state_sim,tb_xcheck,$(XCHECK_ROUTED_NETLIST) $(MACRO_MODELS) $(XCHECK_ROUTED_DIR)/cells.v \
+		$(XCHECK_BENCH),$(XCHECK_ROUTED_DIR)/routed.log); status=$$?; \
+		$(call xcheck_verdict,$(XCHECK_ROUTED_DIR)/routed.log,$(XCHECK_ROUTED_NETLIST))
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Each part runs even where an earlier one fails, and make ends with an error if any failed.

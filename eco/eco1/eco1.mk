@@ -102,7 +102,7 @@ eco1-route: $(ECO1_GDS)
 
 # Sign-off of 1.1, and the own checks on its layout
 # The own-check targets take the release's configuration, layout and folders as variables.
-.PHONY: eco1-signoff-run eco1-scan-shift eco1-xcheck eco1-equiv eco1-mutants handoff check-lef
+.PHONY: eco1-signoff-run eco1-scan-shift eco1-xcheck eco1-xcheck-routed eco1-equiv eco1-mutants handoff check-lef
 
 ECO1_OWN = CONFIG=signoff/dpd_adapt_eco1.toml SIGNOFF_NAME=dpd_adapt_eco1 OWN_CHECKS=$(BUILD)/own_checks_eco1 \
 	OWN_DEF=$(ECO1_DEF) RELEASE_RESULTS=$(ECO1_RESULTS) VIEWS_ROOT=$(ECO1)/views HANDOFF=$(ECO1)/handoff
@@ -116,6 +116,10 @@ eco1-scan-shift: $(ECO1_NETLIST)
 eco1-xcheck: eco1-synth
 	$(MAKE) --no-print-directory xcheck RTL_LIST=$(ECO1_RTL_LIST) XCHECK_NETLIST=$(ECO1_SYNTH)/dpd_adapt.v \
 		XCHECK_DIR=$(ECO1)/xcheck XCHECK_BENCH=$(ECO1_SRC)/tests/cases/xcheck/tb_xcheck.sv
+
+eco1-xcheck-routed: $(ECO1_NETLIST) eco1-sources
+	$(MAKE) --no-print-directory xcheck-routed-netlist XCHECK_ROUTED_NETLIST=$(ECO1_NETLIST) \
+		XCHECK_ROUTED_DIR=$(ECO1)/xcheck_routed XCHECK_BENCH=$(ECO1_SRC)/tests/cases/xcheck/tb_xcheck.sv
 
 eco1-equiv: $(ECO1_NETLIST) eco1-synth
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO1_NETLIST) EQUIV_DIR=$(ECO1)/equiv_routed EQUIV_HINTS= \
