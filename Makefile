@@ -278,11 +278,13 @@ signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-routed || status=1; \
 	$(MAKE) --no-print-directory routed-equiv || status=1; \
 	$(MAKE) --no-print-directory eco1-route || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco1-xcheck-routed || status=1; \
 	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
