@@ -272,7 +272,7 @@ xcheck-routed-netlist: $(XCHECK_BENCH) scripts/cell_models.py
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Each part runs even where an earlier one fails, and make ends with an error if any failed.
-# Release 1.0 comes first, then the ECO of 1.1 on its layout.
+# Release 1.0 comes first, then the ECO of 1.1 on its layout and the ECO of 1.2 on that of 1.1.
 signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -286,10 +286,16 @@ signoff: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-xcheck-routed || status=1; \
 	$(MAKE) --no-print-directory eco1-equiv || status=1; \
+	$(MAKE) --no-print-directory eco2-route || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco2-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco2-xcheck-routed || status=1; \
+	$(MAKE) --no-print-directory eco2-equiv || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 
 # Everything that CI runs
 check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants

@@ -102,7 +102,7 @@ eco1-route: $(ECO1_GDS)
 
 # Sign-off of 1.1, and the own checks on its layout
 # The own-check targets take the release's configuration, layout and folders as variables.
-.PHONY: eco1-signoff-run eco1-scan-shift eco1-xcheck eco1-xcheck-routed eco1-equiv eco1-mutants handoff check-lef
+.PHONY: eco1-signoff-run eco1-scan-shift eco1-xcheck eco1-xcheck-routed eco1-equiv eco1-mutants eco1-handoff check-lef
 
 ECO1_OWN = CONFIG=signoff/dpd_adapt_eco1.toml SIGNOFF_NAME=dpd_adapt_eco1 OWN_CHECKS=$(BUILD)/own_checks_eco1 \
 	OWN_DEF=$(ECO1_DEF) RELEASE_RESULTS=$(ECO1_RESULTS) VIEWS_ROOT=$(ECO1)/views HANDOFF=$(ECO1)/handoff
@@ -136,9 +136,9 @@ eco1-mutants: $(ECO1_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
 eco1-unit: $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory unit RTL_LIST=$(ECO1_RTL_LIST) UNIT_BENCH_DIR=$(ECO1_SRC)/tb/unit UNIT_DIR=$(ECO1)/unit
 
-# Hand-off views of both releases
+# Hand-off views of 1.0 and 1.1
 # The chip's top takes 1.1 in place of 1.0 only if the abstracts agree in outline, pins, pin order and layers.
-handoff: $(ROUTED_GDS) $(ECO1_GDS)
+eco1-handoff: $(ROUTED_GDS) $(ECO1_GDS)
 	$(MAKE) --no-print-directory release-views
 	$(MAKE) --no-print-directory release-views $(ECO1_OWN)
 	$(MAKE) --no-print-directory check-lef

@@ -1,0 +1,115 @@
+# Procedures of the power recovery ECO
+
+# Extract the routed nets and give each corner the result
+proc read_routed_parasitics { spef_file } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Endpoints with slack at or under a margin
+proc ends_under { side margin args } {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+    -endpoint_path_count 1 {*}$args] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  return [llength [lsort -unique $ends]]
+}
+
+proc worst_slack { side corner args } {
+  set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack {*}$args]
+  if { [llength $worst] == 0 } {
+    error "eco2: no $side path is timed at $corner"
+  }
+  return [get_property [lindex $worst 0] slack]
+}
+
+# Power by group at the slow corner
+# Data nets switch at the timer's default activity here, and the clock nets at their clock's rate, so only
+# the clock group is comparable with the workload's figure.
+proc power_figures { stage } {
+  with_output_to_variable text { report_power -scene slow -digits 4 }
+  set found 0
+  foreach line [split $text \n] {
+    if { [regexp {^(Sequential|Combinational|Clock|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group \
+           internal switching leakage total] } {
+      puts [format "eco2: %-8s power %-13s internal %7.3f switching %7.3f leakage %6.3f total %7.3f mW" \
+        $stage $group [expr { $internal * 1e3 }] [expr { $switching * 1e3 }] [expr { $leakage * 1e3 }] \
+        [expr { $total * 1e3 }]]
+      incr found
+    }
+  }
+  if { $found != 4 } {
+    error "eco2: the power report has $found of its four group lines"
+  }
+}
+
+# Print the timing and clock figures of a stage, and return the misses of the margins
+proc eco_figures { stage } {
+  global setup_margin hold_margin bin_loop_margin
+  slack_figures eco2_$stage
+  clock_figures eco2_$stage
+  set misses [dict create \
+    setup [ends_under max $setup_margin] \
+    hold [ends_under min $hold_margin] \
+    bin_loop [ends_under max $bin_loop_margin -path_group bin_loop -scenes slow] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts [format "eco2: %-8s SS setup %.1f, FF hold %.1f, bin_loop SS setup %.1f" $stage \
+    [worst_slack max slow] [worst_slack min fast] [worst_slack max slow -path_group bin_loop]]
+  puts [format "eco2: %-8s ends under margin: setup %d (%.1f ps), hold %d (%.1f ps), bin_loop %d (%.1f ps at SS)" \
+    $stage [dict get $misses setup] $setup_margin [dict get $misses hold] $hold_margin \
+    [dict get $misses bin_loop] $bin_loop_margin]
+  puts [format "eco2: %-8s limit violations: slew %d, capacitance %d, fanout %d" $stage \
+    [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout]]
+  power_figures $stage
+  return $misses
+}
+
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+proc wire_signatures { } {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set codes {}
+    for { set index 0 } { $index < [$wire length] } { incr index } {
+      lappend codes [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] $codes
+  }
+  return $signatures
+}
+
+proc fill_master { name } {
+  foreach pattern $::env(FILL_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc usable_cell { cell } {
+  if { [[ord::get_db] findMaster $cell] eq "NULL" } {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $cell] } {
+      return 0
+    }
+  }
+  return 1
+}

@@ -1,0 +1,530 @@
+# Data path step of the power recovery ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+source [file join [file dirname [info script]] common.tcl]
+load_design eco2_clock.odb eco2_start.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set spef_file $::env(OBJECTS_DIR)/eco2.spef
+set changes_file $::env(REPORTS_DIR)/eco2_changes.rpt
+source $::env(RESULTS_DIR)/eco2_start_record.tcl
+
+# Margins in ps
+set setup_margin $::env(ECO2_SETUP_MARGIN)
+set hold_margin $::env(ECO2_HOLD_MARGIN)
+set bin_loop_margin [expr { $setup_margin + $::env(ECO2_BIN_LOOP_MARGIN) }]
+read_routed_parasitics $spef_file
+
+# Keep the clock trees out of the data path steps
+set tree_cells [dict create]
+foreach inst [clock_tree_buffers] {
+  set_dont_touch [get_cells [$inst getName]]
+  dict set tree_cells [$inst getName] 1
+}
+eco_figures clock
+
+# Cells on bin_loop paths
+# They keep the margin of bin_loop in every step below.
+set bin_loop_cells [dict create]
+foreach path [find_timing_paths -path_group bin_loop -path_delay max -scenes slow -slack_max 1e6 \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { ![get_property $pin is_port] } {
+      dict set bin_loop_cells [get_full_name [get_property $pin instance]] 1
+    }
+  }
+}
+puts "eco2: [dict size $bin_loop_cells] cells on bin_loop paths keep its margin"
+
+# Worst setup slack over a cell's pins
+proc cell_slack { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set slack [get_property [sta_pin $iterm] slack_max]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc cell_hold_slack { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set slack [get_property [sta_pin $iterm] slack_min]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc data_cell { inst } {
+  global tree_cells
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" || [fill_master [$master getName]] } {
+    return 0
+  }
+  if { [dict exists $tree_cells [$inst getName]] } {
+    return 0
+  }
+  return [regexp {^(?!ICG).*_ASAP7_75t_(R|L|SL)$} [$master getName]]
+}
+
+# Check the margins at a cell and at the loads of its outputs
+# The timer takes the slowest edge at a pin over all of its inputs, so a slower edge into a load also slows
+# the paths that only pass through that load. Those paths show at the load's pins.
+proc margin_of { inst } {
+  global setup_margin bin_loop_margin bin_loop_cells
+  return [expr { [dict exists $bin_loop_cells [$inst getName]] ? $bin_loop_margin : $setup_margin }]
+}
+
+proc margins_hold { inst { extra 0.0 } } {
+  global hold_margin
+  set cells [dict create [$inst getName] $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { ![$other isOutputSignal] } {
+        dict set cells [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  dict for {name cell} $cells {
+    if { [[$cell getMaster] isBlock] } {
+      continue
+    }
+    if { [cell_slack $cell] < [margin_of $cell] + $extra || [cell_hold_slack $cell] < $hold_margin } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Try cells in turn on an instance, and keep the first that holds the margins and the limits
+# A cell holds the limits if the count of slew and capacitance violations does not grow.
+proc limit_violations { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+}
+
+proc try_masters { inst cells } {
+  set name [$inst getName]
+  set start_master [[$inst getMaster] getName]
+  set violations [limit_violations]
+  foreach cell $cells {
+    if { ![usable_cell $cell] } {
+      continue
+    }
+    replace_cell $name $cell
+    if { [margins_hold $inst] && [limit_violations] <= $violations } {
+      return $cell
+    }
+  }
+  replace_cell $name $start_master
+  return ""
+}
+
+# Move data cells to a higher threshold voltage
+# The swap keeps the cell's footprint and pins, so no wire changes. Cells with the most slack go first.
+set candidates {}
+foreach inst [$block getInsts] {
+  if { [data_cell $inst] && ![string match *_ASAP7_75t_R [[$inst getMaster] getName]] } {
+    set slack [cell_slack $inst]
+    if { $slack > [margin_of $inst] } {
+      lappend candidates [list $inst $slack]
+    }
+  }
+}
+set swapped 0
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+  set inst [lindex $entry 0]
+  regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base flavor
+  set cells [list ${base}_ASAP7_75t_R]
+  if { $flavor eq "SL" } {
+    lappend cells ${base}_ASAP7_75t_L
+  }
+  if { [try_masters $inst $cells] ne "" } {
+    incr swapped
+  }
+}
+puts "eco2: $swapped of [llength $candidates] data cells moved to a higher threshold voltage"
+power_figures swapped
+
+# Resize buffers and inverters down
+# A smaller cell fits inside the footprint of the one it replaces, so it stays where it is and only its nets
+# are wired again.
+set size_steps {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if { ![data_cell $inst] || ![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} \
+         [[$inst getMaster] getName] -> kind size flavor] } {
+    continue
+  }
+  set slack [cell_slack $inst]
+  if { $slack > [margin_of $inst] } {
+    lappend candidates [list $inst $slack $kind $kind$size $flavor]
+  }
+}
+set downsized 0
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+  lassign $entry inst slack kind current flavor
+  set steps [dict get $size_steps $kind]
+  set index [lsearch -exact $steps $current]
+  if { $index <= 0 } {
+    continue
+  }
+  set cells [lmap size [lrange $steps 0 [expr { $index - 1 }]] { format %s_ASAP7_75t_%s $size $flavor }]
+  if { [try_masters $inst $cells] ne "" } {
+    incr downsized
+  }
+}
+puts "eco2: $downsized of [llength $candidates] buffers and inverters resized down"
+
+# Remove repair buffers and inverter pairs
+# The loads move to the input net of the chain first, and go back where a margin or a limit then fails. The
+# start's parasitics have no wire for the new connection, so removals keep a margin of their own on top.
+set removal_margin [expr { $setup_margin + $::env(ECO2_REMOVAL_MARGIN) }]
+
+proc move_loads { from to } {
+  set moved {}
+  foreach iterm [$from getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $to
+      lappend moved $iterm
+    }
+  }
+  return $moved
+}
+
+proc chain_holds { input moved } {
+  global removal_margin setup_margin
+  set driver [net_driver $input]
+  set insts [lmap iterm $moved { $iterm getInst }]
+  if { $driver ne "NULL" } {
+    lappend insts [$driver getInst]
+  }
+  foreach inst $insts {
+    if { ![margins_hold $inst [expr { $removal_margin - $setup_margin }]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc signal_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+  if { ![data_cell $inst] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { [regexp {^BUF} $master] && [regexp {^(rebuffer|split|load_slew|wire|max_cap)} [$inst getName]] } {
+    lappend chains [list [$inst getName]]
+  } elseif { [regexp {^INV} $master] } {
+    set output [[$inst findITerm Y] getNet]
+    set loads [signal_loads $output]
+    if { [llength $loads] == 1 && [llength [$output getBTerms]] == 0 } {
+      set next [[lindex $loads 0] getInst]
+      if { [regexp {^INV} [[$next getMaster] getName]] && [data_cell $next] } {
+        lappend chains [list [$inst getName] [$next getName]]
+      }
+    }
+  }
+}
+set removed_buffers 0
+set removed_pairs 0
+set taken [dict create]
+foreach names $chains {
+  set overlap 0
+  foreach name $names {
+    if { [dict exists $taken $name] } {
+      set overlap 1
+    }
+  }
+  if { $overlap } {
+    continue
+  }
+  set chain [lmap name $names { $block findInst $name }]
+  set input [[[lindex $chain 0] findITerm A] getNet]
+  set output [[[lindex $chain end] findITerm Y] getNet]
+  if { $input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] } {
+    continue
+  }
+  set violations [limit_violations]
+  set moved [move_loads $output $input]
+  if { [chain_holds $input $moved] && [limit_violations] <= $violations } {
+    foreach inst $chain {
+      dict set taken [$inst getName] 1
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    if { [llength $chain] == 1 } {
+      incr removed_buffers
+    } else {
+      incr removed_pairs
+    }
+  } else {
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+puts "eco2: removed $removed_buffers repair buffers and $removed_pairs inverter pairs of [llength $chains] tried"
+power_figures removed
+
+# Repair hold at FF where the clock's new skew took it under the margin
+set hold_misses [ends_under min $hold_margin]
+if { $hold_misses > 0 } {
+  puts "eco2: $hold_misses hold ends under $hold_margin ps, repaired"
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Snapshot of cells, connections and wires, against which a round finds what it changed
+proc snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set nets [$net getName] [list [net_pins $net] [expr { [$net getWire] ne "NULL" }]]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# Pins of two masters in the same places
+proc same_pins { first second } {
+  if { [$first getWidth] != [$second getWidth] } {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if { $other eq "NULL" } {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [lsort $shapes] ne [lsort $other_shapes] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Legalize new and wider cells with every other cell locked, then route the nets whose pins changed or moved
+# A cell that only changed its threshold voltage keeps its pins, so its nets keep their wires.
+proc place_and_route { round reference } {
+  global block
+  lassign $reference cells nets
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name] } {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+    if { [[$inst getMaster] getWidth] <= [$old_master getWidth] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $nets $name] || [lindex [dict get $nets $name] 0] ne [net_pins $net]
+         || ([lindex [dict get $nets $name] 1] && [$net getWire] eq "NULL") } {
+      dict set touched $name $net
+    }
+  }
+  set pin_changes 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells $name] } {
+      lassign [dict get $cells $name] master location orient
+      if { [$inst getLocation] eq $location && [$inst getOrient] eq $orient
+           && ([[$inst getMaster] getName] eq $master
+               || [same_pins [$inst getMaster] [[ord::get_db] findMaster $master]]) } {
+        continue
+      }
+    }
+    incr pin_changes
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco2: $round: $pin_changes cells with new pins or places, [dict size $touched] nets to route again"
+
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set kept_wires [wire_signatures]
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco2_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  set rewired {}
+  set signatures [wire_signatures]
+  dict for {name signature} $kept_wires {
+    if { ![dict exists $signatures $name] || [dict get $signatures $name] ne $signature } {
+      lappend rewired $name
+    }
+  }
+  set markers 0
+  if { [file exists $drc_report] } {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if { [string match "violation type:*" $line] } {
+        incr markers
+      }
+    }
+    close $report
+  }
+  puts "eco2: $round: [dict size $touched] nets routed again, [llength $rewired] other nets rewired by the router,\
+    $markers router violations"
+  if { $markers > 0 || ![design_is_routed] } {
+    write_db $::env(RESULTS_DIR)/eco2-failed.odb
+    error "eco2: the router left $markers violations or open nets, see $drc_report"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return [list [dict keys $touched] $rewired]
+}
+
+# Route the changes and time the routed result
+remove_fillers
+lassign [place_and_route routed [list $before [dict map {name pins} $connections_before {
+  list $pins [dict exists $wired $name] }]]] rerouted rewired
+read_routed_parasitics $spef_file
+set misses [eco_figures routed]
+
+# Repair what the routed wires took under a margin
+# The estimate before routing lacks the wires of moved loads, so a removal can come out slower once routed.
+if { [tcl::mathop::+ {*}[dict values $misses]] > 0 } {
+  set reference [snapshot]
+  remove_fillers
+  if { [dict get $misses slew] + [dict get $misses capacitance] + [dict get $misses fanout] > 0 } {
+    repair_design
+  }
+  if { [dict get $misses setup] + [dict get $misses bin_loop] > 0 } {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if { [ends_under min $hold_margin] > 0 } {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  lassign [place_and_route repaired $reference] repaired_nets repaired_rewired
+  set rerouted [lsort -unique [concat $rerouted $repaired_nets]]
+  set rewired [lsort -unique [concat $rewired $repaired_rewired]]
+  read_routed_parasitics $spef_file
+  eco_figures repaired
+}
+
+# Sort the cells into added, removed, resized and moved ones
+set after [dict create]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set changes [open $changes_file w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [fill_master $master] } {
+    continue
+  }
+  dict set after $name 1
+  if { ![dict exists $before $name] } {
+    puts $changes "added $name $master"
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] old_master location orient
+  if { $master ne $old_master } {
+    puts $changes "resized $name $old_master $master"
+    dict incr counts resized
+  }
+  if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
+    puts $changes "moved $name $master"
+    dict incr counts moved
+  }
+}
+dict for {name entry} $before {
+  if { ![dict exists $after $name] && ![fill_master [lindex $entry 0]] } {
+    puts $changes "removed $name [lindex $entry 0]"
+    dict incr counts removed
+  }
+}
+foreach name $rerouted {
+  puts $changes "rerouted $name"
+}
+foreach name $rewired {
+  puts $changes "rewired $name"
+}
+close $changes
+puts [format "eco2: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted, %d others rewired" \
+  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+  [llength $rerouted] [llength $rewired]]
+puts "eco2: changes listed in $changes_file"
+if { [tcl::mathop::+ {*}[dict values $counts]] == 0 } {
+  error "eco2: the ECO changed nothing"
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
