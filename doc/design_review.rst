@@ -7,7 +7,7 @@ column names the test or run that covers the fault. R1 to R11 come from the firs
 a second one, and F1 to F10 from a review of the floorplan at the 53% outline, whose reader had only the
 requirements and the specification's floorplan section. E1 to E5 come from a review of release 1.1, the capture
 error report made as a functional ECO, whose reader had the requirements, the plan and the released
-specification.
+specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,25 @@ specification.
        clear ``CAPTURE_ERROR`` before it writes ``CAPTURE``
      - bench run ``test=error_info_access`` of the patched copy: ``STATUS`` 0x12 with a report of 0, against the
        model
+   * - P1
+     - The 1.1 ECO replaced the input cones of 236 register inputs, the 168 tap bits among them, for a change of 29
+       flip-flops, because synthesis folded the new address into the decode that every write enable reads
+     - medium
+     - Written down in the 1.1 record and the README's known weaknesses, with the rule for a later functional
+       patch: a new address gets a compare of its own, and the patch's list of changed register inputs must name
+       only the registers that the change needs before any ECO runs. Release 1.1 stays as released
+     - the 1.1 record, section "Scope of the patch" (no test: the rule applies to the next functional patch)
+   * - P2
+     - Six unit benches in ``tb/unit/`` ran from no target, and the register file's bench still expected DECERR at
+       0x0014 for release 1.1
+     - low
+     - ``make unit`` runs them on the 1.0 RTL and ``make eco1-unit`` on the 1.1 copy, whose register file bench
+       expects ``CAPTURE_ERROR_INFO`` through ``eco/eco1/unit.patch``
+     - ``make check`` (both targets, about 20 s), ``tb/README.rst``
+   * - P3
+     - The four-state check of 1.1 ran on the patched synthesized netlist only, so X sources that the layout adds
+       (scan flip-flops, clock tree, repair buffers) were not checked
+     - medium
+     - ``make xcheck-routed``, ``eco1-xcheck-routed`` and ``eco2-xcheck-routed`` run it on the routed netlist of
+       each release, with every scan enable checked at 0 at each clock edge
+     - ``make signoff``, ``runs/xcheck_routed.rst``
