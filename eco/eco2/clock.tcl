@@ -177,7 +177,17 @@ foreach inst [concat $leaves $trunk] {
 }
 puts "eco2: $clock_resized of [expr { [llength $leaves] + [llength $trunk] }] clock buffers resized"
 
-# Check the trees against the limits of the ECO
+# Route the nets of the resized buffers, whose pins moved
+remove_fillers
+lassign [place_and_route clock [list $before [dict map {name pins} $connections_before {
+  list $pins [dict exists $wired $name] }]]] clock_rerouted clock_rewired
+set record [open $::env(RESULTS_DIR)/eco2_start_record.tcl a]
+puts $record [list set clock_rerouted $clock_rerouted]
+puts $record [list set clock_rewired $clock_rewired]
+close $record
+read_routed_parasitics $spef_file
+
+# Check the routed trees against the limits of the ECO
 # A memory must lead its feeding flip-flops by the lead given, the two clocks' mean insertion must agree within
 # the match given, and the port registers must stay within the spread given of their clock's mean.
 with_output_to_variable text { clock_figures eco2_clock }

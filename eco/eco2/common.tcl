@@ -113,3 +113,148 @@ proc usable_cell { cell } {
   }
   return 1
 }
+
+# Snapshot of cells, connections and wires, against which a round finds what it changed
+proc snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set nets [$net getName] [list [net_pins $net] [expr { [$net getWire] ne "NULL" }]]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# Pins of two masters in the same places
+proc same_pins { first second } {
+  if { [$first getWidth] != [$second getWidth] } {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if { $other eq "NULL" } {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [lsort $shapes] ne [lsort $other_shapes] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Legalize new and wider cells with every other cell locked, then route the nets whose pins changed or moved
+# A cell that only changed its threshold voltage keeps its pins, so its nets keep their wires.
+proc place_and_route { round reference } {
+  global block
+  lassign $reference cells nets
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name] } {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+    if { [[$inst getMaster] getWidth] <= [$old_master getWidth] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $nets $name] || [lindex [dict get $nets $name] 0] ne [net_pins $net]
+         || ([lindex [dict get $nets $name] 1] && [$net getWire] eq "NULL") } {
+      dict set touched $name $net
+    }
+  }
+  set pin_changes 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $cells $name] } {
+      lassign [dict get $cells $name] master location orient
+      if { [$inst getLocation] eq $location && [$inst getOrient] eq $orient
+           && ([[$inst getMaster] getName] eq $master
+               || [same_pins [$inst getMaster] [[ord::get_db] findMaster $master]]) } {
+        continue
+      }
+    }
+    incr pin_changes
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco2: $round: $pin_changes cells with new pins or places, [dict size $touched] nets to route again"
+
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set kept_wires [wire_signatures]
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco2_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  set rewired {}
+  set signatures [wire_signatures]
+  dict for {name signature} $kept_wires {
+    if { ![dict exists $signatures $name] || [dict get $signatures $name] ne $signature } {
+      lappend rewired $name
+    }
+  }
+  set markers 0
+  if { [file exists $drc_report] } {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if { [string match "violation type:*" $line] } {
+        incr markers
+      }
+    }
+    close $report
+  }
+  puts "eco2: $round: [dict size $touched] nets routed again, [llength $rewired] other nets rewired by the router,\
+    $markers router violations"
+  if { $markers > 0 || ![design_is_routed] } {
+    write_db $::env(RESULTS_DIR)/eco2-failed.odb
+    error "eco2: the router left $markers violations or open nets, see $drc_report"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return [list [dict keys $touched] $rewired]
+}
