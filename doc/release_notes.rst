@@ -81,7 +81,9 @@ What stays open in 1.1
   change that neither shows would leave a register unpatched, and the equivalence checks would fail. They passed.
 - The ``bin_loop`` slack is 23 ps lower than in 1.0, because the new read mux loads the bin read registers. It
   keeps +59.8 ps against the 30 ps asked for.
-- The four-state check runs on the patched netlist from synthesis, not on the ECO's routed netlist.
+- The four-state check ran on the patched netlist from synthesis, not on the ECO's routed netlist, when 1.1 was
+  released. ``make eco1-xcheck-routed`` now runs it on the 1.1 routed netlist too, and it passes
+  (``runs/xcheck_routed.rst``).
 
 Version 1.0
 -----------

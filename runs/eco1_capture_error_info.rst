@@ -145,5 +145,6 @@ Not checked
 - The matches rest on the solver, and registers whose next state did not change are found by the patterns alone.
   A change that the patterns miss leaves a register unpatched, which the equivalence checks then fail. They
   passed on this layout (sign-off's ``equiv`` and ``rtl``, and the equivalence checker against the patched RTL).
-- The four-state check runs on the patched RTL and its synthesized netlist, as for 1.0, not on the ECO's routed
-  netlist. The scan shift runs on the routed netlist.
+- The four-state check ran on the patched RTL and its synthesized netlist, as for 1.0, not on the ECO's routed
+  netlist, when 1.1 was released. It now runs on the routed netlist as well (``make eco1-xcheck-routed``,
+  ``runs/xcheck_routed.rst``). The scan shift runs on the routed netlist.
