@@ -27,3 +27,17 @@ dpd_adapt_eco1,setup_slack_ns,0.019653
 dpd_adapt_eco1,synth_cells,31185
 dpd_adapt_eco1,timed_endpoints,22632
 dpd_adapt_eco1,wire_length_um,294443
+dpd_adapt_eco2,bench_iteration_cycles,6206
+dpd_adapt_eco2,cell_area_um2,5174.7482
+dpd_adapt_eco2,core_area_um2,29818.0829
+dpd_adapt_eco2,die_area_um2,31329.2707
+dpd_adapt_eco2,excepted_endpoints,24
+dpd_adapt_eco2,exceptions,6
+dpd_adapt_eco2,hold_slack_ns,0.00566
+dpd_adapt_eco2,max_delays_ns,0.4
+dpd_adapt_eco2,period_ns,0.8138
+dpd_adapt_eco2,power_mw,22.9521
+dpd_adapt_eco2,setup_slack_ns,0.013778
+dpd_adapt_eco2,synth_cells,31185
+dpd_adapt_eco2,timed_endpoints,22632
+dpd_adapt_eco2,wire_length_um,294716

@@ -100,8 +100,7 @@ committed = "signoff/power_sources.toml"
 built = "build/power_sources.toml"
 
 # Goals of the power recovery
-# Release 1.1 took 23.94 mW at SS on the workload run, 2.16 mW of it in the clock network. The bounds on the
-# cells are derived in the ECO's record.
+# Release 1.1 took 23.94 mW at SS on the workload run, 2.16 mW of it in the clock network.
 [[goal]]
 figure = "power_mw"
 max = 23.40
@@ -109,3 +108,20 @@ max = 23.40
 [[goal]]
 figure = "clock_power_mw"
 max = 1.80
+
+# Bounds of the ECO's own changes
+# Cells are added only by the repair round after routing, which added none in the recorded run; 50 leaves room
+# for a round that buffers a few dozen ends and no more. Cells are removed only as repair buffers and inverter
+# pairs whose removal keeps the margins: 94 in the recorded run, bounded at half again. Only a cell that the
+# repair widens may move, and none did.
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_removed"
+max = 141
+
+[[goal]]
+figure = "cells_moved"
+max = 10
