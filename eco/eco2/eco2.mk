@@ -121,3 +121,13 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS)
 eco2-check-lef:
 	python3 scripts/compare_lef.py $(BUILD)/handoff/dpd_adapt.lef $(ECO2)/handoff/dpd_adapt.lef \
 		> $(ECO2)/lef_compare.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|fail:)" $(ECO2)/lef_compare.log; exit $$status
+
+# Picture of the resized cells for the ECO's record
+.PHONY: eco2-image
+
+eco2-image: $(ECO2_DEF) $(OWN_VARS)
+	mkdir -p doc/images
+	. ./$(OWN_VARS) && DEF_FILE=$(ECO2_DEF) CHANGES_FILE=$(FLOW_WORK)/reports/asap7/dpd_adapt/eco2/eco2_changes.rpt \
+		IMAGE_FILE=$(ECO2)/eco2_cells.png IMAGE_WIDTH=1600 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco2_image.tcl
+	python3 scripts/shrink_png.py $(ECO2)/eco2_cells.png doc/images/eco2_cells.png 2
