@@ -10,13 +10,14 @@ over. The conditions that the chip must meet are in the integration notes.
 Building the views
 ------------------
 
-``make handoff`` writes the views of both releases and reads each set back with ``make check-views``, so the
+``make handoff`` writes the views of every release and reads each set back with ``make check-views``, so the
 target fails when a view does not read back. Release 1.0's views come from its routed layout into
-``build/views/6_final/`` and are gathered in ``build/handoff/``. Release 1.1's come from the ECO's final database
-into ``build/eco1/views/6_final/`` and are gathered in ``build/eco1/handoff/``, which is the set to hand over.
-``make check-lef`` then compares the two abstracts (outline, pins and their shapes, pin order on each edge, and
-layers), so that the chip's top can take 1.1 in place of 1.0 without a change. It passed in all 14 items (run
-``eco1_lef_compare``). ``make signoff`` ends with ``make handoff``. Each release's views take under a minute and
+``build/views/6_final/`` and are gathered in ``build/handoff/``. Release 1.1's come from its ECO's final database
+into ``build/eco1/views/6_final/`` and ``build/eco1/handoff/``, and release 1.2's from its ECO's final database
+into ``build/eco2/views/6_final/`` and ``build/eco2/handoff/``, which is the set to hand over. ``make check-lef``
+and ``make eco2-check-lef`` then compare the abstracts of 1.1 and 1.2 with that of 1.0 (outline, pins and their
+shapes, pin order on each edge, and layers), so that the chip's top can take either in place of 1.0 without a
+change. 1.1 passed in all 14 items (run ``eco1_lef_compare``), and 1.2 in run ``release_1_2``. ``make signoff`` ends with ``make handoff``. Each release's views take under a minute and
 their read-back about two minutes. ``make views VIEWS_STAGE=3_place`` writes the same views of an earlier stage for a trial, with
 placement estimates in place of extracted wires.
 
