@@ -154,6 +154,32 @@ reports, macros included.
      - 0
      - 0
      - 16,806, 56.4%
+   * - ``rebuild_683a2f5`` (``make signoff`` of 1.0 and 1.1 in the work tree at commit 683a2f5, sign-off command
+       1.6d)
+     - both signed off again by the command, own checks as recorded
+     - +19.7 (1.1)
+     - 0
+     - +14.3 (1.1)
+     - 0
+     - 0
+     - 16,806, 56.4%
+   * - ``eco2_first_data`` (release 1.2 data step checked at the changed cell only, on the 1.1 start, not kept)
+     - ECO routed
+     - -20.3 (flow)
+     - -142.1 (flow)
+     - +5.7 (flow)
+     - 0
+     - 0
+     - not kept
+   * - ``signoff_eco2`` (release 1.2, whole sign-off of ``dpd_adapt_eco2`` in the work tree on the layout of commit
+       178df6c, recorded)
+     - all checks passed but the record, which had no rows yet
+     - +13.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,734, 56.1%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
