@@ -16,9 +16,33 @@ Clocks
   breaks those paths.
 - Both clocks enter on the north edge near the middle, ``core_clk`` at x = 98.03 um and ``axi_clk`` at
   98.60 um. The block's two trees are built to the same insertion delay, which the Liberty views give as the
-  clock pins' latency: 190.2 and 190.1 ps at SS, 121.9 and 124.6 ps at FF (sign-off run ``signoff_outline_53``).
-  The port budgets count from the mean arrival at the block's registers, so the chip's tree must allow for this
-  insertion at the registers on the other side of each port.
+  clock pins' latency. The port budgets count from the mean arrival at the block's registers, so the chip's tree
+  must allow for this insertion at the registers on the other side of each port.
+
+  .. list-table:: Mean insertion delay of ``core_clk`` and ``axi_clk`` at the block's registers
+     :header-rows: 1
+
+     * - Release
+       - SS
+       - FF
+       - Sign-off run
+     * - 1.0
+       - 190.2 and 190.1 ps
+       - 121.9 and 124.6 ps
+       - ``signoff_outline_53``
+     * - 1.1
+       - 192.0 and 190.2 ps
+       - 123.1 and 124.6 ps
+       - ``signoff_eco1``
+     * - 1.2
+       - 206.5 and 202.5 ps
+       - 126.0 and 123.4 ps
+       - ``signoff_eco2``
+
+  Release 1.2 resized the clock trees for power, so its insertion is 14.5 and 12.3 ps longer at SS and 2.9 ps
+  longer and 1.2 ps shorter at FF than in 1.1. Nothing changes at the pins, and its LEF equals that of 1.0. A
+  chip that takes 1.2 in place of 1.0 or 1.1 reads the new latency from the 1.2 Liberty views and balances its
+  own tree to it, as the port budgets count from the block's mean arrival.
 - In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a
   signed-off mode of the block.
 

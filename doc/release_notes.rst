@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Version 1.2 takes the timing surplus of 1.1 back as power. It has the function, RTL, testbench, ports and pins of
+1.1, and its LEF equals that of 1.0, so the chip's top takes it in place of 1.0 or 1.1. The change is an ECO on the
+routed 1.1 layout in ``eco/eco2/``: the clock trees' buffers take the smallest and slowest cells that keep their
+arrivals shifted evenly, data cells move to RVT and to smaller sizes where their slack allows, and repair buffers
+and inverter pairs that the timing no longer needs are removed. Its clock insertion is longer than that of 1.1
+(integration notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Power at SS, workload run
+     - 23.94 mW
+     - 22.95 mW
+   * - Clock network power
+     - 2.16 mW
+     - 1.47 mW
+   * - Setup slack at SS
+     - +19.7 ps
+     - +13.8 ps
+   * - Hold slack at FF
+     - +14.3 ps
+     - +5.7 ps
+   * - ``bin_loop`` setup slack at SS
+     - +59.8 ps
+     - +45.9 ps
+   * - Clock insertion at SS, ``core_clk`` / ``axi_clk``
+     - 192.0 / 190.2 ps
+     - 206.5 / 202.5 ps
+   * - Port registers from the mean arrival
+     - 9.9 ps
+     - 12.7 ps
+   * - SLVT share
+     - 5.5%
+     - 3.6%
+
+The figures of 1.2 are those of ``signoff_eco2``, and ``release_1_2`` rebuilt the three releases from a clean
+checkout (``runs/release_1_2.rst``). The scan shift simulation of the 1.2 routed netlist passes on all 16 chains,
+the four-state check passes on it, and it is proved equal to the patched RTL of 1.1. The details are in
+``runs/eco2_power_recovery.rst``.
+
+What stays open in 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The aspect ratio of 1.057, as in 1.0 and 1.1.
+- The memories' timing is typical only, so every figure that rests on it is an estimate.
+- Hold at FF keeps +5.7 ps, against +14.3 ps in 1.1, and the clock skew rose from 16.4 to 21.8 ps.
+
 Version 1.1
 -----------
 

@@ -166,8 +166,8 @@ The resized buffers' nets are then routed again and the trees are checked on the
 250 of the 272 buffers changed. The leaves are now mostly BUFx6f and BUFx8 in LVT and BUFx4f, BUFx5 and BUFx8 in
 SLVT: 66 BUFx6f LVT, 34 BUFx8 SLVT, 29 BUFx4f SLVT, 26 BUFx8 LVT, 20 BUFx5 SLVT, 19 BUFx10 LVT and fewer of
 the rest. Before routing, the skew of ``core_clk`` at SS was 15.9 ps (14.8 ps at the start). The new wires of
-the 269 rerouted clock nets took it to 24.1 ps, because the step measures each leaf at one sink and a weaker
-driver slows its far sinks more once the net is routed again. The port registers and the memories stayed well
+the 269 rerouted clock nets took it to 24.1 ps. The growth lies between the sinks of a leaf (see the trial of a
+third pass below), which the step does not see because it measures each leaf at one sink. The port registers and the memories stayed well
 inside their limits.
 
 The data step
