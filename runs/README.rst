@@ -180,6 +180,14 @@ reports, macros included.
      - 0
      - 0
      - 16,734, 56.1%
+   * - ``release_1_2`` (``make signoff`` of all three releases, clean checkout of 178df6c, at 4d3f407 for 1.2)
+     - all three signed off by the command
+     - +13.8 (1.2)
+     - 0
+     - +5.7 (1.2)
+     - 0
+     - 0
+     - 16,734, 56.1%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

@@ -52,7 +52,7 @@ the recorded run of `dpd_adapt_eco2` on the layout of commit 178df6c, and its ow
 | Pin compatibility | 1.1 takes the place of 1.0 | | the abstracts agree in all 14 items | the abstract agrees with 1.0 in all 14 items | `make check-lef`, `eco1_lef_compare`; `make eco2-check-lef`, `release_1_2` |
 | Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS in `release_1_2`, with the frozen check and five goals | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
 is an estimate.
