@@ -42,8 +42,9 @@ and inverter pairs that the timing no longer needs are removed. Its clock insert
      - 5.5%
      - 3.6%
 
-The figures of 1.2 are those of ``signoff_eco2``, and ``release_1_2`` rebuilt the three releases from a clean
-checkout (``runs/release_1_2.rst``). The scan shift simulation of the 1.2 routed netlist passes on all 16 chains,
+The figures of 1.2 are those of ``signoff_eco2``. ``release_1_2`` rebuilt the three releases from a clean
+checkout, gave SIGNOFF PASS for all three, and the release bars of 1.2 then passed on the same build
+(``runs/release_1_2.rst``). The scan shift simulation of the 1.2 routed netlist passes on all 16 chains,
 the four-state check passes on it, and it is proved equal to the patched RTL of 1.1. The details are in
 ``runs/eco2_power_recovery.rst``.
 

@@ -57,3 +57,6 @@ The goals of 1.2 as sign-off measured them: ``power_mw`` 22.95 (at most 23.40), 
 1.80), ``cells_added`` 0 (at most 50), ``cells_removed`` 94 (at most 141), ``cells_moved`` 0 (at most 10), and the
 two goals of the specification, the iteration time and the die area. The excerpts of the sign-off output are in
 ``runs/signoff_excerpts_eco2.txt``.
+
+The release bars were then run on the same build with ``signoff run signoff/dpd_adapt_eco2.toml --release`` (24
+minutes), which ended with ``SIGNOFF PASS dpd_adapt_eco2: 31 passed; not applicable: antenna, levels, faults``.
