@@ -110,6 +110,10 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 # $(call four_state_sim,TOP,FILES,LOG) ends with status 0 only if the run raised no error.
 four_state_sim = $(SIM_EXE) sim --top $(1) --timescale 1ns/1ps --threads 1 $(2) > $(3) 2>&1
 
+# Simulation models of the kit's cells, as a command that takes the output file and the Liberty files
+CELL_MODELS_COMMAND ?= $(SYNTH_EXE) tools/cell_models.tcl
+export CELL_MODELS_COMMAND
+
 # Unit bench in four states, stopped after a wall time
 # $(call unit_sim,TOP,FILES,LOG,SECONDS) ends with status 0 only if the run raised no error and ended in time.
 unit_sim = timeout $(4) $(call four_state_sim,$(1),$(2),$(3))
