@@ -5,6 +5,7 @@ import argparse
 import glob
 import os
 import re
+import shlex
 import subprocess
 import sys
 import tempfile
@@ -91,11 +92,16 @@ def main():
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--translate", default=os.environ.get("CELL_MODELS_COMMAND"),
+                        help="command that writes the cell models, given the output file and the Liberty files "
+                             "(default: CELL_MODELS_COMMAND, which the make include of tools/ exports)")
     parser.add_argument("--provided", action="append", default=[],
                         help="modules that other model files give, such as the memories")
     parser.add_argument("--scan-held", action="store_true",
                         help="end the run if a scan enable pin is not 0 at a rising clock edge")
     arguments = parser.parse_args()
+    if not arguments.translate:
+        sys.exit("cell_models: no command for the translation, give --translate or set CELL_MODELS_COMMAND")
 
     masters = used_masters(arguments.netlists)
     libraries = kit_libraries(arguments.kit)
@@ -104,14 +110,20 @@ def main():
     print(f"cell_models: reading {len(libraries)} Liberty files for {len(masters)} masters", flush=True)
     with tempfile.TemporaryDirectory() as scratch:
         translated = os.path.join(scratch, "cells.v")
-        script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
-        script += f"write_verilog -noattr {translated}"
-        environment = dict(os.environ, TMPDIR="/tmp")
-        result = subprocess.run(["yosys", "-q", "-p", script], env=environment, capture_output=True, text=True)
+        command = shlex.split(arguments.translate) + [translated] + libraries
+        try:
+            result = subprocess.run(command, capture_output=True, text=True)
+        except OSError as error:
+            sys.exit(f"cell_models: the translation did not start: {error}")
         if result.returncode != 0:
-            sys.exit(f"cell_models: yosys failed\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+            sys.exit(f"cell_models: the translation failed with status {result.returncode}\n"
+                     f"{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        if not os.path.isfile(translated):
+            sys.exit(f"cell_models: the translation wrote no {translated}")
         with open(translated) as models:
             modules = split_modules(models.read())
+    if not modules:
+        sys.exit("cell_models: the translation wrote no modules")
 
     clock_gates = set(clock_gate_names(libraries))
     written = []
