@@ -15,7 +15,7 @@ MASTERS = {
     "xor2": "XOR2x1", "xnor2": "XNOR2x1", "aoi21": "AOI21x1", "oai21": "OAI21x1", "aoi22": "AOI22x1",
     "oai22": "OAI22x1", "mux2": "AO22x1", "flop": "SDFHx1", "tie_gates": "TIELOx1", "tie_flop": "TIELOx1",
 }
-CASES = ("good", "input_open", "output_loaded", "flop_on_chain", "missing_kind", "hole")
+CASES = ("good", "input_open", "output_loaded", "flop_on_chain", "missing_kind", "hole", "other_tie", "off_row")
 
 
 def free_spans(layout, masters):
@@ -78,12 +78,16 @@ def write_case(base, target_path, case, layout, masters, clusters, removed):
     victim = clusters[len(clusters) // 2][0]
     drop_instances = set()
     drop_pins = set()
+    borrowed = None
     extra_nets = []
     net_edits = {}
     if case == "input_open":
         drop_pins.add((f"spare_{victim}_nand2", "B"))
     elif case == "missing_kind":
         drop_instances.add(f"spare_{victim}_xor2")
+    elif case == "other_tie":
+        drop_pins.add((f"spare_{victim}_nand2", "B"))
+        borrowed = (f"spare_{victim}_nand2", "B")
     elif case == "hole":
         drop_instances.update(name for name, *_ in dict(clusters)[victim])
     elif case == "output_loaded":
@@ -110,6 +114,8 @@ def write_case(base, target_path, case, layout, masters, clusters, removed):
         for name, master, x, y, orient in placed:
             if name in drop_instances:
                 continue
+            if case == "off_row" and name == f"spare_{victim}_buf":
+                y += round(layout.units * masters[master].height / 2)
             new_components.append(f"    - {name} {master} + SOURCE TIMING + PLACED ( {x} {y} ) {orient} ;")
             kind = name.split("_", 2)[2]
             if kind in ties:
@@ -122,6 +128,9 @@ def write_case(base, target_path, case, layout, masters, clusters, removed):
             if name in drop_instances:
                 continue
             output = (name, tie_masters[tie].outputs[0])
+            if borrowed and cluster != victim and tie == "tie_gates":
+                loads.append(borrowed)
+                borrowed = None
             pins = " ".join(f"( {component} {pin} )" for component, pin in [output] + loads)
             new_nets.append(f"    - {name} {pins} + USE SIGNAL ;")
         if f"spare_{cluster}_flop" not in drop_instances and (case, cluster) != ("flop_on_chain", victim):

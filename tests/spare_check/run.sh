@@ -16,7 +16,7 @@ head -c 20000000 "$out/good.def" > "$out/truncated.def"
 # Run the check on each and compare its verdict with the expected one
 misses=0
 for expected in good:PASS input_open:inputs_tied output_loaded:outputs_unloaded flop_on_chain:scan_chain \
-	missing_kind:clusters hole:coverage truncated:cannot; do
+	missing_kind:clusters hole:coverage other_tie:tie_nets off_row:placement truncated:cannot; do
 	case_name=${expected%%:*}
 	want=${expected#*:}
 	python3 "$scripts/check_spares.py" "$out/$case_name.def" "$@" > "$out/$case_name.log" 2>&1
