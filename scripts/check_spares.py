@@ -121,8 +121,8 @@ def check_connections(layout, clusters, masters, findings):
                 print(f"note: {name} drives no net")
                 continue
             tie_nets[net] = name
-            if net != name:
-                findings.fail("tie_nets", f"{name} drives net {net}, not a net of its own name")
+            if net != f"{name}_net":
+                findings.fail("tie_nets", f"{name} drives net {net}, not {name}_net")
 
         # Check that every input is on a tie net of its cluster
         for spare in members:
@@ -272,6 +272,15 @@ def check_coverage(layout, clusters, complete, masters, sites, limit, findings):
     if over:
         findings.fail("coverage", f"{over} sites farther than {limit:g} um from a complete cluster, worst "
                       f"{distance[worst]:.2f} um at ({site_x[worst]:.3f} {site_y[worst]:.3f})")
+
+        # Show where the far sites lie, and how far the others reach
+        far = distance > limit
+        print(f"coverage: the far sites lie in x {site_x[far].min():.3f} to {site_x[far].max():.3f} um, "
+              f"y {site_y[far].min():.3f} to {site_y[far].max():.3f} um")
+        inside = ((site_x >= site_x[far].min()) & (site_x <= site_x[far].max())
+                  & (site_y >= site_y[far].min()) & (site_y <= site_y[far].max()))
+        if (~inside).any():
+            print(f"coverage: worst site outside that box {distance[~inside].max():.2f} um")
     return distance[worst], distance.mean()
 
 
@@ -316,7 +325,7 @@ def main():
         # Check the connections
         flop_pins = check_connections(layout, clusters, masters, findings)
         findings.verdict("inputs_tied", "every spare input on a tie net of its own cluster")
-        findings.verdict("tie_nets", "every tie net named as its tie and holding only its cluster's spare inputs")
+        findings.verdict("tie_nets", "every tie net named after its tie and holding only its cluster's spare inputs")
         findings.verdict("outputs_unloaded", "every spare output unconnected or alone on its net")
         print(f"spares: flip-flop D, SI and SE tied in {flop_pins['tied']} of {flop_pins['clusters']} clusters")
         if flop_pins["tied"] != flop_pins["clusters"]:
@@ -341,14 +350,21 @@ def main():
     if coverage:
         print(f"FIGURE spare_worst_distance_um {coverage[0]:.2f}")
     elapsed = time.time() - started
-    if findings.failures:
-        checks = ", ".join(f"{check} ({len(found)})" for check, found in findings.failures.items())
-        print(f"FAIL spares: {checks} ({elapsed:.0f} s)")
-        return 1
-    print(f"PASS spares: {len(clusters)} clusters, {spare_gates} gates, {spare_flops} flip-flops, worst site "
-          f"{coverage[0]:.2f} um from a cluster ({elapsed:.0f} s)")
-    return 0
 
+    # Give the coverage a verdict of its own, so that a listed coverage miss hides no other fault
+    cell_failures = {check: found for check, found in findings.failures.items() if check != "coverage"}
+    if cell_failures:
+        checks = ", ".join(f"{check} ({len(found)})" for check, found in cell_failures.items())
+        print(f"FAIL spare_cells: {checks} ({elapsed:.0f} s)")
+    else:
+        print(f"PASS spare_cells: {len(clusters)} complete clusters, {spare_gates} gates, {spare_flops} flip-flops, "
+              f"inputs tied, outputs unloaded, none on a scan chain ({elapsed:.0f} s)")
+    if "coverage" in findings.failures or not coverage:
+        worst = f"worst site {coverage[0]:.2f} um from a cluster" if coverage else "no distance"
+        print(f"FAIL spare_coverage: {worst} (at most {args.limit:g} um)")
+    else:
+        print(f"PASS spare_coverage: worst site {coverage[0]:.2f} um from a cluster (at most {args.limit:g} um)")
+    return 1 if findings.failures else 0
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -56,13 +56,17 @@ def own_lines(logs, pending):
             lines.append(f"FAIL {log.stem}: no verdict in {log_path}")
             failed = True
             continue
-        line = found[-1].string
         figures = [figure for figure in text.splitlines() if figure.startswith("FIGURE ")]
-        if found[-1].group(1) == "FAIL" and found[-1].group(2) in pending:
-            line = "OPEN" + line[4:] + " (listed in signoff/pending)"
-        elif found[-1].group(1) == "FAIL":
-            failed = True
-        lines += figures + [line]
+        lines += figures
+
+        # Judge each verdict on its own key
+        for verdict in found:
+            line = verdict.string
+            if verdict.group(1) == "FAIL" and verdict.group(2) in pending:
+                line = "OPEN" + line[4:] + " (listed in signoff/pending)"
+            elif verdict.group(1) == "FAIL":
+                failed = True
+            lines.append(line)
     return lines, failed
 
 

@@ -132,7 +132,7 @@ def write_case(base, target_path, case, layout, masters, clusters, removed):
                 loads.append(borrowed)
                 borrowed = None
             pins = " ".join(f"( {component} {pin} )" for component, pin in [output] + loads)
-            new_nets.append(f"    - {name} {pins} + USE SIGNAL ;")
+            new_nets.append(f"    - {name}_net {pins} + USE SIGNAL ;")
         if f"spare_{cluster}_flop" not in drop_instances and (case, cluster) != ("flop_on_chain", victim):
             new_nets.append(f"    - spare_{cluster}_flop_qn ( spare_{cluster}_flop QN ) + USE SIGNAL ;")
 

@@ -21,11 +21,17 @@ for expected in good:PASS input_open:inputs_tied output_loaded:outputs_unloaded 
 	want=${expected#*:}
 	python3 "$scripts/check_spares.py" "$out/$case_name.def" "$@" > "$out/$case_name.log" 2>&1
 	status=$?
-	verdict=$(grep -E '^(PASS|FAIL) spares' "$out/$case_name.log" | tail -1)
+	verdict=$(grep -E '^(PASS|FAIL) spare' "$out/$case_name.log" | tr '\n' ' ')
+	case $want in
+		PASS) pattern='^PASS spare_cells: .*PASS spare_coverage: ' ;;
+		coverage) pattern='FAIL spare_coverage: ' ;;
+		cannot) pattern='^FAIL spares: cannot' ;;
+		*) pattern="^FAIL spare_cells: .*$want" ;;
+	esac
 	if [ "$want" = PASS ]; then
-		[ $status -eq 0 ] && echo "$verdict" | grep -q '^PASS' && result=ok || result=MISS
+		[ $status -eq 0 ] && echo "$verdict" | grep -q "$pattern" && result=ok || result=MISS
 	else
-		[ $status -ne 0 ] && echo "$verdict" | grep -q "^FAIL spares: .*$want" && result=ok || result=MISS
+		[ $status -ne 0 ] && echo "$verdict" | grep -q "$pattern" && result=ok || result=MISS
 	fi
 	[ $result = ok ] || misses=$((misses + 1))
 	echo "spare_check: $case_name ($result, exit $status): $verdict"
