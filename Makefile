@@ -271,31 +271,67 @@ xcheck-routed-netlist: $(XCHECK_BENCH) scripts/cell_models.py
 		$(call xcheck_verdict,$(XCHECK_ROUTED_DIR)/routed.log,$(XCHECK_ROUTED_NETLIST))
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
-# Each part runs even where an earlier one fails, and make ends with an error if any failed.
-# Release 1.0 comes first, then the ECO of 1.1 on its layout and the ECO of 1.2 on that of 1.1.
-signoff: $(ROUTED_GDS) $(POWER_SOURCES)
-	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ROUTED_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory xcheck-routed || status=1; \
-	$(MAKE) --no-print-directory routed-equiv || status=1; \
-	$(MAKE) --no-print-directory eco1-route || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
-	$(MAKE) --no-print-directory eco1-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco1-xcheck-routed || status=1; \
-	$(MAKE) --no-print-directory eco1-equiv || status=1; \
-	$(MAKE) --no-print-directory eco2-route || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco2-scan-shift || status=1; \
-	$(MAKE) --no-print-directory eco2-xcheck-routed || status=1; \
-	$(MAKE) --no-print-directory eco2-equiv || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+# Release 1.0 comes first, then each ECO on the layout of the release before it. The checks of a release run
+# beside the build of the next one, with six jobs for the sign-off command next to the router's eight threads.
+# Every check runs even where an earlier one failed; each failure is noted in build/signoff_status/failed, and
+# make ends with an error if there is any.
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+SIGNOFF_PARALLEL_JOBS ?= 6
+run_part = $(MAKE) --no-print-directory $(1) SIGNOFF_RUN_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
+	|| { echo "$(firstword $(1))" >> $(SIGNOFF_STATUS)/failed; echo "signoff: $(firstword $(1)) failed"; }
+
+.PHONY: signoff-releases release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 handoff
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j2 -k signoff-releases || echo "signoff-releases" >> $(SIGNOFF_STATUS)/failed
+	@if [ -s $(SIGNOFF_STATUS)/failed ]; then \
+		echo "signoff: failed parts:"; sort -u $(SIGNOFF_STATUS)/failed; exit 1; fi
+	@echo "signoff: every part of the four releases passed"
+
+signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3
+
+release-checks-1.0: $(ROUTED_GDS) $(POWER_SOURCES)
+	$(call run_part,signoff-run)
+	$(call run_part,scan-shift SCAN_NETLIST=$(ROUTED_NETLIST))
+	$(call run_part,xcheck)
+	$(call run_part,xcheck-routed)
+	$(call run_part,routed-equiv)
+	$(call run_part,release-views)
+
+release-checks-1.1: $(ECO1_GDS) | release-checks-1.0
+	$(call run_part,eco1-signoff-run)
+	$(call run_part,eco1-scan-shift)
+	$(call run_part,eco1-xcheck)
+	$(call run_part,eco1-xcheck-routed)
+	$(call run_part,eco1-equiv)
+	$(call run_part,release-views $(ECO1_OWN))
+	$(call run_part,check-lef)
+
+release-checks-1.2: $(ECO2_GDS) | release-checks-1.1
+	$(call run_part,eco2-signoff-run)
+	$(call run_part,eco2-scan-shift)
+	$(call run_part,eco2-xcheck-routed)
+	$(call run_part,eco2-equiv)
+	$(call run_part,eco2-handoff)
+
+release-checks-1.3: $(ECO3_GDS) | release-checks-1.2
+	$(call run_part,eco3-signoff-run)
+	$(call run_part,eco3-scan-shift)
+	$(call run_part,eco3-xcheck-routed)
+	$(call run_part,eco3-equiv)
+	$(call run_part,eco3-handoff)
+
+# Hand-off views of every release
+handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS)
+	$(MAKE) --no-print-directory eco1-handoff
+	$(MAKE) --no-print-directory eco2-handoff
+	$(MAKE) --no-print-directory eco3-handoff
 
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
+include eco/eco3/eco3.mk
 
 # Everything that CI runs
 check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants

@@ -5,6 +5,7 @@ CONFIG ?= signoff/dpd_adapt.toml
 FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/dpd_adapt/base
 RELEASE_RESULTS ?= $(FLOW_RESULTS)
 OWN_THREADS ?= 4
+SIGNOFF_RUN_JOBS ?= 8
 
 .PHONY: own-checks check-slvt check-aspect check-utilization check-bin-loop check-clock-lead views release-views check-views \
 	signoff-run record-excerpts
@@ -31,7 +32,8 @@ OWN_DEF ?= $(RELEASE_RESULTS)/6_final.def
 SIGNOFF_NAME ?= dpd_adapt
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 CLOCK_CORNERS ?= FF SS
-OWN_LOGS = $(addprefix $(OWN_CHECKS)/,slvt_share.log aspect.log utilization.log bin_loop.log \
+EXTRA_OWN_LOGS ?=
+OWN_LOGS = $(EXTRA_OWN_LOGS) $(addprefix $(OWN_CHECKS)/,slvt_share.log aspect.log utilization.log bin_loop.log \
 	$(foreach corner,$(CLOCK_CORNERS),clock_lead_$(corner).log))
 OWN_ENV = . ./$(OWN_VARS) && export DEF_FILE=$(OWN_DEF) WORK_DIR=$(OWN_CHECKS)
 OPENROAD = openroad -threads $(OWN_THREADS) -no_init -exit
@@ -183,7 +185,7 @@ check-views: $(OWN_VARS)
 # own checks run after it, so that the timing checks can read its parasitics, and also when it fails.
 signoff-run:
 	@mkdir -p $(OWN_CHECKS)
-	signoff run $(CONFIG) -j 8 > $(OWN_CHECKS)/signoff.log 2>&1 || true
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) > $(OWN_CHECKS)/signoff.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF ' $(OWN_CHECKS)/signoff.log || tail -20 $(OWN_CHECKS)/signoff.log
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k own-checks
 	python3 scripts/signoff_summary.py --signoff-log $(OWN_CHECKS)/signoff.log \

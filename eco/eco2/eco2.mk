@@ -92,7 +92,7 @@ eco2-route: $(ECO2_GDS)
 
 # Sign-off of 1.2, and the own checks on its layout
 # The function is that of 1.1, so the patched copy of 1.1 is the reference of every functional check.
-.PHONY: eco2-signoff-run eco2-scan-shift eco2-xcheck-routed eco2-equiv handoff eco2-check-lef
+.PHONY: eco2-signoff-run eco2-scan-shift eco2-xcheck-routed eco2-equiv eco2-handoff eco2-check-lef
 
 ECO2_OWN = CONFIG=signoff/dpd_adapt_eco2.toml SIGNOFF_NAME=dpd_adapt_eco2 OWN_CHECKS=$(BUILD)/own_checks_eco2 \
 	OWN_DEF=$(ECO2_DEF) RELEASE_RESULTS=$(ECO2_RESULTS) VIEWS_ROOT=$(ECO2)/views HANDOFF=$(ECO2)/handoff
@@ -111,10 +111,9 @@ eco2-xcheck-routed: $(ECO2_NETLIST) eco1-sources
 	$(MAKE) --no-print-directory xcheck-routed-netlist XCHECK_ROUTED_NETLIST=$(ECO2_NETLIST) \
 		XCHECK_ROUTED_DIR=$(ECO2)/xcheck_routed XCHECK_BENCH=$(ECO1_SRC)/tests/cases/xcheck/tb_xcheck.sv
 
-# Hand-off views of every release
+# Hand-off views of 1.2
 # 1.2 takes the place of 1.0 and 1.1 only if its abstract agrees with that of 1.0.
-handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS)
-	$(MAKE) --no-print-directory eco1-handoff
+eco2-handoff: $(ECO2_GDS)
 	$(MAKE) --no-print-directory release-views $(ECO2_OWN)
 	$(MAKE) --no-print-directory eco2-check-lef
 
