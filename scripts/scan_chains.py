@@ -2,6 +2,7 @@
 # Scan chains of a netlist, traced from each scan_out back to its scan_in
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -204,7 +205,7 @@ class Netlist:
         return None, inverted, net
 
 
-def trace(netlist, chain_count):
+def trace(netlist, chain_count, spares):
     problems = []
     chains = []
     on_chain = {}
@@ -247,15 +248,26 @@ def trace(netlist, chain_count):
         clocks = sorted({clock_of(flop) for flop in flops})
         chains.append((chain, flops, inversions, clocks))
 
-    # Every scan flop shifts from scan_en and sits on a chain
+    # Every scan flop shifts from scan_en and sits on a chain, except the spares, which sit on none
+    spare_count = 0
     for name, (master, pins) in netlist.instances.items():
         if not SCAN_FLOP.match(master):
+            continue
+        if spares and fnmatch.fnmatchcase(name, spares):
+            spare_count += 1
+            if name in on_chain:
+                problems.append(f"spare {name} is on chain {on_chain[name]}")
+            port, inverted, net = netlist.through_buffers(pins.get("SE"))
+            if port == "scan_en":
+                problems.append(f"spare {name}: SE follows scan_en")
             continue
         port, inverted, net = netlist.through_buffers(pins.get("SE"))
         if port != "scan_en" or inverted % 2:
             problems.append(f"{name}: SE does not follow scan_en ({netlist.describe(net)})")
         if name not in on_chain:
             problems.append(f"{name} is on no chain")
+    if spares:
+        print(f"scan_chains: {spare_count} spare scan flops named {spares}, each on no chain and its SE not on scan_en")
     return chains, problems
 
 
@@ -264,6 +276,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of every master, for pin directions")
     parser.add_argument("--plusargs", help="write the lengths and polarities as plusargs of the shift bench")
+    parser.add_argument("--spares", help="name pattern of spare scan flops, which must stay off every chain")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist, module_outputs(arguments.models))
@@ -271,7 +284,7 @@ def main():
         sys.exit(f"scan_chains: {arguments.netlist} has no scan_in or scan_out bus")
     high, low = netlist.widths["scan_out"]
     chain_count = abs(high - low) + 1
-    chains, problems = trace(netlist, chain_count)
+    chains, problems = trace(netlist, chain_count, arguments.spares)
 
     scan_flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
     print(f"scan_chains: {netlist.top}, {scan_flops} scan flops, {chain_count} chains")

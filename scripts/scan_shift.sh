@@ -4,12 +4,13 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-  echo "usage: scripts/scan_shift.sh NETLIST OUTPUT_FOLDER [THREADS]"
+  echo "usage: scripts/scan_shift.sh NETLIST OUTPUT_FOLDER [THREADS] [SPARE_PATTERN]"
   exit 1
 fi
 netlist=$1
 output=$2
 threads=${3:-6}
+spares=${4:-}
 
 if [ ! -s "$netlist" ]; then
   echo "scan_shift: no netlist $netlist"
@@ -31,8 +32,12 @@ python3 scripts/cell_models.py "$output/cells.v" "$netlist" "${provided[@]}"
 # A trace error fails the run at the end, after the shift has measured what the chains do.
 echo "scan_shift: tracing the chains"
 traced=0
+spare_option=()
+if [ -n "$spares" ]; then
+  spare_option=(--spares "$spares")
+fi
 python3 scripts/scan_chains.py "$netlist" --models "$output/cells.v" "${macro_models[@]}" \
-  --plusargs "$output/chains.plusargs" | tee "$output/chains.txt" || traced=1
+  --plusargs "$output/chains.plusargs" "${spare_option[@]}" | tee "$output/chains.txt" || traced=1
 if [ ! -s "$output/chains.plusargs" ]; then
   echo "scan_shift: the trace wrote no chain table"
   exit 1

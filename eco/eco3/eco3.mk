@@ -107,7 +107,7 @@ eco3-signoff-run:
 	$(MAKE) --no-print-directory signoff-run $(ECO3_OWN)
 
 eco3-scan-shift: $(ECO3_NETLIST)
-	scripts/scan_shift.sh $(ECO3_NETLIST) $(ECO3)/scan_shift $(THREADS)
+	scripts/scan_shift.sh $(ECO3_NETLIST) $(ECO3)/scan_shift $(THREADS) 'spare_*'
 
 eco3-equiv: $(ECO3_NETLIST) eco1-synth
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO3_NETLIST) EQUIV_DIR=$(ECO3)/equiv_routed EQUIV_HINTS= \
