@@ -278,7 +278,7 @@ foreach inst $spares {
   }
 }
 global_connect
-puts "eco3: tied $tied spare inputs, every spare and tie cell dont_touch"
+puts "eco3: tied $tied spare inputs"
 
 # Route the tie nets
 # Only the new nets lack wires. The router may still rework the wires of their neighbours, which are counted below.
@@ -415,5 +415,23 @@ if { [dict get $counts added] == 0 } {
 }
 if { [dict get $counts moved] + [dict get $counts removed] + [dict get $counts resized] > 0 } {
   error "eco3: the ECO changed cells of 1.2"
+}
+
+# Check that the spares and their tie nets are still dont_touch
+set held_cells 0
+set held_nets 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [$inst isDoNotTouch] } {
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  if { [string match spare_*_net [$net getName]] && [$net isDoNotTouch] } {
+    incr held_nets
+  }
+}
+puts "eco3: $held_cells of [llength $spares] spare and tie cells and $held_nets tie nets dont_touch in the database"
+if { $held_cells != [llength $spares] || $held_nets != 2 * $index } {
+  error "eco3: a spare cell or tie net is not dont_touch"
 }
 write_db $::env(RESULTS_DIR)/5_route.odb
