@@ -41,3 +41,17 @@ dpd_adapt_eco2,setup_slack_ns,0.013778
 dpd_adapt_eco2,synth_cells,31185
 dpd_adapt_eco2,timed_endpoints,22632
 dpd_adapt_eco2,wire_length_um,294716
+dpd_adapt_eco3,bench_iteration_cycles,6206
+dpd_adapt_eco3,cell_area_um2,5274.83
+dpd_adapt_eco3,core_area_um2,29818.1
+dpd_adapt_eco3,die_area_um2,31329.3
+dpd_adapt_eco3,excepted_endpoints,24
+dpd_adapt_eco3,exceptions,6
+dpd_adapt_eco3,hold_slack_ns,0.00566
+dpd_adapt_eco3,max_delays_ns,0.4
+dpd_adapt_eco3,period_ns,0.8138
+dpd_adapt_eco3,power_mw,23.0009
+dpd_adapt_eco3,setup_slack_ns,0.013778
+dpd_adapt_eco3,synth_cells,31185
+dpd_adapt_eco3,timed_endpoints,22632
+dpd_adapt_eco3,wire_length_um,295210
