@@ -7,7 +7,8 @@ column names the test or run that covers the fault. R1 to R11 come from the firs
 a second one, and F1 to F10 from a review of the floorplan at the 53% outline, whose reader had only the
 requirements and the specification's floorplan section. E1 to E5 come from a review of release 1.1, the capture
 error report made as a functional ECO, whose reader had the requirements, the plan and the released
-specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead of release 1.2.
+specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead of release 1.2, and P4 to P8 from a reading of
+release 1.2 as it landed, ahead of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,41 @@ specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead o
      - ``make xcheck-routed``, ``eco1-xcheck-routed`` and ``eco2-xcheck-routed`` run it on the routed netlist of
        each release, with every scan enable checked at 0 at each clock edge
      - ``make signoff``, ``runs/xcheck_routed.rst``
+   * - P4
+     - The script that writes the cell models for the four-state runs called an open synthesis tool by its name
+       from ``scripts/``, and ``tools/README.rst`` had no row for that step
+     - low
+     - The team's synthesis tool translates the Liberty functions through ``tools/cell_models.tcl``, and the script
+       takes the command from the make include of ``tools/``. It fails when the command cannot start, fails or
+       writes no module
+     - ``make unit``, ``make xcheck`` and the routed four-state checks, with the same 576 modules and the same logs
+       as before (``tools/README.rst``)
+   * - P5
+     - The 1.2 release run changed its checkout in mid-run (178df6c, then 4d3f407), so its record named two commits
+     - low
+     - A release run starts and ends on one commit and its record names it. Later commits before the release
+       change documents only, and the README says so
+     - ``runs/release_1_3.rst``
+   * - P6
+     - The 1.2 bound on ``cells_removed`` was set at half again the figure of the run that it bounds, and
+       ``nets_rerouted`` had no bound
+     - medium
+     - The 1.3 bounds on ``cells_added`` and ``nets_rerouted`` come from the cluster grid of the plan before the
+       first sign-off run, and the record shows how
+     - goals of ``dpd_adapt_eco3``, ``runs/eco3_spare_cells.rst``
+   * - P7
+     - The 1.2 clock step judged each leaf at one sink. Sign-off's skew rose from 16.4 to 21.8 ps and hold at FF
+       fell to +5.7 ps
+     - medium
+     - Release 1.3 changes no clock net by itself, because the spare flip-flops' clock pins are tied. The ECO
+       measures the clock arrival at every register sink before and after, and lists the clock nets whose wires
+       the router reworked
+     - the ECO's log in ``runs/eco3_spare_cells.rst`` (two leaf nets reworked, 63 sinks, at most 0.24 ps)
+   * - P8
+     - The plan asks that every standard-cell site lie within 20 um of a complete spare cluster. The column of
+       seven sites (0.378 um) between the capture memories u_obs and u_res is at least 22.6 um from any place
+       that can hold a cluster, and no cell of the mix wider than seven sites fits in it
+     - low
+     - None possible without a new floorplan. The miss is listed as ``spare_coverage`` in ``signoff/pending``
+       with its figure. Every other site is within 19.47 um of a cluster
+     - ``make check-spares`` in ``release_1_3``
