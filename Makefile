@@ -65,7 +65,7 @@ floorplan place: $(FLOW_RESULTS)/3_place.odb
 
 placed-def: $(PLACED_DEF)
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb
 	rm -f $(PLACED_DEF) $(PLACED_NETLIST)
 	$(FLOW) 3_place.odb.def vars > $(FLOW_WORK)/def.log 2>&1 || { tail -20 $(FLOW_WORK)/def.log; exit 1; }
 	. ./$(FLOW_VARS) && ODB_FILE=$(FLOW_RESULTS)/3_place.odb NETLIST_FILE=$(PLACED_NETLIST) \
@@ -162,7 +162,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_WORK)/eco.s
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	grep -E "^eco" $(FLOW_WORK)/eco.log
 
-$(ROUTED_GDS) $(ROUTED_DEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+$(ROUTED_GDS) $(ROUTED_DEF) &: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
 	$(FLOW) clean_finish > $(FLOW_WORK)/finish.log 2>&1
 	$(FLOW) do-finish do-gds >> $(FLOW_WORK)/finish.log 2>&1 || { tail -30 $(FLOW_WORK)/finish.log; exit 1; }
 	grep -E "^final:" $(FLOW_WORK)/finish.log

@@ -94,7 +94,7 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1)/start.checked $(ECO1_PATCH) $(ECO1)/eco.sha
 	cp $(ECO1_RESULTS)/eco1_start.sdc $(ECO1_RESULTS)/5_route.sdc
 	grep -E "^eco1: " $(ECO1)/eco.log
 
-$(ECO1_GDS) $(ECO1_DEF) $(ECO1_NETLIST): $(ECO1_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+$(ECO1_GDS) $(ECO1_DEF) $(ECO1_NETLIST) &: $(ECO1_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
 	$(ECO1_FLOW) do-finish do-gds > $(ECO1)/finish.log 2>&1 || { tail -30 $(ECO1)/finish.log; exit 1; }
 	grep -E "^final:" $(ECO1)/finish.log
 

@@ -84,7 +84,7 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/eco2_clock.odb $(ECO2)/data.sha256
 	cp $(ECO2_RESULTS)/eco2_start.sdc $(ECO2_RESULTS)/5_route.sdc
 	grep -E "^eco2: " $(ECO2)/data.log
 
-$(ECO2_GDS) $(ECO2_DEF) $(ECO2_NETLIST): $(ECO2_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+$(ECO2_GDS) $(ECO2_DEF) $(ECO2_NETLIST) &: $(ECO2_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
 	$(ECO2_FLOW) do-finish do-gds > $(ECO2)/finish.log 2>&1 || { tail -30 $(ECO2)/finish.log; exit 1; }
 	grep -E "^final:" $(ECO2)/finish.log
 

@@ -63,7 +63,7 @@ $(ECO3_RESULTS)/5_route.odb: $(ECO3)/start.checked $(ECO3)/spares.sha256
 	cp $(ECO3_RESULTS)/eco3_start.sdc $(ECO3_RESULTS)/5_route.sdc
 	grep -E "^eco3: " $(ECO3)/spares.log
 
-$(ECO3_GDS) $(ECO3_DEF) $(ECO3_NETLIST): $(ECO3_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+$(ECO3_GDS) $(ECO3_DEF) $(ECO3_NETLIST) &: $(ECO3_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
 	$(ECO3_FLOW) do-finish do-gds > $(ECO3)/finish.log 2>&1 || { tail -30 $(ECO3)/finish.log; exit 1; }
 	grep -E "^final:" $(ECO3)/finish.log
 
