@@ -2,28 +2,26 @@ Spare-cell check on bad inputs
 ==============================
 
 The spare-cell check (``scripts/check_spares.py``) reads the routed DEF of release 1.3 and judges the spare
-clusters that its placement ECO adds. The routed 1.3 layout did not exist when the check was written, so it was
-run on copies of the routed 1.2 layout (``6_final.def`` of ``dpd_adapt_eco2``, sha256 ``709d1c25b848b53e...``)
-into which ``tests/spare_check/make_spare_def.py`` packs spare clusters. The helper lays cluster targets on a
+clusters that its placement ECO adds. It ends with two verdicts, ``spare_cells`` for the clusters, ties,
+connections and placement, and ``spare_coverage`` for the distance of every row site from a cluster, so that
+the listed coverage miss of 1.3 cannot hide another fault. The bad inputs are copies of the routed 1.2 layout
+(``6_final.def`` of ``dpd_adapt_eco2``) into which ``tests/spare_check/make_spare_def.py`` packs spare clusters
+(``make check-spares-bad-inputs``). The script lays cluster targets on a
 checkerboard of 18 um, adds one at the worst site until every row site is within 19 um of a cluster, and packs
 each cluster's 14 gates, scan flip-flop and two tie cells into the nearest fill. It then writes one good copy and
 one copy for each damage, all from the same clusters, and ``tests/spare_check/run.sh`` runs the check on each.
 The copies stay in the build folder and are not kept.
 
-The whole run took 81 s: about 45 s for the helper to write the eight copies, and 5 to 7 s for each check.
+The whole run takes about 80 s: about 45 s to write the eight copies, and 5 to 7 s for each check.
 
 Good case
 ---------
 
-On the good copy the check passed::
+On the good copy both verdicts passed::
 
-    spares: 88 clusters (88 complete), 1144 gates, 88 flip-flops, 176 tie cells
-    spares: gates 3.82% of the design's 29920 logic cells, flip-flops 1.63% of its 5385 flip-flops
-    spares: flip-flop D, SI and SE tied in 88 of 88 clusters
-    skip dont_touch: a DEF does not hold it, the ECO checks it in the database
-    coverage: 1158409 sites, 88 complete clusters, limit 20 um
-    coverage: worst site (104.139 125.145) um, 18.93 um from c36; mean 9.12 um
-    PASS spares: 88 clusters, 1144 gates, 88 flip-flops, worst site 18.93 um from a cluster (5 s)
+    spare_check: good (ok, exit 0): PASS spare_cells: 88 complete clusters, 1144 gates, 88 flip-flops, inputs
+    tied, outputs unloaded, none on a scan chain (6 s) PASS spare_coverage: worst site 18.93 um from a cluster
+    (at most 20 um)
 
 These clusters are a test arrangement and not a proposal for the ECO. Some are spread over several rows, and up to
 34 um wide where the fill near the target was short.
@@ -31,7 +29,8 @@ These clusters are a test arrangement and not a proposal for the ECO. Some are s
 Failures
 --------
 
-Each damage is made in cluster c44. Every copy ended with exit code 1.
+Each damage is made in cluster c44. Every copy ended with exit code 1, with ``FAIL spare_cells`` naming the
+checks below, or ``FAIL spare_coverage`` for the coverage cases.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +59,8 @@ Each damage is made in cluster c44. Every copy ended with exit code 1.
      - ``coverage: 6288 sites farther than 20 um from a complete cluster, worst 33.78 um at (2.187 168.885)``
    * - ``other_tie``
      - input B of ``spare_c44_nand2`` moved to the gate tie net of c00
-     - ``tie_nets: net spare_c00_tie_gates of spare_c00_tie_gates also holds spare_c44_nand2/B`` and
-       ``inputs_tied: spare_c44_nand2/B is on net spare_c00_tie_gates, which no tie of c44 drives``
+     - ``tie_nets: net spare_c00_tie_gates_net of spare_c00_tie_gates also holds spare_c44_nand2/B`` and
+       ``inputs_tied: spare_c44_nand2/B is on net spare_c00_tie_gates_net, which no tie of c44 drives``
    * - ``off_row``
      - ``spare_c44_buf`` moved up by half a row
      - ``placement: spare_c44_buf at (2.430 155.385) is on no row site``
@@ -73,9 +72,23 @@ Three more inputs were run outside the script. The 1.2 layout itself, without sp
 the DEF`` and ``coverage: no complete cluster``. A DEF that does not exist failed with ``cannot read``. The good
 copy read without the regfile's LEF failed with ``masters: fakeregfile_128x64 is in no LEF``.
 
+The release 1.3 layout
+----------------------
+
+On the routed 1.3 layout (``make check-spares``, run ``signoff_eco3``) the cells passed and the coverage failed
+at one column of sites only, which ``signoff/pending`` lists as ``spare_coverage``::
+
+    spares: 52 clusters (52 complete), 676 gates, 52 flip-flops, 104 tie cells
+    spares: gates 2.26% of the design's 29920 logic cells, flip-flops 0.97% of its 5385 flip-flops
+    coverage: worst site (65.259 84.915) um, 38.21 um from c21; mean 10.03 um
+    coverage: the far sites lie in x 65.097 to 65.421 um, y 2.295 to 169.965 um
+    coverage: worst site outside that box 19.47 um
+    PASS spare_cells: 52 complete clusters, 676 gates, 52 flip-flops, inputs tied, outputs unloaded, none on a scan chain (6 s)
+    FAIL spare_coverage: worst site 38.21 um from a cluster (at most 20 um)
+
 Not checked
 -----------
 
-The check does not see ``dont_touch``, which a DEF does not hold, and says so in its output. Overlaps and the
-legality of the whole placement are left to the sign-off placement check. The check reads only the DEF, not the
-Verilog netlist written beside it. The real 1.3 layout has not been run yet.
+The check does not see ``dont_touch``, which a DEF does not hold, and says so in its output. The ECO checks it in
+its database instead. Overlaps and the legality of the whole placement are left to the sign-off placement check.
+The check reads only the DEF, not the Verilog netlist written beside it.
