@@ -38,11 +38,16 @@ Clocks
        - 206.5 and 202.5 ps
        - 126.0 and 123.4 ps
        - ``signoff_eco2``
+     * - 1.3
+       - 206.5 and 202.5 ps
+       - 126.0 and 123.4 ps
+       - ``signoff_eco3``
 
   Release 1.2 resized the clock trees for power, so its insertion is 14.5 and 12.3 ps longer at SS and 2.9 ps
   longer and 1.2 ps shorter at FF than in 1.1. Nothing changes at the pins, and its LEF equals that of 1.0. A
   chip that takes 1.2 in place of 1.0 or 1.1 reads the new latency from the 1.2 Liberty views and balances its
-  own tree to it, as the port budgets count from the block's mean arrival.
+  own tree to it, as the port budgets count from the block's mean arrival. Release 1.3 adds spare cells whose
+  flip-flops take no clock, so its insertion is that of 1.2, and its pins and LEF are those of 1.0.
 - In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a
   signed-off mode of the block.
 

@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Version 1.3 adds spare cells, so that a later fix of a few dozen gates and a few flip-flops can be made in the
+metal layers alone. It has the function, RTL, testbench, ports, pins and timing of 1.2, and its LEF equals that
+of 1.0, so the chip's top takes it in place of any earlier release. The change is a placement ECO on the routed
+1.2 layout in ``eco/eco3/``: 52 clusters, each with 13 SLVT gates (inverter, buffer, NAND2, NOR2, AND2, OR2, XOR2,
+XNOR2, AOI21, OAI21, AOI22, OAI22 and an AO22 as multiplexer), a scan flip-flop and two tie cells, stand in free
+sites where fill stood. No cell of 1.2 moved, changed size or went. Every spare input is tied low, every output
+is open, and the spare flip-flops stay off the scan chains with their clocks tied. The spare map is in
+``doc/spare_map.rst`` and ``doc/spare_map.csv``, and the hand-off notes say how a metal-only change uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Power at SS, workload run
+     - 22.95 mW
+     - 23.00 mW
+   * - Clock network power
+     - 1.47 mW
+     - 1.47 mW
+   * - Setup slack at SS, hold slack at FF
+     - +13.8 ps, +5.7 ps
+     - +13.8 ps, +5.7 ps
+   * - ``bin_loop`` setup slack at SS
+     - +45.9 ps
+     - +45.9 ps
+   * - Spare gates, spare flip-flops
+     - none
+     - 676, 52
+   * - SLVT share
+     - 3.6%
+     - 5.5%
+
+The figures of 1.3 are those of ``signoff_eco3``. ``release_1_3`` rebuilt the four releases from a clean
+checkout and ran sign-off and the own checks on each (``runs/release_1_3.rst``). The scan shift simulation of
+the 1.3 routed netlist passes on all 16 chains with the spares off them, the four-state check passes on it, and
+it is proved equal to the patched RTL of 1.1. The details are in ``runs/eco3_spare_cells.rst``.
+
+What stays open in 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The aspect ratio of 1.057, as in every release.
+- The column of seven sites between the capture memories u_obs and u_res lies up to 38.2 um from a spare
+  cluster, against the 20 um of the plan. Every other site is within 19.47 um.
+- The memories' timing is typical only, so every figure that rests on it is an estimate.
+- Hold at FF keeps the +5.7 ps of 1.2.
+
 Version 1.2
 -----------
 

@@ -253,7 +253,8 @@ the 14 of ``capture`` follow ``u_register_file.align[7]`` in chain 4, and the 15
      - 5,350
      - 5,379
 
-A shift through chain 5 of release 1.1 therefore takes 366 cycles.
+A shift through chain 5 of release 1.1 therefore takes 366 cycles. Releases 1.2 and 1.3 keep the chains of 1.1.
+The 52 spare flip-flops of release 1.3 are on no chain: their scan input and scan enable are tied low.
 
 Macro clocks and hold
 ---------------------

@@ -12,7 +12,7 @@ The picture shows the routed block (177.6 x 167.9 um core, drawn by `make routed
 in the west, TABLE beside RES, the lanes and the bin accumulation in the middle, and the three bin register files
 at the east edge beside stage 2 of the sample bus.
 
-**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. Release 1.1 changes it only through the patch in `eco/eco1/`, which make applies to a copy, and release 1.2 keeps the function of 1.1. The outline is a core of 177.552 x
+**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. Release 1.1 changes it only through the patch in `eco/eco1/`, which make applies to a copy, and releases 1.2 and 1.3 keep the function of 1.1. The outline is a core of 177.552 x
 167.940 um and a die of 181.872 x 172.260 um (31,329 um², within the specification's 31,400 um²). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -21,57 +21,67 @@ change needs a reason from a report, a review or a failing test, named in its co
 Release 1.1 adds the register `CAPTURE_ERROR_INFO` at 0x0014 as a functional ECO on the routed layout of release
 1.0, which stays buildable with its verdict (`eco/eco1/`, `runs/eco1_capture_error_info.rst`). Release 1.2 takes
 the timing surplus of the 1.1 layout back as power, as an ECO of sizes, threshold voltages and repair buffers on
-the routed 1.1 layout (`eco/eco2/`, `runs/eco2_power_recovery.rst`). The 1.0 sign-off figures come from
+the routed 1.1 layout (`eco/eco2/`, `runs/eco2_power_recovery.rst`). Release 1.3 adds 52 clusters of spare
+gates and flip-flops to the routed 1.2 layout as a placement ECO, so that a later fix can be made in metal only
+(`eco/eco3/`, `runs/eco3_spare_cells.rst`). The 1.0 sign-off figures come from
 `signoff_outline_53` on a clean checkout of commit 21c4da0, and its own checks' figures from `release_1_0`, a
 `make signoff` from a clean checkout of commit 14c529d. The 1.1 sign-off figures come from `signoff_eco1`, the
 recorded run of `dpd_adapt_eco1` in the work tree at commit 85e4037, and its own checks' figures from
 `release_1_1`, a `make signoff` from a clean checkout of commit 7dbdb6c. The 1.2 figures come from `signoff_eco2`,
 the recorded run of `dpd_adapt_eco2` on the layout of commit 178df6c, and its own checks in the same work tree.
-`release_1_2`, a `make signoff` from a clean checkout, rebuilt all three layouts (`runs/release_1_2.rst`).
+`release_1_2`, a `make signoff` from a clean checkout, rebuilt all three layouts (`runs/release_1_2.rst`). The
+1.3 figures come from `signoff_eco3`, the recorded run of `dpd_adapt_eco3` in the work tree at commit e84d107, and
+its own checks in the same work tree. `release_1_3`, a `make signoff` from a clean checkout of commit 6ef37ff,
+rebuilt all four layouts (`runs/release_1_3.rst`). Later commits change documents only.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | Runs (1.0, 1.1, 1.2) |
-|---|---|---|---|---|---|
-| core_clk setup at SS | 813.8 ps, 24 ps uncertainty, 5% OCV | +21.2 ps | +19.7 ps | +13.8 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Hold at FF | 8 ps uncertainty | +13.5 ps | +14.3 ps | +5.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Shift mode setup at SS | 10 ns | +7,625 ps on register paths, +165.7 ps on the reset recovery | +164.5 ps on the worst path | +139.0 ps on the worst path | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| bin_loop setup at SS | 30 ps of slack | +83.0 ps | +59.8 ps | +45.9 ps | sign-off's setup report, `signoff_outline_53`; own check, `release_1_1`; `signoff_eco2` |
-| Port registers | within 30 ps of the mean | 10.6 ps at most (FF) | 9.9 ps | 12.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Clock slew | 60 ps | 22.3 ps | 25.8 ps | 36.5 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Clock insertion, core_clk / axi_clk | equal trees | 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF | 192.0 / 190.2 ps at SS, 123.1 / 124.6 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Iteration time | at most 6,400 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | bench run `test=workload` |
-| Same-bin test | bit-exact against the model | passes on the RTL and on the synthesized and routed netlists | the same | the same | bench run `test=same_bin`, sign-off gatesim |
-| Capture error report | each case of the interface description | | passes against the model on the RTL and both netlists | the same | bench runs `test=error_info`, `test=error_info_access` |
-| Outline | about 1.3:1, long along the bus | 1.057, core 177.552 x 167.940 um (listed miss) | the same outline | the same outline | own check `aspect_ratio`, `release_1_0`, `release_1_1`; `signoff_eco2` |
-| Starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | 56.4% routed | 56.1% routed | own check, `release_1_0`, `release_1_1`; `signoff_eco2` |
-| Die area | at most 31,400 um² | 31,329 um² | 31,329 um² | 31,329 um² | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| SLVT share | at most 32% of cells | 5.5% | 5.5% | 3.6% | own check, `release_1_0`, `release_1_1`; `signoff_eco2` |
-| Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | 0.33% (2.1 mV) | 0.22% (1.4 mV) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Power at SS | | 23.9 mW, 15.0 mW of it in the memories | 23.9 mW, 15.0 mW in the memories | 22.95 mW, 1.47 mW of it in the clock network (goals 23.40 and 1.80 mW) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | 31,166 logic cells in the patched synthesis | 31,166 logic cells, as 1.1 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| ECO | goals from the patch's size | | 617 cells added, 551 removed, 1 moved, 2,202 nets rerouted | 0 cells added, 94 removed, 7,064 resized, 0 moved, 3,395 nets rerouted | `signoff_eco1`; `signoff_eco2` |
-| Pin compatibility | 1.1 takes the place of 1.0 | | the abstracts agree in all 14 items | the abstract agrees with 1.0 in all 14 items | `make check-lef`, `eco1_lef_compare`; `make eco2-check-lef`, `release_1_2` |
-| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2` |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | Runs (1.0, 1.1, 1.2, 1.3) |
+|---|---|---|---|---|---|---|
+| core_clk setup at SS | 813.8 ps, 24 ps uncertainty, 5% OCV | +21.2 ps | +19.7 ps | +13.8 ps | +13.8 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Hold at FF | 8 ps uncertainty | +13.5 ps | +14.3 ps | +5.7 ps | +5.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Shift mode setup at SS | 10 ns | +7,625 ps on register paths, +165.7 ps on the reset recovery | +164.5 ps on the worst path | +139.0 ps on the worst path | +137.9 ps on the worst path | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| bin_loop setup at SS | 30 ps of slack | +83.0 ps | +59.8 ps | +45.9 ps | +45.9 ps | sign-off's setup report, `signoff_outline_53`; own check, `release_1_1`; `signoff_eco2`; own check, `signoff_eco3` |
+| Port registers | within 30 ps of the mean | 10.6 ps at most (FF) | 9.9 ps | 12.7 ps | 12.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Clock slew | 60 ps | 22.3 ps | 25.8 ps | 36.5 ps | 36.5 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Clock insertion, core_clk / axi_clk | equal trees | 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF | 192.0 / 190.2 ps at SS, 123.1 / 124.6 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Iteration time | at most 6,400 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | bench run `test=workload` |
+| Same-bin test | bit-exact against the model | passes on the RTL and on the synthesized and routed netlists | the same | the same | the same | bench run `test=same_bin`, sign-off gatesim |
+| Capture error report | each case of the interface description | | passes against the model on the RTL and both netlists | the same | the same | bench runs `test=error_info`, `test=error_info_access` |
+| Outline | about 1.3:1, long along the bus | 1.057, core 177.552 x 167.940 um (listed miss) | the same outline | the same outline | the same outline | own check `aspect_ratio`, `release_1_0`, `release_1_1`; `signoff_eco2`; `signoff_eco3` |
+| Starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | 56.4% routed | 56.1% routed | 56.5% routed | own check, `release_1_0`, `release_1_1`; `signoff_eco2`; `signoff_eco3` |
+| Die area | at most 31,400 um² | 31,329 um² | 31,329 um² | 31,329 um² | 31,329 um² | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| SLVT share | at most 32% of cells | 5.5% | 5.5% | 3.6% | 5.5% | own check, `release_1_0`, `release_1_1`; `signoff_eco2`; own check, `signoff_eco3` |
+| Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | 0.33% (2.1 mV) | 0.22% (1.4 mV) | 0.22% (1.4 mV) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Power at SS |  | 23.9 mW, 15.0 mW of it in the memories | 23.9 mW, 15.0 mW in the memories | 22.95 mW, 1.47 mW of it in the clock network (goals 23.40 and 1.80 mW) | 23.00 mW, 1.47 mW in the clock network (goals 23.40 and 1.80 mW) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | 31,166 logic cells in the patched synthesis | 31,166 logic cells, as 1.1 | 31,166 logic cells and 832 spare and tie cells | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| ECO | goals from the patch's size |  | 617 cells added, 551 removed, 1 moved, 2,202 nets rerouted | 0 cells added, 94 removed, 7,064 resized, 0 moved, 3,395 nets rerouted | 832 cells added, 0 removed, 0 resized, 0 moved, 140 nets rerouted (goals 832, 0, 0, 0 and 208) | `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Pin compatibility | 1.1 takes the place of 1.0 |  | the abstracts agree in all 14 items | the abstract agrees with 1.0 in all 14 items | the abstract agrees with 1.0 in all 14 items | `make check-lef`, `eco1_lef_compare`; `make eco2-check-lef`, `release_1_2`; `make eco3-check-lef`, `release_1_3` |
+| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in `release_1_3` | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2`; `signoff_eco3`, `release_1_3` |
+| Spare cells | about 2% of logic cells and 1% of flip-flops, every site within 20 um of a cluster | | | | 52 clusters: 676 gates, 52 flip-flops, 104 ties; every site within 19.47 um except one column of seven sites at 38.2 um (listed miss) | own check `check-spares`, `signoff_eco3` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
 is an estimate.
 
 ## What is closed and what is open
 
-The sign-off command passes on the routed layouts of all three releases, and so do the project's own checks but
-one. On each, the scan shift simulation of the routed netlist passes on all 16 chains, the four-state check
+The sign-off command passes on the routed layouts of all four releases, and so do the project's own checks but
+two. On each, the scan shift simulation of the routed netlist passes on all 16 chains, the four-state check
 passes on the RTL, the synthesized netlist and the routed netlist (`runs/xcheck_routed.rst`), and the routed
 netlist is proved equal to its RTL. Each ECO starts only from a rebuilt layout that equals the committed digest of
 the release before it. The hand-off views of every release are written by `make handoff` and read back, and the
-abstracts of 1.1 and 1.2 equal that of 1.0 (`doc/handoff.rst`). Release 1.2 meets both power goals, 22.95 mW
-against 23.40 mW and 1.47 mW of clock power against 1.80 mW.
+abstracts of 1.1, 1.2 and 1.3 equal that of 1.0 (`doc/handoff.rst`). Release 1.2 meets both power goals, 22.95 mW
+against 23.40 mW and 1.47 mW of clock power against 1.80 mW, and release 1.3 holds them at 23.00 and 1.47 mW
+with its spares, whose map is in `doc/spare_map.rst`.
 
 Open, and listed in `signoff/pending`:
 
 - `aspect_ratio`: 1.057 against about 1.3:1. The upright 2048x39 memories set the core's least height at
   167.94 um, and a 1.3:1 core of the area that 53% gives would be 151.5 um tall, lower than one memory. The area
   is held (die 31,329 um² against 31,400) and the shape misses, so the design is not signed off as a whole.
+- `spare_coverage` (1.3): 38.2 um against 20 um, at the 4,354 sites of the column seven sites wide between the
+  capture memories u_obs and u_res. Both memories and their halos stand between it and any row that can hold a
+  complete cluster, so no cluster can be nearer than 22.6 um. Every other site is within 19.47 um of a cluster.
 
 Known weaknesses, written down where they apply:
 
@@ -94,6 +104,9 @@ Known weaknesses, written down where they apply:
   to +13.8 ps, and sign-off's clock skew rises from 16.4 to 21.8 ps. The skew grew between the sinks of a leaf
   once the leaf nets were routed again, and the ECO's clock step measures each leaf at one sink only
   (`runs/eco2_power_recovery.rst`).
+- The spares of 1.3 are SLVT and leak 48 uW in all, and the SLVT share rises from 3.6% to 5.5%. No fix has yet
+  been routed through a spare, and a spare flip-flop gets its clock only when a fix joins it to a leaf, whose
+  sinks must then be measured (`doc/handoff.rst`).
 
 ## Build and test
 
@@ -114,14 +127,17 @@ memory clock lead), the scan shift simulation of the routed netlist, the four-st
 synthesized and routed netlists, and the equivalence of the routed netlist. It then makes release 1.1 (`make
 eco1-route`: the patched copy and its synthesis, the comparison of the rebuilt 1.0 layout with its digest, the
 patch and the ECO on the routed database) and release 1.2 (`make eco2-route`: the comparison of the rebuilt 1.1
-layout with its digest, then the clock and data steps of the power ECO on its routed database), runs the same on
-each with `signoff/dpd_adapt_eco1.toml` and `signoff/dpd_adapt_eco2.toml`, and writes, reads back and compares the
-hand-off views of every release in `build/handoff/`, `build/eco1/handoff/` and `build/eco2/handoff/`. The time of
-a whole run is in `runs/release_1_2.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
+layout with its digest, then the clock and data steps of the power ECO on its routed database) and release 1.3
+(`make eco3-route`: the comparison of the rebuilt 1.2 layout with its digest, then the spare ECO), runs the same on
+each with `signoff/dpd_adapt_eco1.toml`, `signoff/dpd_adapt_eco2.toml` and `signoff/dpd_adapt_eco3.toml` (1.3
+also with the spare check), and writes, reads back and compares the hand-off views of every release in
+`build/handoff/` and `build/eco1/handoff/` to `build/eco3/handoff/`. The checks of each release run beside the
+build of the next, and the time of a whole run is in `runs/release_1_3.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make routed-timing`, `make scan-shift`, `make xcheck`, `make xcheck-routed`, `make eco1-synth`, `make
 eco1-route`, `make eco1-equiv`, `make eco1-xcheck-routed`, `make eco2-route`, `make eco2-equiv`, `make
-eco2-xcheck-routed`, `make eco2-image`, `make handoff`, `make check-lef`, `make eco2-check-lef` and `make
-check-views`.
+eco2-xcheck-routed`, `make eco2-image`, `make eco3-route`, `make eco3-equiv`, `make eco3-xcheck-routed`, `make
+check-spares`, `make check-spares-bad-inputs`, `make spare-map`, `make eco3-image`, `make handoff`, `make
+check-lef`, `make eco2-check-lef`, `make eco3-check-lef` and `make check-views`.
 
 The build needs the installed tools that `tools/README.rst` names (synthesis, the router, the simulator and the
 equivalence checker), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, the
@@ -136,10 +152,12 @@ solver z3 (for the ECO's patch), and the `signoff` command, which is the project
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking top-level testbench, and unit tests in `tb/unit/` |
 | `tests/cases/` | Benches of the scan shift simulation and the four-state check |
+| `tests/spare_check/` | Damaged copies of a layout on which the spare check must fail |
 | `constraints/` | Timing constraints of the functional and scan shift modes |
 | `flow/` | Layout flow settings and hooks, the timing ECO stage among them |
 | `eco/eco1/` | Release 1.1: the RTL, bench, unit bench and four-state bench patches, the ECO script, its make include and the digest of release 1.0 |
 | `eco/eco2/` | Release 1.2: the clock and data steps of the power ECO, its make include and the digest of release 1.1 |
+| `eco/eco3/` | Release 1.3: the spare-cell ECO, its make include and the digest of release 1.2 |
 | `scripts/` | The project's own checks and generators |
 | `tools/` | Everything that names the tools, and their versions |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
