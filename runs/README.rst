@@ -188,6 +188,24 @@ reports, macros included.
      - 0
      - 0
      - 16,734, 56.1%
+   * - ``eco3_first_signoff`` (release 1.3, first sign-off of ``dpd_adapt_eco3``, tie nets named as their ties,
+       stopped)
+     - layout clean, the netlist reader refused a net and a cell of one name (``runs/eco3_spare_cells.rst``)
+     - +13.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - not kept
+   * - ``signoff_eco3`` (release 1.3, whole sign-off of ``dpd_adapt_eco3`` in the work tree at commit e84d107,
+       recorded)
+     - all checks passed, the record's rows were written
+     - +13.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,834, 56.5%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
