@@ -270,6 +270,12 @@ xcheck-routed-netlist: $(XCHECK_BENCH) scripts/cell_models.py
 		$(XCHECK_BENCH),$(XCHECK_ROUTED_DIR)/routed.log); status=$$?; \
 		$(call xcheck_verdict,$(XCHECK_ROUTED_DIR)/routed.log,$(XCHECK_ROUTED_NETLIST))
 
+# Releases 1.1 to 1.3, as ECOs on the layout of the release before each
+# They come ahead of the rules below, whose prerequisites name their layouts.
+include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
+include eco/eco3/eco3.mk
+
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Release 1.0 comes first, then each ECO on the layout of the release before it. The checks of a release run
 # beside the build of the next one, with six jobs for the sign-off command next to the router's eight threads.
@@ -329,9 +335,6 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS)
 	$(MAKE) --no-print-directory eco2-handoff
 	$(MAKE) --no-print-directory eco3-handoff
 
-include eco/eco1/eco1.mk
-include eco/eco2/eco2.mk
-include eco/eco3/eco3.mk
 
 # Everything that CI runs
 check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants
