@@ -31,7 +31,7 @@ recorded run of `dpd_adapt_eco1` in the work tree at commit 85e4037, and its own
 the recorded run of `dpd_adapt_eco2` on the layout of commit 178df6c, and its own checks in the same work tree.
 `release_1_2`, a `make signoff` from a clean checkout, rebuilt all three layouts (`runs/release_1_2.rst`). The
 1.3 figures come from `signoff_eco3`, the recorded run of `dpd_adapt_eco3` in the work tree at commit e84d107, and
-its own checks in the same work tree. `release_1_3`, a `make signoff` from a clean checkout of commit 6ef37ff,
+its own checks in the same work tree. `release_1_3`, a `make signoff` from a clean checkout of commit faf3705,
 rebuilt all four layouts (`runs/release_1_3.rst`). Later commits change documents only.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | Runs (1.0, 1.1, 1.2, 1.3) |
