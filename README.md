@@ -118,8 +118,8 @@ It runs the six unit benches of `tb/unit/` on the RTL and on release 1.1's patch
 eco1-unit`), the testbench with its coverage and mutants under the sign-off command, then synthesis, floorplan and
 placement, the floorplan and scan check on the placed design, equivalence of the placed netlist with the RTL,
 the early sign-off run on the placed DEF and the four-state check. It also runs the bench, coverage and mutants
-of release 1.1's patched copy (`make eco1-mutants`). It took 8 minutes in a clean clone of commit 9bdc014, with an
-ECO run of 8 threads beside it.
+of release 1.1's patched copy (`make eco1-mutants`). It took 13 minutes in a clean clone of commit faf3705 with two
+threads, beside the release run of 1.3.
 
 `make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
 command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
