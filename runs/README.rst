@@ -206,6 +206,14 @@ reports, macros included.
      - 0
      - 0
      - 16,834, 56.5%
+   * - ``release_1_3`` (``make signoff`` of all four releases, clean checkout of faf3705)
+     - all four signed off by the command
+     - +13.8 (1.3)
+     - 0
+     - +5.7 (1.3)
+     - 0
+     - 0
+     - 16,834, 56.5%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
