@@ -4,8 +4,9 @@ Interface of dpd_adapt
 This page gives what is seen at the ports and through the registers of ``dpd_adapt``. You can verify the block
 from it alone. Numeric formats and the passes themselves are in the specification.
 
-The page describes release 1.1. Release 1.0 has the same ports and behaviour, except that it has no
-``CAPTURE_ERROR_INFO`` register.
+The page describes release 1.4. Releases 1.1 to 1.3 have the same ports and behaviour, except that bit 2 of
+``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by
+itself. Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register.
 
 Ports
 -----
@@ -122,7 +123,7 @@ ignore writes. All values reset to 0 on a core reset unless the table says other
    * - 0x0010
      - ``CAPTURE_CONFIG``
      - read and write
-     - [1:0] ``CHAIN``, [25:16] ``ALIGN`` (0 to 1023 cycles)
+     - [1:0] ``CHAIN``, [2] ``AUTO_TABLE`` (from release 1.4), [25:16] ``ALIGN`` (0 to 1023 cycles)
    * - 0x0014
      - ``CAPTURE_ERROR_INFO``
      - read only, from release 1.1
@@ -197,8 +198,8 @@ Write one bit of ``COMMAND`` to start a command. ``BUSY`` is set before the writ
 cleared when the command ends. When it ends the engine sets its done bit, or ``CAPTURE_ERROR`` for a failed
 capture, in the same cycle as it clears ``BUSY``.
 
-``CAPTURE`` copies ``CHAIN`` and ``ALIGN`` when it starts. Later writes to ``CAPTURE_CONFIG`` apply to the next
-capture. The capture then waits for the first ``core_clk`` cycle t0 in which ``tx_in_valid[CHAIN]`` is 1 at the
+``CAPTURE`` copies ``CHAIN``, ``ALIGN`` and ``AUTO_TABLE`` when it starts. Later writes to ``CAPTURE_CONFIG``
+apply to the next capture. The capture then waits for the first ``core_clk`` cycle t0 in which ``tx_in_valid[CHAIN]`` is 1 at the
 ports. ``REF[n]`` receives chain ``CHAIN`` of ``tx_in_data`` from cycle t0 + n, and ``OBS[n]`` and
 ``OBS_BIN[n]`` receive ``obs_data`` and ``obs_bin`` from cycle t0 + ``ALIGN`` + n, for n from 0 to 2047. If
 ``tx_in_valid[CHAIN]`` is 0 in one of the cycles t0 + 1 to t0 + 2047, or ``obs_valid`` is 0 in one of the cycles
@@ -215,6 +216,34 @@ given, writes ``RES``, leaves R[k] and p[k] in the lane results, and ends with `
 One iteration is a ``TABLE_PASS`` and a ``CORRELATE``. Between them firmware reads the bins, solves the table and
 writes ``TABLE``. The time from each command's write to its done bit, summed over the two commands, is at most
 6,400 ``core_clk`` cycles.
+
+Automatic table pass
+--------------------
+
+From release 1.4 a capture can start its own table pass. Set ``AUTO_TABLE`` before you write ``CAPTURE``. When a
+capture that started with ``AUTO_TABLE`` at 1 completes, the engine sets ``CAPTURE_DONE`` and starts a table pass
+in the same cycle, exactly as a ``TABLE_PASS`` command would. ``BUSY`` stays 1 from the ``CAPTURE`` write to the
+end of that pass, and the pass ends with ``TABLE_DONE`` in the cycle in which ``BUSY`` clears. So ``CAPTURE_DONE``
+is set while ``BUSY`` is still 1.
+
+The pass is a table pass in every respect. It loads every lane's tap from ``TAP[k]`` when it starts, so a tap
+written during the capture applies to it. It clears every bin's valid bit and then adds each sample into its bin,
+and the bins read back exactly as after a ``TABLE_PASS`` command on the same capture with the same taps.
+
+The pass takes the same number of ``core_clk`` cycles from its start as a commanded pass, and it starts in the cycle
+in which ``CAPTURE_DONE`` is set. ``TABLE_DONE`` is therefore set exactly TABLE_PASS_CYCLES cycles after
+``CAPTURE_DONE``, which is never more than a ``TABLE_PASS`` command takes from its write to ``TABLE_DONE``. An
+iteration of an automatic pass and a ``CORRELATE``, counted from ``CAPTURE_DONE`` to ``TABLE_DONE`` and from the
+``CORRELATE`` write to ``CORRELATE_DONE``, takes at most 6,400 cycles.
+
+A capture that fails ends with ``CAPTURE_ERROR`` and its report, and clears ``BUSY``, exactly as with
+``AUTO_TABLE`` at 0. It starts no pass.
+
+``CAPTURE_DONE`` raises ``irq`` if its enable is set, although the engine is still busy. Firmware that uses the
+automatic pass enables ``TABLE_DONE`` instead and reads the bins once it is set. While the pass runs, a
+``COMMAND`` write and a memory-window access are answered with SLVERR, as at any time that ``BUSY`` is 1.
+
+With ``AUTO_TABLE`` at 0 the engine behaves exactly as in release 1.3.
 
 Capture error report
 --------------------
@@ -279,7 +308,10 @@ Requests that meet
    * - A tap is written during a command
      - The register takes the value at once. The lanes use it from the next table pass
    * - ``CAPTURE_CONFIG`` is written during a capture
-     - The register takes the value at once. The capture in progress keeps the values it copied
+     - The register takes the value at once. The capture in progress keeps the values it copied, ``AUTO_TABLE``
+       included, so the write decides only whether the next capture starts a pass
+   * - ``COMMAND`` is written during an automatic table pass
+     - SLVERR, and the pass goes on unchanged
    * - ``TABLE`` is written between ``TABLE_PASS`` and ``CORRELATE``
      - ``CORRELATE`` uses the new table
    * - A bin whose valid bit is clear is read
@@ -302,12 +334,13 @@ least 8 ``core_clk`` cycles and ``axi_rst_n`` low for at least 4 ``axi_clk`` cyc
 While ``core_rst_n`` is in effect:
 
 - ``tx_out_valid`` is low, ``tx_in_valid`` and the observation inputs are ignored,
-- any capture or command ends without a done bit, and ``BUSY`` is 0,
+- any capture, command or automatic table pass ends without a done bit, and ``BUSY`` is 0,
 - every register of the map returns to its reset value, and every bin's valid bit is cleared,
 - the AXI slave accepts no new transfer, and a transfer that it has already accepted is answered with SLVERR.
 
 While ``axi_rst_n`` alone is in effect the core keeps running. A command in progress completes, and sets its done
-bit. The AXI slave drops any transfer in progress without a response, and its outputs are low. ``irq`` is low.
+bit. A capture that started with ``AUTO_TABLE`` at 1 still starts its table pass, which sets ``TABLE_DONE``, and
+``AUTO_TABLE`` keeps its value. The AXI slave drops any transfer in progress without a response, and its outputs are low. ``irq`` is low.
 
 The AXI slave accepts its first transfer no earlier than the cycle in which both resets have ended inside the
 block. ``awready``, ``wready`` and ``arready`` stay low until then, so a request that is presented in the first
