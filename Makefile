@@ -275,6 +275,7 @@ xcheck-routed-netlist: $(XCHECK_BENCH) scripts/cell_models.py
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
+include eco/eco4/eco4.mk
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Release 1.0 comes first, then each ECO on the layout of the release before it. The checks of a release run
@@ -337,7 +338,7 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS)
 
 
 # Everything that CI runs
-check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants
+check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants eco4-unit eco4-mutants
 
 clean:
 	rm -rf $(BUILD)/*
