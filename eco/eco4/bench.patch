@@ -58,7 +58,7 @@
  
  Every run other than ``start`` holds both resets for 16 ``core_clk`` cycles at power-on. Nothing is judged until the
  resets have been held for four cycles. The simulator starts the RTL from all ones in the sign-off runs, and the
-@@ -245,6 +278,89 @@
+@@ -245,6 +278,118 @@
  ``irq``. The run fails if an iteration exceeds 6,400 cycles, and prints the largest count of the run once at its
  end.
  
@@ -135,20 +135,49 @@
 +Results of the 1.4 runs
 +~~~~~~~~~~~~~~~~~~~~~~~
 +
-+The bench of 1.4 was built with Verilator as shown above, on the copy of release 1.4 and on that of release 1.1.
-+On 1.4 all eleven runs pass. The three new runs took 2.0 to 2.4 seconds each and the eight earlier ones 7.6
-+seconds together, with four runs at a time on a loaded machine. On the RTL of release 1.1 the three new runs and
-+``axi`` fail, and the other seven pass. The first errors of each failing run were these::
++The sign-off command ran its bench, coverage and mutant checks on the copy of release 1.4 at commit b04d31e
++(``--only lock,design,bench,coverage,mutants``), and all five checks passed. All eleven runs passed. The three new
++runs took 1.0 to 1.2 seconds each and the eight earlier ones 4.7 seconds together. Coverage reached 843 of 843
++lines and 305 of 305 branches. The mutant check caught 28 of 30 drawn mutants and 19 of 20 in control logic. Its
++survivors are numbers 0, 15 and 98, the same three mutants as in the release 1.1 draw (see below), and the one
++mutant of the new logic in the draw, ``auto_copy`` set to 1 by the reset, was caught.
++
++With Verilator run directly as shown above on the RTL of release 1.1, the three new runs and ``axi`` fail, and the
++other seven pass. The first errors of each failing run were these::
 +
 +    axi                 CAPTURE_CONFIG (0010) reads 03ff0003, expected 03ff0007
 +    auto_table          STATUS 00000002 during an automatic capture and pass (0 reads with CAPTURE_DONE)
 +    auto_table_edges    CAPTURE_CONFIG (0010) reads 00000000, expected 00000004
 +    auto_table_resets   CAPTURE_CONFIG after an AXI reset in the capture (0010) reads 00090001, expected 00090005
 +
++The new runs were also run on four faulty copies of the 1.4 RTL outside the repository, and each fault failed a
++run.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Fault
++     - Failed run
++     - First error
++   * - ``AUTO_TABLE`` copied in every cycle, not when the capture starts
++     - ``auto_table_edges``
++     - ``STATUS when CAPTURE_DONE raised irq (0008) reads 00000002, expected 00000003``
++   * - A failed capture starts the pass as well
++     - ``auto_table_edges``
++     - ``STATUS at command end (0008) reads 00000011, expected 00000010``
++   * - ``AUTO_TABLE`` not cleared by the core reset
++     - ``auto_table_resets``
++     - ``CAPTURE_CONFIG (0010) reads 00000004, expected 00000000``
++   * - ``BUSY`` clear for one cycle between the capture and its pass, which starts a cycle later
++     - ``auto_table``
++     - ``STATUS 00000002 read -2 cycles after the last sample of an automatic capture, expected 00000003``
++
++The last copy gave a pass of 2,066 cycles. Only ``TABLE_PASS_CYCLES`` would reject that figure on its own.
++
  Unit benches
  ------------
  
-@@ -390,6 +506,13 @@
+@@ -390,6 +535,13 @@
  - The limits of 40 cycles for ``CAPTURE_ERROR`` and 16 cycles for the bus after a core reset are the bench's own.
  - ``LANES`` keeps its default, because the bench overrides no parameter. The model takes 4 to 7.
  - ``scan_in`` stays 0 and ``scan_en`` stays low.
@@ -162,6 +191,14 @@
  - The earliest read of ``CAPTURE_ERROR_INFO`` after a ``CAPTURE`` write is the one presented with it, which the
    slave takes only after the write's response. A clear that came a few cycles after the write was accepted, but
    before that read, would go unseen.
+@@ -414,4 +566,6 @@
+   power-on reset is still held. No port changes. The proof reports "No output failed in 6 frames" and stops at its
+   limit of 8 frames, so the mutant stays undecided. The release 1.1 draw does not contain this mutant. Its
+   number 109 there is another mutant of the sequencer, which the bench catches, and its survivors are 0, 15 and 98
+-  as described above.
++  as described above. The release 1.4 draw has the same three survivors. An automatic pass enters the table
++  pass through the same start pulse as a ``TABLE_PASS`` command, so it gives none of them a new way to show at the
++  ports.
 --- a/tb/dpd_tests.sv
 +++ b/tb/dpd_tests.sv
 @@ -37,6 +37,19 @@
