@@ -231,7 +231,7 @@ written during the capture applies to it. It clears every bin's valid bit and th
 and the bins read back exactly as after a ``TABLE_PASS`` command on the same capture with the same taps.
 
 The pass takes the same number of ``core_clk`` cycles from its start as a commanded pass, and it starts in the cycle
-in which ``CAPTURE_DONE`` is set. ``TABLE_DONE`` is therefore set exactly TABLE_PASS_CYCLES cycles after
+in which ``CAPTURE_DONE`` is set. ``TABLE_DONE`` is therefore set exactly 2,065 cycles after
 ``CAPTURE_DONE``, which is never more than a ``TABLE_PASS`` command takes from its write to ``TABLE_DONE``. An
 iteration of an automatic pass and a ``CORRELATE``, counted from ``CAPTURE_DONE`` to ``TABLE_DONE`` and from the
 ``CORRELATE`` write to ``CORRELATE_DONE``, takes at most 6,400 cycles.

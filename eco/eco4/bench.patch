@@ -33,7 +33,7 @@
 +       while ``BUSY`` is set. Every bin word after each automatic pass, and the commanded pass's bins equal to the
 +       automatic pass's. ``CAPTURE_DONE`` in the same cycle as without ``AUTO_TABLE``, ``TABLE_DONE`` the same
 +       number of cycles later in every trial, that number no larger than the commanded pass, and equal to
-+       ``TABLE_PASS_CYCLES`` once it is given. Every operand of the table pass reached -2048, I and Q
++       ``TABLE_PASS_CYCLES`` (2,065), the interface's figure. Every operand of the table pass reached -2048, I and Q
 +   * - ``auto_table_edges``
 +     - ``CAPTURE_CONFIG`` written in six patterns, with partial strobes and at 0x0012. Two failed automatic
 +       captures (bus valid low at t0 + 500, observation valid low at t0 + 1240). ``AUTO_TABLE`` cleared during an
@@ -93,9 +93,9 @@
 +the second offset on. The search covers -32 to 64 cycles for ``CAPTURE_DONE`` and 24 cycles either side of the
 +``irq`` estimate for ``TABLE_DONE``, and fails if the bit is not found inside.
 +
-+The exact figure is the parameter ``TABLE_PASS_CYCLES`` in ``tb/dpd_tests.sv``. It is 0 while the interface does
-+not give the figure, and the run then requires only that the automatic pass takes no more cycles than the
-+commanded pass of the same run, counted from its write to the ``irq`` rise. Passes that are waited for by ``irq``
++The exact figure is the parameter ``TABLE_PASS_CYCLES`` in ``tb/dpd_tests.sv``, 2,065 as the interface gives it.
++The run also requires that the automatic pass takes no more cycles than the commanded pass of the same run,
++counted from its write to the ``irq`` rise. Passes that are waited for by ``irq``
 +are checked against the found figure to within 8 cycles, the four ``axi_clk`` cycles that each ``irq`` may take.
 +
 +.. list-table:: Run ``auto_table`` with ``+seed=1`` on the copy of release 1.4 (RTL patch of commit c9348bd), simulated directly with Verilator
@@ -172,7 +172,7 @@
 +     - ``auto_table``
 +     - ``STATUS 00000002 read -2 cycles after the last sample of an automatic capture, expected 00000003``
 +
-+The last copy gave a pass of 2,066 cycles. Only ``TABLE_PASS_CYCLES`` would reject that figure on its own.
++The last copy gave a pass of 2,066 cycles, which only the check against ``TABLE_PASS_CYCLES`` rejects.
 +
  Unit benches
  ------------
@@ -181,9 +181,9 @@
  - The limits of 40 cycles for ``CAPTURE_ERROR`` and 16 cycles for the bus after a core reset are the bench's own.
  - ``LANES`` keeps its default, because the bench overrides no parameter. The model takes 4 to 7.
  - ``scan_in`` stays 0 and ``scan_en`` stays low.
-+- The interface does not yet give ``TABLE_PASS_CYCLES``, so the exact length of the automatic pass is not
-+  checked. Until it is set, the run checks only that the pass is no longer than a commanded one counted to its
-+  ``irq``, which allows up to four ``axi_clk`` cycles more than the commanded figure itself.
++- The comparison of the automatic pass with a commanded one counts the commanded pass to its ``irq``, which
++  allows up to four ``axi_clk`` cycles more than the commanded figure itself; the exact length rests on
++  ``TABLE_PASS_CYCLES``.
 +- The cycles of the done bits of an automatic pass are found with ``STATUS`` reads at ALIGN 0 and chain 1 only,
 +  and rest on the assumption that a ``STATUS`` read presented at the same phase always has the same latency.
 +- That no pass follows a failed capture, a capture without ``AUTO_TABLE`` or a core reset is judged over the
@@ -209,7 +209,7 @@
 +  localparam longint PASS_WAIT_CYCLES = 4000;
 +
 +  // Cycles from CAPTURE_DONE to TABLE_DONE of an automatic pass, 0 while the interface does not give the figure
-+  localparam longint TABLE_PASS_CYCLES = 0;
++  localparam longint TABLE_PASS_CYCLES = 2065;
 +
 +  // Requests made while an automatic pass runs
 +  localparam int PASS_QUIET = 0;
