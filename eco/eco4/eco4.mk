@@ -41,3 +41,73 @@ eco4-unit: $(ECO4_DESIGN)
 eco4-mutants: $(ECO4_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
 	signoff run signoff/dpd_adapt_eco4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 		--out $(ECO4)/signoff_mutants
+
+# Start of the ECO: the routed 1.3 layout as make rebuilds it
+# The rebuilt start must equal the released 1.3 layout, whose digest is committed.
+ECO4_DIGEST = eco/eco4/release_1_3.digest
+ECO4_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/eco4
+ECO4_FLOW = $(FLOW) FLOW_VARIANT=eco4
+ECO4_EDITS = $(ECO4)/edits.tcl
+ECO4_DEF = $(ECO4_RESULTS)/6_final.def
+ECO4_GDS = $(ECO4_RESULTS)/6_final.gds
+ECO4_NETLIST = $(ECO4_RESULTS)/6_final.v
+
+.PHONY: eco4-start eco4-digest eco4-map eco4-route
+
+$(ECO4)/start.checked: $(ECO3_GDS) $(ECO3_DEF) $(ECO4_DIGEST) scripts/layout_digest.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/layout_digest.py compare $(ECO4_DIGEST) $(ECO3_DEF) $(ECO3_GDS) > $(ECO4)/start_digest.log 2>&1 \
+		|| { cat $(ECO4)/start_digest.log; echo "eco4: the rebuilt start is not the released layout"; exit 1; }
+	tail -1 $(ECO4)/start_digest.log
+	touch $@
+
+eco4-start: $(ECO4)/start.checked
+
+# Write the digest of the released 1.3 layout (only when that release is made)
+eco4-digest: $(ECO3_GDS) $(ECO3_DEF)
+	python3 scripts/layout_digest.py write $(ECO3_DEF) $(ECO3_GDS) $(ECO4_DIGEST)
+
+# Mapping of the patch onto the spares, from the 1.3 netlist and the synthesized 1.4 netlist
+$(ECO4)/map.sha256: tools_force eco4-synth $(ECO3_GDS)
+	@sha256sum $(ECO4_SYNTH)/dpd_adapt.v $(ECO3_NETLIST) $(ECO3_DEF) eco/eco4/map_patch.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO4_EDITS) $(ECO4)/spares_used.csv &: $(ECO4)/map.sha256
+	python3 eco/eco4/map_patch.py --start $(ECO3_NETLIST) --start-def $(ECO3_DEF) \
+		--patched $(ECO4_SYNTH)/dpd_adapt.v --liberty $(KIT_CELLS) $(wildcard $(BUILD)/macros/*.lib) \
+		--edits $(ECO4_EDITS) --table $(ECO4)/spares_used.csv > $(ECO4)/map.log 2>&1 \
+		|| { tail -20 $(ECO4)/map.log; exit 1; }
+	grep -v -E "^map: next state changes" $(ECO4)/map.log
+
+eco4-map: $(ECO4_EDITS)
+
+# ECO on the routed database of 1.3, into the flow's variant eco4
+$(ECO4)/metal.sha256: tools_force
+	@mkdir -p $(@D)
+	@sha256sum eco/eco4/metal.tcl eco/eco4/wires.tcl eco/eco2/common.tcl flow/figures.tcl flow/clock_tree.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO4_RESULTS)/5_route.odb: $(ECO4)/start.checked $(ECO4_EDITS) $(ECO4)/metal.sha256
+	rm -rf $(ECO4_RESULTS) $(FLOW_WORK)/logs/asap7/dpd_adapt/eco4 $(FLOW_WORK)/reports/asap7/dpd_adapt/eco4
+	mkdir -p $(ECO4_RESULTS)
+	cp $(ECO3_RESULTS)/6_final.odb $(ECO4_RESULTS)/eco4_start.odb
+	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/eco4_start.sdc
+	$(ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco4/metal.tcl RUN_LOG_NAME_STEM=eco4_metal \
+		ECO4_EDITS=$(CURDIR)/$(ECO4_EDITS) > $(ECO4)/metal.log 2>&1 || true
+	test -s $@ || { grep -E "^eco4|Error" $(ECO4)/metal.log | tail -30; echo "eco4: the ECO wrote no database"; exit 1; }
+	cp $(ECO4_RESULTS)/eco4_start.sdc $(ECO4_RESULTS)/5_route.sdc
+	grep -E "^eco4: " $(ECO4)/metal.log
+
+$(ECO4_GDS) $(ECO4_DEF) $(ECO4_NETLIST) &: $(ECO4_RESULTS)/5_route.odb $(FLOW_WORK)/finish.sha256
+	$(ECO4_FLOW) do-finish do-gds > $(ECO4)/finish.log 2>&1 || { tail -30 $(ECO4)/finish.log; exit 1; }
+	grep -E "^final:" $(ECO4)/finish.log
+
+eco4-route: $(ECO4_GDS)
+
+# Four-state check of the patched copy, on its RTL and its synthesized netlist
+.PHONY: eco4-xcheck
+
+eco4-xcheck: eco4-synth
+	$(MAKE) --no-print-directory xcheck RTL_LIST=$(ECO4_RTL_LIST) XCHECK_NETLIST=$(ECO4_SYNTH)/dpd_adapt.v \
+		XCHECK_DIR=$(ECO4)/xcheck XCHECK_BENCH=$(ECO4_SRC)/tests/cases/xcheck/tb_xcheck.sv
