@@ -1,0 +1,586 @@
+# Automatic table pass on the spares of 1.3, in metal only
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+source [file join [file dirname [info script]] .. eco2 common.tcl]
+source [file join [file dirname [info script]] wires.tcl]
+load_design eco4_start.odb eco4_start.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spef_file $::env(OBJECTS_DIR)/eco4.spef
+set changes_file $::env(REPORTS_DIR)/eco4_changes.rpt
+set cut_layers {M1 M2 M3 V1 V2 V3}
+set new_layers {M1 M2 M3 M4 V1 V2 V3}
+
+proc um { value } {
+  return [expr { double($value) / $::dbu }]
+}
+
+# Print timing and power figures of a stage
+proc stage_figures { stage } {
+  slack_figures eco4_$stage
+  clock_figures eco4_$stage
+  puts [format "eco4: %-6s SS setup %.1f, FF hold %.1f, bin_loop SS setup %.1f" $stage \
+    [worst_slack max slow] [worst_slack min fast] [worst_slack max slow -path_group bin_loop]]
+  puts [format "eco4: %-6s limit violations: slew %d, capacitance %d, fanout %d" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  power_figures eco4_$stage
+}
+
+# Clock arrival at every register clock pin, by corner
+proc sink_arrivals { } {
+  set arrivals [dict create]
+  foreach clock {core_clk axi_clk} {
+    foreach pin [register_clock_pins $clock] {
+      foreach corner {slow fast} {
+        dict set arrivals [get_full_name $pin] $corner [clock_arrival $pin $corner]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Worst transition at the sinks of a net: slew_max is that of the slow corner, slew_min of the fast one
+proc net_slews { name } {
+  set slow 0.0
+  set fast 0.0
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set slow [expr { max($slow, [get_property $pin slew_max] * 1e12) }]
+    set fast [expr { max($fast, [get_property $pin slew_min] * 1e12) }]
+  }
+  return [list $slow $fast]
+}
+
+# Slack of the data paths into a pin, by side and corner
+proc pin_slack { pin side corner } {
+  set paths [find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    error "eco4: no timed path ends at $pin"
+  }
+  return [expr { [get_property [lindex $paths 0] slack] * 1e12 }]
+}
+
+# A shape of supply wiring: its layer or via, and its box
+proc supply_shape { net box } {
+  if { [$box isVia] } {
+    set via [$box getTechVia]
+    set name [expr { $via ne "NULL" ? [$via getName] : [[$box getBlockVia] getName] }]
+  } else {
+    set name [[$box getTechLayer] getName]
+  }
+  return [list [$net getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Record the start
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_wires [wire_signatures]
+set start_special {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      lappend start_special [supply_shape $net $box]
+    }
+  }
+}
+puts "eco4: start has [dict size $before] cells, [dict size $start_wires] routed nets and\
+  [llength $start_special] shapes of supply wiring"
+# Read the mapped patch
+set eco4_connections {}
+set eco4_clocks {}
+set eco4_scan {}
+source $::env(ECO4_EDITS)
+set eco4_clocks_preview [lmap entry $eco4_clocks { lindex $entry 1 }]
+puts "eco4: patch of [llength $eco4_connections] connections, [llength $eco4_clocks] new flip-flops,\
+  spare buffer $eco4_reserved kept free"
+
+read_routed_parasitics $spef_file
+stage_figures start
+set start_arrivals [sink_arrivals]
+set start_slews [dict create]
+foreach entry $eco4_clocks_preview {
+  dict set start_slews $entry [net_slews $entry]
+}
+
+# Take a pin off its net, with the pieces of wire on M1 to M3 that lead only to it
+set rewired {}
+set cut_nets [dict create]
+set removed_pieces [dict create]
+set start_pieces [dict create]
+proc remember_net { net } {
+  global start_pieces
+  if { ![dict exists $start_pieces [$net getName]] } {
+    dict set start_pieces [$net getName] [wire_pieces $net]
+  }
+}
+
+proc cut_pin { iterm } {
+  global cut_layers rewired cut_nets removed_pieces
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return
+  }
+  remember_net $net
+  set others {}
+  foreach other [$net getITerms] {
+    if { $other ne $iterm } {
+      lappend others [iterm_shapes $other]
+    }
+  }
+  lassign [cut_pin_pieces $net [iterm_shapes $iterm] $others $cut_layers] kept gone
+  if { [llength $gone] > 0 } {
+    write_pieces $net $kept ROUTED
+  }
+  dict lappend removed_pieces [$net getName] {*}$gone
+  $iterm disconnect
+  dict lappend cut_nets [$net getName] [llength $gone]
+  set name [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  lappend rewired "cut $name from [$net getName], [llength $gone] pieces of wire removed"
+}
+
+# Put a pin on a net, which is made if it is new
+set joined_nets [dict create]
+set joined_pins [dict create]
+set created_nets {}
+proc join_pin { iterm name } {
+  global block rewired joined_nets created_nets joined_pins
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    lappend created_nets $name
+  }
+  remember_net $net
+  $iterm connect $net
+  dict set joined_nets $name 1
+  dict lappend joined_pins $name $iterm
+  lappend rewired "joined [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to $name"
+}
+
+# Spares and their tie nets are dont_touch, which the database enforces; each is freed for its edit and held again
+# once the patch is wired.
+set freed {}
+proc free_object { object } {
+  global freed
+  if { [$object isDoNotTouch] } {
+    $object setDoNotTouch 0
+    lappend freed $object
+  }
+}
+
+proc rewire { instance pin name } {
+  global block
+  set inst [$block findInst $instance]
+  if { $inst eq "NULL" } {
+    error "eco4: no instance $instance"
+  }
+  free_object $inst
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "eco4: $instance has no pin $pin"
+  }
+  set current [$iterm getNet]
+  if { $current ne "NULL" && [$current getName] eq $name } {
+    return
+  }
+  if { $current ne "NULL" } {
+    free_object $current
+  }
+  cut_pin $iterm
+  join_pin $iterm $name
+}
+
+# Logic of the patch
+foreach connection $eco4_connections {
+  rewire {*}$connection
+}
+
+# Clock each new flip-flop from its ungated core_clk leaf
+set clock_leaves {}
+foreach entry $eco4_clocks {
+  lassign $entry flop leaf
+  set net [$block findNet $leaf]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    error "eco4: $leaf is not a clock net"
+  }
+  rewire $flop CLK $leaf
+  lappend clock_leaves $leaf
+}
+
+# Stitch each new flip-flop into its core_clk chain: SI from the flip-flop before it, its QN to the one after
+foreach entry $eco4_scan {
+  lassign $entry flop chain after following
+  set after_net [[[$block findInst $after] findITerm QN] getNet]
+  set scan_enable [[[$block findInst $after] findITerm SE] getNet]
+  rewire $flop SI [$after_net getName]
+  rewire $flop SE [$scan_enable getName]
+  set flop_net [[[$block findInst $flop] findITerm QN] getNet]
+  rewire $following SI [$flop_net getName]
+  puts "eco4: $flop joins scan chain $chain after $after, before $following"
+}
+
+# Prune once more the nets that lost pins, since a piece that an earlier cut kept for a pin cut later now hangs
+# free
+dict for {name counts} $cut_nets {
+  set net [$block findNet $name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [iterm_shapes $iterm]
+  }
+  # A net left with one pin, such as a tie net whose every load was taken, needs no wire at that pin either
+  if { [llength $pins] + [llength [$net getBTerms]] <= 1 } {
+    set pins {}
+  }
+  lassign [cut_pin_pieces $net {} $pins $cut_layers 1] kept gone
+  if { [llength $gone] > 0 } {
+    free_object $net
+    write_pieces $net $kept ROUTED
+    dict lappend removed_pieces $name {*}$gone
+    puts "eco4: $name: [llength $gone] more pieces hung free after its cuts and are removed"
+  }
+}
+
+# Route the new connections only, on M2 to M4
+# The router's top layer is M4, and it would route again every net with wire above M4. Such nets are held by
+# taking their pins off while the router runs: a net of one pin is never routed, and its wire stays in place as
+# metal that the new wires keep clear of. A pin that joins a net with wires gets a branch net of its own,
+# together with the pin of that net nearest to it; each branch is merged into its net after the route.
+set routed_nets [lsort -unique [concat [dict keys $joined_nets] $created_nets]]
+
+proc pin_centre { iterm } {
+  foreach shape [iterm_shapes $iterm] {
+    lassign $shape layer x1 y1 x2 y2
+    return [list [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Take the pins off the nets with wire above M4
+set high_layers {M5 M6 M7 V4 V5 V6}
+set parked [dict create]
+set high_nets [dict create]
+set parked_only [dict create]
+set parked_ports [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set high 0
+  foreach piece [wire_pieces $net] {
+    foreach shape [piece_shapes $piece] {
+      if { [lsearch -exact $high_layers [lindex $shape 0]] >= 0 } {
+        set high 1
+        break
+      }
+    }
+    if { $high } {
+      break
+    }
+  }
+  if { !$high } {
+    continue
+  }
+  dict set high_nets [$net getName] 1
+  if { ![dict exists $start_pieces [$net getName]] } {
+    dict set start_pieces [$net getName] [wire_pieces $net]
+    dict set parked_only [$net getName] 1
+  }
+  free_object $net
+  foreach iterm [$net getITerms] {
+    free_object [$iterm getInst]
+    dict lappend parked [$net getName] $iterm
+    $iterm disconnect
+  }
+  foreach bterm [$net getBTerms] {
+    dict lappend parked_ports [$net getName] $bterm
+    $bterm disconnect
+  }
+}
+puts "eco4: [dict size $parked] nets with wire above M4 held off the route"
+
+set branches [dict create]
+set anchors_of [dict create]
+set branch_index 0
+dict for {name iterms} $joined_pins {
+  set net [$block findNet $name]
+  if { ![dict exists $high_nets $name] } {
+    continue
+  }
+  set old_pins {}
+  foreach iterm [dict get $parked $name] {
+    if { [lsearch -exact $iterms $iterm] < 0 } {
+      lappend old_pins $iterm
+    }
+  }
+  if { [llength $old_pins] == 0 } {
+    error "eco4: $name keeps no pin of its own to branch from"
+  }
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set anchor ""
+    set best 0
+    foreach old $old_pins {
+      lassign [pin_centre $old] ox oy
+      set length [expr { abs($ox - $x) + abs($oy - $y) }]
+      if { $anchor eq "" || $length < $best } {
+        set anchor $old
+        set best $length
+      }
+    }
+    set key [list $name $anchor]
+    if { ![dict exists $branches $key] } {
+      set branch [odb::dbNet_create $block [format eco4_branch_%02d $branch_index]]
+      incr branch_index
+      $branch setSigType [$net getSigType]
+      dict set branches $key $branch
+      $anchor connect $branch
+      dict set parked $name [lsearch -all -inline -not -exact [dict get $parked $name] $anchor]
+      dict lappend anchors_of $name $anchor
+    }
+    dict set parked $name [lsearch -all -inline -not -exact [dict get $parked $name] $iterm]
+    $iterm connect [dict get $branches $key]
+  }
+}
+set routing_nets [concat $created_nets [lmap branch [dict values $branches] { $branch getName }]]
+puts "eco4: [dict size $branches] branch nets from nets with wire above M4, [llength $created_nets] new nets"
+
+foreach name $routing_nets {
+  set_net_routing -layers M2-M4 $name
+}
+set drc_report $::env(REPORTS_DIR)/eco4_drc.rpt
+detailed_route -no_timing -verbose 1 -top_routing_layer M4 -output_drc $drc_report
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Give the held nets their pins again, and merge each branch into its net
+dict for {name iterms} $parked {
+  set net [$block findNet $name]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+dict for {name bterms} $parked_ports {
+  set net [$block findNet $name]
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+}
+dict for {key branch} $branches {
+  lassign $key name anchor
+  set net [$block findNet $name]
+  set wire [$branch getWire]
+  foreach iterm [$branch getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if { $wire ne "NULL" } {
+    set target [$net getWire]
+    if { $target eq "NULL" } {
+      set target [odb::dbWire_create $net]
+    }
+    $target append $wire
+  }
+  odb::dbNet_destroy $branch
+}
+
+detailed_route -check_only -output_drc $drc_report
+
+# Hold the spares and tie nets again
+foreach object $freed {
+  $object setDoNotTouch 1
+}
+puts "eco4: [llength $freed] spare cells and tie nets held again after their edits"
+
+detailed_route -check_only -output_drc $drc_report
+set markers 0
+if { [file exists $drc_report] } {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if { [string match "violation type:*" $line] } {
+      incr markers
+    }
+  }
+  close $report
+}
+set faults [check_wiring]
+if { $markers > 0 || $faults > 0 } {
+  write_db $::env(RESULTS_DIR)/eco4-failed.odb
+  error "eco4: the router left $markers violations and $faults wiring faults, see $drc_report"
+}
+
+# Hold every old wire: nets off the patch keep their wires exactly, and nets of the patch keep every piece but
+# those removed at cut pins, and gain pieces on M1 to M4 only
+set changes [open $changes_file w]
+foreach line $rewired {
+  puts $changes $line
+}
+set held_failures 0
+set end_wires [wire_signatures]
+dict for {name signature} $end_wires {
+  if { [dict exists $start_pieces $name] } {
+    continue
+  }
+  if { ![dict exists $start_wires $name] || [dict get $start_wires $name] ne $signature } {
+    puts $changes "fail: the wire of $name, a net off the patch, changed"
+    incr held_failures
+  }
+}
+dict for {name signature} $start_wires {
+  if { ![dict exists $end_wires $name] } {
+    puts $changes "fail: $name lost its wire"
+    incr held_failures
+  }
+}
+set rerouted {}
+set added_total 0
+set removed_total 0
+set added_length 0
+dict for {name pieces} $start_pieces {
+  set now [wire_pieces [$block findNet $name]]
+  set gone [expr { [dict exists $removed_pieces $name] ? [dict get $removed_pieces $name] : {} }]
+  set kept {}
+  foreach piece $pieces {
+    if { [lsearch -exact $gone $piece] < 0 } {
+      lappend kept $piece
+    }
+  }
+  # Every kept piece is still covered, and every new shape above M4 lies on old metal
+  foreach shape [uncovered_shapes $kept [track_cover $now]] {
+    puts $changes "fail: $name lost metal on [lindex $shape 0] at [lrange $shape 1 end]"
+    incr held_failures
+  }
+  set added_shapes [uncovered_shapes $now [track_cover $kept]]
+  foreach shape $added_shapes {
+    if { [lsearch -exact $new_layers [lindex $shape 0]] < 0 } {
+      puts $changes "fail: $name gained metal on [lindex $shape 0] at [lrange $shape 1 end]"
+      incr held_failures
+    }
+  }
+  if { [dict exists $parked_only $name] } {
+    if { [llength $added_shapes] > 0 } {
+      puts $changes "fail: $name, held off the route, gained metal"
+      incr held_failures
+    }
+    continue
+  }
+  set added [llength $added_shapes]
+  incr added_total $added
+  incr removed_total [llength $gone]
+  foreach piece $now {
+    if { [dict get $piece kind] eq "segment" && [lsearch -exact $pieces $piece] < 0 } {
+      lassign [dict get $piece points] first second
+      set added_length [expr { $added_length + abs([lindex $first 0] - [lindex $second 0]) \
+                                 + abs([lindex $first 1] - [lindex $second 1]) }]
+    }
+  }
+  if { [llength $pieces] == 0 } {
+    puts $changes "routed $name: $added new shapes"
+  } else {
+    lappend rerouted $name
+    puts $changes "rerouted $name: [llength $gone] pieces removed at cut pins, $added new shapes, [llength $kept] held"
+  }
+}
+
+set end_special {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      lappend end_special [supply_shape $net $box]
+    }
+  }
+}
+if { $end_special ne $start_special } {
+  puts $changes "fail: the supply wiring changed"
+  incr held_failures
+}
+
+# Every cell and fill cell of 1.3 in its place, and no other
+set cell_changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    puts $changes "fail: added $name"
+    incr cell_changes
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if { [[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
+    puts $changes "fail: changed $name"
+    incr cell_changes
+  }
+}
+if { [llength [$block getInsts]] != [dict size $before] } {
+  puts $changes "fail: [expr { [dict size $before] - [llength [$block getInsts]] }] cells removed"
+  incr cell_changes
+}
+close $changes
+puts [format "eco4: %d pins rewired; %d nets routed new, %d existing nets rerouted; %d pieces of wire removed at cut\
+  pins, %d added (%.1f um of segments)" [llength $rewired] [llength $created_nets] [llength $rerouted] \
+  $removed_total $added_total [um $added_length]]
+puts "eco4: $cell_changes cells added, removed, resized or moved; $held_failures faults of held wiring"
+puts "eco4: changes listed in $changes_file"
+if { $cell_changes > 0 || $held_failures > 0 } {
+  write_db $::env(RESULTS_DIR)/eco4-failed.odb
+  error "eco4: the ECO changed cells or held wiring, see $changes_file"
+}
+
+# Timing, clock and power after the ECO
+read_routed_parasitics $spef_file
+stage_figures metal
+set end_arrivals [sink_arrivals]
+set worst_shift 0.0
+set worst_pin none
+dict for {pin corners} $start_arrivals {
+  foreach corner {slow fast} {
+    set shift [expr { [dict get $end_arrivals $pin $corner] - [dict get $corners $corner] }]
+    if { abs($shift) > abs($worst_shift) } {
+      set worst_shift $shift
+      set worst_pin "$pin at $corner"
+    }
+  }
+}
+foreach leaf [dict keys $start_slews] {
+  lassign [dict get $start_slews $leaf] slow_before fast_before
+  lassign [net_slews $leaf] slow_after fast_after
+  puts [format "eco4: leaf %s slew %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $leaf $slow_before $slow_after \
+    $fast_before $fast_after]
+}
+puts [format "eco4: largest arrival change over all %d register sinks %.2f ps (%s)" [dict size $start_arrivals] \
+  $worst_shift $worst_pin]
+foreach entry $eco4_clocks {
+  lassign $entry flop leaf
+  foreach corner {slow fast} {
+    set pin [get_pins $flop/CLK]
+    puts [format "eco4: %s on %s: arrival %.1f ps at %s" $flop $leaf [clock_arrival $pin $corner] $corner]
+  }
+}
+foreach entry $eco4_clocks {
+  lassign $entry flop leaf
+  foreach corner {slow fast} {
+    puts [format "eco4: %s data slack setup %.1f ps at SS, hold %.1f ps at FF" $flop \
+      [pin_slack [get_pins $flop/D] max slow] [pin_slack [get_pins $flop/D] min fast]]
+    break
+  }
+}
+
+# Check that every spare is still dont_touch
+set held_cells 0
+set spares 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+    if { [$inst isDoNotTouch] } {
+      incr held_cells
+    }
+  }
+}
+puts "eco4: $held_cells of $spares spare and tie cells dont_touch in the database"
+if { $held_cells != $spares } {
+  error "eco4: a spare cell is not dont_touch"
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
