@@ -214,6 +214,14 @@ reports, macros included.
      - 0
      - 0
      - 16,834, 56.5%
+   * - ``eco4_metal_only`` (release 1.4, metal-only route on the 1.3 layout, work tree, five tries)
+     - stopped: 16 router violations on the read-back net and two tie nets (``runs/eco4_metal_only.rst``)
+     - not run
+     - not run
+     - not run
+     - not judged
+     - 16
+     - not kept
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
