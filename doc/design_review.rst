@@ -8,7 +8,9 @@ a second one, and F1 to F10 from a review of the floorplan at the 53% outline, w
 requirements and the specification's floorplan section. E1 to E5 come from a review of release 1.1, the capture
 error report made as a functional ECO, whose reader had the requirements, the plan and the released
 specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead of release 1.2, and P4 to P8 from a reading of
-release 1.2 as it landed, ahead of release 1.3.
+release 1.2 as it landed, ahead of release 1.3. A1 to A4 come from a review of release 1.4, the automatic table
+pass as a metal-only change, whose reader had the requirements, the plan, the released interface description, the
+spare map and the RTL of the sequencer, register file and capture unit.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +280,35 @@ release 1.2 as it landed, ahead of release 1.3.
      - None possible without a new floorplan. The miss is listed as ``spare_coverage`` in ``signoff/pending``
        with its figure. Every other site is within 19.47 um of a cluster
      - ``make check-spares`` in ``release_1_3``
+   * - A1
+     - A new flip-flop joins a ``core_clk`` leaf, and an ECO that destroys and routes that leaf again moves its
+       M5 wires (the frozen ``layers`` fail), or, kept to M4, rebuilds the whole leaf on resistive layers and moves
+       the arrival at its 26 sinks against +5.7 ps of hold at FF
+     - high
+     - Every existing wire and via is held. A cut pin loses only the M1 to M3 and V1 to V3 pieces that lead to it,
+       and only new connections are routed, on M2 to M4. The ECO script stops when a held piece is missing or new
+       metal lies above M4. Open: the route does not close yet (``runs/eco4_metal_only.rst``)
+     - the ECO's held-wiring check; the 1.4 sign-off's ``frozen`` and the arrival at every sink are not run yet
+   * - A2
+     - The nearest leaf to the copy of ``AUTO_TABLE`` in the middle of the block belongs to the replay unit's
+       gated clock, which stops while the engine is idle or capturing, so the copy never takes the bit and
+       firmware waits for ``TABLE_DONE`` forever. The nearest chain near the AXI slave is chain 0, on ``axi_clk``
+     - medium
+     - The mapping takes only leaves of the ungated ``core_clk`` tree that clock register file or sequencer
+       flip-flops, traced through buffers to ``core_clk`` with no clock gate, and only chains 1 to 15
+     - ``make eco4-map`` (leaves ``clknet_leaf_27_core_clk`` and ``clknet_leaf_3_core_clk``, chain 5); the
+       automatic-pass runs and scan shift on the routed netlist are not run yet
+   * - A3
+     - The 1.3 scan check keeps every ``spare_*`` flip-flop off the chains, so the two spares that 1.4 stitches in
+       would fail it on a correct layout
+     - low
+     - The used spares of the 1.4 spare map leave the pattern that the scan check keeps off the chains
+     - not run yet: needs the 1.4 layout
+   * - A4
+     - ``AUTO_TABLE`` takes its data from the AXI request register on ``axi_clk``, and the constraints add 20 ps
+       between the clocks, so the path needs 28 ps of hold, not 8 ps, with only SLVT spares and one BUFx2 a cluster
+       to delay it
+     - low
+     - The path is budgeted at 28 ps, and the mapping keeps the buffer of the cluster nearest the new flip-flop
+       free (``spare_c42_buf``)
+     - ``make eco4-map``; the hold at FF of the 1.4 sign-off is not run yet
