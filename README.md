@@ -32,7 +32,15 @@ the recorded run of `dpd_adapt_eco2` on the layout of commit 178df6c, and its ow
 `release_1_2`, a `make signoff` from a clean checkout, rebuilt all three layouts (`runs/release_1_2.rst`). The
 1.3 figures come from `signoff_eco3`, the recorded run of `dpd_adapt_eco3` in the work tree at commit e84d107, and
 its own checks in the same work tree. `release_1_3`, a `make signoff` from a clean checkout of commit faf3705,
-rebuilt all four layouts (`runs/release_1_3.rst`). Later commits change documents only.
+rebuilt all four layouts (`runs/release_1_3.rst`). Later commits change documents only, apart from the work on
+release 1.4.
+
+Release 1.4, the automatic table pass (`AUTO_TABLE`, bit 2 of `CAPTURE_CONFIG`) as a metal-only change on the
+spares of 1.3, is not built yet. Its RTL, model and bench patches, unit benches, four-state check and mutants pass on
+the patched copy, and the patch is mapped onto 11 spare gates and two spare flip-flops and proved against the 1.4
+netlist by simulation. The metal-only route stops with 16 router violations, because every net that can take the
+read-back of the bit climbs above M4 beside the pin that the change must cut (`eco/eco4/`,
+`runs/eco4_metal_only.rst`). No 1.4 figure is signed off, and the table below has no column for it.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | Runs (1.0, 1.1, 1.2, 1.3) |
 |---|---|---|---|---|---|---|
@@ -79,6 +87,7 @@ Open, and listed in `signoff/pending`:
 - `aspect_ratio`: 1.057 against about 1.3:1. The upright 2048x39 memories set the core's least height at
   167.94 um, and a 1.3:1 core of the area that 53% gives would be 151.5 um tall, lower than one memory. The area
   is held (die 31,329 um² against 31,400) and the shape misses, so the design is not signed off as a whole.
+- `release_1_4_route`: no 1.4 layout, as above; 16 router violations left by the metal-only route.
 - `spare_coverage` (1.3): 38.2 um against 20 um, at the 4,354 sites of the column seven sites wide between the
   capture memories u_obs and u_res. Both memories and their halos stand between it and any row that can hold a
   complete cluster, so no cluster can be nearer than 22.6 um. Every other site is within 19.47 um of a cluster.
@@ -158,6 +167,7 @@ solver z3 (for the ECO's patch), and the `signoff` command, which is the project
 | `eco/eco1/` | Release 1.1: the RTL, bench, unit bench and four-state bench patches, the ECO script, its make include and the digest of release 1.0 |
 | `eco/eco2/` | Release 1.2: the clock and data steps of the power ECO, its make include and the digest of release 1.1 |
 | `eco/eco3/` | Release 1.3: the spare-cell ECO, its make include and the digest of release 1.2 |
+| `eco/eco4/` | Release 1.4: function patches, the spare mapping, the metal-only ECO, its make include and the digest of release 1.3 |
 | `scripts/` | The project's own checks and generators |
 | `tools/` | Everything that names the tools, and their versions |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
