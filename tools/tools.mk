@@ -114,6 +114,9 @@ four_state_sim = $(SIM_EXE) sim --top $(1) --timescale 1ns/1ps --threads 1 $(2) 
 CELL_MODELS_COMMAND ?= $(SYNTH_EXE) tools/cell_models.tcl
 export CELL_MODELS_COMMAND
 
+# Router hooks of the metal-only ECO of release 1.4
+ECO_ROUTE_HOOKS = $(CURDIR)/tools/eco_route.tcl
+
 # Unit bench in four states, stopped after a wall time
 # $(call unit_sim,TOP,FILES,LOG,SECONDS) ends with status 0 only if the run raised no error and ended in time.
 unit_sim = timeout $(4) $(call four_state_sim,$(1),$(2),$(3))
