@@ -117,8 +117,9 @@ pin: the cut may take only M1 to M3, so the via stack above it is left with a pa
 rule, and the rest of the net's wire stays without a load. Every net of the read word's bit 2 that can take the
 read term (ten of them, the outputs of the answer mux and the OR of the answer terms) has wire on M5 to M7, so no
 choice of cut avoids it there. The two spare flip-flops' tie nets reach their pins through M4 in the same way.
-Releasing M4 to the cuts cleared the tie pads, and ``finish_route`` after the merge mended the branch joints but
-removed hanging wire on M5, which the held layers forbid, so neither is used.
+Releasing M4 to the cuts cleared the tie pads, and the router's own mending step after the merge joined the
+branches but removed hanging wire on M5, which the held layers forbid, so neither is used. The router-specific
+calls of the script stand in ``tools/eco_route.tcl``.
 
 Open
 ----

@@ -85,7 +85,8 @@ eco4-map: $(ECO4_EDITS)
 # ECO on the routed database of 1.3, into the flow's variant eco4
 $(ECO4)/metal.sha256: tools_force
 	@mkdir -p $(@D)
-	@sha256sum eco/eco4/metal.tcl eco/eco4/wires.tcl eco/eco2/common.tcl flow/figures.tcl flow/clock_tree.tcl > $@.new
+	@sha256sum eco/eco4/metal.tcl eco/eco4/wires.tcl $(ECO_ROUTE_HOOKS) eco/eco2/common.tcl flow/figures.tcl \
+		flow/clock_tree.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO4_RESULTS)/5_route.odb: $(ECO4)/start.checked $(ECO4_EDITS) $(ECO4)/metal.sha256
@@ -94,7 +95,7 @@ $(ECO4_RESULTS)/5_route.odb: $(ECO4)/start.checked $(ECO4_EDITS) $(ECO4)/metal.s
 	cp $(ECO3_RESULTS)/6_final.odb $(ECO4_RESULTS)/eco4_start.odb
 	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/eco4_start.sdc
 	$(ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco4/metal.tcl RUN_LOG_NAME_STEM=eco4_metal \
-		ECO4_EDITS=$(CURDIR)/$(ECO4_EDITS) > $(ECO4)/metal.log 2>&1 || true
+		ECO4_EDITS=$(CURDIR)/$(ECO4_EDITS) ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) > $(ECO4)/metal.log 2>&1 || true
 	test -s $@ || { grep -E "^eco4|Error" $(ECO4)/metal.log | tail -30; echo "eco4: the ECO wrote no database"; exit 1; }
 	cp $(ECO4_RESULTS)/eco4_start.sdc $(ECO4_RESULTS)/5_route.sdc
 	grep -E "^eco4: " $(ECO4)/metal.log

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source [file join [file dirname [info script]] .. eco2 common.tcl]
 source [file join [file dirname [info script]] wires.tcl]
+source $::env(ECO_ROUTE_HOOKS)
 load_design eco4_start.odb eco4_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -350,12 +351,8 @@ dict for {name iterms} $joined_pins {
 set routing_nets [concat $created_nets [lmap branch [dict values $branches] { $branch getName }]]
 puts "eco4: [dict size $branches] branch nets from nets with wire above M4, [llength $created_nets] new nets"
 
-foreach name $routing_nets {
-  set_net_routing -layers M2-M4 $name
-}
 set drc_report $::env(REPORTS_DIR)/eco4_drc.rpt
-detailed_route -no_timing -verbose 1 -top_routing_layer M4 -output_drc $drc_report
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+eco_route_low $routing_nets $drc_report
 
 # Give the held nets their pins again, and merge each branch into its net
 dict for {name iterms} $parked {
@@ -388,26 +385,13 @@ dict for {key branch} $branches {
   odb::dbNet_destroy $branch
 }
 
-detailed_route -check_only -output_drc $drc_report
-
 # Hold the spares and tie nets again
 foreach object $freed {
   $object setDoNotTouch 1
 }
 puts "eco4: [llength $freed] spare cells and tie nets held again after their edits"
 
-detailed_route -check_only -output_drc $drc_report
-set markers 0
-if { [file exists $drc_report] } {
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if { [string match "violation type:*" $line] } {
-      incr markers
-    }
-  }
-  close $report
-}
-set faults [check_wiring]
+lassign [eco_route_faults $drc_report] markers faults
 if { $markers > 0 || $faults > 0 } {
   write_db $::env(RESULTS_DIR)/eco4-failed.odb
   error "eco4: the router left $markers violations and $faults wiring faults, see $drc_report"
