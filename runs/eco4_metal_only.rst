@@ -80,7 +80,7 @@ Eleven gates and two flip-flops, chosen by estimated wire with moves until none 
 
 ``spare_c42_buf`` is kept free for hold on the data path of ``AUTO_TABLE``. The script proves the mapped netlist
 against the 1.4 netlist by simulation at every register over 16,384 random states. Equivalence on a routed 1.4
-netlist (eqcheck and sign-off's ``equiv``) has not run, because there is no routed 1.4 netlist. The bound on
+netlist (the equivalence checker and sign-off's ``equiv``) has not run, because there is no routed 1.4 netlist. The bound on
 ``nets_rerouted`` has not been derived, and ``signoff/dpd_adapt_eco4.toml`` still carries the frozen start and
 goals of 1.3.
 
