@@ -7,6 +7,7 @@ netlist by simulation, and writes the edits for the metal-only ECO with a table 
 """
 
 import argparse
+import os
 import csv
 import gzip
 import random
@@ -421,7 +422,12 @@ def find_injection(start, patched, places, start_def, response, read_select_inve
               f"pins, wire on M{sorted(layers.get(net, []))}")
     if not choices:
         sys.exit(f"map: no net of the data cone of {response} takes the read term")
-    # A net with wire on M1 to M4 alone comes first; failing that, the shortest, whose cut leaves wire above M4
+    # A net with wire on M1 to M4 alone comes first; failing that, the shortest, whose cut leaves wire above M4.
+    # ECO4_READ_SKIP names nets that the route found shut in.
+    skip = set(os.environ.get("ECO4_READ_SKIP", "").split())
+    choices = [choice for choice in choices if choice[2] not in skip]
+    if not choices:
+        sys.exit("map: every net that takes the read term is skipped")
     high, length, net, mode, load, pin = min(choices)
     if high:
         print(f"map: warning: every net that takes the read term has wire above M4; {net} is cut, and its wire above "
@@ -575,7 +581,7 @@ def build_patch(start, patched, places, start_def):
         "next_start": "net:next_start_inverted",
         "copy_next": "d:copy",
         "table_next": "d:table",
-        "response_answer": "pin:response_answer",
+        "response_answer": "net:response_answer",
     }
     return plan
 
@@ -1018,19 +1024,18 @@ def patch_connections(start, plan, mapped):
                 net = min(net, key=lambda other: near(pin_places(start, places, other), places[cell]))
             return net
         if kind == "o":
-            return anchors[key] if key == "response_answer" else "eco4_" + key + "_old"
+            return "eco4_" + key + "_old"
         if kind == "g":
             return "eco4_" + key
         if kind == "r":
             return "eco4_" + key + "_q"
         raise ValueError(signal)
 
-    # Nets whose driver is cut: the driver moves to a new net that feeds the patch gate
-    for key in ("next_one_inverted", "next_start_inverted"):
+    # Nets whose driver is cut: the driver moves to a new net that feeds the patch gate, and the gate drives the
+    # old net and its wire
+    for key in ("next_one_inverted", "next_start_inverted", "response_answer"):
         driver, pin = start.driver[anchors[key]]
         result.append((driver, pin, "eco4_" + key + "_old"))
-    # The answer input of the response register's data gate leaves its net, which then feeds the patch gate
-    result.append((plan["answer_gate"][0], plan["answer_gate"][1], "eco4_response_answer"))
 
     for name, kind, pins in plan["gates"]:
         cell = cells["g:" + name]

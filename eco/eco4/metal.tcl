@@ -50,8 +50,8 @@ proc net_slews { name } {
     if { [get_property $pin direction] ne "input" } {
       continue
     }
-    set slow [expr { max($slow, [get_property $pin slew_max] * 1e12) }]
-    set fast [expr { max($fast, [get_property $pin slew_min] * 1e12) }]
+    set slow [expr { max($slow, [get_property $pin slew_max]) }]
+    set fast [expr { max($fast, [get_property $pin slew_min]) }]
   }
   return [list $slow $fast]
 }
@@ -62,7 +62,7 @@ proc pin_slack { pin side corner } {
   if { [llength $paths] == 0 } {
     error "eco4: no timed path ends at $pin"
   }
-  return [expr { [get_property [lindex $paths 0] slack] * 1e12 }]
+  return [get_property [lindex $paths 0] slack]
 }
 
 # A shape of supply wiring: its layer or via, and its box
@@ -82,6 +82,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set start_wires [wire_signatures]
+set all_pieces [dict create]
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    dict set all_pieces [$net getName] [wire_pieces $net]
+  }
+}
 set start_special {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -225,19 +231,22 @@ foreach entry $eco4_scan {
   puts "eco4: $flop joins scan chain $chain after $after, before $following"
 }
 
-# Prune once more the nets that lost pins, since a piece that an earlier cut kept for a pin cut later now hangs
-# free
+# Clear the nets that the cuts left with one pin, such as the tie net of a spare flip-flop whose every input was
+# taken
 dict for {name counts} $cut_nets {
   set net [$block findNet $name]
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [iterm_shapes $iterm]
   }
-  # A net left with one pin, such as a tie net whose every load was taken, needs no wire at that pin either
-  if { [llength $pins] + [llength [$net getBTerms]] <= 1 } {
-    set pins {}
+  # A net left with one pin, such as a tie net whose every load was taken, needs no wire at all. Its pieces on M4
+  # go too, since M4 is a layer that the change alters anyway and a via left alone there breaks the area rule.
+  if { [llength $pins] + [llength [$net getBTerms]] > 1 } {
+    continue
   }
-  lassign [cut_pin_pieces $net {} $pins $cut_layers 1] kept gone
+  set pins {}
+  set layers [concat $cut_layers M4]
+  lassign [cut_pin_pieces $net {} $pins $layers 1] kept gone
   if { [llength $gone] > 0 } {
     free_object $net
     write_pieces $net $kept ROUTED
@@ -248,9 +257,11 @@ dict for {name counts} $cut_nets {
 
 # Route the new connections only, on M2 to M4
 # The router's top layer is M4, and it would route again every net with wire above M4. Such nets are held by
-# taking their pins off while the router runs: a net of one pin is never routed, and its wire stays in place as
-# metal that the new wires keep clear of. A pin that joins a net with wires gets a branch net of its own,
-# together with the pin of that net nearest to it; each branch is merged into its net after the route.
+# taking their pins off while the router runs: a net without pins is never routed, and its wire stays in place as
+# metal that the new wires keep clear of. A pin that joins such a net gets a branch net of its own, together with
+# the pin of that net nearest to it; each branch is merged into its net after the route. Other nets stay on the
+# route, because a pin among held neighbours can be shut in; the router may move their wires on M1 to M4 to make
+# way, and those it moved without need are put back afterwards.
 set routed_nets [lsort -unique [concat [dict keys $joined_nets] $created_nets]]
 
 proc pin_centre { iterm } {
@@ -262,7 +273,7 @@ proc pin_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Take the pins off the nets with wire above M4
+# Take the pins off every net with wires
 set high_layers {M5 M6 M7 V4 V5 V6}
 set parked [dict create]
 set high_nets [dict create]
@@ -277,14 +288,11 @@ foreach net [$block getNets] {
     foreach shape [piece_shapes $piece] {
       if { [lsearch -exact $high_layers [lindex $shape 0]] >= 0 } {
         set high 1
-        break
       }
     }
-    if { $high } {
-      break
-    }
   }
-  if { !$high } {
+  # Nets that only lost pins to the patch, such as the tie nets of used spares, are held off the route too
+  if { !$high && !([dict exists $cut_nets [$net getName]] && ![dict exists $joined_pins [$net getName]]) } {
     continue
   }
   dict set high_nets [$net getName] 1
@@ -303,15 +311,23 @@ foreach net [$block getNets] {
     $bterm disconnect
   }
 }
-puts "eco4: [dict size $parked] nets with wire above M4 held off the route"
+puts "eco4: [dict size $parked] nets with wire above M4 or only cut held off the route"
 
 set branches [dict create]
-set anchors_of [dict create]
 set branch_index 0
 dict for {name iterms} $joined_pins {
   set net [$block findNet $name]
   if { ![dict exists $high_nets $name] } {
     continue
+  }
+  set old_pins {}
+  foreach iterm [dict get $parked $name] {
+    if { [lsearch -exact $iterms $iterm] < 0 } {
+      lappend old_pins $iterm
+    }
+  }
+  if { [llength $old_pins] == 0 } {
+    error "eco4: $name keeps no pin of its own to branch from"
   }
   set old_pins {}
   foreach iterm [dict get $parked $name] {
@@ -342,15 +358,18 @@ dict for {name iterms} $joined_pins {
       dict set branches $key $branch
       $anchor connect $branch
       dict set parked $name [lsearch -all -inline -not -exact [dict get $parked $name] $anchor]
-      dict lappend anchors_of $name $anchor
     }
     dict set parked $name [lsearch -all -inline -not -exact [dict get $parked $name] $iterm]
     $iterm connect [dict get $branches $key]
   }
 }
 set routing_nets [concat $created_nets [lmap branch [dict values $branches] { $branch getName }]]
-puts "eco4: [dict size $branches] branch nets from nets with wire above M4, [llength $created_nets] new nets"
+puts "eco4: [dict size $branches] branch nets from nets with wires, [llength $created_nets] new nets"
 
+set pre_route [dict create]
+foreach name [lsort -unique [concat $routed_nets [dict keys $cut_nets]]] {
+  dict set pre_route $name [wire_pieces [$block findNet $name]]
+}
 set drc_report $::env(REPORTS_DIR)/eco4_drc.rpt
 eco_route_low $routing_nets $drc_report
 
@@ -391,7 +410,106 @@ foreach object $freed {
 }
 puts "eco4: [llength $freed] spare cells and tie nets held again after their edits"
 
+# Give every net off the patch whose wire the router moved its wire of 1.3 back
+# The router moves wires of other nets to make way, also far from the patch beside pins whose nets were held off
+# the route. Each is written again from its pieces of 1.3, and the rules are checked afterwards.
+set restored 0
+set moved_pieces [dict create]
+set end_signatures [wire_signatures]
+set patch_nets [lsort -unique [concat $routed_nets [dict keys $cut_nets]]]
+dict for {name signature} $start_wires {
+  if { [lsearch -exact $patch_nets $name] >= 0 } {
+    continue
+  }
+  if { [dict exists $end_signatures $name] && [dict get $end_signatures $name] eq $signature } {
+    continue
+  }
+  set net [$block findNet $name]
+  dict set moved_pieces $name [wire_pieces $net]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  write_pieces $net [dict get $all_pieces $name] ROUTED
+  $net setDoNotTouch $held
+  incr restored
+}
+puts "eco4: $restored nets off the patch that the router moved got their wires of 1.3 back"
+
+# A net of the patch gets back any piece that the router took from the wire it had before the route
+set mended 0
+dict for {name pieces} $pre_route {
+  set net [$block findNet $name]
+  set now [wire_pieces $net]
+  set cover [track_cover $now]
+  set missing {}
+  foreach piece $pieces {
+    if { [llength [uncovered_shapes [list $piece] $cover]] > 0 } {
+      lappend missing $piece
+    }
+  }
+  if { [llength $missing] > 0 } {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    write_pieces $net [concat $now $missing] ROUTED
+    $net setDoNotTouch $held
+    incr mended
+    puts "eco4: $name: [llength $missing] pieces that the router took are put back"
+  }
+}
+
+# A net whose old wire now meets a new one keeps the router's wire, which made way for it
+set kept_moved {}
+for { set round 0 } { $round < 3 } { incr round } {
+  eco_route_faults $drc_report
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set again {}
+  foreach name [dict keys $moved_pieces] {
+    if { [lsearch -exact $kept_moved $name] < 0 && [string first "net:$name " "$text "] >= 0 } {
+      lappend again $name
+    }
+  }
+  if { [llength $again] == 0 } {
+    break
+  }
+  foreach name $again {
+    write_pieces [$block findNet $name] [dict get $moved_pieces $name] ROUTED
+    lappend kept_moved $name
+  }
+}
+puts "eco4: [llength $kept_moved] nets off the patch keep the wire that the router moved to make way:\
+  [join $kept_moved {, }]"
+
+# Rule violations fail the ECO. Dead ends and joints through a pin are the router's wiring faults, not rules:
+# a cut leaves held wire without a load, and a branch meets its net at a pin. Each net of the patch must join all
+# of its pins through wire and pin shapes.
 lassign [eco_route_faults $drc_report] markers faults
+set wiring_kinds [dict create]
+set rule_markers 0
+if { [file exists $drc_report] } {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if { [regexp {^violation type: (.*)$} $line -> kind] } {
+      dict incr wiring_kinds $kind
+      if { $kind ni {DeadEnd Open} } {
+        incr rule_markers
+      }
+    }
+  }
+  close $report
+}
+puts "eco4: router markers by kind: $wiring_kinds"
+set open_nets 0
+foreach name [lsort -unique [concat $routed_nets [dict keys $cut_nets]]] {
+  set missing [unjoined_pins [$block findNet $name]]
+  if { [llength $missing] > 0 } {
+    puts "eco4: $name does not join [join $missing {, }]"
+    incr open_nets
+  }
+}
+puts "eco4: $rule_markers rule violations, $open_nets nets of the patch with pins not joined"
+set markers $rule_markers
+set faults $open_nets
 if { $markers > 0 || $faults > 0 } {
   write_db $::env(RESULTS_DIR)/eco4-failed.odb
   error "eco4: the router left $markers violations and $faults wiring faults, see $drc_report"
@@ -404,18 +522,43 @@ foreach line $rewired {
   puts $changes $line
 }
 set held_failures 0
+set rerouted_off {}
 set end_wires [wire_signatures]
 dict for {name signature} $end_wires {
-  if { [dict exists $start_pieces $name] } {
+  if { [lsearch -exact $patch_nets $name] >= 0 } {
     continue
   }
-  if { ![dict exists $start_wires $name] || [dict get $start_wires $name] ne $signature } {
+  if { [dict exists $start_wires $name] && [dict get $start_wires $name] eq $signature } {
+    continue
+  }
+  if { ![dict exists $all_pieces $name] } {
+    puts $changes "fail: $name, a net off the patch, gained a wire"
+    incr held_failures
+    continue
+  }
+  set old_pieces [dict get $all_pieces $name]
+  set now [wire_pieces [$block findNet $name]]
+  set lost [uncovered_shapes $old_pieces [track_cover $now]]
+  set gained [uncovered_shapes $now [track_cover $old_pieces]]
+  if { [llength $lost] + [llength $gained] == 0 } {
+    continue
+  }
+  if { [lsearch -exact $kept_moved $name] < 0 } {
     puts $changes "fail: the wire of $name, a net off the patch, changed"
     incr held_failures
+    continue
+  }
+  lappend rerouted_off $name
+  puts $changes "moved $name, a net off the patch, to make way"
+  foreach shape [concat $lost $gained] {
+    if { [lsearch -exact $new_layers [lindex $shape 0]] < 0 } {
+      puts $changes "fail: $name, moved to make way, changed on [lindex $shape 0]"
+      incr held_failures
+    }
   }
 }
 dict for {name signature} $start_wires {
-  if { ![dict exists $end_wires $name] } {
+  if { ![dict exists $end_wires $name] && ![dict exists $cut_nets $name] } {
     puts $changes "fail: $name lost its wire"
     incr held_failures
   }
@@ -427,9 +570,11 @@ set added_length 0
 dict for {name pieces} $start_pieces {
   set now [wire_pieces [$block findNet $name]]
   set gone [expr { [dict exists $removed_pieces $name] ? [dict get $removed_pieces $name] : {} }]
+  # A piece counts as removed when the removed pieces cover it, whatever encoding a later rewrite gave it
+  set gone_cover [track_cover $gone]
   set kept {}
   foreach piece $pieces {
-    if { [lsearch -exact $gone $piece] < 0 } {
+    if { [llength [uncovered_shapes [list $piece] $gone_cover]] > 0 } {
       lappend kept $piece
     }
   }

@@ -176,7 +176,8 @@ proc write_pieces { net pieces type } {
 
 # Remove the pieces on the given layers that lead only to a cut pin
 # The pieces are pruned from the pin outwards while each one hangs free (one neighbour at most) and touches no
-# other pin of the net, so the pruning stops at the junction with the rest of the net or at a held layer.
+# other pin of the net, so the pruning stops at the junction with the rest of the net, and one piece short of a
+# held layer.
 # With every_leaf set, the pruning starts from every piece instead of those at the cut pin.
 proc cut_pin_pieces { net cut_shapes other_pins layers { every_leaf 0 } } {
   set pieces [wire_pieces $net]
@@ -207,6 +208,28 @@ proc cut_pin_pieces { net cut_shapes other_pins layers { every_leaf 0 } } {
       }
     }
     if { !$allowed } {
+      continue
+    }
+    # A piece that touches a held piece stays, so that the held via keeps the metal that gives it its area, unless
+    # it lies on the cut pin itself
+    set beside_held 0
+    set on_pin [shapes_touch [lindex $shapes $i] $cut_shapes]
+    for { set j 0 } { !$on_pin && $j < $count } { incr j } {
+      if { $j == $i || [dict exists $removed $j] } {
+        continue
+      }
+      set held 0
+      foreach shape [lindex $shapes $j] {
+        if { [lsearch -exact $layers [lindex $shape 0]] < 0 } {
+          set held 1
+        }
+      }
+      if { $held && [shapes_touch [lindex $shapes $i] [lindex $shapes $j]] } {
+        set beside_held 1
+        break
+      }
+    }
+    if { $beside_held } {
       continue
     }
     set touches_pin 0
@@ -250,6 +273,7 @@ proc cut_pin_pieces { net cut_shapes other_pins layers { every_leaf 0 } } {
 
 # True if every neighbour of a segment meets it at the same end, so that its other end hangs free
 # Pieces that meet at one end overlap one another there, so the segment joins nothing that would part without it.
+# A neighbour that overlaps the boxes of both ends, as beside a short segment, counts at both.
 proc pieces_one_side { index neighbours shapes pieces } {
   set piece [lindex $pieces $index]
   lassign [dict get $piece points] first second
@@ -257,16 +281,24 @@ proc pieces_one_side { index neighbours shapes pieces } {
   set half [expr { [[dict get $piece layer] getWidth] / 2 }]
   set zones {}
   foreach j $neighbours {
-    set zone middle
+    set touched 0
     foreach end {0 1} point [list $first $second] {
       lassign $point x y
-      set box [list [list $layer [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] \
-                       [expr { $y + $half }]]]
-      if { [shapes_touch $box [lindex $shapes $j]] } {
-        set zone $end
+      set bx1 [expr { $x - $half }]
+      set by1 [expr { $y - $half }]
+      set bx2 [expr { $x + $half }]
+      set by2 [expr { $y + $half }]
+      foreach shape [lindex $shapes $j] {
+        lassign $shape other x1 y1 x2 y2
+        if { $other eq $layer && $x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2 } {
+          dict set zones $end 1
+          set touched 1
+        }
       }
     }
-    dict set zones $zone 1
+    if { !$touched } {
+      dict set zones middle 1
+    }
   }
   return [expr { [dict size $zones] <= 1 && ![dict exists $zones middle] }]
 }
@@ -342,6 +374,44 @@ proc uncovered_shapes { pieces cover } {
         lappend missing $shape
       }
     }
+  }
+  return $missing
+}
+
+# Pins of a net that its wire does not join to the first pin, through wire pieces and the pins' own shapes
+proc unjoined_pins { net } {
+  set nodes {}
+  foreach piece [wire_pieces $net] {
+    lappend nodes [piece_shapes $piece]
+  }
+  set pins [$net getITerms]
+  set first [llength $nodes]
+  foreach iterm $pins {
+    lappend nodes [iterm_shapes $iterm]
+  }
+  set count [llength $nodes]
+  if { [llength $pins] < 2 } {
+    return {}
+  }
+  set reached [dict create $first 1]
+  set queue [list $first]
+  while { [llength $queue] > 0 } {
+    set i [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    for { set j 0 } { $j < $count } { incr j } {
+      if { ![dict exists $reached $j] && [shapes_touch [lindex $nodes $i] [lindex $nodes $j]] } {
+        dict set reached $j 1
+        lappend queue $j
+      }
+    }
+  }
+  set missing {}
+  set index $first
+  foreach iterm $pins {
+    if { ![dict exists $reached $index] } {
+      lappend missing [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    incr index
   }
   return $missing
 }
