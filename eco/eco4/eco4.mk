@@ -68,16 +68,30 @@ eco4-start: $(ECO4)/start.checked
 eco4-digest: $(ECO3_GDS) $(ECO3_DEF)
 	python3 scripts/layout_digest.py write $(ECO3_DEF) $(ECO3_GDS) $(ECO4_DIGEST)
 
+# Setup slack of the 1.3 layout at every driver, which the mapping weighs where the patch can enter at several nets
+ECO4_SLACKS = $(ECO4)/start_slacks.txt
+ECO4_SLACK_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/eco4_slacks
+
+$(ECO4_SLACKS): $(ECO4)/start.checked eco/eco4/slacks.tcl eco/eco2/common.tcl
+	rm -rf $(ECO4_SLACK_RESULTS) $(FLOW_WORK)/logs/asap7/dpd_adapt/eco4_slacks
+	mkdir -p $(ECO4_SLACK_RESULTS)
+	cp $(ECO3_RESULTS)/6_final.odb $(ECO4_SLACK_RESULTS)/eco4_start.odb
+	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_SLACK_RESULTS)/eco4_start.sdc
+	$(FLOW) FLOW_VARIANT=eco4_slacks run RUN_SCRIPT=$(CURDIR)/eco/eco4/slacks.tcl RUN_LOG_NAME_STEM=eco4_slacks \
+		ECO4_SLACKS=$(CURDIR)/$@ > $(ECO4)/slacks.log 2>&1 || { tail -20 $(ECO4)/slacks.log; exit 1; }
+	grep -E "^eco4: " $(ECO4)/slacks.log
+
 # Mapping of the patch onto the spares, from the 1.3 netlist and the synthesized 1.4 netlist
-$(ECO4)/map.sha256: tools_force eco4-synth $(ECO3_GDS)
-	@sha256sum $(ECO4_SYNTH)/dpd_adapt.v $(ECO3_NETLIST) $(ECO3_DEF) eco/eco4/map_patch.py > $@.new
+$(ECO4)/map.sha256: tools_force eco4-synth $(ECO3_GDS) $(ECO4_SLACKS)
+	@sha256sum $(ECO4_SYNTH)/dpd_adapt.v $(ECO3_NETLIST) $(ECO3_DEF) $(ECO4_SLACKS) eco/eco4/map_patch.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+ECO4_MAP = python3 eco/eco4/map_patch.py --start $(ECO3_NETLIST) --start-def $(ECO3_DEF) \
+	--patched $(ECO4_SYNTH)/dpd_adapt.v --liberty $(KIT_CELLS) $(wildcard $(BUILD)/macros/*.lib) \
+	--slacks $(ECO4_SLACKS) --edits $(ECO4_EDITS) --table $(ECO4)/spares_used.csv
+
 $(ECO4_EDITS) $(ECO4)/spares_used.csv &: $(ECO4)/map.sha256
-	python3 eco/eco4/map_patch.py --start $(ECO3_NETLIST) --start-def $(ECO3_DEF) \
-		--patched $(ECO4_SYNTH)/dpd_adapt.v --liberty $(KIT_CELLS) $(wildcard $(BUILD)/macros/*.lib) \
-		--edits $(ECO4_EDITS) --table $(ECO4)/spares_used.csv > $(ECO4)/map.log 2>&1 \
-		|| { tail -20 $(ECO4)/map.log; exit 1; }
+	$(ECO4_MAP) > $(ECO4)/map.log 2>&1 || { tail -20 $(ECO4)/map.log; exit 1; }
 	grep -v -E "^map: next state changes" $(ECO4)/map.log
 
 eco4-map: $(ECO4_EDITS)
@@ -89,13 +103,30 @@ $(ECO4)/metal.sha256: tools_force
 		flow/clock_tree.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A pin that the router finds shut in by held metal is left out on the next try: a branch then starts from the
+# next pin of its net, and where the pin is the read-back's own, the mapping takes the next net for the read term.
+# Each try is written to the log.
 $(ECO4_RESULTS)/5_route.odb: $(ECO4)/start.checked $(ECO4_EDITS) $(ECO4)/metal.sha256
-	rm -rf $(ECO4_RESULTS) $(FLOW_WORK)/logs/asap7/dpd_adapt/eco4 $(FLOW_WORK)/reports/asap7/dpd_adapt/eco4
-	mkdir -p $(ECO4_RESULTS)
-	cp $(ECO3_RESULTS)/6_final.odb $(ECO4_RESULTS)/eco4_start.odb
-	cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/eco4_start.sdc
-	$(ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco4/metal.tcl RUN_LOG_NAME_STEM=eco4_metal \
-		ECO4_EDITS=$(CURDIR)/$(ECO4_EDITS) ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) > $(ECO4)/metal.log 2>&1 || true
+	rm -f $(ECO4)/tries.log
+	shut=""; skip=""; \
+	for try in 1 2 3 4 5 6 7 8; do \
+		rm -rf $(ECO4_RESULTS) $(FLOW_WORK)/logs/asap7/dpd_adapt/eco4 $(FLOW_WORK)/reports/asap7/dpd_adapt/eco4; \
+		mkdir -p $(ECO4_RESULTS); \
+		cp $(ECO3_RESULTS)/6_final.odb $(ECO4_RESULTS)/eco4_start.odb; \
+		cp $(ECO3_RESULTS)/6_final.sdc $(ECO4_RESULTS)/eco4_start.sdc; \
+		if [ -n "$$skip" ]; then \
+			ECO4_READ_SKIP="$$skip" $(ECO4_MAP) > $(ECO4)/map.log 2>&1 || { tail -20 $(ECO4)/map.log; exit 1; }; \
+		fi; \
+		$(ECO4_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco4/metal.tcl RUN_LOG_NAME_STEM=eco4_metal \
+			ECO4_EDITS=$(CURDIR)/$(ECO4_EDITS) ECO4_SHUT_PINS="$$shut" ECO_ROUTE_HOOKS=$(ECO_ROUTE_HOOKS) \
+			> $(ECO4)/metal.log 2>&1 || true; \
+		if [ -s $@ ]; then break; fi; \
+		pin=$$(sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' $(ECO4)/metal.log | head -1); \
+		if [ -z "$$pin" ]; then break; fi; \
+		read_net=$$(sed -n "s|^map: the read term enters at \([^,]*\), into $$pin\$$|\1|p" $(ECO4)/map.log); \
+		if [ -n "$$read_net" ]; then skip="$$skip $$read_net"; else shut="$$shut $$pin"; fi; \
+		echo "eco4: try $$try: $$pin shut in by held metal" | tee -a $(ECO4)/tries.log; \
+	done
 	test -s $@ || { grep -E "^eco4|Error" $(ECO4)/metal.log | tail -30; echo "eco4: the ECO wrote no database"; exit 1; }
 	cp $(ECO4_RESULTS)/eco4_start.sdc $(ECO4_RESULTS)/5_route.sdc
 	grep -E "^eco4: " $(ECO4)/metal.log

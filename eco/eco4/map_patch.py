@@ -220,6 +220,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--edits", required=True, help="Tcl edits for the ECO")
     parser.add_argument("--table", required=True, help="CSV of the spares used")
+    parser.add_argument("--slacks", required=True, help="setup slack of the 1.3 layout by net")
     parser.add_argument("--seed", type=int, default=14)
     args = parser.parse_args()
 
@@ -230,7 +231,8 @@ def main():
     print(f"map: 1.3 netlist has {len(start.instances)} instances, 1.4 netlist {len(patched.instances)}")
 
     difference = derive_difference(start, patched, args.seed)
-    plan = build_patch(start, patched, places, args.start_def)
+    slacks = read_slacks(args.slacks)
+    plan = build_patch(start, patched, places, args.start_def, slacks)
     mapped = map_spares(start, places, plan)
     stitch_clock_and_scan(start, places, plan, mapped)
     prove(start, patched, plan, mapped, args.seed + 1, difference)
@@ -373,7 +375,11 @@ def register_values(netlist, leaves, mask):
     return values
 
 
-def find_injection(start, patched, places, start_def, response, read_select_inverted):
+# Least setup slack at SS that a net must have for the read term to enter there: one spare gate and its wire
+READ_SLACK = 60.0
+
+
+def find_injection(start, patched, places, start_def, response, read_select_inverted, slacks):
     """A one-load net of the response register's data cone, on M1 to M4 alone, where the read term can enter"""
     d_net = start.instances[response][1]["D"]
     cone = []
@@ -416,19 +422,24 @@ def find_injection(start, patched, places, start_def, response, read_select_inve
             if simulator.value(d_net, values, leaves) == reference:
                 load, pin = start.loads[net][0]
                 high = max(layers.get(net, {0})) > 4
-                choices.append((high, distance(places[start.driver[net][0]], places[load]), net, mode, load, pin))
-    for high, length, net, mode, load, pin in sorted(choices):
-        print(f"map: the read term can enter at {net} ({mode}), into {load}/{pin}, {length:.1f} um between its "
-              f"pins, wire on M{sorted(layers.get(net, []))}")
+                slack = slacks.get(net, float("-inf"))
+                choices.append((slack < READ_SLACK, high, -slack,
+                                distance(places[start.driver[net][0]], places[load]), net, mode, load, pin))
+    for short, high, slack, length, net, mode, load, pin in sorted(choices):
+        print(f"map: the read term can enter at {net} ({mode}), into {load}/{pin}, setup slack {-slack:.1f} ps, "
+              f"{length:.1f} um between its pins, wire on M{sorted(layers.get(net, []))}")
     if not choices:
         sys.exit(f"map: no net of the data cone of {response} takes the read term")
-    # A net with wire on M1 to M4 alone comes first; failing that, the shortest, whose cut leaves wire above M4.
-    # ECO4_READ_SKIP names nets that the route found shut in.
+    # A net with the slack for one more gate comes first, then one with wire on M1 to M4 alone, then the most slack.
+    # ECO4_READ_SKIP names nets whose pin the router found shut in on an earlier try.
     skip = set(os.environ.get("ECO4_READ_SKIP", "").split())
-    choices = [choice for choice in choices if choice[2] not in skip]
+    choices = [choice for choice in choices if choice[4] not in skip]
     if not choices:
-        sys.exit("map: every net that takes the read term is skipped")
-    high, length, net, mode, load, pin = min(choices)
+        sys.exit("map: every net that takes the read term was found shut in")
+    short, high, slack, length, net, mode, load, pin = min(choices)
+    print(f"map: the read term enters at {net}, into {load}/{pin}")
+    if short:
+        print(f"map: warning: no net that takes the read term has {READ_SLACK:.0f} ps of setup slack")
     if high:
         print(f"map: warning: every net that takes the read term has wire above M4; {net} is cut, and its wire above "
               f"M4 stays in place without a load")
@@ -461,7 +472,20 @@ def net_layers(def_path, names):
     return layers
 
 
-def build_patch(start, patched, places, start_def):
+def read_slacks(path):
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            net, value = line.split()
+            slacks[net] = float(value)
+    if not slacks:
+        sys.exit(f"map: {path} gives no slack")
+    return slacks
+
+
+def build_patch(start, patched, places, start_def, slacks):
     sequencer_state = [register(start, f"u_sequencer.state[{bit}]$") for bit in range(3)]
     capture_command = register(start, "u_register_file.command_capture$")
     table_command = register(start, "u_register_file.command_table$")
@@ -546,7 +570,7 @@ def build_patch(start, patched, places, start_def):
     # M1 to M4 alone, so that the cut takes its whole wire and leaves nothing hanging on the held layers. Each
     # such net is tried with the read term ORed in, or its complement ANDed in, against the 1.4 netlist's next
     # state of the register.
-    injection = find_injection(start, patched, places, start_def, response, anchors['read_select_inverted'])
+    injection = find_injection(start, patched, places, start_def, response, anchors['read_select_inverted'], slacks)
     anchors["response_answer"] = injection["net"]
     plan["answer_gate"] = (injection["load"], injection["pin"])
     plan["answer_mode"] = injection["mode"]

@@ -219,11 +219,38 @@ foreach entry $eco4_clocks {
   lappend clock_leaves $leaf
 }
 
+# The scan-enable net with the most slew margin among those of the flip-flops within 40 um, since one more load
+# on a full one breaks the slew limit
+proc scan_enable_net { flop } {
+  global block dbu
+  set place [[$block findInst $flop] getLocation]
+  set best ""
+  set best_slew 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set location [$inst getLocation]
+    if { abs([lindex $location 0] - [lindex $place 0]) + abs([lindex $location 1] - [lindex $place 1]) > 40 * $dbu } {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [net_slews [$net getName]] slow fast
+    if { $best eq "" || $slow < $best_slew } {
+      set best $net
+      set best_slew $slow
+    }
+  }
+  puts [format "eco4: %s takes scan enable from %s, %.1f ps of slew at SS before" $flop [$best getName] $best_slew]
+  return $best
+}
+
 # Stitch each new flip-flop into its core_clk chain: SI from the flip-flop before it, its QN to the one after
 foreach entry $eco4_scan {
   lassign $entry flop chain after following
   set after_net [[[$block findInst $after] findITerm QN] getNet]
-  set scan_enable [[[$block findInst $after] findITerm SE] getNet]
+  set scan_enable [scan_enable_net $flop]
   rewire $flop SI [$after_net getName]
   rewire $flop SE [$scan_enable getName]
   set flop_net [[[$block findInst $flop] findITerm QN] getNet]
@@ -313,7 +340,16 @@ foreach net [$block getNets] {
 }
 puts "eco4: [dict size $parked] nets with wire above M4 or only cut held off the route"
 
+# Pins that an earlier try found shut in, which no branch may start from
+set shut_pins [expr { [info exists ::env(ECO4_SHUT_PINS)] ? $::env(ECO4_SHUT_PINS) : {} }]
+
+proc pin_name { iterm } {
+  return [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
 set branches [dict create]
+set lifted_pieces [dict create]
+set anchor_choices [dict create]
 set branch_index 0
 dict for {name iterms} $joined_pins {
   set net [$block findNet $name]
@@ -329,26 +365,24 @@ dict for {name iterms} $joined_pins {
   if { [llength $old_pins] == 0 } {
     error "eco4: $name keeps no pin of its own to branch from"
   }
-  set old_pins {}
-  foreach iterm [dict get $parked $name] {
-    if { [lsearch -exact $iterms $iterm] < 0 } {
-      lappend old_pins $iterm
-    }
-  }
-  if { [llength $old_pins] == 0 } {
-    error "eco4: $name keeps no pin of its own to branch from"
-  }
   foreach iterm $iterms {
     lassign [pin_centre $iterm] x y
-    set anchor ""
-    set best 0
+    set ranked {}
     foreach old $old_pins {
       lassign [pin_centre $old] ox oy
-      set length [expr { abs($ox - $x) + abs($oy - $y) }]
-      if { $anchor eq "" || $length < $best } {
+      lappend ranked [list [expr { abs($ox - $x) + abs($oy - $y) }] $old]
+    }
+    set ranked [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }]
+    dict set anchor_choices $iterm $ranked
+    set anchor ""
+    foreach old $ranked {
+      if { [lsearch -exact $shut_pins [pin_name $old]] < 0 } {
         set anchor $old
-        set best $length
+        break
       }
+    }
+    if { $anchor eq "" } {
+      error "eco4: every pin of $name that a branch could start from is shut in"
     }
     set key [list $name $anchor]
     if { ![dict exists $branches $key] } {
@@ -364,8 +398,42 @@ dict for {name iterms} $joined_pins {
   }
 }
 set routing_nets [concat $created_nets [lmap branch [dict values $branches] { $branch getName }]]
-puts "eco4: [dict size $branches] branch nets from nets with wires, [llength $created_nets] new nets"
+puts "eco4: [dict size $branches] branch nets from held nets, [llength $created_nets] new nets"
 
+# Lift the held net's own metal on M1 and M2 at each anchor pin for the route, since it shuts the pin in; it is
+# put back once the branch is merged, where the branch has not laid the same piece
+dict for {key branch} $branches {
+  lassign $key name anchor
+  set net [$block findNet $name]
+  set pin_shapes [iterm_shapes $anchor]
+  set pieces [wire_pieces $net]
+  set lift {}
+  foreach piece $pieces {
+    set shapes [piece_shapes $piece]
+    set low 1
+    foreach shape $shapes {
+      if { [lindex $shape 0] ni {M1 V1 M2} } {
+        set low 0
+      }
+    }
+    if { $low && [shapes_touch $shapes $pin_shapes] } {
+      lappend lift $piece
+    }
+  }
+  if { [llength $lift] == 0 } {
+    continue
+  }
+  set kept {}
+  foreach piece $pieces {
+    if { [lsearch -exact $lift $piece] < 0 } {
+      lappend kept $piece
+    }
+  }
+  free_object $net
+  write_pieces $net $kept ROUTED
+  dict lappend lifted_pieces $name {*}$lift
+}
+puts "eco4: [dict size $lifted_pieces] held nets have their metal at an anchor pin lifted for the route"
 set pre_route [dict create]
 foreach name [lsort -unique [concat $routed_nets [dict keys $cut_nets]]] {
   dict set pre_route $name [wire_pieces [$block findNet $name]]
@@ -373,7 +441,7 @@ foreach name [lsort -unique [concat $routed_nets [dict keys $cut_nets]]] {
 set drc_report $::env(REPORTS_DIR)/eco4_drc.rpt
 eco_route_low $routing_nets $drc_report
 
-# Give the held nets their pins again, and merge each branch into its net
+# Give the held nets their pins again
 dict for {name iterms} $parked {
   set net [$block findNet $name]
   foreach iterm $iterms {
@@ -386,6 +454,8 @@ dict for {name bterms} $parked_ports {
     $bterm connect $net
   }
 }
+
+# Merge each branch into its net, and put the lifted metal back where the branch did not lay it again
 dict for {key branch} $branches {
   lassign $key name anchor
   set net [$block findNet $name]
@@ -402,6 +472,18 @@ dict for {key branch} $branches {
     $target append $wire
   }
   odb::dbNet_destroy $branch
+}
+dict for {name pieces} $lifted_pieces {
+  set net [$block findNet $name]
+  set now [wire_pieces $net]
+  set cover [track_cover $now]
+  set back {}
+  foreach piece $pieces {
+    if { [llength [uncovered_shapes [list $piece] $cover]] > 0 } {
+      lappend back $piece
+    }
+  }
+  write_pieces $net [concat $now $back] ROUTED
 }
 
 # Hold the spares and tie nets again
@@ -661,6 +743,9 @@ if { $cell_changes > 0 || $held_failures > 0 } {
 # Timing, clock and power after the ECO
 read_routed_parasitics $spef_file
 stage_figures metal
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {net slew cap} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 2 -fields {net} -digits 1
+report_check_types -max_slew -violators -digits 1
 set end_arrivals [sink_arrivals]
 set worst_shift 0.0
 set worst_pin none

@@ -210,26 +210,10 @@ proc cut_pin_pieces { net cut_shapes other_pins layers { every_leaf 0 } } {
     if { !$allowed } {
       continue
     }
-    # A piece that touches a held piece stays, so that the held via keeps the metal that gives it its area, unless
-    # it lies on the cut pin itself
-    set beside_held 0
+    # A piece that touches a held piece stays, and so does a segment that touches a via which touches one, so that
+    # the wire left below a held via keeps a segment and the area that it gives; a piece on the cut pin goes anyway
     set on_pin [shapes_touch [lindex $shapes $i] $cut_shapes]
-    for { set j 0 } { !$on_pin && $j < $count } { incr j } {
-      if { $j == $i || [dict exists $removed $j] } {
-        continue
-      }
-      set held 0
-      foreach shape [lindex $shapes $j] {
-        if { [lsearch -exact $layers [lindex $shape 0]] < 0 } {
-          set held 1
-        }
-      }
-      if { $held && [shapes_touch [lindex $shapes $i] [lindex $shapes $j]] } {
-        set beside_held 1
-        break
-      }
-    }
-    if { $beside_held } {
+    if { !$on_pin && [beside_held $i $pieces $shapes $removed $layers] } {
       continue
     }
     set touches_pin 0
@@ -414,4 +398,34 @@ proc unjoined_pins { net } {
     incr index
   }
   return $missing
+}
+
+proc piece_held { index shapes layers } {
+  foreach shape [lindex $shapes $index] {
+    if { [lsearch -exact $layers [lindex $shape 0]] < 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc beside_held { index pieces shapes removed layers } {
+  set count [llength $pieces]
+  for { set j 0 } { $j < $count } { incr j } {
+    if { $j == $index || [dict exists $removed $j] || ![shapes_touch [lindex $shapes $index] [lindex $shapes $j]] } {
+      continue
+    }
+    if { [piece_held $j $shapes $layers] } {
+      return 1
+    }
+    if { [dict get [lindex $pieces $index] kind] eq "segment" && [dict get [lindex $pieces $j] kind] eq "via" } {
+      for { set k 0 } { $k < $count } { incr k } {
+        if { $k != $j && $k != $index && ![dict exists $removed $k] && [piece_held $k $shapes $layers] \
+               && [shapes_touch [lindex $shapes $j] [lindex $shapes $k]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
