@@ -318,8 +318,9 @@ foreach net [$block getNets] {
       }
     }
   }
-  # Nets that only lost pins to the patch, such as the tie nets of used spares, are held off the route too
-  if { !$high && !([dict exists $cut_nets [$net getName]] && ![dict exists $joined_pins [$net getName]]) } {
+  # Only a net of the patch that gains pins and has wire on M1 to M4 alone stays on the route; every other net
+  # is held off it, so that the router can move no wire of it
+  if { !$high && [dict exists $joined_pins [$net getName]] } {
     continue
   }
   dict set high_nets [$net getName] 1
