@@ -12,6 +12,7 @@ proc wire_pieces { net } {
   $decoder begin $wire
   set layer ""
   set type ROUTED
+  set rule ""
   set points {}
   set piece {}
   while { 1 } {
@@ -20,25 +21,29 @@ proc wire_pieces { net } {
            || $op == $odb::dbWireDecoder_SHORT } {
       set layer [$decoder getLayer]
       set type [$decoder getWireType]
+      set rule ""
       set points {}
+    } elseif { $op == $odb::dbWireDecoder_RULE } {
+      set rule [$decoder getRule]
     } elseif { $op == $odb::dbWireDecoder_POINT } {
       lassign [$decoder getPoint] x y
       lappend points [list $x $y -1]
       if { [llength $points] == 2 } {
-        lappend pieces [dict create kind segment layer $layer type $type points $points]
+        lappend pieces [dict create kind segment layer $layer type $type points $points rule $rule]
         set points [lrange $points 1 1]
       }
     } elseif { $op == $odb::dbWireDecoder_POINT_EXT } {
       lassign [$decoder getPoint_ext] x y ext
       lappend points [list $x $y $ext]
       if { [llength $points] == 2 } {
-        lappend pieces [dict create kind segment layer $layer type $type points $points]
+        lappend pieces [dict create kind segment layer $layer type $type points $points rule $rule]
         set points [lrange $points 1 1]
       }
     } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
       set via [$decoder getTechVia]
       lassign [lindex $points end] x y
-      lappend pieces [dict create kind via layer $layer type $type points [list [list $x $y -1]] via $via]
+      lappend pieces [dict create kind via layer $layer type $type points [list [list $x $y -1]] via $via \
+                        rule $rule]
       if { [[$via getBottomLayer] getName] == [$layer getName] } {
         set layer [$via getTopLayer]
       } else {
@@ -47,11 +52,10 @@ proc wire_pieces { net } {
     } elseif { $op == $odb::dbWireDecoder_RECT } {
       lassign [lindex $points end] x y
       lappend pieces [dict create kind rect layer $layer type $type points [list [list $x $y -1]] \
-        rect [$decoder getRect]]
+        rect [$decoder getRect] rule $rule]
     } elseif { $op == $odb::dbWireDecoder_END_DECODE } {
       break
-    } elseif { $op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM \
-                 || $op == $odb::dbWireDecoder_RULE } {
+    } elseif { $op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM } {
       continue
     } else {
       error "wires: opcode $op in the wire of [$net getName] is not handled"
@@ -70,6 +74,9 @@ proc piece_shapes { piece } {
       lassign $first x1 y1 e1
       lassign $second x2 y2 e2
       set half [expr { [$layer getWidth] / 2 }]
+      if { [dict exists $piece rule] && [dict get $piece rule] ne "" } {
+        set half [expr { [[dict get $piece rule] getWidth] / 2 }]
+      }
       if { $e1 < 0 } { set e1 $half }
       if { $e2 < 0 } { set e2 $half }
       if { $x1 > $x2 || $y1 > $y2 } {
@@ -146,7 +153,11 @@ proc write_pieces { net pieces type } {
   $encoder begin $wire
   foreach piece $pieces {
     set layer [dict get $piece layer]
-    $encoder newPath $layer $type
+    if { [dict exists $piece rule] && [dict get $piece rule] ne "" } {
+      $encoder newPath $layer $type [dict get $piece rule]
+    } else {
+      $encoder newPath $layer $type
+    }
     switch [dict get $piece kind] {
       segment {
         foreach point [dict get $piece points] {
