@@ -34,6 +34,14 @@ class Findings:
             print(f"check {check}: ok, {passed_text}")
 
 
+def read_used(path):
+    """Instances that a metal-only change uses, from its spare map"""
+    with open(path) as stream:
+        rows = [line for line in stream if not line.startswith("#")]
+    import csv
+    return {row["instance"] for row in csv.DictReader(rows) if row.get("state") == "used"}
+
+
 def physical(master):
     return master.kind in ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP") or master.kind.startswith("CORE ANTENNA")
 
@@ -58,7 +66,7 @@ def design_counts(layout, masters, findings):
     return logic, flops
 
 
-def check_clusters(clusters, strays, kinds, masters, findings):
+def check_clusters(clusters, strays, kinds, masters, findings, used_spares=frozenset()):
     """Complete clusters and the masters of each kind"""
     for name in strays:
         findings.fail("clusters", f"{name} fits no cluster (name or kind unknown)")
@@ -94,14 +102,15 @@ def check_clusters(clusters, strays, kinds, masters, findings):
                 sound = False
             else:
                 used.setdefault(spare.kind, set()).add(master.name)
-        if sound and set(kinds) | set(TIES) <= present:
+        free = not any(spare.component.name in used_spares for spare in members)
+        if sound and set(kinds) | set(TIES) <= present and free:
             complete.append(cluster)
     for kind in kinds:
         print(f"kind {kind}: {' '.join(sorted(used.get(kind, []))) or 'none'}")
     return complete
 
 
-def check_connections(layout, clusters, masters, findings):
+def check_connections(layout, clusters, masters, findings, used=frozenset()):
     """Tied inputs, unloaded outputs, tie nets and scan chains"""
     spare_names = {spare.component.name: spare for members in clusters.values() for spare in members}
     flop_pins = {"tied": 0, "clusters": 0}
@@ -127,7 +136,7 @@ def check_connections(layout, clusters, masters, findings):
         # Check that every input is on a tie net of its cluster
         for spare in members:
             master = masters.get(spare.component.master)
-            if spare.kind in TIES or master is None:
+            if spare.kind in TIES or master is None or spare.component.name in used:
                 continue
             name = spare.component.name
             scan_pins = [pin for pin in ("D", "SI", "SE") if pin in master.inputs]
@@ -167,7 +176,7 @@ def check_connections(layout, clusters, masters, findings):
     # Look for spare pins beside design cells
     for name, spare in spare_names.items():
         master = masters.get(spare.component.master)
-        if master is None:
+        if master is None or name in used:
             continue
         for pin in master.inputs + master.outputs:
             net = layout.pin_net.get((name, pin))
@@ -273,6 +282,27 @@ def check_coverage(layout, clusters, complete, masters, sites, limit, findings):
         findings.fail("coverage", f"{over} sites farther than {limit:g} um from a complete cluster, worst "
                       f"{distance[worst]:.2f} um at ({site_x[worst]:.3f} {site_y[worst]:.3f})")
 
+        # Count the design cells whose centre lies farther than the limit from a complete cluster
+        cell_x = []
+        cell_y = []
+        for component in layout.components.values():
+            master = masters.get(component.master)
+            if master is None or component.name.startswith("spare_") or physical(master) \
+                    or not master.kind.startswith("CORE"):
+                continue
+            cell_x.append(component.x / scale + master.width / 2)
+            cell_y.append(component.y / scale + master.height / 2)
+        cell_x = numpy.array(cell_x)
+        cell_y = numpy.array(cell_y)
+        far_cells = 0
+        for start in range(0, cell_x.size, chunk):
+            matrix = (numpy.abs(cell_x[start:start + chunk, None] - centre_x[None, :])
+                      + numpy.abs(cell_y[start:start + chunk, None] - centre_y[None, :]))
+            far_cells += int((matrix.min(axis=1) > limit).sum())
+        print(f"coverage: {far_cells} of the design's {cell_x.size} cells lie farther than {limit:g} um from a "
+              f"complete cluster")
+        print(f"FIGURE spare_far_design_cells {far_cells}")
+
         # Show where the far sites lie, and how far the others reach
         far = distance > limit
         print(f"coverage: the far sites lie in x {site_x[far].min():.3f} to {site_x[far].max():.3f} um, "
@@ -290,7 +320,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF (repeat)")
     parser.add_argument("--kinds", default=" ".join(KINDS), help="spare kinds that every cluster holds")
     parser.add_argument("--limit", type=float, default=20.0, help="largest distance from a site to a cluster, um")
+    parser.add_argument("--used", help="spare map of a metal-only change (state column): used spares are not judged "
+                        "as spares, and clusters with a used cell count as incomplete")
     args = parser.parse_args()
+    used = read_used(args.used) if args.used else set()
     kinds = [kind for kind in re.split(r"[\s,]+", args.kinds) if kind]
     started = time.time()
     findings = Findings()
@@ -306,7 +339,10 @@ def main():
         clusters, strays = spares(layout, kinds)
 
         # Check the clusters and count the spares
-        complete = check_clusters(clusters, strays, kinds, masters, findings)
+        complete = check_clusters(clusters, strays, kinds, masters, findings, used)
+        if used:
+            print(f"spares: {len(used)} used by a metal-only change, {len(clusters) - len(complete)} clusters with "
+                  f"a used cell")
         members = [spare for group in clusters.values() for spare in group]
         spare_flops = sum(spare.kind == "flop" for spare in members)
         spare_ties = sum(spare.kind in TIES for spare in members)
@@ -323,7 +359,7 @@ def main():
         findings.verdict("clusters", f"every spare in a complete cluster of {len(kinds)} kinds and two ties")
 
         # Check the connections
-        flop_pins = check_connections(layout, clusters, masters, findings)
+        flop_pins = check_connections(layout, clusters, masters, findings, used)
         findings.verdict("inputs_tied", "every spare input on a tie net of its own cluster")
         findings.verdict("tie_nets", "every tie net named after its tie and holding only its cluster's spare inputs")
         findings.verdict("outputs_unloaded", "every spare output unconnected or alone on its net")
@@ -357,7 +393,8 @@ def main():
         checks = ", ".join(f"{check} ({len(found)})" for check, found in cell_failures.items())
         print(f"FAIL spare_cells: {checks} ({elapsed:.0f} s)")
     else:
-        print(f"PASS spare_cells: {len(clusters)} complete clusters, {spare_gates} gates, {spare_flops} flip-flops, "
+        print(f"PASS spare_cells: {len(clusters)} clusters ({len(complete)} complete and free), {spare_gates} gates, "
+              f"{spare_flops} flip-flops, "
               f"inputs tied, outputs unloaded, none on a scan chain ({elapsed:.0f} s)")
     if "coverage" in findings.failures or not coverage:
         worst = f"worst site {coverage[0]:.2f} um from a cluster" if coverage else "no distance"
