@@ -205,7 +205,7 @@ class Netlist:
         return None, inverted, net
 
 
-def trace(netlist, chain_count, spares):
+def trace(netlist, chain_count, spares, used=frozenset()):
     problems = []
     chains = []
     on_chain = {}
@@ -253,7 +253,7 @@ def trace(netlist, chain_count, spares):
     for name, (master, pins) in netlist.instances.items():
         if not SCAN_FLOP.match(master):
             continue
-        if spares and fnmatch.fnmatchcase(name, spares):
+        if spares and fnmatch.fnmatchcase(name, spares) and name not in used:
             spare_count += 1
             if name in on_chain:
                 problems.append(f"spare {name} is on chain {on_chain[name]}")
@@ -268,6 +268,12 @@ def trace(netlist, chain_count, spares):
             problems.append(f"{name} is on no chain")
     if spares:
         print(f"scan_chains: {spare_count} spare scan flops named {spares}, each on no chain and its SE not on scan_en")
+    if used:
+        for name in sorted(used):
+            if name not in netlist.instances:
+                problems.append(f"used spare {name} is not in the netlist")
+            elif name in on_chain:
+                print(f"scan_chains: used spare {name} is on chain {on_chain[name]}")
     return chains, problems
 
 
@@ -277,14 +283,17 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of every master, for pin directions")
     parser.add_argument("--plusargs", help="write the lengths and polarities as plusargs of the shift bench")
     parser.add_argument("--spares", help="name pattern of spare scan flops, which must stay off every chain")
+    parser.add_argument("--used", default="", help="spare flops, comma-separated, that a metal-only change put on a "
+                        "chain; they are judged as the design's own scan flops")
     arguments = parser.parse_args()
+    used = {name for name in arguments.used.split(",") if name}
 
     netlist = Netlist(arguments.netlist, module_outputs(arguments.models))
     if "scan_out" not in netlist.widths or "scan_in" not in netlist.widths:
         sys.exit(f"scan_chains: {arguments.netlist} has no scan_in or scan_out bus")
     high, low = netlist.widths["scan_out"]
     chain_count = abs(high - low) + 1
-    chains, problems = trace(netlist, chain_count, arguments.spares)
+    chains, problems = trace(netlist, chain_count, arguments.spares, used)
 
     scan_flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
     print(f"scan_chains: {netlist.top}, {scan_flops} scan flops, {chain_count} chains")

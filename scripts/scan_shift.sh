@@ -4,13 +4,14 @@
 set -euo pipefail
 
 if [ $# -lt 2 ]; then
-  echo "usage: scripts/scan_shift.sh NETLIST OUTPUT_FOLDER [THREADS] [SPARE_PATTERN]"
+  echo "usage: scripts/scan_shift.sh NETLIST OUTPUT_FOLDER [THREADS] [SPARE_PATTERN] [USED_SPARES]"
   exit 1
 fi
 netlist=$1
 output=$2
 threads=${3:-6}
 spares=${4:-}
+used=${5:-}
 
 if [ ! -s "$netlist" ]; then
   echo "scan_shift: no netlist $netlist"
@@ -35,6 +36,9 @@ traced=0
 spare_option=()
 if [ -n "$spares" ]; then
   spare_option=(--spares "$spares")
+fi
+if [ -n "$used" ]; then
+  spare_option+=(--used "$used")
 fi
 python3 scripts/scan_chains.py "$netlist" --models "$output/cells.v" "${macro_models[@]}" \
   --plusargs "$output/chains.plusargs" "${spare_option[@]}" | tee "$output/chains.txt" || traced=1
