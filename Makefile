@@ -287,7 +287,8 @@ SIGNOFF_PARALLEL_JOBS ?= 6
 run_part = $(MAKE) --no-print-directory $(1) SIGNOFF_RUN_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
 	|| { echo "$(firstword $(1))" >> $(SIGNOFF_STATUS)/failed; echo "signoff: $(firstword $(1)) failed"; }
 
-.PHONY: signoff-releases release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 handoff
+.PHONY: signoff-releases release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 \
+	release-checks-1.4 handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -295,9 +296,9 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-releases || echo "signoff-releases" >> $(SIGNOFF_STATUS)/failed
 	@if [ -s $(SIGNOFF_STATUS)/failed ]; then \
 		echo "signoff: failed parts:"; sort -u $(SIGNOFF_STATUS)/failed; exit 1; fi
-	@echo "signoff: every part of the four releases passed"
+	@echo "signoff: every part of the five releases passed"
 
-signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3
+signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 release-checks-1.4
 
 release-checks-1.0: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(call run_part,signoff-run)
@@ -330,11 +331,20 @@ release-checks-1.3: $(ECO3_GDS) | release-checks-1.2
 	$(call run_part,eco3-equiv)
 	$(call run_part,eco3-handoff)
 
+# Release 1.4 runs sign-off with the release bars, which also judge every check of an ordinary run
+release-checks-1.4: $(ECO4_GDS) | release-checks-1.3
+	$(call run_part,eco4-signoff-run SIGNOFF_FLAGS=--release)
+	$(call run_part,eco4-scan-shift)
+	$(call run_part,eco4-xcheck-routed)
+	$(call run_part,eco4-equiv)
+	$(call run_part,eco4-handoff)
+
 # Hand-off views of every release
-handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS)
+handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO4_GDS)
 	$(MAKE) --no-print-directory eco1-handoff
 	$(MAKE) --no-print-directory eco2-handoff
 	$(MAKE) --no-print-directory eco3-handoff
+	$(MAKE) --no-print-directory eco4-handoff
 
 
 # Everything that CI runs

@@ -3,20 +3,21 @@ name = "dpd_adapt_eco4"
 design = "build/eco4/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
-# Layout of release 1.3
-# Release 1.4 has no layout yet, so the layout files, the frozen start and the goals below are still those of
-# release 1.3, and only the design and the synthesized netlist are those of 1.4.
+# Layout of release 1.4
+# The function is that of the 1.4 copy, so it is the design and its synthesized netlist the reference.
 [files]
 synth = "build/eco4/synth/dpd_adapt.v"
-def = "build/flow/results/asap7/dpd_adapt/eco3/6_final.def"
-gds = "build/flow/results/asap7/dpd_adapt/eco3/6_final.gds"
+def = "build/flow/results/asap7/dpd_adapt/eco4/6_final.def"
+gds = "build/flow/results/asap7/dpd_adapt/eco4/6_final.gds"
 
-# Start of the ECO of release 1.3
+# Start of the ECO
+# The change is made in metal alone on the spares of 1.3, so every cell and fill cell keeps its place and the
+# layers above M4 keep every shape.
 [frozen]
-start = "build/flow/results/asap7/dpd_adapt/eco2/6_final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*"]
-reason = "The spare gates, spare flip-flops and their tie cells are the ECO's own cells. They take free sites where fill stood, their inputs are tied and their outputs are left open, so they add no function."
+start = "build/flow/results/asap7/dpd_adapt/eco3/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
+reason = "Release 1.4 rewires spare cells of 1.3 and existing nets in M1 to M4 and V1 to V3 only, so the base layers of 1.3 and the masks of M5 to M7 and V4 to V6 stay as they are, the grid's straps among them."
 
 [[mode]]
 name = "func"
@@ -114,9 +115,10 @@ figure = "clock_power_mw"
 max = 1.80
 
 # Bounds of the ECO's own changes
-# No cell of 1.2 may move, change size or go. The cluster grid of the plan gives 52 clusters of 16 cells
-# (13 spare gates, one spare flip-flop and two ties), so 832 cells are added. Their 104 tie nets are new, and
-# the router may rework a neighbour's wires for each of them, so at most 208 nets are rerouted.
+# No cell is added, removed, resized or moved, fill included. The mapped patch joins or cuts 23 nets of 1.3
+# (12 that its gates join, six tie nets of the used spares, two clock leaves, one scan link and two scan-enable
+# nets) and makes 13 nets, 36 in all. Each of its 21 new routes (13 new nets and 8 branches of held nets) may
+# move the wire of one neighbour, which the ECO puts back, so at most 57 nets are rerouted.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -131,8 +133,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 832
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 208
+max = 57

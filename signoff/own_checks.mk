@@ -6,6 +6,8 @@ FLOW_RESULTS ?= $(BUILD)/flow/results/asap7/dpd_adapt/base
 RELEASE_RESULTS ?= $(FLOW_RESULTS)
 OWN_THREADS ?= 4
 SIGNOFF_RUN_JOBS ?= 8
+# Flags of the sign-off run, such as --release for the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: own-checks check-slvt check-aspect check-utilization check-bin-loop check-clock-lead views release-views check-views \
 	signoff-run record-excerpts
@@ -185,7 +187,7 @@ check-views: $(OWN_VARS)
 # own checks run after it, so that the timing checks can read its parasitics, and also when it fails.
 signoff-run:
 	@mkdir -p $(OWN_CHECKS)
-	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) > $(OWN_CHECKS)/signoff.log 2>&1 || true
+	signoff run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) > $(OWN_CHECKS)/signoff.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF ' $(OWN_CHECKS)/signoff.log || tail -20 $(OWN_CHECKS)/signoff.log
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k own-checks
 	python3 scripts/signoff_summary.py --signoff-log $(OWN_CHECKS)/signoff.log \

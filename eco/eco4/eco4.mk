@@ -143,3 +143,62 @@ eco4-route: $(ECO4_GDS)
 eco4-xcheck: eco4-synth
 	$(MAKE) --no-print-directory xcheck RTL_LIST=$(ECO4_RTL_LIST) XCHECK_NETLIST=$(ECO4_SYNTH)/dpd_adapt.v \
 		XCHECK_DIR=$(ECO4)/xcheck XCHECK_BENCH=$(ECO4_SRC)/tests/cases/xcheck/tb_xcheck.sv
+
+# Spare map and spare check of 1.4
+# The map marks the spares that 1.4 uses, from the mapping's table, and is committed with its generator. The check
+# takes the used spares from the committed map and judges every other spare as in 1.3.
+ECO4_SPARE_MAP = doc/spare_map_1_4.csv
+
+.PHONY: eco4-spare-map eco4-check-spares
+
+eco4-spare-map: $(ECO4_DEF) $(MACRO_LEF)
+	python3 scripts/spare_map.py $(ECO4_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --kinds $(SPARE_KINDS) \
+		--used $(ECO4)/spares_used.csv --csv $(ECO4_SPARE_MAP) --rst doc/spare_map_1_4.rst
+
+eco4-check-spares: $(MACRO_LEF)
+	@mkdir -p $(BUILD)/own_checks_eco4
+	@echo "own check: spare cells of $(ECO4_DEF)"
+	@python3 scripts/check_spares.py $(ECO4_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --kinds $(SPARE_KINDS) \
+		--limit $(ECO3_COVERAGE) --used $(ECO4_SPARE_MAP) > $(BUILD)/own_checks_eco4/spares.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE |PASS |FAIL |fail: |coverage: |spares: )' $(BUILD)/own_checks_eco4/spares.log; exit $$status
+
+# Scan shift of 1.4: the spare flip-flops that 1.4 uses are on chain 5, and the others stay off every chain
+ECO4_USED_FLOPS = $(shell sed -n 's/^[^,]*,\(spare_c[0-9]*_flop\),.*,used,.*/\1/p' $(ECO4_SPARE_MAP) | paste -sd, -)
+
+.PHONY: eco4-scan-shift
+
+eco4-scan-shift: $(ECO4_NETLIST)
+	scripts/scan_shift.sh $(ECO4_NETLIST) $(ECO4)/scan_shift $(THREADS) 'spare_*' '$(ECO4_USED_FLOPS)'
+
+# Equivalence of the routed 1.4 netlist with the 1.4 RTL, and its four-state check
+.PHONY: eco4-equiv eco4-xcheck-routed
+
+eco4-equiv: $(ECO4_NETLIST) eco4-synth
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO4_NETLIST) EQUIV_DIR=$(ECO4)/equiv_routed EQUIV_HINTS= \
+		RTL_LIST=$(ECO4_RTL_LIST)
+
+eco4-xcheck-routed: $(ECO4_NETLIST) eco4-sources
+	$(MAKE) --no-print-directory xcheck-routed-netlist XCHECK_ROUTED_NETLIST=$(ECO4_NETLIST) \
+		XCHECK_ROUTED_DIR=$(ECO4)/xcheck_routed XCHECK_BENCH=$(ECO4_SRC)/tests/cases/xcheck/tb_xcheck.sv
+
+# Sign-off of 1.4, and the own checks on its layout
+# The release run gives 1.4 the release bars (SIGNOFF_FLAGS=--release).
+.PHONY: eco4-signoff-run eco4-handoff eco4-check-lef eco4-image
+
+ECO4_OWN = CONFIG=signoff/dpd_adapt_eco4.toml SIGNOFF_NAME=dpd_adapt_eco4 OWN_CHECKS=$(BUILD)/own_checks_eco4 \
+	OWN_DEF=$(ECO4_DEF) RELEASE_RESULTS=$(ECO4_RESULTS) VIEWS_ROOT=$(ECO4)/views HANDOFF=$(ECO4)/handoff \
+	EXTRA_OWN_LOGS=$(BUILD)/own_checks_eco4/spares.log
+
+eco4-signoff-run:
+	-$(MAKE) --no-print-directory eco4-check-spares
+	$(MAKE) --no-print-directory signoff-run $(ECO4_OWN)
+
+# Hand-off views of 1.4
+# 1.4 takes the place of the earlier releases only if its abstract agrees with that of 1.0.
+eco4-handoff: $(ECO4_GDS)
+	$(MAKE) --no-print-directory release-views $(ECO4_OWN)
+	$(MAKE) --no-print-directory eco4-check-lef
+
+eco4-check-lef:
+	python3 scripts/compare_lef.py $(BUILD)/handoff/dpd_adapt.lef $(ECO4)/handoff/dpd_adapt.lef \
+		> $(ECO4)/lef_compare.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|fail:)" $(ECO4)/lef_compare.log; exit $$status
