@@ -202,3 +202,12 @@ eco4-handoff: $(ECO4_GDS)
 eco4-check-lef:
 	python3 scripts/compare_lef.py $(BUILD)/handoff/dpd_adapt.lef $(ECO4)/handoff/dpd_adapt.lef \
 		> $(ECO4)/lef_compare.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|fail:)" $(ECO4)/lef_compare.log; exit $$status
+
+# Picture of the used spares and the new nets for the ECO's record
+ECO4_USED_SPARES = $(shell sed -n 's/^[^,]*,\(spare_c[0-9]*_[a-z0-9]*\),.*,used,.*/\1/p' $(ECO4_SPARE_MAP) | paste -sd, -)
+
+eco4-image: $(ECO4_DEF) $(OWN_VARS)
+	mkdir -p doc/images
+	. ./$(OWN_VARS) && DEF_FILE=$(ECO4_DEF) IMAGE_FILE=$(ECO4)/eco4_patch.png IMAGE_WIDTH=1600 \
+		USED_SPARES='$(ECO4_USED_SPARES)' QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco4_image.tcl
+	python3 scripts/shrink_png.py $(ECO4)/eco4_patch.png doc/images/eco4_patch.png 2
