@@ -285,10 +285,12 @@ spare map and the RTL of the sequencer, register file and capture unit.
        M5 wires (the frozen ``layers`` fail), or, kept to M4, rebuilds the whole leaf on resistive layers and moves
        the arrival at its 26 sinks against +5.7 ps of hold at FF
      - high
-     - Every existing wire and via is held. A cut pin loses only the M1 to M3 and V1 to V3 pieces that lead to it,
-       and only new connections are routed, on M2 to M4. The ECO script stops when a held piece is missing or new
-       metal lies above M4. Open: the route does not close yet (``runs/eco4_metal_only.rst``)
-     - the ECO's held-wiring check; the 1.4 sign-off's ``frozen`` and the arrival at every sink are not run yet
+     - Every existing wire and via is held: nets are held off the route by taking their pins off, a cut pin loses
+       only the M1 to M3 and V1 to V3 pieces that lead to it, new connections are routed with M4 as the top layer
+       and join held nets through branches, and the ECO stops when a held piece is missing or new metal lies above
+       M4
+     - ``signoff_eco4`` (frozen 11 of 11 with ``base_layers`` and M5 to M7, V4 to V6), and the ECO's arrival at
+       all 5,385 register sinks before and after (at most 2.79 ps, ``runs/eco4_metal_only.rst``)
    * - A2
      - The nearest leaf to the copy of ``AUTO_TABLE`` in the middle of the block belongs to the replay unit's
        gated clock, which stops while the engine is idle or capturing, so the copy never takes the bit and
@@ -296,14 +298,15 @@ spare map and the RTL of the sequencer, register file and capture unit.
      - medium
      - The mapping takes only leaves of the ungated ``core_clk`` tree that clock register file or sequencer
        flip-flops, traced through buffers to ``core_clk`` with no clock gate, and only chains 1 to 15
-     - ``make eco4-map`` (leaves ``clknet_leaf_27_core_clk`` and ``clknet_leaf_3_core_clk``, chain 5); the
-       automatic-pass runs and scan shift on the routed netlist are not run yet
+     - the automatic-pass runs on the routed netlist in ``signoff_eco4`` (gatesim), and ``make eco4-scan-shift``
+       (both flip-flops on chain 5, all 16 chains shift)
    * - A3
      - The 1.3 scan check keeps every ``spare_*`` flip-flop off the chains, so the two spares that 1.4 stitches in
        would fail it on a correct layout
      - low
-     - The used spares of the 1.4 spare map leave the pattern that the scan check keeps off the chains
-     - not run yet: needs the 1.4 layout
+     - The used flip-flops of the 1.4 spare map leave the pattern that the scan check keeps off the chains, and
+       the spare check judges only the free spares
+     - ``make eco4-scan-shift`` and ``make eco4-check-spares``
    * - A4
      - ``AUTO_TABLE`` takes its data from the AXI request register on ``axi_clk``, and the constraints add 20 ps
        between the clocks, so the path needs 28 ps of hold, not 8 ps, with only SLVT spares and one BUFx2 a cluster
@@ -311,4 +314,5 @@ spare map and the RTL of the sequencer, register file and capture unit.
      - low
      - The path is budgeted at 28 ps, and the mapping keeps the buffer of the cluster nearest the new flip-flop
        free (``spare_c42_buf``)
-     - ``make eco4-map``; the hold at FF of the 1.4 sign-off is not run yet
+     - hold at FF in ``signoff_eco4`` (worst +5.7 ps with the 28 ps in the constraints), the ECO's +27.4 ps slack on
+       that path

@@ -42,12 +42,18 @@ Clocks
        - 206.5 and 202.5 ps
        - 126.0 and 123.4 ps
        - ``signoff_eco3``
+     * - 1.4
+       - 206.6 and 202.5 ps
+       - 126.1 and 123.4 ps
+       - ``signoff_eco4``
 
   Release 1.2 resized the clock trees for power, so its insertion is 14.5 and 12.3 ps longer at SS and 2.9 ps
   longer and 1.2 ps shorter at FF than in 1.1. Nothing changes at the pins, and its LEF equals that of 1.0. A
   chip that takes 1.2 in place of 1.0 or 1.1 reads the new latency from the 1.2 Liberty views and balances its
   own tree to it, as the port budgets count from the block's mean arrival. Release 1.3 adds spare cells whose
-  flip-flops take no clock, so its insertion is that of 1.2, and its pins and LEF are those of 1.0.
+  flip-flops take no clock, so its insertion is that of 1.2, and its pins and LEF are those of 1.0. Release 1.4
+  adds two sinks to two ``core_clk`` leaves, which moves no register's arrival by more than 2.8 ps, and its pins
+  and LEF are those of 1.0.
 - In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a
   signed-off mode of the block.
 
@@ -159,13 +165,27 @@ Scan
 The block has 16 scan chains, all of scan flip-flops, stitched by location. Chain 0 holds the 87 ``axi_clk``
 flip-flops and chains 1 to 15 the ``core_clk`` flip-flops, 350 or 351 each in release 1.0. Release 1.1 adds 14
 flip-flops to chain 4 (365) and 15 to chain 5 (366), as the specification's table of chain lengths gives, so a
-full shift of 1.1 takes 366 cycles. ``scan_in[c]`` and ``scan_out[c]``
+full shift of 1.1 takes 366 cycles. Releases 1.2 and 1.3 keep these chains. Release 1.4 puts its two new
+flip-flops on chain 5 (368), so a full shift of 1.4 takes 368 cycles; a test program of 1.3 must be extended by
+two bits on chain 5, after ``u_adder_tree.side[4][26]``. ``scan_in[c]`` and ``scan_out[c]``
 are the ends of chain c. Each chain runs through its flip-flops in the order of their places on the die, and the
 routed netlist of the hand-off views gives that order, flip-flop by flip-flop. The kit's scan flip-flop has only an inverted output, so the data inverts at every stage,
 and the polarity of each chain (an even or odd count of inversions) is printed by ``make scan-shift``. The reset
 synchronizers are not on the chains. To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz. The shift
 mode is timed at SS and FF with 2 ns of input and output budget at the scan ports. Capture cycles of a scan test
 are not a signed-off mode, and the block has no test pattern of its own.
+
+Release 1.4 and firmware
+------------------------
+
+Release 1.4 changes the masks of M1 to M4 and V1 to V3 only. Every other mask, the base layers and M5 to M7 and V4
+to V6 among them, is that of release 1.3, and the block's LEF, pins and supply pins are those of 1.0.
+
+In release 1.4 bit 2 of ``CAPTURE_CONFIG`` is ``AUTO_TABLE``. Up to 1.3 the bit read 0 and ignored writes, so
+firmware that writes 1 to it, for example by writing all ones or by keeping stale bits of a read value, now turns
+the automatic table pass on: a completed capture then starts a table pass by itself and ``BUSY`` stays set until
+``TABLE_DONE``. Such firmware must write 0 to bit 2 to keep the behaviour of 1.3. The interface description gives
+the function.
 
 Memories
 --------

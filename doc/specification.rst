@@ -256,10 +256,10 @@ the 14 of ``capture`` follow ``u_register_file.align[7]`` in chain 4, and the 15
 A shift through chain 5 of release 1.1 therefore takes 366 cycles. Releases 1.2 and 1.3 keep the chains of 1.1.
 The 52 spare flip-flops of release 1.3 are on no chain: their scan input and scan enable are tied low.
 
-Release 1.4 adds the two flip-flops of the automatic table pass, ``AUTO_TABLE`` and its copy, on spare
-flip-flops of 1.3. The ECO's mapping stitches both into chain 5, ``AUTO_TABLE`` after ``u_adder_tree.side[4][26]``
-and the copy after it, so chain 5 grows by two. The 1.4 lengths will be traced from the routed 1.4 netlist, which
-does not exist yet.
+Release 1.4 adds the two flip-flops of the automatic table pass, ``AUTO_TABLE`` and its copy, on the spare
+flip-flops ``spare_c42_flop`` and ``spare_c41_flop`` of 1.3. Both join chain 5, ``AUTO_TABLE`` after
+``u_adder_tree.side[4][26]`` and the copy after it, so chain 5 holds 368 flip-flops in 1.4 and the other chains
+keep the lengths of 1.1. The other 50 spare flip-flops stay off every chain.
 
 Macro clocks and hold
 ---------------------

@@ -441,8 +441,8 @@ def find_injection(start, patched, places, start_def, response, read_select_inve
     if short:
         print(f"map: warning: no net that takes the read term has {READ_SLACK:.0f} ps of setup slack")
     if high:
-        print(f"map: warning: every net that takes the read term has wire above M4; {net} is cut, and its wire above "
-              f"M4 stays in place without a load")
+        print(f"map: note: every net that takes the read term has wire above M4; {net} is cut at its driver, and the "
+              f"end of its held wire there is left without a pin")
     return {"net": net, "mode": mode, "load": load, "pin": pin}
 
 
