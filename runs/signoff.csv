@@ -28,9 +28,9 @@ dpd_adapt_eco1,synth_cells,31185
 dpd_adapt_eco1,timed_endpoints,22632
 dpd_adapt_eco1,wire_length_um,294443
 dpd_adapt_eco2,bench_iteration_cycles,6206
-dpd_adapt_eco2,cell_area_um2,5174.7482
-dpd_adapt_eco2,core_area_um2,29818.0829
-dpd_adapt_eco2,die_area_um2,31329.2707
+dpd_adapt_eco2,cell_area_um2,5174.75
+dpd_adapt_eco2,core_area_um2,29818.1
+dpd_adapt_eco2,die_area_um2,31329.3
 dpd_adapt_eco2,excepted_endpoints,24
 dpd_adapt_eco2,exceptions,6
 dpd_adapt_eco2,hold_slack_ns,0.00566
@@ -55,3 +55,17 @@ dpd_adapt_eco3,setup_slack_ns,0.013778
 dpd_adapt_eco3,synth_cells,31185
 dpd_adapt_eco3,timed_endpoints,22632
 dpd_adapt_eco3,wire_length_um,295210
+dpd_adapt_eco4,bench_iteration_cycles,6206
+dpd_adapt_eco4,cell_area_um2,5274.83
+dpd_adapt_eco4,core_area_um2,29818.1
+dpd_adapt_eco4,die_area_um2,31329.3
+dpd_adapt_eco4,excepted_endpoints,24
+dpd_adapt_eco4,exceptions,6
+dpd_adapt_eco4,hold_slack_ns,0.00566
+dpd_adapt_eco4,max_delays_ns,0.4
+dpd_adapt_eco4,period_ns,0.8138
+dpd_adapt_eco4,power_mw,23.006
+dpd_adapt_eco4,setup_slack_ns,0.013738
+dpd_adapt_eco4,synth_cells,31591
+dpd_adapt_eco4,timed_endpoints,22640
+dpd_adapt_eco4,wire_length_um,295628
