@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Version 1.4
+-----------
+
+Version 1.4 adds the automatic table pass. Bit 2 of ``CAPTURE_CONFIG`` is now ``AUTO_TABLE``: a capture that
+starts with it set and completes starts its table pass by itself, in the cycle in which it sets ``CAPTURE_DONE``,
+and ``BUSY`` stays set until ``TABLE_DONE``. The interface description gives the function, the cycle counts and the
+cases at the edges. Software that writes 1 to bit 2 of ``CAPTURE_CONFIG``, which 1.3 ignored, now turns the
+automatic pass on; write 0 there to keep the behaviour of 1.3.
+
+The change is made in the metal layers alone on the spare cells of 1.3 (``eco/eco4/``). It uses 11 spare gates and
+two spare flip-flops, changes the masks of M1 to M4 and V1 to V3 only, and keeps every other mask of 1.3, the base
+layers and M5 to M7 and V4 to V6 among them. No cell was added, removed, resized or moved, fill included. Its LEF
+equals that of 1.0, so the chip's top takes it in place of any earlier release. The two new flip-flops join scan
+chain 5, which grows from 366 to 368, and the spare map of 1.4 (``doc/spare_map_1_4.rst``) marks which spares are
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Power at SS, workload run
+     - 23.00 mW
+     - 23.01 mW
+   * - Clock network power
+     - 1.47 mW
+     - 1.47 mW
+   * - Setup slack at SS, hold slack at FF
+     - +13.8 ps, +5.7 ps
+     - +13.7 ps, +5.7 ps
+   * - ``bin_loop`` setup slack at SS
+     - +45.9 ps
+     - +45.9 ps
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 832, 0, 0, 0; 140
+     - 0, 0, 0, 0; 36
+   * - Free spare gates, free spare flip-flops
+     - 676, 52
+     - 665, 50
+
+The figures of 1.4 are those of ``signoff_eco4``. The records of the change are in ``runs/eco4_metal_only.rst``.
+
+What stays open in 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The aspect ratio of 1.057, as in every release.
+- The four clusters with a used spare are no longer complete, so the worst site lies 39.66 um from a complete
+  free cluster, against 38.21 um in 1.3.
+- The memories' timing is typical only, so every figure that rests on it is an estimate.
+
 Version 1.3
 -----------
 

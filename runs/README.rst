@@ -214,14 +214,23 @@ reports, macros included.
      - 0
      - 0
      - 16,834, 56.5%
-   * - ``eco4_metal_only`` (release 1.4, metal-only route on the 1.3 layout, work tree, five tries)
-     - stopped: 16 router violations on the read-back net and two tie nets (``runs/eco4_metal_only.rst``)
-     - not run
-     - not run
-     - not run
+   * - ``eco4_metal_only`` (release 1.4, metal-only route on the 1.3 layout, work tree, tries of the method)
+     - routed; the ECO's held-wiring check and the router's rule check clean (``runs/eco4_metal_only.rst``)
+     - +5.5 (router's timer)
+     - 0
+     - +5.1 (router's timer)
      - not judged
-     - 16
-     - not kept
+     - 0
+     - 16,834, 56.5%
+   * - ``signoff_eco4`` (release 1.4, whole sign-off of ``dpd_adapt_eco4`` in the work tree at commit 92f4ae4,
+       recorded)
+     - all checks passed, the record's rows were written
+     - +13.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,834, 56.5%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

@@ -35,38 +35,37 @@ its own checks in the same work tree. `release_1_3`, a `make signoff` from a cle
 rebuilt all four layouts (`runs/release_1_3.rst`). Later commits change documents only, apart from the work on
 release 1.4.
 
-Release 1.4, the automatic table pass (`AUTO_TABLE`, bit 2 of `CAPTURE_CONFIG`) as a metal-only change on the
-spares of 1.3, is not built yet. Its RTL, model and bench patches, unit benches, four-state check and mutants pass on
-the patched copy, and the patch is mapped onto 11 spare gates and two spare flip-flops and proved against the 1.4
-netlist by simulation. The metal-only route stops with 16 router violations, because every net that can take the
-read-back of the bit climbs above M4 beside the pin that the change must cut (`eco/eco4/`,
-`runs/eco4_metal_only.rst`). No 1.4 figure is signed off, and the table below has no column for it.
+Release 1.4 adds the automatic table pass (`AUTO_TABLE`, bit 2 of `CAPTURE_CONFIG`) as a change in the metal
+layers alone on the spare cells of 1.3: 11 spare gates and two spare flip-flops carry it, every cell and fill cell
+keeps its place, and M5 to M7 and V4 to V6 keep every shape (`eco/eco4/`, `runs/eco4_metal_only.rst`). The 1.4
+figures come from `signoff_eco4`, the recorded run of `dpd_adapt_eco4` in the work tree at commit 92f4ae4, on the layout that the
+ECO scripts of commit c8529b9 built, and its own checks in the same work tree.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | Runs (1.0, 1.1, 1.2, 1.3) |
-|---|---|---|---|---|---|---|
-| core_clk setup at SS | 813.8 ps, 24 ps uncertainty, 5% OCV | +21.2 ps | +19.7 ps | +13.8 ps | +13.8 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Hold at FF | 8 ps uncertainty | +13.5 ps | +14.3 ps | +5.7 ps | +5.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Shift mode setup at SS | 10 ns | +7,625 ps on register paths, +165.7 ps on the reset recovery | +164.5 ps on the worst path | +139.0 ps on the worst path | +137.9 ps on the worst path | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| bin_loop setup at SS | 30 ps of slack | +83.0 ps | +59.8 ps | +45.9 ps | +45.9 ps | sign-off's setup report, `signoff_outline_53`; own check, `release_1_1`; `signoff_eco2`; own check, `signoff_eco3` |
-| Port registers | within 30 ps of the mean | 10.6 ps at most (FF) | 9.9 ps | 12.7 ps | 12.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Clock slew | 60 ps | 22.3 ps | 25.8 ps | 36.5 ps | 36.5 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Clock insertion, core_clk / axi_clk | equal trees | 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF | 192.0 / 190.2 ps at SS, 123.1 / 124.6 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Iteration time | at most 6,400 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | bench run `test=workload` |
-| Same-bin test | bit-exact against the model | passes on the RTL and on the synthesized and routed netlists | the same | the same | the same | bench run `test=same_bin`, sign-off gatesim |
-| Capture error report | each case of the interface description | | passes against the model on the RTL and both netlists | the same | the same | bench runs `test=error_info`, `test=error_info_access` |
-| Outline | about 1.3:1, long along the bus | 1.057, core 177.552 x 167.940 um (listed miss) | the same outline | the same outline | the same outline | own check `aspect_ratio`, `release_1_0`, `release_1_1`; `signoff_eco2`; `signoff_eco3` |
-| Starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | 56.4% routed | 56.1% routed | 56.5% routed | own check, `release_1_0`, `release_1_1`; `signoff_eco2`; `signoff_eco3` |
-| Die area | at most 31,400 um² | 31,329 um² | 31,329 um² | 31,329 um² | 31,329 um² | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| SLVT share | at most 32% of cells | 5.5% | 5.5% | 3.6% | 5.5% | own check, `release_1_0`, `release_1_1`; `signoff_eco2`; own check, `signoff_eco3` |
-| Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | 0.33% (2.1 mV) | 0.22% (1.4 mV) | 0.22% (1.4 mV) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Power at SS |  | 23.9 mW, 15.0 mW of it in the memories | 23.9 mW, 15.0 mW in the memories | 22.95 mW, 1.47 mW of it in the clock network (goals 23.40 and 1.80 mW) | 23.00 mW, 1.47 mW in the clock network (goals 23.40 and 1.80 mW) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | 31,166 logic cells in the patched synthesis | 31,166 logic cells, as 1.1 | 31,166 logic cells and 832 spare and tie cells | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| ECO | goals from the patch's size |  | 617 cells added, 551 removed, 1 moved, 2,202 nets rerouted | 0 cells added, 94 removed, 7,064 resized, 0 moved, 3,395 nets rerouted | 832 cells added, 0 removed, 0 resized, 0 moved, 140 nets rerouted (goals 832, 0, 0, 0 and 208) | `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Pin compatibility | 1.1 takes the place of 1.0 |  | the abstracts agree in all 14 items | the abstract agrees with 1.0 in all 14 items | the abstract agrees with 1.0 in all 14 items | `make check-lef`, `eco1_lef_compare`; `make eco2-check-lef`, `release_1_2`; `make eco3-check-lef`, `release_1_3` |
-| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in `release_1_3` | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2`; `signoff_eco3`, `release_1_3` |
-| Spare cells | about 2% of logic cells and 1% of flip-flops, every site within 20 um of a cluster | | | | 52 clusters: 676 gates, 52 flip-flops, 104 ties; every site within 19.47 um except one column of seven sites at 38.2 um (listed miss) | own check `check-spares`, `signoff_eco3` |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | Runs (1.0, 1.1, 1.2, 1.3, 1.4) |
+|---|---|---|---|---|---|---|---|
+| core_clk setup at SS | 813.8 ps, 24 ps uncertainty, 5% OCV | +21.2 ps | +19.7 ps | +13.8 ps | +13.8 ps | +13.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Hold at FF | 8 ps uncertainty | +13.5 ps | +14.3 ps | +5.7 ps | +5.7 ps | +5.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Shift mode setup at SS | 10 ns | +7,625 ps on register paths, +165.7 ps on the reset recovery | +164.5 ps on the worst path | +139.0 ps on the worst path | +137.9 ps on the worst path | +138.3 ps on the worst path | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| bin_loop setup at SS | 30 ps of slack | +83.0 ps | +59.8 ps | +45.9 ps | +45.9 ps | +45.9 ps | sign-off's setup report, `signoff_outline_53`; own check, `release_1_1`; `signoff_eco2`; own check, `signoff_eco3`; own check, `signoff_eco4` |
+| Port registers | within 30 ps of the mean | 10.6 ps at most (FF) | 9.9 ps | 12.7 ps | 12.7 ps | 12.7 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Clock slew | 60 ps | 22.3 ps | 25.8 ps | 36.5 ps | 36.5 ps | 36.5 ps | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Clock insertion, core_clk / axi_clk | equal trees | 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF | 192.0 / 190.2 ps at SS, 123.1 / 124.6 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF | 206.6 / 202.5 ps at SS, 126.1 / 123.4 ps at FF | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Iteration time | at most 6,400 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles | 6,206 cycles, also with an automatic pass | bench run `test=workload` |
+| Same-bin test | bit-exact against the model | passes on the RTL and on the synthesized and routed netlists | the same | the same | the same | the same, also with an automatic pass | bench run `test=same_bin`, sign-off gatesim |
+| Capture error report | each case of the interface description | | passes against the model on the RTL and both netlists | the same | the same | the same | bench runs `test=error_info`, `test=error_info_access` |
+| Outline | about 1.3:1, long along the bus | 1.057, core 177.552 x 167.940 um (listed miss) | the same outline | the same outline | the same outline | the same outline | own check `aspect_ratio`, `release_1_0`, `release_1_1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | 56.4% routed | 56.1% routed | 56.5% routed | 56.5% routed | own check, `release_1_0`, `release_1_1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Die area | at most 31,400 um² | 31,329 um² | 31,329 um² | 31,329 um² | 31,329 um² | 31,329 um² | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| SLVT share | at most 32% of cells | 5.5% | 5.5% | 3.6% | 5.5% | 5.5% | own check, `release_1_0`, `release_1_1`; `signoff_eco2`; own check, `signoff_eco3`; own check, `signoff_eco4` |
+| Static IR drop | 3% per rail at SS | 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um | 0.33% (2.1 mV) | 0.22% (1.4 mV) | 0.22% (1.4 mV) | 0.22% (1.4 mV) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Power at SS |  | 23.9 mW, 15.0 mW of it in the memories | 23.9 mW, 15.0 mW in the memories | 22.95 mW, 1.47 mW of it in the clock network (goals 23.40 and 1.80 mW) | 23.00 mW, 1.47 mW in the clock network (goals 23.40 and 1.80 mW) | 23.01 mW, 1.47 mW in the clock network (goals 23.40 and 1.80 mW) | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Size | about 31,000 cells (plan), at most 62,000 | 30,891 logic cells, LANES = 7 | 31,166 logic cells in the patched synthesis | 31,166 logic cells, as 1.1 | 31,166 logic cells and 832 spare and tie cells | 31,572 logic cells in the patched synthesis, and 832 spare and tie cells, 13 of them used | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| ECO | goals from the patch's size |  | 617 cells added, 551 removed, 1 moved, 2,202 nets rerouted | 0 cells added, 94 removed, 7,064 resized, 0 moved, 3,395 nets rerouted | 832 cells added, 0 removed, 0 resized, 0 moved, 140 nets rerouted (goals 832, 0, 0, 0 and 208) | 0 cells added, removed, resized or moved, 36 nets rerouted (goals 0, 0, 0, 0 and 57); M5 to M7 and V4 to V6 unchanged | `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Pin compatibility | 1.1 takes the place of 1.0 |  | the abstracts agree in all 14 items | the abstract agrees with 1.0 in all 14 items | the abstract agrees with 1.0 in all 14 items | the abstract agrees with 1.0 in all 14 items | `make check-lef`, `eco1_lef_compare`; `make eco2-check-lef`, `release_1_2`; `make eco3-check-lef`, `release_1_3`; `make eco4-check-lef`, `release_1_4` |
+| Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in `release_1_3` | SIGNOFF PASS, 30 checks with the frozen check (base layers and the held layers M5 to M7, V4 to V6), nine goals and the record | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2`; `signoff_eco3`, `release_1_3`; `signoff_eco4`, `release_1_4` |
+| Spare cells | about 2% of logic cells and 1% of flip-flops, every site within 20 um of a cluster | | | | 52 clusters: 676 gates, 52 flip-flops, 104 ties; every site within 19.47 um except one column of seven sites at 38.2 um (listed miss) | 13 used; 48 free complete clusters, worst site 39.66 um from one (listed miss) | own check `check-spares`, `signoff_eco3`; own check `eco4-check-spares`, `signoff_eco4` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
 is an estimate.
@@ -87,10 +86,11 @@ Open, and listed in `signoff/pending`:
 - `aspect_ratio`: 1.057 against about 1.3:1. The upright 2048x39 memories set the core's least height at
   167.94 um, and a 1.3:1 core of the area that 53% gives would be 151.5 um tall, lower than one memory. The area
   is held (die 31,329 um² against 31,400) and the shape misses, so the design is not signed off as a whole.
-- `release_1_4_route`: no 1.4 layout, as above; 16 router violations left by the metal-only route.
 - `spare_coverage` (1.3): 38.2 um against 20 um, at the 4,354 sites of the column seven sites wide between the
   capture memories u_obs and u_res. Both memories and their halos stand between it and any row that can hold a
   complete cluster, so no cluster can be nearer than 22.6 um. Every other site is within 19.47 um of a cluster.
+  In 1.4 the four clusters with a used spare no longer count as complete, and the worst site is 39.66 um from a
+  complete free cluster.
 
 Known weaknesses, written down where they apply:
 
@@ -113,9 +113,12 @@ Known weaknesses, written down where they apply:
   to +13.8 ps, and sign-off's clock skew rises from 16.4 to 21.8 ps. The skew grew between the sinks of a leaf
   once the leaf nets were routed again, and the ECO's clock step measures each leaf at one sink only
   (`runs/eco2_power_recovery.rst`).
-- The spares of 1.3 are SLVT and leak 48 uW in all, and the SLVT share rises from 3.6% to 5.5%. No fix has yet
-  been routed through a spare, and a spare flip-flop gets its clock only when a fix joins it to a leaf, whose
-  sinks must then be measured (`doc/handoff.rst`).
+- The spares of 1.3 are SLVT and leak 48 uW in all, and the SLVT share rises from 3.6% to 5.5%. A spare flip-flop
+  gets its clock only when a fix joins it to a leaf, whose sinks must then be measured (`doc/handoff.rst`).
+- The 1.4 route keeps 16 dead ends of held wire at cut pins, which sign-off's routing check accepts. Held metal
+  shut in three pins on the way, and the ECO's make rule found the route on its fourth try, with the read-back on
+  its second choice of net (`runs/eco4_metal_only.rst`). The read-back's wire from the `AUTO_TABLE` flip-flop to
+  cluster c37 runs about 60 um on M2 to M4, since no nearer net of the read path had the slack.
 
 ## Build and test
 
@@ -123,12 +126,12 @@ The test command is
 
     make check
 
-It runs the six unit benches of `tb/unit/` on the RTL and on release 1.1's patched copy (`make unit`, `make
-eco1-unit`), the testbench with its coverage and mutants under the sign-off command, then synthesis, floorplan and
-placement, the floorplan and scan check on the placed design, equivalence of the placed netlist with the RTL,
-the early sign-off run on the placed DEF and the four-state check. It also runs the bench, coverage and mutants
-of release 1.1's patched copy (`make eco1-mutants`). It took 13 minutes in a clean clone of commit faf3705 with two
-threads, beside the release run of 1.3.
+It runs the six unit benches of `tb/unit/` on the RTL and on the patched copies of releases 1.1 and 1.4 (`make
+unit`, `make eco1-unit`, `make eco4-unit`), the testbench with its coverage and mutants under the sign-off command,
+then synthesis, floorplan and placement, the floorplan and scan check on the placed design, equivalence of the
+placed netlist with the RTL, the early sign-off run on the placed DEF and the four-state check. It also runs the
+bench, coverage and mutants of the patched copies of 1.1 and 1.4 (`make eco1-mutants`, `make eco4-mutants`). It
+took 6.4 minutes in a clean clone of commit 085af5a with two threads.
 
 `make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
 command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
@@ -136,17 +139,21 @@ memory clock lead), the scan shift simulation of the routed netlist, the four-st
 synthesized and routed netlists, and the equivalence of the routed netlist. It then makes release 1.1 (`make
 eco1-route`: the patched copy and its synthesis, the comparison of the rebuilt 1.0 layout with its digest, the
 patch and the ECO on the routed database) and release 1.2 (`make eco2-route`: the comparison of the rebuilt 1.1
-layout with its digest, then the clock and data steps of the power ECO on its routed database) and release 1.3
-(`make eco3-route`: the comparison of the rebuilt 1.2 layout with its digest, then the spare ECO), runs the same on
-each with `signoff/dpd_adapt_eco1.toml`, `signoff/dpd_adapt_eco2.toml` and `signoff/dpd_adapt_eco3.toml` (1.3
-also with the spare check), and writes, reads back and compares the hand-off views of every release in
-`build/handoff/` and `build/eco1/handoff/` to `build/eco3/handoff/`. The checks of each release run beside the
-build of the next, and the time of a whole run is in `runs/release_1_3.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
+layout with its digest, then the clock and data steps of the power ECO on its routed database), release 1.3
+(`make eco3-route`: the comparison of the rebuilt 1.2 layout with its digest, then the spare ECO) and release 1.4
+(`make eco4-route`: the comparison of the rebuilt 1.3 layout with its digest, the setup slack of 1.3, the
+mapping of the patch onto the spares and the metal-only ECO), runs the same on each with
+`signoff/dpd_adapt_eco1.toml` to `signoff/dpd_adapt_eco4.toml` (1.3 and 1.4 also with the spare check, 1.4 with
+the release bars), and writes, reads back and compares the hand-off views of every release in `build/handoff/`
+and `build/eco1/handoff/` to `build/eco4/handoff/`. The checks of each release run beside the build of the next,
+and the time of a whole run is in `runs/release_1_3.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make routed-timing`, `make scan-shift`, `make xcheck`, `make xcheck-routed`, `make eco1-synth`, `make
 eco1-route`, `make eco1-equiv`, `make eco1-xcheck-routed`, `make eco2-route`, `make eco2-equiv`, `make
 eco2-xcheck-routed`, `make eco2-image`, `make eco3-route`, `make eco3-equiv`, `make eco3-xcheck-routed`, `make
-check-spares`, `make check-spares-bad-inputs`, `make spare-map`, `make eco3-image`, `make handoff`, `make
-check-lef`, `make eco2-check-lef`, `make eco3-check-lef` and `make check-views`.
+check-spares`, `make check-spares-bad-inputs`, `make spare-map`, `make eco3-image`, `make eco4-route`, `make
+eco4-map`, `make eco4-equiv`, `make eco4-xcheck`, `make eco4-xcheck-routed`, `make eco4-scan-shift`, `make
+eco4-check-spares`, `make eco4-spare-map`, `make eco4-image`, `make handoff`, `make check-lef`, `make
+eco2-check-lef`, `make eco3-check-lef`, `make eco4-check-lef` and `make check-views`.
 
 The build needs the installed tools that `tools/README.rst` names (synthesis, the router, the simulator and the
 equivalence checker), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, the
