@@ -94,6 +94,9 @@ the patch joins or cuts (12 that its gates join, six tie nets of used spares, tw
 scan-enable nets) and 13 new nets, 36 in all, and one neighbour for each of the 21 new routes, which the ECO puts
 back if the router moves it: 57.
 
+.. image:: ../doc/images/eco4_patch.png
+   :alt: The 13 used spares and the 13 new nets of release 1.4, with M1 to M4 shown
+
 The metal-only route
 --------------------
 

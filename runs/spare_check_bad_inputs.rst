@@ -86,6 +86,24 @@ at one column of sites only, which ``signoff/pending`` lists as ``spare_coverage
     PASS spare_cells: 52 complete clusters, 676 gates, 52 flip-flops, inputs tied, outputs unloaded, none on a scan chain (6 s)
     FAIL spare_coverage: worst site 38.21 um from a cluster (at most 20 um)
 
+Release 1.4: used spares
+------------------------
+
+From release 1.4 the check and the scan trace take the spares that a metal-only change uses from its spare map.
+``make eco4-check-spares-bad-inputs`` runs the check on the 1.4 layout with two wrong maps, and it failed on both
+(work tree, 2026-12-24):
+
+.. code-block:: text
+
+    bad input none_used: FAIL spare_cells: inputs_tied (33), outputs_unloaded (13), scan_chain (25) (3 s)
+    bad input wrong_used: FAIL spare_cells: inputs_tied (33), outputs_unloaded (13), scan_chain (25) (2 s)
+
+``none_used`` marks no spare as used, and ``wrong_used`` marks the free spares of clusters c41 and c42 used in place
+of the ones that 1.4 uses. The scan trace of the routed 1.4 netlist with the spare pattern but without the list of
+used flip-flops failed as well, on both flip-flops (``spare spare_c41_flop is on chain 5``, ``spare
+spare_c41_flop: SE follows scan_en``, and the same for ``spare_c42_flop``). With the committed map, both pass
+(``runs/eco4_metal_only.rst``).
+
 Not checked
 -----------
 

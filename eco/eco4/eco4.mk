@@ -211,3 +211,19 @@ eco4-image: $(ECO4_DEF) $(OWN_VARS)
 	. ./$(OWN_VARS) && DEF_FILE=$(ECO4_DEF) IMAGE_FILE=$(ECO4)/eco4_patch.png IMAGE_WIDTH=1600 \
 		USED_SPARES='$(ECO4_USED_SPARES)' QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco4_image.tcl
 	python3 scripts/shrink_png.py $(ECO4)/eco4_patch.png doc/images/eco4_patch.png 2
+
+# The spare check of 1.4 must fail without the map of used spares, and with a map that marks other spares used
+.PHONY: eco4-check-spares-bad-inputs
+
+eco4-check-spares-bad-inputs: $(MACRO_LEF)
+	@mkdir -p $(ECO4)/spare_check
+	@sed -e 's/,used,/,free,/' $(ECO4_SPARE_MAP) > $(ECO4)/spare_check/none_used.csv
+	@sed -e 's/\(spare_c4[12]_[a-z0-9]*\),\(.*\),free,$$/\1,\2,used,moved/' $(ECO4)/spare_check/none_used.csv \
+		> $(ECO4)/spare_check/wrong_used.csv
+	@for case in none_used wrong_used; do \
+		python3 scripts/check_spares.py $(ECO4_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --kinds $(SPARE_KINDS) \
+			--limit $(ECO3_COVERAGE) --used $(ECO4)/spare_check/$$case.csv > $(ECO4)/spare_check/$$case.log 2>&1; \
+		if grep -q '^FAIL spare_cells' $(ECO4)/spare_check/$$case.log; then \
+			echo "bad input $$case: $$(grep '^FAIL spare_cells' $(ECO4)/spare_check/$$case.log)"; \
+		else echo "bad input $$case: the spare check did not fail"; exit 1; fi; \
+	done
