@@ -131,7 +131,7 @@ unit`, `make eco1-unit`, `make eco4-unit`), the testbench with its coverage and 
 then synthesis, floorplan and placement, the floorplan and scan check on the placed design, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF and the four-state check. It also runs the
 bench, coverage and mutants of the patched copies of 1.1 and 1.4 (`make eco1-mutants`, `make eco4-mutants`). It
-took 6.4 minutes in a clean clone of commit 085af5a with two threads.
+took 9 minutes in a clean clone of commit 143a5cd with two threads, beside the release run of 1.4.
 
 `make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
 command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
