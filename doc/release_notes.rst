@@ -42,7 +42,9 @@ used.
      - 676, 52
      - 665, 50
 
-The figures of 1.4 are those of ``signoff_eco4``. The records of the change are in ``runs/eco4_metal_only.rst``.
+The figures of 1.4 are those of ``signoff_eco4``. ``release_1_4`` rebuilt the five releases from a clean checkout
+and gave SIGNOFF PASS for each, 1.4 with the release bars (``runs/release_1_4.rst``). The records of the change are
+in ``runs/eco4_metal_only.rst``.
 
 What stays open in 1.4
 ~~~~~~~~~~~~~~~~~~~~~~

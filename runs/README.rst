@@ -232,5 +232,14 @@ reports, macros included.
      - 0
      - 16,834, 56.5%
 
+   * - ``release_1_4`` (``make signoff`` of all five releases, clean checkout of 143a5cd)
+     - all five signed off by the command, 1.4 with the release bars
+     - +13.7 (1.4)
+     - 0
+     - +5.7 (1.4)
+     - 0
+     - 0
+     - 16,834, 56.5%
+
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

@@ -39,7 +39,9 @@ Release 1.4 adds the automatic table pass (`AUTO_TABLE`, bit 2 of `CAPTURE_CONFI
 layers alone on the spare cells of 1.3: 11 spare gates and two spare flip-flops carry it, every cell and fill cell
 keeps its place, and M5 to M7 and V4 to V6 keep every shape (`eco/eco4/`, `runs/eco4_metal_only.rst`). The 1.4
 figures come from `signoff_eco4`, the recorded run of `dpd_adapt_eco4` in the work tree at commit 92f4ae4, on the layout that the
-ECO scripts of commit c8529b9 built, and its own checks in the same work tree.
+ECO scripts of commit c8529b9 built, and its own checks in the same work tree. `release_1_4`, a `make signoff` from a clean checkout of commit 143a5cd,
+rebuilt all five layouts, gave SIGNOFF PASS for every configuration and the release bars of 1.4, and reproduced the
+1.4 layout byte for byte (`runs/release_1_4.rst`).
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | Runs (1.0, 1.1, 1.2, 1.3, 1.4) |
 |---|---|---|---|---|---|---|---|
@@ -64,7 +66,7 @@ ECO scripts of commit c8529b9 built, and its own checks in the same work tree.
 | Pin compatibility | 1.1 takes the place of 1.0 |  | the abstracts agree in all 14 items | the abstract agrees with 1.0 in all 14 items | the abstract agrees with 1.0 in all 14 items | the abstract agrees with 1.0 in all 14 items | `make check-lef`, `eco1_lef_compare`; `make eco2-check-lef`, `release_1_2`; `make eco3-check-lef`, `release_1_3`; `make eco4-check-lef`, `release_1_4` |
 | Mutants | sign-off's bars, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass | pass | `signoff_outline_53`, `signoff_eco1`; `signoff_eco2`; `signoff_eco3`; `signoff_eco4` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in `release_1_3` | SIGNOFF PASS, 30 checks with the frozen check (base layers and the held layers M5 to M7, V4 to V6), nine goals and the record | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2`; `signoff_eco3`, `release_1_3`; `signoff_eco4`, `release_1_4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in `release_1_3` | SIGNOFF PASS, 30 checks with the frozen check (base layers and the held layers M5 to M7, V4 to V6), nine goals and the record; also with the release bars in `release_1_4` | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2`; `signoff_eco3`, `release_1_3`; `signoff_eco4`, `release_1_4` |
 | Spare cells | about 2% of logic cells and 1% of flip-flops, every site within 20 um of a cluster | | | | 52 clusters: 676 gates, 52 flip-flops, 104 ties; every site within 19.47 um except one column of seven sites at 38.2 um (listed miss) | 13 used; 48 free complete clusters, worst site 39.66 um from one (listed miss) | own check `check-spares`, `signoff_eco3`; own check `eco4-check-spares`, `signoff_eco4` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
@@ -146,7 +148,7 @@ mapping of the patch onto the spares and the metal-only ECO), runs the same on e
 `signoff/dpd_adapt_eco1.toml` to `signoff/dpd_adapt_eco4.toml` (1.3 and 1.4 also with the spare check, 1.4 with
 the release bars), and writes, reads back and compares the hand-off views of every release in `build/handoff/`
 and `build/eco1/handoff/` to `build/eco4/handoff/`. The checks of each release run beside the build of the next,
-and the time of a whole run is in `runs/release_1_3.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
+and the time of a whole run is in `runs/release_1_4.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make routed-timing`, `make scan-shift`, `make xcheck`, `make xcheck-routed`, `make eco1-synth`, `make
 eco1-route`, `make eco1-equiv`, `make eco1-xcheck-routed`, `make eco2-route`, `make eco2-equiv`, `make
 eco2-xcheck-routed`, `make eco2-image`, `make eco3-route`, `make eco3-equiv`, `make eco3-xcheck-routed`, `make
