@@ -332,7 +332,7 @@ release-checks-1.3: $(ECO3_GDS) | release-checks-1.2
 	$(call run_part,eco3-handoff)
 
 # Release 1.4 runs sign-off with the release bars, which also judge every check of an ordinary run
-release-checks-1.4: $(ECO4_GDS) | release-checks-1.3
+release-checks-1.4: $(ECO4_GDS) $(ECO4)/release.checked | release-checks-1.3
 	$(call run_part,eco4-signoff-run SIGNOFF_FLAGS=--release)
 	$(call run_part,eco4-scan-shift)
 	$(call run_part,eco4-xcheck-routed)

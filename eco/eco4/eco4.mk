@@ -227,3 +227,31 @@ eco4-check-spares-bad-inputs: $(MACRO_LEF)
 			echo "bad input $$case: $$(grep '^FAIL spare_cells' $(ECO4)/spare_check/$$case.log)"; \
 		else echo "bad input $$case: the spare check did not fail"; exit 1; fi; \
 	done
+
+# Rebuilt 1.4 against the released layout
+# The release run stops here when the rebuilt 1.4 differs from the layout that release 1.4 shipped, whose digest
+# is committed. A script that only 1.4 uses could otherwise change its wiring unseen.
+.PHONY: eco4-release-compare eco4-release-compare-bad-input
+
+ECO4_RELEASE_DIGEST = eco/eco4/release_1_4.digest
+
+$(ECO4)/release.checked: $(ECO4_GDS) $(ECO4_DEF) $(ECO4_RELEASE_DIGEST) scripts/layout_digest.py
+	rm -f $@
+	python3 scripts/layout_digest.py compare $(ECO4_RELEASE_DIGEST) $(ECO4_DEF) $(ECO4_GDS) \
+		> $(ECO4)/release_digest.log 2>&1 \
+		|| { cat $(ECO4)/release_digest.log; echo "eco4: the rebuilt 1.4 is not the released layout"; exit 1; }
+	tail -1 $(ECO4)/release_digest.log
+	touch $@
+
+eco4-release-compare: $(ECO4)/release.checked
+
+# The comparison must fail on a copy of the rebuilt 1.4 with one component moved by one site
+eco4-release-compare-bad-input: $(ECO4_GDS) $(ECO4_DEF)
+	@mkdir -p $(ECO4)/release_digest_bad
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { \
+		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+		sub(/\( [0-9]+ /, "( " (x + 54) " "); moved = 1 } { print }' $(ECO4_DEF) > $(ECO4)/release_digest_bad/moved.def
+	@if python3 scripts/layout_digest.py compare $(ECO4_RELEASE_DIGEST) $(ECO4)/release_digest_bad/moved.def $(ECO4_GDS) \
+		> $(ECO4)/release_digest_bad/compare.log 2>&1; then \
+		echo "bad input moved.def: the comparison passed"; exit 1; fi
+	@echo "bad input moved.def: $$(grep '^FAIL' $(ECO4)/release_digest_bad/compare.log)"
