@@ -9,7 +9,11 @@ include signoff/own_checks.mk
 
 CONFIG = signoff/dpd_adapt.toml
 FLOW_WORK = $(BUILD)/flow
-FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# Release 2.0 runs the same rules with its own settings file, constraints and netlist
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
+FLOW_SDC ?= constraints/dpd_adapt_flow.sdc
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/base
 FLOW_VARS = $(FLOW_WORK)/objects/asap7/dpd_adapt/base/vars.sh
@@ -17,7 +21,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 ROUTE_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_tree.tcl flow/figures.tcl \
 	flow/global_route_report.tcl flow/final_figures.tcl
-FLOW_INPUTS = flow/config.mk $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) constraints/dpd_adapt_func.sdc \
+FLOW_INPUTS = $(FLOW_CONFIG_FILES) $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) $(SDC_FUNC) \
 	$(SYNTH_DIR)/dpd_adapt.v
 
 .PHONY: all check bench mutants macros floorplan place placed-def placed-netlist placed-equiv cts route \
@@ -106,7 +110,7 @@ include flow/eco.mk
 ROUTE_SCRIPTS += flow/eco.tcl
 
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_tree.tcl flow/figures.tcl \
-	constraints/dpd_adapt_flow.sdc
+	$(FLOW_SDC)
 ROUTE_INPUTS = flow/route.mk flow/global_route_report.tcl flow/clock_tree.tcl flow/figures.tcl
 ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/clock_tree.tcl flow/figures.tcl
 FINISH_INPUTS = flow/route.mk flow/final_figures.tcl flow/clock_tree.tcl flow/figures.tcl
@@ -276,6 +280,7 @@ include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
 include eco/eco4/eco4.mk
+include release2/release2.mk
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Release 1.0 comes first, then each ECO on the layout of the release before it. The checks of a release run

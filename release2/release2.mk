@@ -1,0 +1,94 @@
+# Release 2.0: the 1.4 function at 1474.56 MHz, a new implementation from RTL
+
+R2 = $(BUILD)/release2
+R2_SRC = $(R2)/src
+R2_PATCHES = $(sort $(wildcard release2/*.patch))
+R2_SYNTH = $(R2)/synth
+R2_RTL_LIST = $(R2_SRC)/rtl/files.f
+R2_DESIGN = $(R2)/design.json
+R2_CONFIG = signoff/dpd_adapt_1474.toml
+
+.PHONY: r2-sources r2-synth r2-synth-units r2-unit r2-bench r2-mutants
+
+# Patched copy of the sources
+# The copy starts from that of 1.4, so it is made again when the hash of that copy or a patch of 2.0 changes.
+$(R2)/sources.sha256: tools_force $(ECO4_DESIGN)
+	@mkdir -p $(@D)
+	@sha256sum $(R2_PATCHES) $(ECO4)/sources.sha256 release2/design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R2_DESIGN): $(R2)/sources.sha256
+	rm -rf $(R2_SRC)
+	mkdir -p $(R2_SRC)
+	cp -r $(ECO4_SRC)/. $(R2_SRC)/
+	for patch in $(R2_PATCHES); do \
+		echo "release2: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -s -d $(R2_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's|^rtl/|$(R2_SRC)/rtl/|' rtl/files.f > $(R2_RTL_LIST)
+	python3 release2/design.py $(ECO4_DESIGN) $(ECO4_SRC) $(R2_SRC) $@
+
+r2-sources: $(R2_DESIGN)
+
+# Synthesis of the 2.0 copy at 678.1 ps
+R2_SDC_FUNC = constraints/dpd_adapt_1474_func.sdc
+
+r2-synth: $(R2_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R2_SYNTH) RTL_LIST=$(R2_RTL_LIST) SDC_FUNC=$(R2_SDC_FUNC)
+
+r2-synth-units: $(R2_DESIGN)
+	$(MAKE) --no-print-directory synth_units SYNTH_DIR=$(R2_SYNTH) RTL_LIST=$(R2_RTL_LIST) SDC_FUNC=$(R2_SDC_FUNC)
+
+# Unit benches of the 2.0 copy
+r2-unit: $(R2_DESIGN)
+	$(MAKE) --no-print-directory unit RTL_LIST=$(R2_RTL_LIST) UNIT_BENCH_DIR=$(R2_SRC)/tb/unit UNIT_DIR=$(R2)/unit
+
+# Locked bench with the 1.1 and 1.4 bench patches, at 678.1 ps, and its coverage and mutants
+r2-bench: $(R2_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
+	signoff run $(R2_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(R2)/signoff_bench
+
+r2-mutants: $(R2_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
+	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(R2)/signoff_mutants
+
+# Layout of 2.0
+# The rules of 1.0 run again with 2.0's settings, constraints and netlist, in a work folder of their own.
+R2_FLOW_WORK = $(R2)/flow
+R2_RESULTS = $(R2_FLOW_WORK)/results/asap7/dpd_adapt/base
+R2_LAYOUT = FLOW_WORK=$(R2_FLOW_WORK) SYNTH_DIR=$(R2_SYNTH) RTL_LIST=$(R2_RTL_LIST) SDC_FUNC=$(R2_SDC_FUNC) \
+	FLOW_CONFIG=flow/dpd_adapt_1474/config.mk FLOW_CONFIG_FILES="flow/config.mk $(wildcard flow/dpd_adapt_1474/*)" \
+	FLOW_SDC=constraints/dpd_adapt_1474_flow.sdc CONFIG=$(R2_CONFIG)
+
+.PHONY: r2-place r2-placed-def r2-cts r2-route r2-check-floorplan r2-early r2-placed-equiv
+
+r2-place: r2-synth
+	$(MAKE) --no-print-directory place $(R2_LAYOUT)
+
+r2-placed-def: r2-synth
+	$(MAKE) --no-print-directory placed-def $(R2_LAYOUT)
+
+r2-cts: r2-synth
+	$(MAKE) --no-print-directory cts $(R2_LAYOUT)
+
+r2-route: r2-synth
+	$(MAKE) --no-print-directory route $(R2_LAYOUT)
+
+# Survey of the paths that fail at 678.1 ps
+# The routed 1.4 layout with its parasitics, and the synthesized netlist of 1.0 with ideal clocks and no wires,
+# each timed at SS against the 2.0 constraints. Each failing endpoint is sorted into its class.
+R2_SURVEY = $(R2)/survey
+R2_SURVEY_TIMER = . ./$(OWN_VARS) && SURVEY_SDC=$(R2_SDC_FUNC) $(PNR_EXE) -threads 4 -no_init -exit release2/survey.tcl
+
+.PHONY: r2-survey
+
+r2-survey: $(OWN_VARS)
+	@mkdir -p $(R2_SURVEY)
+	@test -s $(ECO4_RESULTS)/6_final.spef || { echo "survey: no routed 1.4 layout, make eco4-route first"; exit 1; }
+	@test -s $(SYNTH_DIR)/dpd_adapt.v || { echo "survey: no 1.0 netlist, make synth first"; exit 1; }
+	$(R2_SURVEY_TIMER) SURVEY_ODB=$(ECO4_RESULTS)/6_final.odb SURVEY_SPEF=$(ECO4_RESULTS)/6_final.spef \
+		SURVEY_OUT=$(R2_SURVEY)/routed_1_4.tsv > $(R2_SURVEY)/routed_1_4.log 2>&1 || { tail $(R2_SURVEY)/routed_1_4.log; exit 1; }
+	$(R2_SURVEY_TIMER) SURVEY_NETLIST=$(SYNTH_DIR)/dpd_adapt.v SURVEY_OUT=$(R2_SURVEY)/synth_1_0.tsv \
+		> $(R2_SURVEY)/synth_1_0.log 2>&1 || { tail $(R2_SURVEY)/synth_1_0.log; exit 1; }
+	@for run in routed_1_4 synth_1_0; do \
+		echo "survey: $$run"; grep -E "^worst slack|^tns" $(R2_SURVEY)/$$run.log; \
+		python3 release2/survey_classes.py $(R2_SURVEY)/$$run.tsv || exit 1; \
+	done
