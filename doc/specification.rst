@@ -9,7 +9,8 @@ magnitude, and a short linear memory filter. The engine also carries the four ch
 actuator partitions to the DAC interface through exactly two register stages.
 
 The block is hardened flat on ASAP7 at 1228.8 MHz with seven SRAM macros. Ports and registers are given in the
-interface description, which this page does not repeat.
+interface description, which this page does not repeat. Release 2.0 is the same block at 1474.56 MHz (see
+`Release 2.0`_).
 
 Operation
 ---------
@@ -587,3 +588,110 @@ strap crosses an M7 pin, with the chip's straps 21.6 um apart along each pin, VD
 edge and VSS's at 16.2 um. On the narrower core the logic draws the same power from a smaller area, and the drop
 at SS came to 0.29% on VDD and 0.33% on VSS (run ``signoff_outline_53``), against 0.33% on the 1.3:1 core. That
 is a third of the block's 1% share, so the straps and the feed pitch of the earlier grid were kept.
+
+Release 2.0
+-----------
+
+Release 2.0 is a speed grade of release 1.4. It has the function of 1.4 and behaves exactly as 1.4 at every port
+in every cycle, with ``core_clk`` at 1474.56 MHz and ``axi_clk`` at 737.28 MHz. The register map, the responses
+and every cycle count are those of 1.4, so firmware sees no change but time. ``TABLE_DONE`` of an automatic pass is
+still set exactly 2,065 cycles after ``CAPTURE_DONE``, and the limit of 6,400 cycles for an iteration stands. The
+workload's iteration of 6,206 cycles (see `Pipelines and iteration time`_) takes 4.21 us at 2.0 against 5.05 us
+at 1.4.
+
+Release 2.0 is a new layout from the RTL, not an ECO of 1.4. Its ports, pin edges and pin order are those of 1.0,
+and its outline is sized at 53% starting utilization from its own netlist. Its sign-off configuration is
+``dpd_adapt_1474``.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.4
+     - Release 2.0
+     - Uncertainty (setup, hold)
+   * - ``core_clk``
+     - 813.8 ps (1228.8 MHz, 30.72 MHz x 40)
+     - 678.1 ps (1474.56 MHz, 30.72 MHz x 48)
+     - 24 ps, 8 ps
+   * - ``axi_clk``
+     - 1627.6 ps (614.4 MHz)
+     - 1356.2 ps (737.28 MHz)
+     - 49 ps, 8 ps
+
+The periods are rounded down to 0.1 ps from 678.17 and 1356.34 ps, so the constraints are slightly tighter than
+the clocks. The uncertainties are those of the requirements and do not scale with the clock. ``axi_clk`` is
+``core_clk`` divided by two outside the block, synchronous, with every rising edge on a rising edge of
+``core_clk``, and paths between the two clocks get 20 ps more uncertainty for the skew between the clock pins, as
+in 1.0. A path from ``core_clk`` to ``axi_clk`` therefore has 678.1 ps for setup.
+
+The shift mode is that of 1.0, with both clocks at 100 MHz and budgets of 2 ns at the ports.
+
+Every bench run of 2.0 clocks ``core_clk`` at 678.1 ps through the bench's period argument
+(``+period_ns=0.6781``), and ``axi_clk`` rises with every second rising edge of ``core_clk``. The workload run that
+gives the activity for power is one of these runs.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay in picoseconds, because the delays of the neighbouring blocks do not scale with this
+block's clock. Each of these paths ends or starts at a register beside the pins, and that register's path inside
+the block keeps what the period leaves after the setup uncertainty and the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget at the pins
+     - Left inside the block, 1.4
+     - Left inside the block, 2.0
+   * - ``tx_in_*``
+     - ``core_clk``
+     - 366 ps in
+     - 423.8 ps
+     - 288.1 ps
+   * - ``tx_out_*``
+     - ``core_clk``
+     - 407 ps out
+     - 382.8 ps
+     - 247.1 ps
+   * - ``obs_*``
+     - ``core_clk``
+     - 326 ps in
+     - 463.8 ps
+     - 328.1 ps
+   * - ``s_axi_*`` inputs and outputs, ``irq``
+     - ``axi_clk``
+     - 895 ps in and out
+     - 683.6 ps
+     - 412.2 ps
+
+The sample bus output is the tightest, with 247.1 ps from the clock of its register to the pin. The scan ports do
+not shift in ``func`` but keep a budget there, so that their paths stay timed. It is about half a ``core_clk``
+period, 400 ps in 1.0 to 1.4 and 340 ps in 2.0.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The pipelines behind each reset are those of 1.4, so the minimum lengths of the table in `Resets`_ stay the same
+in cycles and become shorter in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release 1.4
+     - Release 2.0
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - 6.51 ns
+     - 5.42 ns
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - 6.51 ns
+     - 5.42 ns
