@@ -6,7 +6,8 @@ from it alone. Numeric formats and the passes themselves are in the specificatio
 
 The page describes release 1.4. Releases 1.1 to 1.3 have the same ports and behaviour, except that bit 2 of
 ``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by
-itself. Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register.
+itself. Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Release 2.0 is release 1.4 at
+faster clocks (see `Release 2.0`_).
 
 Ports
 -----
@@ -345,3 +346,41 @@ bit. A capture that started with ``AUTO_TABLE`` at 1 still starts its table pass
 The AXI slave accepts its first transfer no earlier than the cycle in which both resets have ended inside the
 block. ``awready``, ``wready`` and ``arready`` stay low until then, so a request that is presented in the first
 cycle after a reset ends waits, and is then answered as above.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 1474.56 MHz (678.1 ps) and ``axi_clk`` at 737.28 MHz (1356.2 ps), still
+``core_clk`` divided by two with every rising edge on a rising edge of ``core_clk``. Its ports, register map,
+responses and resets, and its behaviour at every port in every cycle, are those of release 1.4. Everything on this
+page that is counted in cycles holds for 2.0 unchanged, and only the time changes. For example ``TABLE_DONE`` of
+an automatic pass is set exactly 2,065 cycles after ``CAPTURE_DONE``, which is 1.40 us at 2.0 against 1.68 us at
+1.4.
+
+The port budgets are those of 1.4 in picoseconds. They count from the mean clock arrival at the block's registers,
+and every minimum is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget at the pins
+   * - ``tx_in_*``
+     - ``core_clk``
+     - arrives at most 366 ps after the clock
+   * - ``tx_out_*``
+     - ``core_clk``
+     - leaves at least 407 ps before the next clock
+   * - ``obs_*``
+     - ``core_clk``
+     - arrives at most 326 ps after the clock
+   * - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - arrive at most 895 ps after the clock
+   * - ``s_axi_*`` outputs, ``irq``
+     - ``axi_clk``
+     - leave at least 895 ps before the next clock
+
+Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles (5.42 ns at 2.0) and ``axi_rst_n`` low for at least 4
+``axi_clk`` cycles (5.42 ns), with both clocks running.
