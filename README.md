@@ -74,14 +74,17 @@ is an estimate.
 
 ## What is closed and what is open
 
-The sign-off command passes on the routed layouts of all four releases, and so do the project's own checks but
-two. On each, the scan shift simulation of the routed netlist passes on all 16 chains, the four-state check
-passes on the RTL, the synthesized netlist and the routed netlist (`runs/xcheck_routed.rst`), and the routed
+The sign-off command passes on the routed layouts of all five releases, 1.0 to 1.4, and so do the project's own
+checks but two. On each, the scan shift simulation of the routed netlist passes on all 16 chains, the four-state
+check passes on the RTL, the synthesized netlist and the routed netlist (`runs/xcheck_routed.rst`), and the routed
 netlist is proved equal to its RTL. Each ECO starts only from a rebuilt layout that equals the committed digest of
-the release before it. The hand-off views of every release are written by `make handoff` and read back, and the
-abstracts of 1.1, 1.2 and 1.3 equal that of 1.0 (`doc/handoff.rst`). Release 1.2 meets both power goals, 22.95 mW
-against 23.40 mW and 1.47 mW of clock power against 1.80 mW, and release 1.3 holds them at 23.00 and 1.47 mW
-with its spares, whose map is in `doc/spare_map.rst`.
+the release before it. The rebuilt 1.4 is also compared with the committed digest of the released 1.4 layout
+(`eco/eco4/release_1_4.digest`, `make eco4-release-compare`), which `make signoff` runs before the 1.4 checks, and
+the comparison was seen to fail on a copy with one component moved (`make eco4-release-compare-bad-input`). The
+hand-off views of every release are written by `make handoff` and read back, and the abstracts of 1.1 to 1.4 equal
+that of 1.0 (`doc/handoff.rst`, `runs/release_1_4.rst`). Release 1.2 meets both power goals, 22.95 mW against
+23.40 mW and 1.47 mW of clock power against 1.80 mW. Release 1.3 holds them at 23.00 and 1.47 mW with its spares,
+whose map is in `doc/spare_map.rst`, and release 1.4 at 23.01 and 1.47 mW.
 
 Open, and listed in `signoff/pending`:
 
