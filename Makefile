@@ -77,8 +77,10 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW_RESULTS)/3_place.odb
 		|| { tail -20 $(FLOW_WORK)/netlist.log; exit 1; }
 
 # Equivalence of the placed netlist with the RTL
+PLACED_EQUIV_DIR ?= $(BUILD)/equiv_placed
+
 placed-equiv: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/equiv_placed EQUIV_HINTS=
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PLACED_EQUIV_DIR) EQUIV_HINTS=
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED_DEF)
@@ -100,8 +102,10 @@ routed-image: $(ROUTED_GDS)
 	python3 scripts/shrink_png.py $(FLOW_WORK)/routed.png doc/images/routed.png 2
 
 # Constraints and taps of the placed design, in every mode and corner
+EARLY_OUT ?= $(BUILD)/signoff_early
+
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(EARLY_OUT)
 
 # Clock tree, routing and finishing
 # Each stage keeps its database and is done again when the content of its own inputs
@@ -293,7 +297,7 @@ run_part = $(MAKE) --no-print-directory $(1) SIGNOFF_RUN_JOBS=$(SIGNOFF_PARALLEL
 	|| { echo "$(firstword $(1))" >> $(SIGNOFF_STATUS)/failed; echo "signoff: $(firstword $(1)) failed"; }
 
 .PHONY: signoff-releases release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 \
-	release-checks-1.4 handoff
+	release-checks-1.4 release-checks-2.0 handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -301,9 +305,10 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-releases || echo "signoff-releases" >> $(SIGNOFF_STATUS)/failed
 	@if [ -s $(SIGNOFF_STATUS)/failed ]; then \
 		echo "signoff: failed parts:"; sort -u $(SIGNOFF_STATUS)/failed; exit 1; fi
-	@echo "signoff: every part of the five releases passed"
+	@echo "signoff: every part of the six releases passed"
 
-signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 release-checks-1.4
+signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 release-checks-1.4 \
+	release-checks-2.0
 
 release-checks-1.0: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(call run_part,signoff-run)
@@ -353,7 +358,8 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO4_GDS)
 
 
 # Everything that CI runs
-check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants eco4-unit eco4-mutants
+check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants eco4-unit eco4-mutants \
+	r2-mutants r2-placed-checks
 
 clean:
 	rm -rf $(BUILD)/*

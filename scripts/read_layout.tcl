@@ -89,8 +89,13 @@ proc read_timing { corner def_file spef_file allow_estimate work_dir } {
   puts "parasitics: $source"
 
   # Read the constraints on the built tree
+  # A release with clocks of its own names its functional constraints in FUNC_SDC.
   set ::clock_tree_built 1
-  read_sdc [file join $project_dir constraints dpd_adapt_func.sdc]
+  if { [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" } {
+    read_sdc [file join $project_dir $::env(FUNC_SDC)]
+  } else {
+    read_sdc [file join $project_dir constraints dpd_adapt_func.sdc]
+  }
   set_propagated_clock [all_clocks]
 
   # Update the timing before any pin is asked for its arrival

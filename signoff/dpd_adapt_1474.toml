@@ -1,4 +1,4 @@
-include = ["signoff/dpd_adapt_1474.limits.toml"]
+include = ["signoff/dpd_adapt_1474.limits.toml", "signoff/power_sources_1474.toml"]
 name = "dpd_adapt_1474"
 design = "build/release2/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
@@ -88,13 +88,19 @@ stages = 2
 reason = "The reset paths are the same in shift, because the synchronizers are left out of the scan chains."
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.6781"
 
 # Unread write data
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "No register holds write data bits 15 to 12 or 31 to 28. Taps and gains are 12-bit fields at 11:0 and 27:16, the other registers use bits 25:0 at most, and the interface description says that bits a register does not name ignore writes."
+
+# Feed points of the supplies
+# They follow from the grid, so the committed file must equal the one written from the routed layout.
+[[rebuilt]]
+committed = "signoff/power_sources_1474.toml"
+built = "build/release2/power_sources.toml"
 
 # Power at 1474.56 MHz
 # At 1228.8 MHz the logic took 8.90 mW in 1.1, before the recovery of 1.2, and the memories take 15.04 mW by the

@@ -37,7 +37,8 @@ CLOCK_CORNERS ?= FF SS
 EXTRA_OWN_LOGS ?=
 OWN_LOGS = $(EXTRA_OWN_LOGS) $(addprefix $(OWN_CHECKS)/,slvt_share.log aspect.log utilization.log bin_loop.log \
 	$(foreach corner,$(CLOCK_CORNERS),clock_lead_$(corner).log))
-OWN_ENV = . ./$(OWN_VARS) && export DEF_FILE=$(OWN_DEF) WORK_DIR=$(OWN_CHECKS)
+OWN_FUNC_SDC ?= constraints/dpd_adapt_func.sdc
+OWN_ENV = . ./$(OWN_VARS) && export DEF_FILE=$(OWN_DEF) WORK_DIR=$(OWN_CHECKS) FUNC_SDC=$(OWN_FUNC_SDC)
 OPENROAD = openroad -threads $(OWN_THREADS) -no_init -exit
 SHOW_VERDICT = grep -E '^(FIGURE |PASS |FAIL |fail: |parasitics: |Error)'
 

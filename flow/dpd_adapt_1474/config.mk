@@ -11,8 +11,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/dpd_adapt_1474_func.sdc
 export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/dpd_adapt_1474_flow.sdc
 
 # Spares
-# Clusters as in 1.3, placed after the placement repair and before the clock tree.
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/dpd_adapt_1474/place_finish.tcl
+# Clusters as in 1.3, placed once the placement regions are dropped, before the clock tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/dpd_adapt_1474/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/dpd_adapt_1474/cts_finish.tcl
 export SPARE_CLUSTER_ROWS = 8
 export SPARE_PITCH = 24

@@ -1,5 +1,8 @@
 # Spare cell clusters
 
+# Share these with the procs below, since the flow sources a hook inside a proc
+global dbu segments room
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,6 +142,28 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Measure how far each cluster ended from its place
+set worst_offset 0
+set index 0
+foreach place $places {
+  set prefix [format spare_c%02d_ $index]
+  incr index
+  set xs {}
+  set ys {}
+  foreach inst $spares {
+    if { [string match ${prefix}* [$inst getName]] && ![string match *_tie_* [$inst getName]] } {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set centre_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set centre_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  set offset [expr { abs($centre_x - [lindex $place 0]) + abs($centre_y - [lindex $place 1]) }]
+  set worst_offset [expr { max($worst_offset, $offset) }]
+}
+puts [format "spares: cluster centres at most %.2f um from their places" [um $worst_offset]]
 
 # Tie every spare input low
 # The flip-flop's data, scan input, scan enable and clock go to a tie of their own, so that a later change can
