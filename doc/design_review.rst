@@ -10,7 +10,8 @@ error report made as a functional ECO, whose reader had the requirements, the pl
 specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead of release 1.2, and P4 to P8 from a reading of
 release 1.2 as it landed, ahead of release 1.3. A1 to A4 come from a review of release 1.4, the automatic table
 pass as a metal-only change, whose reader had the requirements, the plan, the released interface description, the
-spare map and the RTL of the sequencer, register file and capture unit.
+spare map and the RTL of the sequencer, register file and capture unit. G1 to G5 come from a review of release
+2.0, the speed grade at 1474.56 MHz, whose reader had the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +317,44 @@ spare map and the RTL of the sequencer, register file and capture unit.
        free (``spare_c42_buf``)
      - hold at FF in ``signoff_eco4`` (worst +5.7 ps with the 28 ps in the constraints), the ECO's +27.4 ps slack on
        that path
+   * - G1
+     - The die of 1.0 holds about 4,480 um² of standard cells at 53%, so a netlist that grows for speed would start
+       above 53% in 1.0's outline, or the 53% target would be set quietly to 2.0's own figure
+     - high
+     - 2.0's outline is sized from its own synthesized netlist at 53%, at the least height that the memories
+       allow, with 1.0's ports, pin edges and pin order (``[frozen]`` keeps ``ports`` and ``pin_order``). The die
+       area joins the locked limits of 2.0 at its RTL freeze
+     - CI's floorplan check of the placed 2.0 (``make r2-placed-checks``, 53.1%), and the frozen check of
+       ``signoff_1474`` (ports and pin order against the routed 1.0)
+   * - G2
+     - The locked bench clocks ``core_clk`` at 813.8 ps unless told otherwise, so a workload run at that period
+       gives 1.0's toggle rates and reads about 0.7 mW low at 1474.56 MHz, and the first power goal of 27.0 mW lay
+       below the plan's own estimate
+     - medium
+     - Every bench run of 2.0 has ``+period_ns=0.6781``, its design description states 678.1 and 1356.2 ps, and
+       the goal is 27.5 mW with its derivation in the configuration
+     - power and IR drop of ``signoff_1474``, on the workload run at 678.1 ps
+   * - G3
+     - A retimed bin-loop select that takes its valid bit from the wrong stage differs only when the first bin of
+       a pass equals a late bin of the pass before, and no port shows it until that bin is read, so a lockstep
+       bench of random traffic would miss it
+     - medium
+     - Directed lockstep cases at the pass boundaries, each followed by reads of every bin, and the bench seen to
+       fail on three faulty copies, one of them with a valid qualifier from the wrong stage
+     - the lockstep bench of 2.0 against 1.4 and its faulty copies (``make r2-lockstep``, ``make
+       r2-lockstep-faults``)
+   * - G4
+     - After three failed attempts at the period, the ordinary run of 2.0 gives SIGNOFF OPEN, but its release
+       bars allow nothing open and fail, so every later ``make signoff`` fails although 1.0 to 1.4 are unchanged
+     - medium
+     - ``make signoff`` leaves the release bars of 2.0 out while ``signoff/pending`` holds a row of
+       ``dpd_adapt_1474``, and prints that it did
+     - the release run of 2.0 (not run yet)
+   * - G5
+     - Digests of 1.0 to 1.3 are compared only when the next ECO starts, so a change for 2.0 to a script that only
+       the 1.4 ECO uses could change 1.4 while 1.4's own frozen check, against 1.3, still passes
+     - low
+     - A digest of the released 1.4 layout is committed, and ``make signoff`` compares the rebuilt 1.4 with it
+       and stops on a mismatch
+     - ``make eco4-release-compare`` on a full rebuild (matched), and ``make eco4-release-compare-bad-input``
+       (fails on a copy with one component moved)

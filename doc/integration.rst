@@ -194,3 +194,25 @@ The memory macros are the kit's abstracts. Their timing is typical only and carr
 so every figure that depends on it is an estimate: the paths into and out of the memories, the bin loop's slack
 and the memories' clock lead. The GDS holds the memories as the kit's abstracts, and the real memories' layout
 must be merged into it before tape-out.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``core_clk`` at 678.1 ps and ``axi_clk`` at 1356.2 ps, with the function, ports and cycle
+behaviour of 1.4. You connect it as you connect 1.0: every port stays on its edge and in its order, with the same
+layers and pitch, and the west edge is unchanged. The die is 182.736 x 172.260 um (31,478 um²), 0.864 um wider
+than 1.0's, so the east edge lies 0.864 um further east and the north pins spread over the wider edge. Release 2.0
+is not signed off yet, and its hand-off views are not written yet. The figures below come from its first routed
+layout (sign-off run ``signoff_1474``) and will be given again with its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - mean clock insertion at SS, ``core_clk`` and ``axi_clk``
+     - 187.8 and 187.6 ps
+   * - mean clock insertion at FF, ``core_clk`` and ``axi_clk``
+     - 119.4 and 118.9 ps
+   * - spare clusters
+     - 52, placed by the rules of 1.3 before the clock tree

@@ -695,3 +695,30 @@ in cycles and become shorter in time.
      - 4 ``axi_clk`` cycles
      - 6.51 ns
      - 5.42 ns
+
+Outline and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of 2.0 is that of 1.4, synthesized for 678.1 ps, so its netlist is larger than 1.0's. The floorplan
+script of 1.0 sizes the core from it at 53% with the least height that the upright memories allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 to 1.4
+     - Release 2.0
+   * - standard cells at the floorplan
+     - 4,441 um²
+     - 4,553 um²
+   * - core
+     - 177.552 x 167.940 um
+     - 178.416 x 167.940 um
+   * - die
+     - 181.872 x 172.260 um (31,329 um²)
+     - 182.736 x 172.260 um (31,478 um²)
+
+The chains are stitched by location as in 1.0, after the first global placement of 2.0. Chain 0 holds the 87
+``axi_clk`` flip-flops, chain 1 holds 352 ``core_clk`` flip-flops and chains 2 to 15 hold 353 each, 5,381 in all.
+A shift through a ``core_clk`` chain of 2.0 therefore takes 353 cycles. The 52 spare flip-flops of 2.0 are on no
+chain, as in 1.3.
