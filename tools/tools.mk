@@ -121,4 +121,10 @@ ECO_ROUTE_HOOKS = $(CURDIR)/tools/eco_route.tcl
 # $(call unit_sim,TOP,FILES,LOG,SECONDS) ends with status 0 only if the run raised no error and ended in time.
 unit_sim = timeout $(4) $(call four_state_sim,$(1),$(2),$(3))
 
+# Lockstep bench run with its plusargs, on one simulation thread and one build thread, stopped after a wall time
+# $(call lockstep_sim,TOP,FILES,PLUSARGS,LOG,SECONDS) ends with status 0 only if the run raised no error and ended in
+# time.
+lockstep_sim = timeout $(5) $(SIM_EXE) sim --top $(1) --timescale 1ns/1ps --threads 1 --build-threads 1 $(2) $(3) \
+	> $(4) 2>&1
+
 .DEFAULT_GOAL := $(tools_previous_goal)
