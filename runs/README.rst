@@ -241,5 +241,47 @@ reports, macros included.
      - 0
      - 16,834, 56.5%
 
+   * - ``r2_survey`` (release 2.0, routed 1.4 and synthesized 1.0 timed at 678.1 ps, ``runs/release2_survey.rst``)
+     - timed only
+     - -130.2 (routed 1.4), -73.1 (1.0 netlist, ideal clocks)
+     - -171,804 and -17,614
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - ``r2_place_first`` (release 2.0, the 1.4 RTL synthesized at 678.1 ps, placed, ``runs/release2_first_pass.rst``)
+     - placed
+     - -25.1 (``bin_loop`` +25.3)
+     - -46.4
+     - not judged (ideal clocks)
+     - not judged
+     - not run
+     - 16,727, 56%
+   * - ``r2_route_nospares`` (release 2.0, routed trial without spares, the flow's extraction)
+     - routed, GDS
+     - +8.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 16,727 placed
+   * - ``signoff_1474_first`` (release 2.0, whole sign-off on the layout whose west spare cluster was misplaced)
+     - power and IR stopped on the workload run's name, no record row, spare coverage 74.39 um
+     - +17.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 57.1%
+   * - ``signoff_1474`` (release 2.0, whole sign-off of ``dpd_adapt_1474`` in the work tree after commit 47c32a5,
+       recorded)
+     - SIGNOFF FAIL on the clock power goal alone (2.556 mW against 2.2 mW), 29 checks passed
+     - +17.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 17,104, 57.1%
+
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

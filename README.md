@@ -16,6 +16,36 @@ at the east edge beside stage 2 of the sample bus.
 167.940 um and a die of 181.872 x 172.260 um (31,329 um², within the specification's 31,400 um²). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
+## Release 2.0, in progress
+
+Release 2.0 is the same block at 1474.56 MHz: `core_clk` at 678.1 ps and `axi_clk` at 1356.2 ps, with the
+function of 1.4 and its behaviour at every port in every cycle. It is a new layout from RTL, level
+`dpd_adapt_1474` (`release2/`, `flow/dpd_adapt_1474/`, `constraints/dpd_adapt_1474_*.sdc`), and it is not signed
+off yet. Releases 1.0 to 1.4 build as before.
+
+**RTL freeze of 2.0.** The survey at 678.1 ps (`runs/release2_survey.rst`) and the first full pass
+(`runs/release2_first_pass.rst`) called for no RTL change, so the RTL of 2.0 is that of 1.4 and is frozen at commit
+5717271. Its outline, sized at 53% from its netlist, is a core of 178.416 x 167.940 um and a die of 182.736 x
+172.260 um (31,478 um², `runs/release2_floorplan.rst`). A later 2.0 RTL change needs a reason from a report, a
+review or a failing test.
+
+| Figure | Target | 2.0, first full pass | Run |
+|---|---|---|---|
+| Placed setup slack at SS | at least -34 ps, `bin_loop` at least -4 ps | -25.1 ps, `bin_loop` +25.3 ps | `r2_place_first` |
+| Setup slack at SS, routed | at least 0 | +17.5 ps | `signoff_1474` |
+| `bin_loop` setup slack at SS | at least 30 ps | +47.6 ps | `signoff_1474`, own check |
+| Hold slack at FF | at least 0 | +11.5 ps | `signoff_1474` |
+| Power at SS, workload at 678.1 ps | at most 27.5 mW | 26.77 mW | `signoff_1474` |
+| Clock network power | at most 2.2 mW | 2.556 mW (listed miss) | `signoff_1474` |
+| Static IR drop | 3% per rail | 0.49% (3.1 mV) | `signoff_1474` |
+| SLVT share | at most 32% | 15.8% | `signoff_1474`, own check |
+| Size | compared with 1.4's 31,572 logic cells | 32,021 logic cells, 52 spare clusters | `signoff_1474` |
+| Bench at 678.1 ps | locked bench with the 1.1 and 1.4 patches | 15 of 15 runs, 6,206 cycles an iteration | `signoff_1474` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, the clock power goal failed | `signoff_1474` |
+
+Pictures of the routed 2.0 are in `doc/images/routed_2_0.png` and, as a close view of a bin register file's pins
+and stage 2 of the sample bus, in `doc/images/routed_2_0_close.png` (`make r2-image`).
+
 ## Targets and results
 
 Release 1.1 adds the register `CAPTURE_ERROR_INFO` at 0x0014 as a functional ECO on the routed layout of release
