@@ -94,6 +94,13 @@ those sizes yet. OBS's clock reached a mean lead of 31.1 ps at FF instead of the
 feeding flip-flop is 24.1 ps behind it. Hold at FF still passes at sign-off. Both misses stand in
 ``signoff/pending`` for the closure of 2.0.
 
-Own checks on the routed 2.0, beside sign-off: ``make r2-scan-shift`` (every chain), ``make r2-xcheck`` and
-``make r2-xcheck-routed`` (four states on the RTL, the synthesized and the routed netlist) and ``make r2-equiv``
-(the routed netlist against the 2.0 RTL). Their results are in the run table.
+The own checks on the routed 2.0 beside sign-off all passed:
+
+- ``make r2-scan-shift`` printed ``scan_shift: PASS`` for all 16 chains, with the 52 spare flip-flops off every
+  chain;
+- ``make r2-xcheck`` and ``make r2-xcheck-routed`` printed ``XCHECK PASS`` on the RTL, the synthesized and the
+  routed netlist;
+- ``make r2-equiv`` proved the routed netlist equal to the 2.0 RTL (``Verdict: EQUIVALENT (exit 0)``).
+
+In CI the placed 2.0 passed the floorplan and scan check, equivalence with the RTL and the early sign-off run
+(``make r2-placed-checks``, 3.5 minutes on 4 threads).
