@@ -191,3 +191,4 @@ r2-image: $(OWN_VARS)
 	. ./$(OWN_VARS) && DEF_FILE=$(R2_ROUTED_DEF) IMAGE_FILE=$(R2)/routed_close.png IMAGE_WIDTH=1600 \
 		IMAGE_AREA="150 60 183 110" QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/save_image_area.tcl
 	python3 scripts/shrink_png.py $(R2)/routed_close.png doc/images/routed_2_0_close.png 2
+include release2/lockstep.mk
