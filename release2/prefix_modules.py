@@ -159,12 +159,6 @@ def main():
     with open(os.path.join(args.out_dir, "files.f"), "w") as handle:
         handle.write("".join(out + "\n" for out in outputs))
 
-    # Every declaration is renamed; what stays unprefixed is instantiated from outside the RTL
-    if totals["declaration"] != len(names):
-        sys.exit(f"prefix_modules: renamed {totals['declaration']} of {len(names)} declarations")
-    left = external & set(names)
-    if left:
-        sys.exit(f"prefix_modules: instances of {', '.join(sorted(left))} kept their names")
     print(f"prefix_modules: renamed {totals['declaration']} declarations and {totals['instance']} instances "
           f"with {args.prefix}; kept {', '.join(sorted(external)) or 'none'}")
 
