@@ -283,5 +283,15 @@ reports, macros included.
      - 0
      - 17,104, 57.1%
 
+   * - ``lockstep_bench`` (release 2.0 against 1.4, every output port in every cycle, ``runs/lockstep_bench.rst``, at
+       commit 47c8cc9)
+     - 27 of 27 runs passed in 29.5 s; each of the three faulty copies failed it (49.6 s)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

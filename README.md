@@ -42,6 +42,7 @@ review or a failing test.
 | Size | compared with 1.4's 31,572 logic cells | 32,021 logic cells, 52 spare clusters | `signoff_1474` |
 | Bench at 678.1 ps | locked bench with the 1.1 and 1.4 patches | 15 of 15 runs, 6,206 cycles an iteration | `signoff_1474` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, the clock power goal failed | `signoff_1474` |
+| Cycle behaviour | equal to 1.4's at every output port in every cycle | 27 lockstep runs equal; each of three faulty copies caught | `lockstep_bench` |
 
 Pictures of the routed 2.0 are in `doc/images/routed_2_0.png` and, as a close view of a bin register file's pins
 and stage 2 of the sample bus, in `doc/images/routed_2_0_close.png` (`make r2-image`).
