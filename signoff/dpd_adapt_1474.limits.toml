@@ -65,3 +65,7 @@ output_ns = [0.0, 0.895]
 [[goal]]
 figure = "bench_max_iteration_cycles"
 max = 6400
+
+[[goal]]
+figure = "die_area_um2"
+max = 31550
