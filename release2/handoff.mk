@@ -1,0 +1,1 @@
+# Hand-off views of release 2.0
