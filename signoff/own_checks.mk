@@ -86,13 +86,16 @@ VIEW_ENV = . ./$(OWN_VARS) && export
 PNR_RUN = $(PNR_EXE) -threads $(OWN_THREADS) -no_init -exit
 
 # Write the views of stage $(1) into build/views/$(1)/
+# The source constraints are those of OWN_FUNC_SDC and the shift file beside it, so that a release with clocks of
+# its own writes its views from its own files.
 VIEWS_ROOT ?= $(BUILD)/views
+VIEWS_SDC_STEM ?= $(patsubst %_func.sdc,%,$(OWN_FUNC_SDC))
 
 define write_views
 	test -s $(RELEASE_RESULTS)/$(1).odb || { echo "views: no $(RELEASE_RESULTS)/$(1).odb"; exit 1; }
 	rm -rf $(VIEWS_ROOT)/$(1)
 	mkdir -p $(VIEWS_ROOT)/$(1)
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/dpd_adapt_func.sdc > $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_SDC_STEM)_func.sdc > $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
 	! grep -q set_driving_cell $(VIEWS_ROOT)/$(1)/dpd_adapt_func_views.sdc
 	if [ -s $(RELEASE_RESULTS)/$(1).def ]; then \
 		echo "views: extraction of $(1).def"; \
@@ -110,7 +113,7 @@ define write_views
 	done; \
 	for mode in func shift; do \
 		echo "views: $(1) constraints of $$mode"; \
-		( $(VIEW_ENV) MODE_SDC=constraints/dpd_adapt_$$mode.sdc SDC_OUT=$(VIEWS_ROOT)/$(1)/dpd_adapt_$$mode.sdc \
+		( $(VIEW_ENV) MODE_SDC=$(VIEWS_SDC_STEM)_$$mode.sdc SDC_OUT=$(VIEWS_ROOT)/$(1)/dpd_adapt_$$mode.sdc \
 		  SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_mode_sdc.tcl ) > $(VIEWS_ROOT)/$(1)/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(VIEWS_ROOT)/$(1)/sdc_$$mode.log; exit 1; }; \
 	done
