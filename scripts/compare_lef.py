@@ -269,7 +269,132 @@ def report(item, failures, passed_text, failed_text):
     return not failures
 
 
-def compare(old, new):
+def signed(value):
+    return ("+" if value > 0 else "") + text(value)
+
+
+def allowed(item, line):
+    print(f"allowed: {item}: {line}")
+
+
+def outline_shape(shape, macro):
+    """An obstruction that covers the outline exactly, named as such"""
+    layer, kind, values = shape
+    if kind == "RECT" and values == macro["box"]:
+        return (layer, "whole outline", ())
+    return shape
+
+
+def shape_edges(bounds_of_shape, box):
+    x1, y1, x2, y2 = bounds_of_shape
+    left, bottom, right, top = box
+    return tuple(edge for edge, touches in (("north", y2 == top), ("south", y1 == bottom), ("east", x2 == right),
+                                            ("west", x1 == left)) if touches)
+
+
+def placed_shape(shape, macro):
+    """A shape as its outline's edges see it
+
+    On each axis the shape is placed by its distance from the side that it touches, the west or south one where
+    it touches both. The key leaves out its offset along an axis on which it touches neither side, and that
+    offset is returned apart. A shape that spans the outline keeps its length in the key, so it fails where the
+    outline's length on that axis changed.
+    """
+    layer, kind, values = shape
+    box = macro["box"]
+    x1, y1, x2, y2 = bounds(shape)
+    edges = shape_edges((x1, y1, x2, y2), box)
+    relative = tuple(value - (x1 if index % 2 == 0 else y1) for index, value in enumerate(values))
+    key = [layer, kind, relative, edges]
+    offsets = {}
+    for axis, low, high, start, end in (("x", x1, x2, box[0], box[2]), ("y", y1, y2, box[1], box[3])):
+        if low == start:
+            key.append((axis, "from start", low - start))
+        elif high == end:
+            key.append((axis, "from end", end - high))
+        else:
+            key.append((axis, "free"))
+            offsets[axis] = low - start
+    return tuple(key), offsets
+
+
+def shape_order(placed):
+    key, offsets = placed
+    return key, tuple(sorted(offsets.items()))
+
+
+def compare_moved_shapes(old, new, common):
+    """Pin shapes where the outline may differ
+
+    Every shape keeps its layer, its size, the sides that it touches and its distance from them. Only its offset
+    along an axis on which it touches neither side may move, and only where the outline's length on that axis
+    changed. The moves are listed by the edge that each pin lies on.
+    """
+    growth = {"x": new["size"][0] - old["size"][0], "y": new["size"][1] - old["size"][1]}
+    old_order, _ = edge_order(old)
+    edge_of = {}
+    for edge in EDGES:
+        for name in old_order[edge]:
+            edge_of.setdefault(name, edge)
+    results = []
+    failures = []
+    for name in common:
+        sides = [sorted({edge for shape in macro["pins"][name]["shapes"]
+                         for edge in shape_edges(bounds(shape), macro["box"])}) for macro in (old, new)]
+        if sides[0] != sides[1]:
+            failures.append(f"{name} on {' and '.join(sides[0]) or 'no edge'} in OLD, "
+                            f"{' and '.join(sides[1]) or 'no edge'} in NEW")
+    results.append(report("pin edges", failures, f"{len(common)} pins on the same edges",
+                          plural(len(failures), "pin") + " on other edges"))
+
+    failures = []
+    moves = {}
+    for name in common:
+        before = sorted((placed_shape(shape, old) for shape in old["pins"][name]["shapes"]), key=shape_order)
+        after = sorted((placed_shape(shape, new) for shape in new["pins"][name]["shapes"]), key=shape_order)
+        if [key for key, _ in before] != [key for key, _ in after]:
+            failures.append(f"{name} has {plural(len(before), 'shape')} in OLD and {len(after)} in NEW that differ in "
+                            f"layer, size, the sides they touch or their distance from those sides")
+            continue
+        for (key, old_offsets), (_, new_offsets) in zip(before, after):
+            for axis, offset in old_offsets.items():
+                move = new_offsets[axis] - offset
+                if move == 0:
+                    continue
+                if growth[axis] == 0:
+                    failures.append(f"{name} moved by {signed(move)} um along {axis}, on which the outline kept "
+                                    f"its length")
+                    continue
+                moves.setdefault((edge_of.get(name, "none"), axis), {}).setdefault(name, set()).add(move)
+    shapes = sum(len(new["pins"][name]["shapes"]) for name in common)
+    results.append(report("pin shapes", failures,
+                          f"{shapes} port shapes of {len(common)} pins agree in layer, size and distance from "
+                          f"the sides they touch", plural(len(failures), "pin") + " with changed port shapes"))
+
+    # List what moved with the outline
+    for edge, opposite, axis in (("east", "west", "x"), ("north", "south", "y")):
+        if growth[axis]:
+            pins = [name for name in common if all(
+                edge in edges and opposite not in edges
+                for edges in (placed_shape(shape, new)[0][3] for shape in new["pins"][name]["shapes"]))]
+            allowed(f"pin offsets {edge}", f"the {edge} edge moved by {signed(growth[axis])} um and "
+                    f"{plural(len(pins), 'pin')} with it, each at its distance from that edge")
+    for edge in EDGES:
+        axis = "x" if edge in ("north", "south") else "y"
+        if not growth[axis]:
+            continue
+        pins = moves.get((edge, axis), {})
+        values = [move for shifts in pins.values() for move in shifts]
+        on_edge = sum(1 for name in common if edge_of.get(name) == edge)
+        if values:
+            allowed(f"pin offsets {edge}", f"{len(pins)} of {plural(on_edge, 'pin')} moved along {axis}, by "
+                    f"{signed(min(values))} to {signed(max(values))} um")
+        else:
+            allowed(f"pin offsets {edge}", f"none of {plural(on_edge, 'pin')} moved along {axis}")
+    return results
+
+
+def compare(old, new, outline_may_differ=False):
     results = []
 
     # Header and outline
@@ -283,7 +408,13 @@ def compare(old, new):
     failures = []
     if old["name"] != new["name"]:
         failures.append(f"MACRO {old['name']} in OLD, {new['name']} in NEW")
+    if outline_may_differ and old["size"] != new["size"]:
+        growth = [after - before for before, after in zip(old["size"], new["size"])]
+        allowed("outline", f"SIZE {' BY '.join(map(text, old['size']))} in OLD, {' BY '.join(map(text, new['size']))} "
+                f"in NEW (width {signed(growth[0])} um, height {signed(growth[1])} um)")
     for label, key, joint in (("SIZE", "size", " BY "), ("ORIGIN", "origin", " ")):
+        if key == "size" and outline_may_differ:
+            continue
         if old[key] != new[key]:
             failures.append(f"{label} {joint.join(map(text, old[key]))} in OLD, "
                             f"{joint.join(map(text, new[key]))} in NEW")
@@ -326,8 +457,11 @@ def compare(old, new):
             added = "; ".join(describe_shape(shape) for shape in sorted(after - before)) or "nothing"
             failures.append(f"{name} has {gone} in OLD, {added} in NEW")
     shapes = sum(len(new_pins[name]["shapes"]) for name in common)
-    results.append(report("pin shapes", failures, f"{shapes} port shapes of {len(common)} pins agree",
-                          plural(len(failures), "pin") + " with changed port shapes"))
+    if outline_may_differ:
+        results += compare_moved_shapes(old, new, common)
+    else:
+        results.append(report("pin shapes", failures, f"{shapes} port shapes of {len(common)} pins agree",
+                              plural(len(failures), "pin") + " with changed port shapes"))
 
     # Pin order along each edge
     old_order, old_inside = edge_order(old)
@@ -361,10 +495,20 @@ def compare(old, new):
         results.append(report(item, failures, " ".join(sorted(new_layers)) or "none",
                               plural(len(failures), "layer") + " in one file only"))
 
+    # Obstructions over the whole outline follow its size where it may differ
     before, after = Counter(old["obstructions"]), Counter(new["obstructions"])
+    whole = 0
+    if outline_may_differ:
+        before = Counter(outline_shape(shape, old) for shape in old["obstructions"])
+        after = Counter(outline_shape(shape, new) for shape in new["obstructions"])
+        whole = sum(count for shape, count in after.items() if shape[1] == "whole outline")
+        if old["size"] != new["size"] and whole:
+            allowed("obstruction shapes", f"{whole} shapes cover the whole outline in each file, so they differ by the "
+                    f"size")
     failures = [f"{describe_shape(shape)} only in OLD" for shape in sorted(before - after)]
     failures += [f"{describe_shape(shape)} only in NEW" for shape in sorted(after - before)]
-    results.append(report("obstruction shapes", failures, f"{len(new['obstructions'])} shapes agree",
+    covering = f", {whole} of them over the whole outline" if outline_may_differ else ""
+    results.append(report("obstruction shapes", failures, f"{len(new['obstructions'])} shapes agree{covering}",
                           plural(len(failures), "shape") + " in one file only"))
     return results
 
@@ -373,6 +517,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("old", help="reference LEF")
     parser.add_argument("new", help="LEF to compare with it")
+    parser.add_argument("--outline-may-differ", action="store_true",
+                        help="allow another SIZE and pins moved along the edges whose length changed, and list them")
     args = parser.parse_args()
 
     try:
@@ -382,7 +528,7 @@ def main():
         print(f"FAIL compare_lef: {error}")
         return 2
 
-    results = compare(old, new)
+    results = compare(old, new, args.outline_may_differ)
     failed = results.count(False)
     if failed:
         print(f"FAIL compare_lef: {args.new} differs from {args.old} in {failed} of {len(results)} items")
