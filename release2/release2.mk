@@ -162,6 +162,37 @@ r2-equiv: r2-synth
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(R2_ROUTED_NETLIST) EQUIV_DIR=$(R2)/equiv_routed EQUIV_HINTS= \
 		RTL_LIST=$(R2_RTL_LIST)
 
+# Digest of the released 2.0 layout
+# The digest comes from the layout of the recorded sign-off run of 2.0. make signoff rebuilds 2.0 from a clean
+# checkout and stops if the rebuilt layout differs from it.
+R2_RELEASE_DIGEST = release2/release_2_0.digest
+
+.PHONY: r2-digest r2-release-compare r2-release-compare-bad-input
+
+r2-digest: $(R2_ROUTED_DEF)
+	python3 scripts/layout_digest.py write $(R2_ROUTED_DEF) $(R2_RESULTS)/6_final.gds $(R2_RELEASE_DIGEST)
+
+$(R2)/release.checked: $(R2_ROUTED_DEF) $(R2_RELEASE_DIGEST) scripts/layout_digest.py
+	rm -f $@
+	python3 scripts/layout_digest.py compare $(R2_RELEASE_DIGEST) $(R2_ROUTED_DEF) $(R2_RESULTS)/6_final.gds \
+		> $(R2)/release_digest.log 2>&1 \
+		|| { cat $(R2)/release_digest.log; echo "release2: the rebuilt 2.0 is not the released layout"; exit 1; }
+	tail -1 $(R2)/release_digest.log
+	touch $@
+
+r2-release-compare: $(R2)/release.checked
+
+# The comparison must fail on a copy of the rebuilt 2.0 with one component moved by one site
+r2-release-compare-bad-input: $(R2_ROUTED_DEF)
+	@mkdir -p $(R2)/release_digest_bad
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { \
+		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+		sub(/\( [0-9]+ /, "( " (x + 54) " "); moved = 1 } { print }' $(R2_ROUTED_DEF) > $(R2)/release_digest_bad/moved.def
+	@if python3 scripts/layout_digest.py compare $(R2_RELEASE_DIGEST) $(R2)/release_digest_bad/moved.def \
+		$(R2_RESULTS)/6_final.gds > $(R2)/release_digest_bad/compare.log 2>&1; then \
+		echo "bad input moved.def: the comparison passed"; exit 1; fi
+	@echo "bad input moved.def: $$(grep '^FAIL' $(R2)/release_digest_bad/compare.log)"
+
 # Checks of 2.0 in the release run
 # While signoff/pending holds a row of dpd_adapt_1474, 2.0 cannot pass the release bars, which allow nothing
 # open, so its run leaves them out and says so. The ordinary run still judges every check.
@@ -171,6 +202,7 @@ R2_RELEASE_FLAGS = $(if $(shell grep -s '^dpd_adapt_1474' signoff/pending),,--re
 
 release-checks-2.0: | release-checks-1.4
 	$(call run_part,r2-route)
+	$(call run_part,r2-release-compare)
 	$(call run_part,$(R2_POWER_SOURCES))
 	@if [ -z "$(R2_RELEASE_FLAGS)" ]; then \
 		echo "signoff: the release bars of 2.0 are left out, since signoff/pending holds rows of dpd_adapt_1474"; fi
