@@ -30,6 +30,11 @@ if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
+# Apply the router's settings for the views, where the release names them
+if { [info exists ::env(VIEWS_TIMING_HOOKS)] && $::env(VIEWS_TIMING_HOOKS) ne "" } {
+  source $::env(VIEWS_TIMING_HOOKS)
+}
+
 # Write the view
 set view [file join $views_dir dpd_adapt_$corner.lib]
 write_timing_model -library_name dpd_adapt_$corner -cell_name dpd_adapt $view

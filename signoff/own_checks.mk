@@ -90,6 +90,9 @@ PNR_RUN = $(PNR_EXE) -threads $(OWN_THREADS) -no_init -exit
 # its own writes its views from its own files.
 VIEWS_ROOT ?= $(BUILD)/views
 VIEWS_SDC_STEM ?= $(patsubst %_func.sdc,%,$(OWN_FUNC_SDC))
+# Router settings for the Liberty views, where a release needs them
+VIEWS_HOOKS ?=
+VIEWS_HOOKS_ENV = $(if $(VIEWS_HOOKS), VIEWS_TIMING_HOOKS=$(VIEWS_HOOKS))
 
 define write_views
 	test -s $(RELEASE_RESULTS)/$(1).odb || { echo "views: no $(RELEASE_RESULTS)/$(1).odb"; exit 1; }
@@ -106,7 +109,7 @@ define write_views
 	spef=; if [ -s $(VIEWS_ROOT)/$(1)/dpd_adapt.spef ]; then spef=$(VIEWS_ROOT)/$(1)/dpd_adapt.spef; fi; \
 	for corner in $(VIEW_CORNERS); do \
 		echo "views: $(1) at $$corner"; \
-		( $(VIEW_ENV) CORNER=$$corner SPEF_FILE=$$spef && $(PNR_RUN) scripts/write_timing_view.tcl ) \
+		( $(VIEW_ENV) CORNER=$$corner SPEF_FILE=$$spef$(VIEWS_HOOKS_ENV) && $(PNR_RUN) scripts/write_timing_view.tcl ) \
 			> $(VIEWS_ROOT)/$(1)/timing_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_ROOT)/$(1)/timing_$$corner.log; exit 1; }; \
 		if [ -n "$$spef" ]; then cp $$spef $(VIEWS_ROOT)/$(1)/dpd_adapt_$$corner.spef; fi; \
