@@ -293,5 +293,16 @@ reports, macros included.
      - not judged
      - not judged
 
+   * - ``release2_handoff`` (release 2.0, hand-off views of the rebuilt clock tree, read back and compared with
+       1.0's LEF, ``runs/release2_handoff.rst``, at commit 4e004f0)
+     - views read back within 0.51 ps at SS and 0.40 ps at FF, with a gate's inputs timed one by one, and the LEF
+       equal to 1.0's but for the wider outline. Both bad abstracts failed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
