@@ -199,20 +199,123 @@ Release 2.0
 -----------
 
 Release 2.0 runs ``core_clk`` at 678.1 ps and ``axi_clk`` at 1356.2 ps, with the function, ports and cycle
-behaviour of 1.4. You connect it as you connect 1.0: every port stays on its edge and in its order, with the same
-layers and pitch, and the west edge is unchanged. The die is 182.736 x 172.260 um (31,478 um²), 0.864 um wider
-than 1.0's, so the east edge lies 0.864 um further east and the north pins spread over the wider edge. Release 2.0
-is not signed off yet, and its hand-off views are not written yet. The figures below come from its first routed
-layout (sign-off run ``signoff_1474``) and will be given again with its release.
+behaviour of 1.4. You connect it as you connect 1.0, in a slot 0.864 um wider. Release 2.0 is not signed off
+yet. The figures below come from its layout with the rebuilt clock tree, whose hand-off views ``make r2-handoff``
+wrote and read back (run ``release2_handoff``), and they will be given again with its release. The rule prints
+the outline, clock insertion, IR drop and chain lengths that it used, so you can take them again from a later
+layout.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.0 to 1.4
      - Release 2.0
-   * - mean clock insertion at SS, ``core_clk`` and ``axi_clk``
-     - 187.8 and 187.6 ps
-   * - mean clock insertion at FF, ``core_clk`` and ``axi_clk``
-     - 119.4 and 118.9 ps
-   * - spare clusters
-     - 52, placed by the rules of 1.3 before the clock tree
+   * - die
+     - 181.872 x 172.260 um (31,329 um²)
+     - 182.736 x 172.260 um (31,478 um²)
+   * - east edge
+     - x = 181.872 um
+     - x = 182.736 um
+   * - west, south and north edges
+     - x = 0, y = 0 and y = 172.260 um
+     - unchanged
+
+The block's origin is its south-west corner. Place 2.0 at the origin of 1.0, and leave the strip of 0.864 um
+east of the 1.0 outline free of other blocks and of your routing on M1 to M7. Every pin keeps its name,
+direction, layer, edge and order. The west, south and north pins, the VDD and VSS straps among them, lie at the
+coordinates they have in 1.0, and each east pin keeps its height and its distance from the east edge, so it lies
+0.864 um further east. The comparison of the 2.0 abstract with that of 1.0 found no other difference, apart
+from the obstructions, which cover the wider outline on the same layers (run ``release2_handoff``).
+
+Clocks
+~~~~~~
+
+.. list-table:: Mean insertion delay at the block's registers, release 2.0
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``axi_clk``
+   * - SS
+     - 202.8 ps (137.4 to 208.9 ps)
+     - 209.0 ps (208.4 to 209.5 ps)
+   * - FF
+     - 125.7 ps (83.3 to 133.2 ps)
+     - 124.1 ps (123.1 to 124.9 ps)
+
+The figures come from the own clock check on the layout of the views, timed with the views' parasitics (run
+``release2_handoff``). They are longer than on the first layout of 2.0 (sign-off run ``signoff_1474``: 188.4 and
+187.1 ps at SS, 120.0 and 118.7 ps at FF), so balance your tree against the latency of the 2.0 Liberty views, not
+against an earlier figure. The clock pins must still be driven within 20 ps of each other.
+
+Liberty views
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Library and cell
+     - Cells loaded when written
+     - Largest difference at read-back
+   * - ``dpd_adapt_SS.lib``
+     - ``dpd_adapt_SS``, ``dpd_adapt``
+     - the kit's SS cells and the memories
+     - 0.51 ps
+   * - ``dpd_adapt_TT.lib``
+     - ``dpd_adapt_TT``, ``dpd_adapt``
+     - the kit's TT cells and the memories
+     - read and linked, timing not compared
+   * - ``dpd_adapt_FF.lib``
+     - ``dpd_adapt_FF``, ``dpd_adapt``
+     - the kit's FF cells and the memories
+     - 0.40 ps
+
+Each view was written in a session of its own with only its corner's cells loaded, from the functional
+constraints of 2.0 without their input drivers and with the parasitics that the kit's rules extract, as sign-off
+does. The read-back compared all 1,652 port values at SS and FF with the routed block timed with the same SPEF
+and constraints. ``dpd_adapt_func.sdc`` carries the periods of 2.0 (678.1 and 1356.2 ps) and
+``dpd_adapt_shift.sdc`` shifts at 10 ns, as every release does. The budgets at the pins are those of the table
+in Ports.
+
+The views time the inputs of a gate one by one, as sign-off does. A timer that counts inputs of one gate that
+carry the same signal as switching together shortens some early paths, and it asks up to 6.4 ps more hold at
+``s_axi_arvalid``, ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready`` and ``s_axi_rready``. If your timer
+works that way, keep that margin at those pins.
+
+With the ``BUFx2_ASAP7_75t_R`` driver of the constraints on every input, the 2.0 view asks up to 10.6 ps more
+setup and 9.5 ps less hold at an ``obs_*`` pin than the routed block does (``obs_data[16]`` at SS). That is
+more than the 8 ps of hold margin that *Hand-off views* (Using the views at the chip) asks for with 1.0, so keep
+10 ps at the ``obs_*`` inputs of 2.0, or time those paths flat.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain 0 holds the 87 ``axi_clk`` flip-flops, chain 1 holds 352 ``core_clk`` flip-flops and chains 2 to 15 hold
+353 each, 5,381 in all, so a full shift of 2.0 takes 353 cycles. The chains were stitched anew by location, so
+a test program of 1.x does not apply. Chain 1 has an even count of inversions and every other chain an odd one.
+The 52 spare flip-flops are on no chain. These lengths were traced in the hand-off netlist (run
+``release2_handoff``).
+
+IR drop
+~~~~~~~
+
+At SS with the workload's activity the block drops 0.32% on VDD (2.02 mV) and 0.32% on VSS (1.99 mV), inside
+its 1% share (6.3 mV) of the supply budget. The figures come from the sign-off run of the same layout, whose
+report names its DEF. The first layout of 2.0 dropped 0.49% (3.08 mV) on VDD (sign-off run ``signoff_1474``).
+As with 1.0, the chip's M8 straps must cross every M7 pin of the block at least every 21.6 um.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 holds 52 clusters of spare cells, placed by the rules of 1.3 before the clock tree. Each cluster has
+one gate of each kind (inv, buf, nand2, nor2, and2, or2, xor2, xnor2, aoi21, oai21, aoi22, oai22, mux2), a scan
+flip-flop and two tie cells, 16 cells in all, and no spare is used. ``spare_map_2_0.csv`` beside this page lists
+every spare cell with its cluster, kind, master, placement (lower-left corner, um), orientation and tie net.
+``make r2-spare-map`` writes it from the routed DEF named in its first line. The clusters leave 9 of the
+design's 37,019 cells, in a strip at x = 65.1 to 65.4 um, farther than 20 um from a cluster (38.3 um at most),
+which stands as a listed miss of 2.0.
