@@ -14,19 +14,19 @@ dpd_adapt,synth_cells,30910
 dpd_adapt,timed_endpoints,22516
 dpd_adapt,wire_length_um,277438
 dpd_adapt_1474,bench_iteration_cycles,6206
-dpd_adapt_1474,cell_area_um2,5540.75
+dpd_adapt_1474,cell_area_um2,5532.37
 dpd_adapt_1474,core_area_um2,29963.2
 dpd_adapt_1474,die_area_um2,31478.1
 dpd_adapt_1474,excepted_endpoints,24
 dpd_adapt_1474,exceptions,6
-dpd_adapt_1474,hold_slack_ns,0.011472
+dpd_adapt_1474,hold_slack_ns,0.012655
 dpd_adapt_1474,max_delays_ns,0.4
 dpd_adapt_1474,period_ns,0.6781
-dpd_adapt_1474,power_mw,26.7676
-dpd_adapt_1474,setup_slack_ns,0.017507
+dpd_adapt_1474,power_mw,26.6314
+dpd_adapt_1474,setup_slack_ns,0.02149
 dpd_adapt_1474,synth_cells,32040
 dpd_adapt_1474,timed_endpoints,22640
-dpd_adapt_1474,wire_length_um,280747
+dpd_adapt_1474,wire_length_um,279007
 dpd_adapt_eco1,bench_iteration_cycles,6206
 dpd_adapt_eco1,cell_area_um2,5247.2
 dpd_adapt_eco1,core_area_um2,29818.1
