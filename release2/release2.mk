@@ -211,5 +211,6 @@ release-checks-2.0: | release-checks-1.4
 	$(call run_part,r2-xcheck)
 	$(call run_part,r2-xcheck-routed)
 	$(call run_part,r2-equiv)
+	$(call run_part,r2-handoff)
 
 include release2/lockstep.mk release2/handoff.mk release2/images.mk
