@@ -303,6 +303,49 @@ reports, macros included.
      - not judged
      - not judged
      - not judged
+   * - ``r2_cts_trials`` (release 2.0, tree stage alone on the first pass's placement, trials A to D,
+       ``runs/release2_clock_tree.rst``)
+     - clock tree; clock power estimate from 2.588 to 1.904 mW; trial B stopped at a memory's lead
+     - +11.7 (D)
+     - 0
+     - +20.0 (D)
+     - not run
+     - not run
+     - 57.0% to 56.8%
+   * - ``r2_route_tree`` (release 2.0, the tree stage of commit 2e2fc1a routed, the flow's extraction)
+     - routed, GDS; the timing ECO found nothing to fix
+     - +15.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 57.1%
+   * - ``r2_recover_trials`` (release 2.0, a power recovery after the tree stage at setup margins of 15 and 5 ps,
+       ``build/release2/trialF`` and ``trialG``, not kept)
+     - routed; no cell changed, SLVT 30.7%
+     - +15.4, +15.8
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 57.1%
+   * - ``signoff_1474_tree`` (release 2.0, whole sign-off of the routed ``r2_route_tree`` at commit 2e2fc1a)
+     - SIGNOFF FAIL on the goals only: nothing failed under the pending row of the clock power (1.845 mW)
+     - +21.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 57.1%
+   * - ``signoff_1474_closed`` (release 2.0, the same layout with the release bars, work tree at commit 081d09a,
+       recorded)
+     - SIGNOFF PASS, 31 checks; own checks pass but for the listed aspect ratio and spare coverage
+     - +21.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 57.1%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
