@@ -4,48 +4,41 @@
 samples of one transmit chain and of the observation receiver, replays them three times through seven lanes and
 a bin accumulator, and leaves the sums for firmware's two least-squares fits behind an AXI4-Lite slave. It also
 carries the four chains' 128-bit sample bus from west to east in exactly two cycles. The block is hardened flat
-on ASAP7 at 1228.8 MHz with seven SRAM macros.
+on ASAP7 with seven SRAM macros, in two speed grades. Releases 1.0 to 1.4 run `core_clk` at 1228.8 MHz. Release
+2.0 runs it at 1474.56 MHz with the function of 1.4 and a layout of its own.
 
-![Routed layout](doc/images/routed.png)
+![Placement of release 2.0](doc/images/routed_2_0.png)
 
-The picture shows the routed block (177.6 x 167.9 um core, drawn by `make routed-image`): REF, OBS and RES upright
-in the west, TABLE beside RES, the lanes and the bin accumulation in the middle, and the three bin register files
-at the east edge beside stage 2 of the sample bus.
+The picture shows the placement of release 2.0 with its routing drawn light (die 182.736 x 172.260 um, drawn by
+`make r2-image`). REF, OBS and RES stand upright in the west, TABLE beside RES, the lanes and the bin accumulation
+fill the middle, and the three bin register files sit at the east edge beside stage 2 of the sample bus. A close
+view of the clock tree at OBS is in [doc/images/clock_2_0_obs.png](doc/images/clock_2_0_obs.png), and the routed
+1.0 in [doc/images/routed.png](doc/images/routed.png) (`make routed-image`).
 
-**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. Release 1.1 changes it only through the patch in `eco/eco1/`, which make applies to a copy, and releases 1.2 and 1.3 keep the function of 1.1. The outline is a core of 177.552 x
+**RTL freeze.** The RTL is frozen at commit 2c28424 and has not changed since. Release 1.1 changes it only through
+the patch in `eco/eco1/`, which make applies to a copy, releases 1.2 and 1.3 keep the function of 1.1, and
+release 1.4 adds the automatic table pass through the patch in `eco/eco4/`. The outline is a core of 177.552 x
 167.940 um and a die of 181.872 x 172.260 um (31,329 um², within the specification's 31,400 um²). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 is the same block at 1474.56 MHz: `core_clk` at 678.1 ps and `axi_clk` at 1356.2 ps, with the
-function of 1.4 and its behaviour at every port in every cycle. It is a new layout from RTL, level
-`dpd_adapt_1474` (`release2/`, `flow/dpd_adapt_1474/`, `constraints/dpd_adapt_1474_*.sdc`), and it is not signed
-off yet. Releases 1.0 to 1.4 build as before.
+Release 2.0 runs `core_clk` at 678.1 ps (1474.56 MHz) and `axi_clk` at 1356.2 ps (737.28 MHz). It keeps the
+function of 1.4 and its behaviour at every port in every cycle, and it is a new layout from the RTL, not an ECO.
+Its sign-off level is `dpd_adapt_1474`. The make rules, the lockstep bench's renaming script and the digest of the
+released layout are in `release2/`, the flow settings and the clock tree stage in `flow/dpd_adapt_1474/`, and the
+constraints in `constraints/dpd_adapt_1474_*.sdc`.
 
-**RTL freeze of 2.0.** The survey at 678.1 ps (`runs/release2_survey.rst`) and the first full pass
-(`runs/release2_first_pass.rst`) called for no RTL change, so the RTL of 2.0 is that of 1.4 and is frozen at commit
-5717271. Its outline, sized at 53% from its netlist, is a core of 178.416 x 167.940 um and a die of 182.736 x
-172.260 um (31,478 um², `runs/release2_floorplan.rst`). A later 2.0 RTL change needs a reason from a report, a
-review or a failing test.
+**RTL freeze of 2.0.** The survey at 678.1 ps and the first full pass called for no RTL change, so the RTL of 2.0
+is the patched RTL of 1.4, frozen at commit 5717271. A later 2.0 RTL change needs a reason from a report, a review
+or a failing test, and it must pass the lockstep bench again. The outline was sized at 53% from the netlist of 2.0.
+It is a core of 178.416 x 167.940 um and a die of 182.736 x 172.260 um (31,478 um², against the locked goal of
+31,550 um²), 0.864 um wider than 1.0 at the east edge, with every pin on its edge and in its order.
 
-| Figure | Target | 2.0, first full pass | Run |
-|---|---|---|---|
-| Placed setup slack at SS | at least -34 ps, `bin_loop` at least -4 ps | -25.1 ps, `bin_loop` +25.3 ps | `r2_place_first` |
-| Setup slack at SS, routed | at least 0 | +17.5 ps | `signoff_1474` |
-| `bin_loop` setup slack at SS | at least 30 ps | +47.6 ps | `signoff_1474`, own check |
-| Hold slack at FF | at least 0 | +11.5 ps | `signoff_1474` |
-| Power at SS, workload at 678.1 ps | at most 27.5 mW | 26.77 mW | `signoff_1474` |
-| Clock network power | at most 2.2 mW | 2.556 mW (listed miss) | `signoff_1474` |
-| Static IR drop | 3% per rail | 0.49% (3.1 mV) | `signoff_1474` |
-| SLVT share | at most 32% | 15.8% | `signoff_1474`, own check |
-| Size | compared with 1.4's 31,572 logic cells | 32,021 logic cells, 52 spare clusters | `signoff_1474` |
-| Bench at 678.1 ps | locked bench with the 1.1 and 1.4 patches | 15 of 15 runs, 6,206 cycles an iteration | `signoff_1474` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, the clock power goal failed | `signoff_1474` |
-| Cycle behaviour | equal to 1.4's at every output port in every cycle | 27 lockstep runs equal; each of three faulty copies caught | `lockstep_bench` |
-
-Pictures of the routed 2.0 are in `doc/images/routed_2_0.png` and, as a close view of a bin register file's pins
-and stage 2 of the sample bus, in `doc/images/routed_2_0_close.png` (`make r2-image`).
+The recorded sign-off run `signoff_1474_closed` gave SIGNOFF PASS with the release bars, 31 checks passed. It ran
+in the work tree at commit 081d09a, on the layout that the clock stage of commit 2e2fc1a built. That releases 1.0
+to 1.4 still build as before has not been shown since the Makefile's variables for 2.0 were added. The release run
+of 2.0 is to show it.
 
 ## Targets and results
 
@@ -64,7 +57,7 @@ the recorded run of `dpd_adapt_eco2` on the layout of commit 178df6c, and its ow
 1.3 figures come from `signoff_eco3`, the recorded run of `dpd_adapt_eco3` in the work tree at commit e84d107, and
 its own checks in the same work tree. `release_1_3`, a `make signoff` from a clean checkout of commit faf3705,
 rebuilt all four layouts (`runs/release_1_3.rst`). Later commits change documents only, apart from the work on
-release 1.4.
+releases 1.4 and 2.0.
 
 Release 1.4 adds the automatic table pass (`AUTO_TABLE`, bit 2 of `CAPTURE_CONFIG`) as a change in the metal
 layers alone on the spare cells of 1.3: 11 spare gates and two spare flip-flops carry it, every cell and fill cell
@@ -100,6 +93,36 @@ rebuilt all five layouts, gave SIGNOFF PASS for every configuration and the rele
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the record check and the release bars | SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars | SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in `release_1_2` | SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in `release_1_3` | SIGNOFF PASS, 30 checks with the frozen check (base layers and the held layers M5 to M7, V4 to V6), nine goals and the record; also with the release bars in `release_1_4` | `signoff_outline_53`, `release_1_0`; `signoff_eco1`, `release_1_1`; `signoff_eco2`, `release_1_2`; `signoff_eco3`, `release_1_3`; `signoff_eco4`, `release_1_4` |
 | Spare cells | about 2% of logic cells and 1% of flip-flops, every site within 20 um of a cluster | | | | 52 clusters: 676 gates, 52 flip-flops, 104 ties; every site within 19.47 um except one column of seven sites at 38.2 um (listed miss) | 13 used; 48 free complete clusters, worst site 39.66 um from one (listed miss) | own check `check-spares`, `signoff_eco3`; own check `eco4-check-spares`, `signoff_eco4` |
 
+The figures of 2.0 come from `signoff_1474_closed` (commit 081d09a) and the own checks in the same work tree,
+except where the table names another run.
+
+| Target | Specification, 2.0 | 2.0 | Run |
+|---|---|---|---|
+| core_clk setup at SS | 678.1 ps, 24 ps uncertainty, 5% OCV | +21.5 ps | `signoff_1474_closed` |
+| Hold at FF | 8 ps uncertainty | +12.7 ps | `signoff_1474_closed` |
+| Shift mode setup at SS | 10 ns | +136.0 ps on the worst path | `signoff_1474_closed` |
+| bin_loop setup at SS | 30 ps of slack | +65.8 ps | own check, `signoff_1474_closed` |
+| Port registers | within 30 ps of the mean | 7.2 ps | `signoff_1474_closed` |
+| Clock slew, skew | 60 ps | 30.9 ps, 14.3 ps | `signoff_1474_closed` |
+| Clock insertion, core_clk / axi_clk | equal trees | 202.9 / 209.0 ps at SS, 125.8 / 124.1 ps at FF | `signoff_1474_closed` |
+| Memory clock lead | at least 25 ps over the earliest feeding flip-flop | 27.0 ps at FF and 30.3 ps at SS (OBS, the least) | own check, `signoff_1474_closed` |
+| Iteration time | at most 6,400 cycles | 6,206 cycles, 4.21 us | bench run `test=workload,period_ns=0.6781` in `signoff_1474_closed` |
+| Same-bin test, capture error report | as in 1.4 | pass on the RTL and on the synthesized and routed netlists (bench 15 of 15, gate-level 22 of 22) | `signoff_1474_closed` |
+| Cycle behaviour | equal to 1.4's at every output port in every cycle | 27 runs equal, and each of three faulty copies caught. The 2.0 patch is empty, so the bench compares two equal copies of the 1.4 RTL. Its 27 equal runs show that the copy and the renaming kept the function, and its three faulty copies show that it can catch a fault of one cycle. It is not part of `make check`, so a later 2.0 RTL change must pass `make r2-lockstep` and `make r2-lockstep-faults` again | `lockstep_bench` (commit 47c8cc9) |
+| Outline | about 1.3:1, long along the bus | 1.062, core 178.416 x 167.940 um (listed miss) | own check `aspect_ratio`, `signoff_1474_closed` |
+| Starting utilization | 53% | 53.1% at the floorplan, 57.1% routed | `r2_place_first`; `signoff_1474_closed` |
+| Die area | at most 31,550 um² (locked goal) | 31,478 um² | `signoff_1474_closed` |
+| SLVT share | at most 32% of cells | 30.9% | own check, `signoff_1474_closed` |
+| Static IR drop | 3% per rail at SS | 0.32% (2.02 mV) | `signoff_1474_closed` |
+| Power at SS, workload at 678.1 ps | at most 27.5 mW (goal) | 26.63 mW, 15.04 mW of it in the memories | `signoff_1474_closed` |
+| Clock network power | at most 2.2 mW (goal) | 1.845 mW, against 2.556 mW in the first pass | `signoff_1474_closed`, `signoff_1474` |
+| Size | compared with 1.4's 31,572 logic cells | 32,021 logic cells, and 832 spare and tie cells in 52 clusters | `signoff_1474_closed` |
+| Pin compatibility | 2.0 takes the place of 1.0 in a wider slot | the abstract equals 1.0's but for the outline, 0.864 um wider at the east edge | `make r2-check-lef`, `release2_handoff` (commit 4e004f0) |
+| Mutants | sign-off's bars | 28 of 30, 19 of 20 (93.3%, 95%) | `signoff_1474_closed` |
+| DRC, LVS | no error beyond a stock block's | pass, with 0 overflow and 0 router violations | `signoff_1474_closed` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | `signoff_1474_closed` |
+| Spare cells | every site within 20 um of a cluster | 52 clusters, none used. Worst site 38.31 um, only in the column between OBS and RES (listed miss) | own check `r2-check-spares`, `signoff_1474_closed` |
+
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
 is an estimate.
 
@@ -117,16 +140,30 @@ that of 1.0 (`doc/handoff.rst`, `runs/release_1_4.rst`). Release 1.2 meets both 
 23.40 mW and 1.47 mW of clock power against 1.80 mW. Release 1.3 holds them at 23.00 and 1.47 mW with its spares,
 whose map is in `doc/spare_map.rst`, and release 1.4 at 23.01 and 1.47 mW.
 
+Release 2.0 passes the sign-off command with the release bars (`signoff_1474_closed`), and its own checks pass but
+the same two. It closed both misses of its first pass. The clock network, now built by a tree stage of its own from
+1.2's cells, fell from 2.556 to 1.845 mW against the goal of 2.2 mW. Each memory's clock is now aimed at its
+earliest feeding flip-flop and measured at FF and at SS, and OBS, which keeps the least lead, leads by 27.0 ps at
+FF and 30.3 ps at SS against the 25 ps asked for ([Clock tree of release 2.0](runs/release2_clock_tree.rst)).
+`make signoff` compares the rebuilt 2.0 with the digest of its released layout (`make r2-release-compare`), and the
+comparison fails on a copy with one component moved (`make r2-release-compare-bad-input`). The hand-off views of
+2.0 are written and read back by `make r2-handoff`, and its abstract equals that of 1.0 but for the outline
+([Hand-off views of release 2.0](runs/release2_handoff.rst)). The project's scan shift simulation, the four-state
+check of the routed netlist and the equivalence run of the routed netlist passed on the first layout of 2.0. They
+have not been run on the layout with the rebuilt tree, where sign-off's own equivalence and gate-level runs passed.
+
 Open, and listed in `signoff/pending`:
 
 - `aspect_ratio`: 1.057 against about 1.3:1. The upright 2048x39 memories set the core's least height at
   167.94 um, and a 1.3:1 core of the area that 53% gives would be 151.5 um tall, lower than one memory. The area
   is held (die 31,329 um² against 31,400) and the shape misses, so the design is not signed off as a whole.
+  The core of 2.0 is 178.416 um wide, and its ratio is 1.062.
 - `spare_coverage` (1.3): 38.2 um against 20 um, at the 4,354 sites of the column seven sites wide between the
   capture memories u_obs and u_res. Both memories and their halos stand between it and any row that can hold a
   complete cluster, so no cluster can be nearer than 22.6 um. Every other site is within 19.47 um of a cluster.
   In 1.4 the four clusters with a used spare no longer count as complete, and the worst site is 39.66 um from a
-  complete free cluster.
+  complete free cluster. In 2.0, whose clusters follow the rules of 1.3 and are placed before the clock tree, the
+  worst site is 38.31 um away, again only in that column.
 
 Known weaknesses, written down where they apply:
 
@@ -155,6 +192,15 @@ Known weaknesses, written down where they apply:
   shut in three pins on the way, and the ECO's make rule found the route on its fourth try, with the read-back on
   its second choice of net (`runs/eco4_metal_only.rst`). The read-back's wire from the `AUTO_TABLE` flip-flop to
   cluster c37 runs about 60 um on M2 to M4, since no nearer net of the read path had the slack.
+- The SLVT share of 2.0 is 30.9%, 1.1 points under the limit of 32%. The repair after the new clock tree swapped
+  the threshold voltage of 17,791 cells, and the power of the other logic rose from 2.58 to 3.17 mW, so the clock's
+  saving of 0.71 mW lowered the total by 0.14 mW only. Two power recovery trials at the tree stage changed no cell,
+  and a recovery by slack on the routed layout, as 1.2 made, was not tried.
+- OBS leads its earliest feeder by 27.0 ps at FF, 2 ps over the 25 ps that hold at a memory input needs.
+- The Liberty views of 2.0 time a gate's inputs one by one, as sign-off does. A chip timer that counts inputs with
+  the same signal as switching together asks up to 6.4 ps more hold at five AXI inputs, and with the BUFx2 drivers
+  of the constraints the views ask up to 9.5 ps less hold at `obs_*` than the routed block. The integration notes
+  (Release 2.0, Liberty views) give the margin to keep at each.
 
 ## Build and test
 
@@ -166,8 +212,10 @@ It runs the six unit benches of `tb/unit/` on the RTL and on the patched copies 
 unit`, `make eco1-unit`, `make eco4-unit`), the testbench with its coverage and mutants under the sign-off command,
 then synthesis, floorplan and placement, the floorplan and scan check on the placed design, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF and the four-state check. It also runs the
-bench, coverage and mutants of the patched copies of 1.1 and 1.4 (`make eco1-mutants`, `make eco4-mutants`). It
-took 9 minutes in a clean clone of commit 143a5cd with two threads, beside the release run of 1.4.
+bench, coverage and mutants of the patched copies of 1.1 and 1.4 (`make eco1-mutants`, `make eco4-mutants`), and
+of 2.0 at 678.1 ps (`make r2-mutants`), with the floorplan check, placed equivalence and early sign-off of the
+placed 2.0 (`make r2-placed-checks`). The lockstep bench of 2.0 is not part of it. It took 9 minutes in a clean
+clone of commit 143a5cd with two threads, beside the release run of 1.4, before the parts of 2.0 were added.
 
 `make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
 command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
@@ -181,7 +229,11 @@ layout with its digest, then the clock and data steps of the power ECO on its ro
 mapping of the patch onto the spares and the metal-only ECO), runs the same on each with
 `signoff/dpd_adapt_eco1.toml` to `signoff/dpd_adapt_eco4.toml` (1.3 and 1.4 also with the spare check, 1.4 with
 the release bars), and writes, reads back and compares the hand-off views of every release in `build/handoff/`
-and `build/eco1/handoff/` to `build/eco4/handoff/`. The checks of each release run beside the build of the next,
+and `build/eco1/handoff/` to `build/eco4/handoff/`. Last it builds release 2.0 from its RTL (`make r2-route`),
+compares the rebuilt layout with the digest of the released 2.0 (`make r2-release-compare`), and runs sign-off with
+`signoff/dpd_adapt_1474.toml` and the release bars and the own checks (`make r2-signoff-run`), the scan shift
+simulation, the four-state checks, the equivalence of the routed netlist and the hand-off views of 2.0 in
+`build/release2/handoff/` (`make r2-handoff`). The checks of each release run beside the build of the next,
 and the time of a whole run is in `runs/release_1_4.rst`. Other targets are `make synth`, `make place`, `make cts`, `make route`,
 `make routed-timing`, `make scan-shift`, `make xcheck`, `make xcheck-routed`, `make eco1-synth`, `make
 eco1-route`, `make eco1-equiv`, `make eco1-xcheck-routed`, `make eco2-route`, `make eco2-equiv`, `make
@@ -190,6 +242,8 @@ check-spares`, `make check-spares-bad-inputs`, `make spare-map`, `make eco3-imag
 eco4-map`, `make eco4-equiv`, `make eco4-xcheck`, `make eco4-xcheck-routed`, `make eco4-scan-shift`, `make
 eco4-check-spares`, `make eco4-spare-map`, `make eco4-image`, `make handoff`, `make check-lef`, `make
 eco2-check-lef`, `make eco3-check-lef`, `make eco4-check-lef` and `make check-views`.
+The targets of 2.0 begin with `r2-`, among them `make r2-image`, `make r2-lockstep`, `make r2-lockstep-faults`,
+`make r2-check-lef`, `make r2-spare-map`, `make r2-scan-shift`, `make r2-xcheck-routed` and `make r2-equiv`.
 
 The build needs the installed tools that `tools/README.rst` names (synthesis, the router, the simulator and the
 equivalence checker), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, the
@@ -203,14 +257,15 @@ solver z3 (for the ECO's patch), and the `signoff` command, which is the project
 | `sim/macros/` | The project's own models of the three SRAM macros |
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking top-level testbench, and unit tests in `tb/unit/` |
-| `tests/cases/` | Benches of the scan shift simulation and the four-state check |
+| `tests/cases/` | Benches of the scan shift simulation, the four-state check and the lockstep bench of 2.0 |
 | `tests/spare_check/` | Damaged copies of a layout on which the spare check must fail |
 | `constraints/` | Timing constraints of the functional and scan shift modes |
-| `flow/` | Layout flow settings and hooks, the timing ECO stage among them |
+| `flow/` | Layout flow settings and hooks, the timing ECO stage among them, and those of 2.0 in `flow/dpd_adapt_1474/` |
 | `eco/eco1/` | Release 1.1: the RTL, bench, unit bench and four-state bench patches, the ECO script, its make include and the digest of release 1.0 |
 | `eco/eco2/` | Release 1.2: the clock and data steps of the power ECO, its make include and the digest of release 1.1 |
 | `eco/eco3/` | Release 1.3: the spare-cell ECO, its make include and the digest of release 1.2 |
 | `eco/eco4/` | Release 1.4: function patches, the spare mapping, the metal-only ECO, its make include and the digest of release 1.3 |
+| `release2/` | Release 2.0: its make rules, the lockstep bench's renaming script and faults, and the digest of the released 2.0 layout |
 | `scripts/` | The project's own checks and generators |
 | `tools/` | Everything that names the tools, and their versions |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
