@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Version 2.0
+-----------
+
+Version 2.0 runs the design of 1.4 at 1474.56 MHz. ``core_clk`` runs at 678.1 ps and ``axi_clk`` at 1356.2 ps
+(737.28 MHz). The function, the register map, the responses and every cycle count are those of 1.4, so firmware
+sees no change but time. ``TABLE_DONE`` of an automatic pass, for example, still comes 2,065 cycles after
+``CAPTURE_DONE``. The RTL is the patched RTL of 1.4 without a change. The layout is new, built from that RTL with
+settings and a clock tree stage of its own (``flow/dpd_adapt_1474/``), and it is signed off as ``dpd_adapt_1474``.
+
+For you as integrator, these things change:
+
+- The clock periods above. The port budgets stay in picoseconds, so less of each period is left inside the block
+  (the specification, Release 2.0).
+- The die is 182.736 x 172.260 um, 0.864 um wider at the east edge. The west, south and north pins lie where they
+  lie in 1.0, and each east pin keeps its distance from the east edge. Apart from the outline, the LEF equals that
+  of 1.0, so the chip's top takes 2.0 in a slot widened to the east.
+- The Liberty views at SS, TT and FF are new, and so is the clock insertion. Balance the chip's tree against the
+  latency of the 2.0 views.
+- The scan chains were stitched anew. Chain 0 holds 87 ``axi_clk`` flip-flops, chain 1 holds 352 and chains 2 to
+  15 hold 353 each, so a test program of 1.x does not apply.
+
+The integration notes (Release 2.0) give the slot, the insertion, the views, the chains and the spare map in
+full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 2.0
+   * - Iteration of the workload
+     - 6,206 cycles, 5.05 us
+     - 6,206 cycles, 4.21 us
+   * - Power at SS, workload run
+     - 23.01 mW
+     - 26.63 mW
+   * - Clock network power
+     - 1.47 mW
+     - 1.845 mW
+   * - Setup slack at SS, hold slack at FF
+     - +13.7 ps, +5.7 ps
+     - +21.5 ps, +12.7 ps
+   * - ``bin_loop`` setup slack at SS
+     - +45.9 ps
+     - +65.8 ps
+   * - Clock insertion at SS, ``core_clk`` / ``axi_clk``
+     - 206.6 / 202.5 ps
+     - 202.9 / 209.0 ps
+   * - Clock insertion at FF, ``core_clk`` / ``axi_clk``
+     - 126.1 / 123.4 ps
+     - 125.8 / 124.1 ps
+   * - SLVT share
+     - 5.5%
+     - 30.9%
+   * - Free spare gates, free spare flip-flops
+     - 665, 50
+     - 676, 52
+
+The figures of 2.0 are those of ``signoff_1474_closed``, the recorded sign-off run in the work tree at commit
+081d09a, on the layout that the clock stage of commit 2e2fc1a built. It gave SIGNOFF PASS with the release bars,
+31 checks passed. ``make r2-handoff`` wrote the hand-off views of that layout and read them back (run
+``release2_handoff``). The records of 2.0 are *First full pass of release 2.0*, *Clock tree of release 2.0*,
+*Hand-off views of release 2.0* and *Lockstep bench of release 2.0*.
+
+What stays open in 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The aspect ratio of 1.062, for the same reason as in every release.
+- The column between the capture memories u_obs and u_res lies up to 38.31 um from a spare cluster, against the
+  20 um of the plan.
+- The SLVT share lies 1.1 points under the limit of 32%. The repair after the new clock tree swapped the
+  threshold voltage of 17,791 cells, and the other logic's power rose from 2.58 to 3.17 mW. No recovery by slack
+  on the routed layout was tried.
+- OBS leads its earliest feeding flip-flop by 27.0 ps at FF, 2 ps over the 25 ps that hold at the memory needs.
+- A chip timer that counts a gate's inputs with the same signal as switching together asks up to 6.4 ps more hold
+  at five AXI inputs than the views. The ``obs_*`` inputs need 10 ps of hold margin, or flat timing. The
+  integration notes (Release 2.0, Liberty views) name the pins.
+- The scan shift simulation, the four-state check of the routed netlist and the project's equivalence run of the
+  routed netlist passed on the first layout of 2.0 and were not run on the layout with the new clock tree.
+- The memories' timing is typical only, so every figure that rests on it is an estimate.
+
 Version 1.4
 -----------
 
