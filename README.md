@@ -142,9 +142,9 @@ whose map is in `doc/spare_map.rst`, and release 1.4 at 23.01 and 1.47 mW.
 
 Release 2.0 passes the sign-off command with the release bars (`signoff_1474_closed`), and its own checks pass but
 the same two. It closed both misses of its first pass. The clock network, now built by a tree stage of its own from
-1.2's cells, fell from 2.556 to 1.845 mW against the goal of 2.2 mW. Each memory's clock is now aimed at its
-earliest feeding flip-flop and measured at FF and at SS, and OBS, which keeps the least lead, leads by 27.0 ps at
-FF and 30.3 ps at SS against the 25 ps asked for ([Clock tree of release 2.0](runs/release2_clock_tree.rst)).
+1.2's cells, meets the goal of 2.2 mW. Each memory's clock is now aimed at its earliest feeding flip-flop and
+measured at FF and at SS, so OBS, which keeps the least lead, now leads by more than the 25 ps asked for at both
+corners ([Clock tree of release 2.0](runs/release2_clock_tree.rst)).
 `make signoff` compares the rebuilt 2.0 with the digest of its released layout (`make r2-release-compare`), and the
 comparison fails on a copy with one component moved (`make r2-release-compare-bad-input`). The hand-off views of
 2.0 are written and read back by `make r2-handoff`, and its abstract equals that of 1.0 but for the outline
