@@ -199,11 +199,10 @@ Release 2.0
 -----------
 
 Release 2.0 runs ``core_clk`` at 678.1 ps and ``axi_clk`` at 1356.2 ps, with the function, ports and cycle
-behaviour of 1.4. You connect it as you connect 1.0, in a slot 0.864 um wider. Release 2.0 is not signed off
-yet. The figures below come from its layout with the rebuilt clock tree, whose hand-off views ``make r2-handoff``
-wrote and read back (run ``release2_handoff``), and they will be given again with its release. The rule prints
-the outline, clock insertion, IR drop and chain lengths that it used, so you can take them again from a later
-layout.
+behaviour of 1.4. You connect it as you connect 1.0, in a slot 0.864 um wider. The figures below come from its
+signed-off layout (sign-off run ``signoff_1474_closed``), whose hand-off views ``make r2-handoff`` wrote and read
+back (run ``release2_handoff``). The rule prints the outline, clock insertion, IR drop and chain lengths that it
+used.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -129,7 +129,7 @@ power goal was still listed and nothing failed under it. With the rows of the cl
 clock lead taken off ``signoff/pending``, the recorded run ``signoff_1474_closed`` (work tree at commit 081d09a,
 with the release bars) gave::
 
-    PASS  goals        5 of 5 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS dpd_adapt_1474: 31 passed; not applicable: antenna, levels, faults
 
