@@ -108,7 +108,7 @@ except where the table names another run.
 | Memory clock lead | at least 25 ps over the earliest feeding flip-flop | 27.0 ps at FF and 30.3 ps at SS (OBS, the least) | own check, `signoff_1474_closed` |
 | Iteration time | at most 6,400 cycles | 6,206 cycles, 4.21 us | bench run `test=workload,period_ns=0.6781` in `signoff_1474_closed` |
 | Same-bin test, capture error report | as in 1.4 | pass on the RTL and on the synthesized and routed netlists (bench 15 of 15, gate-level 22 of 22) | `signoff_1474_closed` |
-| Cycle behaviour | equal to 1.4's at every output port in every cycle | 27 runs equal, and each of three faulty copies caught. The 2.0 patch is empty, so the bench compares two equal copies of the 1.4 RTL. Its 27 equal runs show that the copy and the renaming kept the function, and its three faulty copies show that it can catch a fault of one cycle. It is not part of `make check`, so a later 2.0 RTL change must pass `make r2-lockstep` and `make r2-lockstep-faults` again | `lockstep_bench` (commit 47c8cc9) |
+| Cycle behaviour | equal to 1.4's at every output port in every cycle | 27 runs equal, and each of three faulty copies caught. The 2.0 patch is empty, so the bench compares two equal copies of the 1.4 RTL. Its 27 equal runs show that the copy and the renaming kept the function, and its three faulty copies show that it can catch a fault of one cycle. Both stay in `make check` (`make r2-lockstep`, `make r2-lockstep-faults`), so CI compares any later 2.0 RTL change with 1.4 | `lockstep_bench` (commit 47c8cc9) |
 | Outline | about 1.3:1, long along the bus | 1.062, core 178.416 x 167.940 um (listed miss) | own check `aspect_ratio`, `signoff_1474_closed` |
 | Starting utilization | 53% | 53.1% at the floorplan, 57.1% routed | `r2_place_first`; `signoff_1474_closed` |
 | Die area | at most 31,550 um² (locked goal) | 31,478 um² | `signoff_1474_closed` |
@@ -214,8 +214,9 @@ then synthesis, floorplan and placement, the floorplan and scan check on the pla
 placed netlist with the RTL, the early sign-off run on the placed DEF and the four-state check. It also runs the
 bench, coverage and mutants of the patched copies of 1.1 and 1.4 (`make eco1-mutants`, `make eco4-mutants`), and
 of 2.0 at 678.1 ps (`make r2-mutants`), with the floorplan check, placed equivalence and early sign-off of the
-placed 2.0 (`make r2-placed-checks`). The lockstep bench of 2.0 is not part of it. It took 9 minutes in a clean
-clone of commit 143a5cd with two threads, beside the release run of 1.4, before the parts of 2.0 were added.
+placed 2.0 (`make r2-placed-checks`), and the lockstep bench of 2.0 with its three faulty copies (`make
+r2-lockstep`, `make r2-lockstep-faults`). It took 9 minutes in a clean clone of commit 143a5cd with two threads,
+beside the release run of 1.4, before the parts of 2.0 were added.
 
 `make signoff` builds release 1.0 from the sources to GDS through the timing ECO stage, runs the whole sign-off
 command and the project's own checks (SLVT share, aspect ratio, utilization, bin_loop slack, clock insertion and
