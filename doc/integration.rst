@@ -304,8 +304,8 @@ IR drop
 ~~~~~~~
 
 At SS with the workload's activity the block drops 0.32% on VDD (2.02 mV) and 0.32% on VSS (1.99 mV), inside
-its 1% share (6.3 mV) of the supply budget. The figures come from the sign-off run of the same layout, whose
-report names its DEF. The first layout of 2.0 dropped 0.49% (3.08 mV) on VDD (sign-off run ``signoff_1474``).
+its 1% share (6.3 mV) of the supply budget. The figures come from sign-off run ``signoff_1474_closed``. The
+first layout of 2.0 dropped 0.49% (3.08 mV) on VDD (sign-off run ``signoff_1474``).
 As with 1.0, the chip's M8 straps must cross every M7 pin of the block at least every 21.6 um.
 
 Spare cells
