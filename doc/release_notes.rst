@@ -63,7 +63,9 @@ The figures of 2.0 are those of ``signoff_1474_closed``, the recorded sign-off r
 081d09a, on the layout that the clock stage of commit 2e2fc1a built. It gave SIGNOFF PASS with the release bars,
 31 checks passed. ``make r2-handoff`` wrote the hand-off views of that layout and read them back (run
 ``release2_handoff``). The records of 2.0 are *First full pass of release 2.0*, *Clock tree of release 2.0*,
-*Hand-off views of release 2.0* and *Lockstep bench of release 2.0*.
+*Hand-off views of release 2.0* and *Lockstep bench of release 2.0*. On the same layout the scan shift simulation
+passes on all 16 chains with the spares off them, the four-state check of the routed netlist passes, and the
+routed netlist is proved equal to the RTL of 2.0.
 
 What stays open in 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -78,8 +80,6 @@ What stays open in 2.0
 - A chip timer that counts a gate's inputs with the same signal as switching together asks up to 6.4 ps more hold
   at five AXI inputs than the views. The ``obs_*`` inputs need 10 ps of hold margin, or flat timing. The
   integration notes (Release 2.0, Liberty views) name the pins.
-- The scan shift simulation, the four-state check of the routed netlist and the project's equivalence run of the
-  routed netlist passed on the first layout of 2.0 and were not run on the layout with the new clock tree.
 - The memories' timing is typical only, so every figure that rests on it is an estimate.
 
 Version 1.4

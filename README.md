@@ -148,9 +148,10 @@ corners ([Clock tree of release 2.0](runs/release2_clock_tree.rst)).
 `make signoff` compares the rebuilt 2.0 with the digest of its released layout (`make r2-release-compare`), and the
 comparison fails on a copy with one component moved (`make r2-release-compare-bad-input`). The hand-off views of
 2.0 are written and read back by `make r2-handoff`, and its abstract equals that of 1.0 but for the outline
-([Hand-off views of release 2.0](runs/release2_handoff.rst)). The project's scan shift simulation, the four-state
-check of the routed netlist and the equivalence run of the routed netlist passed on the first layout of 2.0. They
-have not been run on the layout with the rebuilt tree, where sign-off's own equivalence and gate-level runs passed.
+([Hand-off views of release 2.0](runs/release2_handoff.rst)). On the layout with the rebuilt tree (work tree at
+commit 4c400a8), the scan shift simulation passes on all 16 chains, the four-state check of the routed netlist
+passes, and the routed netlist is proved equal to the 2.0 RTL (`make r2-scan-shift`, `make r2-xcheck-routed`,
+`make r2-equiv`).
 
 Open, and listed in `signoff/pending`:
 
