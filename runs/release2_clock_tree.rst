@@ -188,6 +188,44 @@ with the release bars) gave::
 The stage's own figures measure the skew over every register clock pin, not at one sink of each leaf: 14.0 ps of
 core_clk at SS and 12.5 ps at FF over 5,296 sinks at the end of the flow.
 
+Power by group beside 1.2
+-------------------------
+
+The groups come from sign-off's per-instance power, sorted by ``scripts/power_breakdown.py``: the memories at the
+specification's figure per macro, the logic (flip-flops, gates and inverters), the clock network, the hold
+buffers and the other repair buffers (rebuffering, slew, port and input and output buffers). Leakage is counted
+in each group and given in full on its own line. 1.2's figures come from its sign-off in the release run
+``release_2_0``, which rebuilt the layout of ``signoff_eco2`` and gave the same 22.95 mW. At 1.2 times the clock,
+the dynamic power of 1.2's logic would be about 6.85 mW.
+
+.. list-table:: Power at SS on the workload run, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.2 at 813.8 ps
+     - 2.0 at 678.1 ps (``signoff_1474_closed``)
+   * - memories
+     - 15.04
+     - 15.04
+   * - logic
+     - 5.74 (32,409 cells)
+     - 8.59 (34,473 cells)
+   * - clock network
+     - 1.47
+     - 1.85
+   * - hold buffers
+     - 0.10 (1,310 cells)
+     - 0.15 (1,638 cells)
+   * - other repair buffers
+     - 0.62 (1,310 cells)
+     - 1.00 (1,451 cells)
+   * - total
+     - 22.95
+     - 26.63
+   * - leakage, in the groups above
+     - 0.20
+     - 0.87
+
 What it cost, and what was not done
 -----------------------------------
 
