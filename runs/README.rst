@@ -346,6 +346,16 @@ reports, macros included.
      - 0
      - 0
      - 57.1%
+   * - ``release_2_0`` (``make signoff`` of all six releases, clean checkout of 19e5dc9, 147 minutes,
+       ``runs/release_2_0.rst``)
+     - all six signed off by the command, 1.4 and 2.0 with the release bars; 1.0 to 1.4 and 2.0 equal to their
+       digests
+     - +21.5 (2.0)
+     - 0
+     - +12.7 (2.0)
+     - 0
+     - 0
+     - 57.1% (2.0)
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
