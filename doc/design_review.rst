@@ -349,7 +349,9 @@ spare map and the RTL of the sequencer, register file and capture unit. G1 to G5
      - medium
      - ``make signoff`` leaves the release bars of 2.0 out while ``signoff/pending`` holds a row of
        ``dpd_adapt_1474``, and prints that it did
-     - the release run of 2.0 (not run yet)
+     - the release run ``release_2_0`` (``runs/release_2_0.rst``): with no row of ``dpd_adapt_1474`` in
+       ``signoff/pending`` it ran the release bars of 2.0, which passed, and every part passed. The branch that
+       leaves the bars out has not run in a release run, since 2.0 closed
    * - G5
      - Digests of 1.0 to 1.3 are compared only when the next ECO starts, so a change for 2.0 to a script that only
        the 1.4 ECO uses could change 1.4 while 1.4's own frozen check, against 1.3, still passes

@@ -67,6 +67,11 @@ The figures of 2.0 are those of ``signoff_1474_closed``, the recorded sign-off r
 passes on all 16 chains with the spares off them, the four-state check of the routed netlist passes, and the
 routed netlist is proved equal to the RTL of 2.0.
 
+``release_2_0``, a ``make signoff`` of a clean checkout of commit 19e5dc9, rebuilt the six releases in 147 minutes
+(*Release 2.0 from a clean checkout*). Releases 1.0 to 1.4 and 2.0 matched their committed digests, every
+configuration gave SIGNOFF PASS, 1.4 and 2.0 with the release bars, and the own checks passed but the listed
+aspect ratio and spare coverage.
+
 What stays open in 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 

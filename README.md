@@ -36,9 +36,14 @@ It is a core of 178.416 x 167.940 um and a die of 182.736 x 172.260 um (31,478 u
 31,550 um²), 0.864 um wider than 1.0 at the east edge, with every pin on its edge and in its order.
 
 The recorded sign-off run `signoff_1474_closed` gave SIGNOFF PASS with the release bars, 31 checks passed. It ran
-in the work tree at commit 081d09a, on the layout that the clock stage of commit 2e2fc1a built. That releases 1.0
-to 1.4 still build as before has not been shown since the Makefile's variables for 2.0 were added. The release run
-of 2.0 is to show it.
+in the work tree at commit 081d09a, on the layout that the clock stage of commit 2e2fc1a built.
+
+**Release run.** `release_2_0`, a `make signoff` of a clean checkout of commit 19e5dc9, rebuilt all six releases
+in 147 minutes and ended with exit status 0. Releases 1.0 to 1.4 matched their digests, so the Makefile's
+variables for 2.0 left them as they were, and the rebuilt 2.0 matched the committed digest of the layout that
+`signoff_1474_closed` judged. All six configurations gave SIGNOFF PASS, 1.4 and 2.0 with the release bars, and
+every own check passed but the listed aspect ratio and spare coverage ([Release 2.0 from a clean
+checkout](runs/release_2_0.rst)). Later commits change documents only.
 
 ## Targets and results
 
