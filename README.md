@@ -43,7 +43,8 @@ in 147 minutes and ended with exit status 0. Releases 1.0 to 1.4 matched their d
 variables for 2.0 left them as they were, and the rebuilt 2.0 matched the committed digest of the layout that
 `signoff_1474_closed` judged. All six configurations gave SIGNOFF PASS, 1.4 and 2.0 with the release bars, and
 every own check passed but the listed aspect ratio and spare coverage ([Release 2.0 from a clean
-checkout](runs/release_2_0.rst)). Later commits change documents only.
+checkout](runs/release_2_0.rst)). Later commits add the lockstep bench to `make check`, redraw the pictures of
+2.0 and change documents. None of them touches a rule or script that `make signoff` runs.
 
 ## Targets and results
 
