@@ -126,7 +126,7 @@ except where the table names another run.
 | Pin compatibility | 2.0 takes the place of 1.0 in a wider slot | the abstract equals 1.0's but for the outline, 0.864 um wider at the east edge | `make r2-check-lef`, `release2_handoff` (commit 4e004f0) |
 | Mutants | sign-off's bars | 28 of 30, 19 of 20 (93.3%, 95%) | `signoff_1474_closed` |
 | DRC, LVS | no error beyond a stock block's | pass, with 0 overflow and 0 router violations | `signoff_1474_closed` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks | `signoff_1474_closed` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks; the same in the release run, with the layout equal to its digest | `signoff_1474_closed`; `release_2_0` (commit 19e5dc9) |
 | Spare cells | every site within 20 um of a cluster | 52 clusters, none used. Worst site 38.31 um, only in the column between OBS and RES (listed miss) | own check `r2-check-spares`, `signoff_1474_closed` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every timing figure that rests on them
