@@ -10,6 +10,12 @@ sees no change but time. ``TABLE_DONE`` of an automatic pass, for example, still
 ``CAPTURE_DONE``. The RTL is the patched RTL of 1.4 without a change. The layout is new, built from that RTL with
 settings and a clock tree stage of its own (``flow/dpd_adapt_1474/``), and it is signed off as ``dpd_adapt_1474``.
 
+The survey at 678.1 ps and the first full pass called for no RTL change, so the RTL of 2.0 was frozen at commit
+5717271. The outline was sized at 53% from the netlist of 2.0. It is a core of 178.416 x 167.940 um and a die of
+182.736 x 172.260 um (31,478 um², against the locked goal of 31,550 um²), with every pin on its edge and in its
+order. ``make r2-image`` draws the `placement <images/routed_2_0.png>`__ and a `close view of the clock tree at
+OBS <images/clock_2_0_obs.png>`__ from the routed layout.
+
 For you as integrator, these things change:
 
 - The clock periods above. The port budgets stay in picoseconds, so less of each period is left inside the block
@@ -62,29 +68,155 @@ full.
 The figures of 2.0 are those of ``signoff_1474_closed``, the recorded sign-off run in the work tree at commit
 081d09a, on the layout that the clock stage of commit 2e2fc1a built. It gave SIGNOFF PASS with the release bars,
 31 checks passed. ``make r2-handoff`` wrote the hand-off views of that layout and read them back (run
-``release2_handoff``). The records of 2.0 are *First full pass of release 2.0*, *Clock tree of release 2.0*,
-*Hand-off views of release 2.0* and *Lockstep bench of release 2.0*. On the same layout the scan shift simulation
-passes on all 16 chains with the spares off them, the four-state check of the routed netlist passes, and the
-routed netlist is proved equal to the RTL of 2.0.
+``release2_handoff``). The records of 2.0 are `First full pass of release 2.0 <../runs/release2_first_pass.rst>`__,
+`Clock tree of release 2.0 <../runs/release2_clock_tree.rst>`__, `Hand-off views of release 2.0
+<../runs/release2_handoff.rst>`__ and `Lockstep bench of release 2.0 <../runs/lockstep_bench.rst>`__. On the same
+layout (work tree at commit 4c400a8) the scan shift simulation passes on all 16 chains with the spares off them,
+the four-state check of the routed netlist passes, and the routed netlist is proved equal to the RTL of 2.0
+(``make r2-scan-shift``, ``make r2-xcheck-routed``, ``make r2-equiv``).
+
+Version 2.0 closed both misses of its first pass, the clock power goal and the memory clock lead. The clock
+network, now built by a tree stage of its own from 1.2's cells, draws 1.845 mW against the goal of 2.2 mW and the
+2.556 mW of the first pass (``signoff_1474``). Each memory's clock is now aimed at its earliest feeding flip-flop
+and measured at FF and at SS. OBS keeps the least lead, 27.0 ps at FF and 30.3 ps at SS, more than the 25 ps
+asked for at both corners. ``make signoff`` compares the rebuilt 2.0 with the digest of its released layout
+(``make r2-release-compare``), and the comparison fails on a copy with one component moved (``make
+r2-release-compare-bad-input``).
 
 ``release_2_0``, a ``make signoff`` of a clean checkout of commit 19e5dc9, rebuilt the six releases in 147 minutes
-(*Release 2.0 from a clean checkout*). Releases 1.0 to 1.4 and 2.0 matched their committed digests, every
+26 seconds on 8 threads (`Release 2.0 from a clean checkout <../runs/release_2_0.rst>`__). Releases 1.0 to 1.4 and
+2.0 matched their committed digests, so the Makefile's variables for 2.0 left 1.0 to 1.4 as they were. Every
 configuration gave SIGNOFF PASS, 1.4 and 2.0 with the release bars, and the own checks passed but the listed
-aspect ratio and spare coverage.
+aspect ratio and spare coverage. The commits after it up to 7e00438 add the lockstep bench to ``make check``,
+redraw the pictures of 2.0 and change documents. None of them touches a rule or script that ``make signoff``
+runs.
+
+Targets of 2.0
+~~~~~~~~~~~~~~
+
+The figures come from ``signoff_1474_closed`` (commit 081d09a) and the own checks in the same work tree, except
+where the table names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification, 2.0
+     - 2.0
+     - Run
+   * - core_clk setup at SS
+     - 678.1 ps, 24 ps uncertainty, 5% OCV
+     - +21.5 ps
+     - ``signoff_1474_closed``
+   * - Hold at FF
+     - 8 ps uncertainty
+     - +12.7 ps
+     - ``signoff_1474_closed``
+   * - Shift mode setup at SS
+     - 10 ns
+     - +136.0 ps on the worst path
+     - ``signoff_1474_closed``
+   * - bin_loop setup at SS
+     - 30 ps of slack
+     - +65.8 ps
+     - own check, ``signoff_1474_closed``
+   * - Port registers
+     - within 30 ps of the mean
+     - 7.2 ps
+     - ``signoff_1474_closed``
+   * - Clock slew, skew
+     - 60 ps
+     - 30.9 ps, 14.3 ps
+     - ``signoff_1474_closed``
+   * - Clock insertion, core_clk / axi_clk
+     - equal trees
+     - 202.9 / 209.0 ps at SS, 125.8 / 124.1 ps at FF
+     - ``signoff_1474_closed``
+   * - Memory clock lead
+     - at least 25 ps over the earliest feeding flip-flop
+     - 27.0 ps at FF and 30.3 ps at SS (OBS, the least)
+     - own check, ``signoff_1474_closed``
+   * - Iteration time
+     - at most 6,400 cycles
+     - 6,206 cycles, 4.21 us
+     - bench run ``test=workload,period_ns=0.6781`` in ``signoff_1474_closed``
+   * - Same-bin test, capture error report
+     - as in 1.4
+     - pass on the RTL and on the synthesized and routed netlists (bench 15 of 15, gate-level 22 of 22)
+     - ``signoff_1474_closed``
+   * - Cycle behaviour
+     - equal to 1.4's at every output port in every cycle
+     - 27 runs equal, and each of three faulty copies caught. The 2.0 patch is empty, so the bench compares two equal copies of the 1.4 RTL. Its 27 equal runs show that the copy and the renaming kept the function, and its three faulty copies show that it can catch a fault of one cycle. Both stay in ``make check`` (``make r2-lockstep``, ``make r2-lockstep-faults``), so CI compares any later 2.0 RTL change with 1.4
+     - ``lockstep_bench`` (commit 47c8cc9)
+   * - Outline
+     - about 1.3:1, long along the bus
+     - 1.062, core 178.416 x 167.940 um (listed miss)
+     - own check ``aspect_ratio``, ``signoff_1474_closed``
+   * - Starting utilization
+     - 53%
+     - 53.1% at the floorplan, 57.1% routed
+     - ``r2_place_first``; ``signoff_1474_closed``
+   * - Die area
+     - at most 31,550 um² (locked goal)
+     - 31,478 um²
+     - ``signoff_1474_closed``
+   * - SLVT share
+     - at most 32% of cells
+     - 30.9%
+     - own check, ``signoff_1474_closed``
+   * - Static IR drop
+     - 3% per rail at SS
+     - 0.32% (2.02 mV)
+     - ``signoff_1474_closed``
+   * - Power at SS, workload at 678.1 ps
+     - at most 27.5 mW (goal)
+     - 26.63 mW, 15.04 mW of it in the memories
+     - ``signoff_1474_closed``
+   * - Clock network power
+     - at most 2.2 mW (goal)
+     - 1.845 mW, against 2.556 mW in the first pass
+     - ``signoff_1474_closed``, ``signoff_1474``
+   * - Size
+     - compared with 1.4's 31,572 logic cells
+     - 32,021 logic cells, and 832 spare and tie cells in 52 clusters
+     - ``signoff_1474_closed``
+   * - Pin compatibility
+     - 2.0 takes the place of 1.0 in a wider slot
+     - the abstract equals 1.0's but for the outline, 0.864 um wider at the east edge
+     - ``make r2-check-lef``, ``release2_handoff`` (commit 4e004f0)
+   * - Mutants
+     - sign-off's bars
+     - 28 of 30, 19 of 20 (93.3%, 95%)
+     - ``signoff_1474_closed``
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - pass, with 0 overflow and 0 router violations
+     - ``signoff_1474_closed``
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS with the release bars, 31 checks; the same in the release run, with the layout equal to its digest
+     - ``signoff_1474_closed``; ``release_2_0`` (commit 19e5dc9)
+   * - Spare cells
+     - every site within 20 um of a cluster
+     - 52 clusters, none used. Worst site 38.31 um, only in the column between OBS and RES (listed miss)
+     - own check ``r2-check-spares``, ``signoff_1474_closed``
 
 What stays open in 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The aspect ratio of 1.062, for the same reason as in every release.
+- The aspect ratio of 1.062 (core 178.416 um wide), for the same reason as in every release.
 - The column between the capture memories u_obs and u_res lies up to 38.31 um from a spare cluster, against the
-  20 um of the plan.
+  20 um of the plan. The clusters of 2.0 follow the rules of 1.3 and are placed before the clock tree.
 - The SLVT share lies 1.1 points under the limit of 32%. The repair after the new clock tree swapped the
-  threshold voltage of 17,791 cells, and the other logic's power rose from 2.58 to 3.17 mW. No recovery by slack
-  on the routed layout was tried.
+  threshold voltage of 17,791 cells, and the other logic's power rose from 2.58 to 3.17 mW, so the clock's saving
+  of 0.71 mW lowered the total by 0.14 mW only. Two power recovery trials at the tree stage changed no cell, and a
+  recovery by slack on the routed layout, as 1.2 made, was not tried.
 - OBS leads its earliest feeding flip-flop by 27.0 ps at FF, 2 ps over the 25 ps that hold at the memory needs.
-- A chip timer that counts a gate's inputs with the same signal as switching together asks up to 6.4 ps more hold
-  at five AXI inputs than the views. The ``obs_*`` inputs need 10 ps of hold margin, or flat timing. The
-  integration notes (Release 2.0, Liberty views) name the pins.
+- The Liberty views time a gate's inputs one by one, as sign-off does. A chip timer that counts a gate's inputs
+  with the same signal as switching together asks up to 6.4 ps more hold at five AXI inputs than the views. With
+  the BUFx2 drivers of the constraints, the views ask up to 9.5 ps less hold at ``obs_*`` than the routed block,
+  so the ``obs_*`` inputs need 10 ps of hold margin, or flat timing. The integration notes (Release 2.0, Liberty
+  views) name the pins.
 - The memories' timing is typical only, so every figure that rests on it is an estimate.
 
 Version 1.4
@@ -96,12 +228,12 @@ and ``BUSY`` stays set until ``TABLE_DONE``. The interface description gives the
 cases at the edges. Software that writes 1 to bit 2 of ``CAPTURE_CONFIG``, which 1.3 ignored, now turns the
 automatic pass on; write 0 there to keep the behaviour of 1.3.
 
-The change is made in the metal layers alone on the spare cells of 1.3 (``eco/eco4/``). It uses 11 spare gates and
-two spare flip-flops, changes the masks of M1 to M4 and V1 to V3 only, and keeps every other mask of 1.3, the base
-layers and M5 to M7 and V4 to V6 among them. No cell was added, removed, resized or moved, fill included. Its LEF
-equals that of 1.0, so the chip's top takes it in place of any earlier release. The two new flip-flops join scan
-chain 5, which grows from 366 to 368, and the spare map of 1.4 (``doc/spare_map_1_4.rst``) marks which spares are
-used.
+The change is made in the metal layers alone on the spare cells of 1.3 (``eco/eco4/``), and its function patch is
+applied to a copy of the RTL. It uses 11 spare gates and two spare flip-flops, changes the masks of M1 to M4 and V1
+to V3 only, and keeps every other mask of 1.3, the base layers and M5 to M7 and V4 to V6 among them. No cell was
+added, removed, resized or moved, fill included. Its LEF equals that of 1.0, so the chip's top takes it in place of
+any earlier release. The two new flip-flops join scan chain 5, which grows from 366 to 368, and the `spare map of
+1.4 <spare_map_1_4.rst>`__ marks which spares are used.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +260,23 @@ used.
      - 676, 52
      - 665, 50
 
-The figures of 1.4 are those of ``signoff_eco4``. ``release_1_4`` rebuilt the five releases from a clean checkout
-and gave SIGNOFF PASS for each, 1.4 with the release bars (``runs/release_1_4.rst``). The records of the change are
-in ``runs/eco4_metal_only.rst``.
+The figures of 1.4 are those of ``signoff_eco4``, the recorded run of ``dpd_adapt_eco4`` in the work tree at
+commit 92f4ae4, on the layout that the ECO scripts of commit c8529b9 built, and of its own checks in the same work
+tree. 1.4 holds the power goals of 1.2 (23.40 mW, and 1.80 mW of clock power) at 23.01 and 1.47 mW.
+``release_1_4``, a ``make signoff`` from a clean checkout of commit 143a5cd, rebuilt the five releases, gave SIGNOFF
+PASS for each, 1.4 with the release bars, and reproduced the 1.4 layout byte for byte (`Release 1.4 from a clean
+checkout <../runs/release_1_4.rst>`__). ``make signoff`` also compares the rebuilt 1.4 with the committed digest of
+the released 1.4 layout (``eco/eco4/release_1_4.digest``, ``make eco4-release-compare``) before the 1.4 checks, and
+the comparison was seen to fail on a copy with one component moved (``make eco4-release-compare-bad-input``). The
+change is recorded in `Release 1.4: the automatic table pass on the spares of 1.3
+<../runs/eco4_metal_only.rst>`__.
+
+On every release from 1.0 to 1.4 the scan shift simulation of the routed netlist passes on all 16 chains, the
+four-state check passes on the RTL and on the synthesized and routed netlists (`Four-state check of the routed
+netlists <../runs/xcheck_routed.rst>`__), and the routed netlist is proved equal to its RTL. Each ECO starts only
+from a rebuilt layout that equals the committed digest of the release before it. ``make handoff`` writes and reads
+back the hand-off views of every release, and the abstracts of 1.1 to 1.4 equal that of 1.0 (`Hand-off views
+<handoff.rst>`__).
 
 What stays open in 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +284,213 @@ What stays open in 1.4
 - The aspect ratio of 1.057, as in every release.
 - The four clusters with a used spare are no longer complete, so the worst site lies 39.66 um from a complete
   free cluster, against 38.21 um in 1.3.
+- The route keeps 16 dead ends of held wire at cut pins, which sign-off's routing check accepts. Held metal shut in
+  three pins on the way, and the ECO's make rule found the route on its fourth try, with the read-back on its
+  second choice of net. The read-back's wire from the ``AUTO_TABLE`` flip-flop to cluster c37 runs about 60 um on
+  M2 to M4, since no nearer net of the read path had the slack.
 - The memories' timing is typical only, so every figure that rests on it is an estimate.
+
+Figures of 1.0 to 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every release of the first speed grade at 813.8 ps with the runs of its figures. Each version
+below names its runs and their commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.0
+     - 1.1
+     - 1.2
+     - 1.3
+     - 1.4
+     - Runs (1.0, 1.1, 1.2, 1.3, 1.4)
+   * - core_clk setup at SS
+     - 813.8 ps, 24 ps uncertainty, 5% OCV
+     - +21.2 ps
+     - +19.7 ps
+     - +13.8 ps
+     - +13.8 ps
+     - +13.7 ps
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Hold at FF
+     - 8 ps uncertainty
+     - +13.5 ps
+     - +14.3 ps
+     - +5.7 ps
+     - +5.7 ps
+     - +5.7 ps
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Shift mode setup at SS
+     - 10 ns
+     - +7,625 ps on register paths, +165.7 ps on the reset recovery
+     - +164.5 ps on the worst path
+     - +139.0 ps on the worst path
+     - +137.9 ps on the worst path
+     - +138.3 ps on the worst path
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - bin_loop setup at SS
+     - 30 ps of slack
+     - +83.0 ps
+     - +59.8 ps
+     - +45.9 ps
+     - +45.9 ps
+     - +45.9 ps
+     - sign-off's setup report, ``signoff_outline_53``; own check, ``release_1_1``; ``signoff_eco2``; own check, ``signoff_eco3``; own check, ``signoff_eco4``
+   * - Port registers
+     - within 30 ps of the mean
+     - 10.6 ps at most (FF)
+     - 9.9 ps
+     - 12.7 ps
+     - 12.7 ps
+     - 12.7 ps
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Clock slew
+     - 60 ps
+     - 22.3 ps
+     - 25.8 ps
+     - 36.5 ps
+     - 36.5 ps
+     - 36.5 ps
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Clock insertion, core_clk / axi_clk
+     - equal trees
+     - 190.2 / 190.1 ps at SS, 121.9 / 124.6 ps at FF
+     - 192.0 / 190.2 ps at SS, 123.1 / 124.6 ps at FF
+     - 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF
+     - 206.5 / 202.5 ps at SS, 126.0 / 123.4 ps at FF
+     - 206.6 / 202.5 ps at SS, 126.1 / 123.4 ps at FF
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Iteration time
+     - at most 6,400 cycles
+     - 6,206 cycles
+     - 6,206 cycles
+     - 6,206 cycles
+     - 6,206 cycles
+     - 6,206 cycles, also with an automatic pass
+     - bench run ``test=workload``
+   * - Same-bin test
+     - bit-exact against the model
+     - passes on the RTL and on the synthesized and routed netlists
+     - the same
+     - the same
+     - the same
+     - the same, also with an automatic pass
+     - bench run ``test=same_bin``, sign-off gatesim
+   * - Capture error report
+     - each case of the interface description
+     -
+     - passes against the model on the RTL and both netlists
+     - the same
+     - the same
+     - the same
+     - bench runs ``test=error_info``, ``test=error_info_access``
+   * - Outline
+     - about 1.3:1, long along the bus
+     - 1.057, core 177.552 x 167.940 um (listed miss)
+     - the same outline
+     - the same outline
+     - the same outline
+     - the same outline
+     - own check ``aspect_ratio``, ``release_1_0``, ``release_1_1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Starting utilization
+     - 53%
+     - 53.0% at the floorplan, 56.3% routed
+     - 56.4% routed
+     - 56.1% routed
+     - 56.5% routed
+     - 56.5% routed
+     - own check, ``release_1_0``, ``release_1_1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Die area
+     - at most 31,400 um²
+     - 31,329 um²
+     - 31,329 um²
+     - 31,329 um²
+     - 31,329 um²
+     - 31,329 um²
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - SLVT share
+     - at most 32% of cells
+     - 5.5%
+     - 5.5%
+     - 3.6%
+     - 5.5%
+     - 5.5%
+     - own check, ``release_1_0``, ``release_1_1``; ``signoff_eco2``; own check, ``signoff_eco3``; own check, ``signoff_eco4``
+   * - Static IR drop
+     - 3% per rail at SS
+     - 0.29% on VDD, 0.33% on VSS (2.1 mV) with feed points every 21.6 um
+     - 0.33% (2.1 mV)
+     - 0.22% (1.4 mV)
+     - 0.22% (1.4 mV)
+     - 0.22% (1.4 mV)
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Power at SS
+     -
+     - 23.9 mW, 15.0 mW of it in the memories
+     - 23.9 mW, 15.0 mW in the memories
+     - 22.95 mW, 1.47 mW of it in the clock network (goals 23.40 and 1.80 mW)
+     - 23.00 mW, 1.47 mW in the clock network (goals 23.40 and 1.80 mW)
+     - 23.01 mW, 1.47 mW in the clock network (goals 23.40 and 1.80 mW)
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Size
+     - about 31,000 cells (plan), at most 62,000
+     - 30,891 logic cells, LANES = 7
+     - 31,166 logic cells in the patched synthesis
+     - 31,166 logic cells, as 1.1
+     - 31,166 logic cells and 832 spare and tie cells
+     - 31,572 logic cells in the patched synthesis, and 832 spare and tie cells, 13 of them used
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - ECO
+     - goals from the patch's size
+     -
+     - 617 cells added, 551 removed, 1 moved, 2,202 nets rerouted
+     - 0 cells added, 94 removed, 7,064 resized, 0 moved, 3,395 nets rerouted
+     - 832 cells added, 0 removed, 0 resized, 0 moved, 140 nets rerouted (goals 832, 0, 0, 0 and 208)
+     - 0 cells added, removed, resized or moved, 36 nets rerouted (goals 0, 0, 0, 0 and 57); M5 to M7 and V4 to V6 unchanged
+     - ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Pin compatibility
+     - 1.1 takes the place of 1.0
+     -
+     - the abstracts agree in all 14 items
+     - the abstract agrees with 1.0 in all 14 items
+     - the abstract agrees with 1.0 in all 14 items
+     - the abstract agrees with 1.0 in all 14 items
+     - ``make check-lef``, ``eco1_lef_compare``; ``make eco2-check-lef``, ``release_1_2``; ``make eco3-check-lef``, ``release_1_3``; ``make eco4-check-lef``, ``release_1_4``
+   * - Mutants
+     - sign-off's bars, 26 of 30 and 14 of 20 in control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - ``signoff_outline_53``, ``signoff_eco1``; ``signoff_eco2``; ``signoff_eco3``; ``signoff_eco4``
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks; 30 with the record check and the release bars
+     - SIGNOFF PASS, 30 checks with the frozen check and goals; 31 with the record check and the release bars
+     - SIGNOFF PASS, 31 checks with the frozen check, seven goals and the record, in ``release_1_2``
+     - SIGNOFF PASS, 31 checks with the frozen check, nine goals and the record, in ``release_1_3``
+     - SIGNOFF PASS, 30 checks with the frozen check (base layers and the held layers M5 to M7, V4 to V6), nine goals and the record; also with the release bars in ``release_1_4``
+     - ``signoff_outline_53``, ``release_1_0``; ``signoff_eco1``, ``release_1_1``; ``signoff_eco2``, ``release_1_2``; ``signoff_eco3``, ``release_1_3``; ``signoff_eco4``, ``release_1_4``
+   * - Spare cells
+     - about 2% of logic cells and 1% of flip-flops, every site within 20 um of a cluster
+     -
+     -
+     -
+     - 52 clusters: 676 gates, 52 flip-flops, 104 ties; every site within 19.47 um except one column of seven sites at 38.2 um (listed miss)
+     - 13 used; 48 free complete clusters, worst site 39.66 um from one (listed miss)
+     - own check ``check-spares``, ``signoff_eco3``; own check ``eco4-check-spares``, ``signoff_eco4``
 
 Version 1.3
 -----------
@@ -149,8 +501,9 @@ of 1.0, so the chip's top takes it in place of any earlier release. The change i
 1.2 layout in ``eco/eco3/``: 52 clusters, each with 13 SLVT gates (inverter, buffer, NAND2, NOR2, AND2, OR2, XOR2,
 XNOR2, AOI21, OAI21, AOI22, OAI22 and an AO22 as multiplexer), a scan flip-flop and two tie cells, stand in free
 sites where fill stood. No cell of 1.2 moved, changed size or went. Every spare input is tied low, every output
-is open, and the spare flip-flops stay off the scan chains with their clocks tied. The spare map is in
-``doc/spare_map.rst`` and ``doc/spare_map.csv``, and the hand-off notes say how a metal-only change uses it.
+is open, and the spare flip-flops stay off the scan chains with their clocks tied. The `spare map
+<spare_map.rst>`__ is also given as ``doc/spare_map.csv``, and the hand-off notes say how a metal-only change uses
+it.
 
 .. list-table::
    :header-rows: 1
@@ -177,17 +530,24 @@ is open, and the spare flip-flops stay off the scan chains with their clocks tie
      - 3.6%
      - 5.5%
 
-The figures of 1.3 are those of ``signoff_eco3``. ``release_1_3`` rebuilt the four releases from a clean
-checkout and ran sign-off and the own checks on each (``runs/release_1_3.rst``). The scan shift simulation of
-the 1.3 routed netlist passes on all 16 chains with the spares off them, the four-state check passes on it, and
-it is proved equal to the patched RTL of 1.1. The details are in ``runs/eco3_spare_cells.rst``.
+The figures of 1.3 are those of ``signoff_eco3``, the recorded run of ``dpd_adapt_eco3`` in the work tree at
+commit e84d107, and of its own checks in the same work tree. 1.3 holds the power goals of 1.2 at 23.00 and
+1.47 mW with its spares. ``release_1_3``, a ``make signoff`` from a clean checkout of commit faf3705, rebuilt the four
+releases and ran sign-off and the own checks on each (`Release 1.3 from a clean checkout
+<../runs/release_1_3.rst>`__). The scan shift simulation of the 1.3 routed netlist passes on all 16 chains with the
+spares off them, the four-state check passes on it, and it is proved equal to the patched RTL of 1.1. The details
+are in `Release 1.3: spare cells as a placement ECO on the 1.2 layout <../runs/eco3_spare_cells.rst>`__.
 
 What stays open in 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The aspect ratio of 1.057, as in every release.
 - The column of seven sites between the capture memories u_obs and u_res lies up to 38.2 um from a spare
-  cluster, against the 20 um of the plan. Every other site is within 19.47 um.
+  cluster, against the 20 um of the plan. Both memories and their halos stand between it and any row that can
+  hold a complete cluster, so no cluster can be nearer than 22.6 um. Every other site is within 19.47 um.
+- The spares are SLVT and leak 48 uW in all, and the SLVT share rises from 3.6% to 5.5%.
+- A spare flip-flop gets its clock only when a fix joins it to a leaf, whose sinks must then be measured (`Hand-off
+  views <handoff.rst>`__, Spare cells and metal-only changes).
 - The memories' timing is typical only, so every figure that rests on it is an estimate.
 - Hold at FF keeps the +5.7 ps of 1.2.
 
@@ -232,18 +592,22 @@ and inverter pairs that the timing no longer needs are removed. Its clock insert
      - 5.5%
      - 3.6%
 
-The figures of 1.2 are those of ``signoff_eco2``. ``release_1_2`` rebuilt the three releases from a clean
-checkout, gave SIGNOFF PASS for all three, and the release bars of 1.2 then passed on the same build
-(``runs/release_1_2.rst``). The scan shift simulation of the 1.2 routed netlist passes on all 16 chains,
-the four-state check passes on it, and it is proved equal to the patched RTL of 1.1. The details are in
-``runs/eco2_power_recovery.rst``.
+The figures of 1.2 are those of ``signoff_eco2``, the recorded run of ``dpd_adapt_eco2`` on the layout of commit
+178df6c, and of its own checks in the same work tree. 1.2 meets both power goals, 22.95 mW against 23.40 mW and
+1.47 mW of clock power against 1.80 mW. ``release_1_2`` rebuilt the three releases from a clean checkout, gave
+SIGNOFF PASS for all three, and the release bars of 1.2 then passed on the same build (`Release 1.2 from a clean
+checkout <../runs/release_1_2.rst>`__). The scan shift simulation of the 1.2 routed netlist passes on all 16
+chains, the four-state check passes on it, and it is proved equal to the patched RTL of 1.1. The details are in
+`Release 1.2: power recovery as an ECO on the 1.1 layout <../runs/eco2_power_recovery.rst>`__.
 
 What stays open in 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The aspect ratio of 1.057, as in 1.0 and 1.1.
 - The memories' timing is typical only, so every figure that rests on it is an estimate.
-- Hold at FF keeps +5.7 ps, against +14.3 ps in 1.1, and the clock skew rose from 16.4 to 21.8 ps.
+- 1.2 spends timing margin on power. Hold at FF falls from +14.3 to +5.7 ps, setup at SS from +19.7 to +13.8 ps,
+  and sign-off's clock skew rises from 16.4 to 21.8 ps. The skew grew between the sinks of a leaf once the leaf
+  nets were routed again, and the ECO's clock step measures each leaf at one sink only.
 
 Version 1.1
 -----------
@@ -252,11 +616,13 @@ Version 1.1 adds the read-only register ``CAPTURE_ERROR_INFO`` at 0x0014, which 
 and in which cycle the last failed capture ended (``REFERENCE``, ``OBSERVATION`` and ``CYCLE``, as the interface
 description gives them). It adds no port, and ``STATUS`` behaves as in 1.0. The change is a functional ECO on the
 released layout of 1.0: the 1.0 RTL, constraints and flow are unchanged, and the RTL, model and bench change is a
-patch in ``eco/eco1/`` that make applies to a copy.
+patch in ``eco/eco1/`` that make applies to a copy. Release 1.0 stays buildable with its verdict.
 
 Version 1.1 is commit 7dbdb6c. ``make signoff`` from a clean checkout of that commit rebuilt release 1.0 from its
 RTL to GDS, compared the rebuilt layout with the committed digest of the release, made the ECO on it, and ran
-both sign-off configurations with the project's own checks on each (run ``release_1_1``).
+both sign-off configurations with the project's own checks on each (run ``release_1_1``, `Release 1.1
+<../runs/release_1_1.rst>`__). The sign-off figures of 1.1 come from ``signoff_eco1``, the recorded run of
+``dpd_adapt_eco1`` in the work tree at commit 85e4037, and its own checks' figures from ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +678,9 @@ sign-off counts 2,202 nets rerouted. Every figure is within the goals derived fr
 The scan shift simulation of the ECO's routed netlist passes on all 16 chains, the four-state check passes on the
 patched RTL and its synthesized netlist, and the ECO's routed netlist is proved equal to the patched RTL.
 The abstract of 1.1 equals that of 1.0 in outline, pins, pin shapes, pin order and layers, so the chip's top takes
-1.1 in place of 1.0 without a change (``runs/eco1_lef_compare.rst``). The details are in
-``runs/eco1_capture_error_info.rst``.
+1.1 in place of 1.0 without a change (`Comparison of the block's LEF abstracts <../runs/eco1_lef_compare.rst>`__).
+The details are in `Release 1.1: the capture error report as a functional ECO
+<../runs/eco1_capture_error_info.rst>`__.
 
 What stays open in 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -321,13 +688,20 @@ What stays open in 1.1
 - The aspect ratio of 1.057, as in 1.0, so the block is not signed off as a whole.
 - The memories' timing is typical only, so every figure that rests on it is an estimate.
 - Three mutants of the 1.1 draw survive (0, 15 and 98, as in 1.0), none in the new logic.
-- The patch finds registers whose next state changed by random patterns and by what the new flip-flops reach. A
-  change that neither shows would leave a register unpatched, and the equivalence checks would fail. They passed.
+- The patch finds registers whose next state changed by random patterns and by what the new flip-flops reach, and
+  proves every net that it reuses with the solver. A change that neither shows would leave a register unpatched,
+  and the equivalence checks would fail. They passed.
+- The ECO replaced the input cones of 236 register inputs, the 168 tap bits among them, for a change of 29
+  flip-flops. The patched RTL added 0x0014 to the shared address case, and synthesis folded the new decode into
+  the write enables of every register, so their next states differ in states that the design never enters. A later
+  functional patch gives a new address a compare of its own that only the changed registers read, and its list of
+  changed register inputs must name only those before any ECO runs (`Release 1.1: the capture error report as a
+  functional ECO <../runs/eco1_capture_error_info.rst>`__, Scope of the patch). Release 1.1 stays as released.
 - The ``bin_loop`` slack is 23 ps lower than in 1.0, because the new read mux loads the bin read registers. It
   keeps +59.8 ps against the 30 ps asked for.
 - The four-state check ran on the patched netlist from synthesis, not on the ECO's routed netlist, when 1.1 was
-  released. ``make eco1-xcheck-routed`` now runs it on the 1.1 routed netlist too, and it passes
-  (``runs/xcheck_routed.rst``).
+  released. ``make eco1-xcheck-routed`` now runs it on the 1.1 routed netlist too, and it passes (`Four-state check
+  of the routed netlists <../runs/xcheck_routed.rst>`__).
 
 Version 1.0
 -----------
@@ -336,7 +710,14 @@ Version 1.0 of ``dpd_adapt`` is commit 14c529d. ``make signoff`` from a clean ch
 block from its RTL to GDS, gave SIGNOFF PASS with 30 checks passed, and ran the project's own checks, the scan
 shift simulation, the four-state check, the equivalence of the routed netlist and the read-back of the hand-off
 views, all of which passed except the aspect ratio, which is listed as open. The release bars of the sign-off
-command were then run on the same build (run ``release_1_0``).
+command were then run on the same build (run ``release_1_0``, `Release 1.0 <../runs/release_1_0.rst>`__). The
+sign-off figures of 1.0 come from ``signoff_outline_53`` on a clean checkout of commit 21c4da0 (`Sign-off at the
+53% outline <../runs/signoff_outline_53.rst>`__), and its own checks' figures from ``release_1_0``.
+
+The RTL was frozen at commit 2c28424. Later releases change it only through patches that make applies to a copy,
+``eco/eco1/`` for 1.1 and ``eco/eco4/`` for 1.4, and 1.2 and 1.3 keep the function of 1.1. The outline is a core
+of 177.552 x 167.940 um and a die of 181.872 x 172.260 um (31,329 um², within the specification's 31,400 um²).
+``make routed-image`` draws the `routed layout <images/routed.png>`__.
 
 Both verdicts of the sign-off command were SIGNOFF PASS:
 
@@ -375,16 +756,18 @@ What stays open
 
 - The aspect ratio is 1.057 against about 1.3:1 (own check ``aspect_ratio``, listed in ``signoff/pending``). The
   upright 2048x39 memories set the core's least height at 167.94 um, and a 1.3:1 core of the area that 53% gives
-  would be lower than one memory. The block is therefore not signed off as a whole.
+  would be 151.5 um tall, lower than one memory. The area is held and the shape misses, so the block is not signed
+  off as a whole.
 - The memories' timing is typical only, with a 10% derate, so every figure that rests on it is an estimate.
-- Four mutants of the sign-off draw survive, each without an effect at the ports (``tb/README.rst``).
+- Four mutants of the sign-off draw survive, each without an effect at the ports: two clock gates held open and
+  two changes that no port can show (`Testbench of dpd_adapt <../tb/README.rst>`__).
 - BIN_XRE leads its registers by 37.2 ps at FF, not the designed 40 ps, because it lies farthest from the clock
-  pins. The 25 ps that hold needs are met.
+  pins. The 25 ps that hold needs are met (`SLVT clock tree <../runs/cts_slvt_tree.rst>`__).
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` writes the views into ``build/handoff/`` and reads each back (``doc/handoff.rst``):
+``make handoff`` writes the views into ``build/handoff/`` and reads each back (`Hand-off views <handoff.rst>`__):
 
 .. list-table::
    :header-rows: 1
