@@ -87,9 +87,9 @@ r2-release-compare-bad-input``).
 26 seconds on 8 threads (`Release 2.0 from a clean checkout <../runs/release_2_0.rst>`__). Releases 1.0 to 1.4 and
 2.0 matched their committed digests, so the Makefile's variables for 2.0 left 1.0 to 1.4 as they were. Every
 configuration gave SIGNOFF PASS, 1.4 and 2.0 with the release bars, and the own checks passed but the listed
-aspect ratio and spare coverage. The commits after it up to 7e00438 add the lockstep bench to ``make check``,
-redraw the pictures of 2.0 and change documents. None of them touches a rule or script that ``make signoff``
-runs.
+aspect ratio and spare coverage. The commits after 19e5dc9, up to 7e00438, add the lockstep bench to ``make
+check``, redraw the pictures of 2.0 and change documents. None of them touches a rule or script that ``make
+signoff`` runs.
 
 Targets of 2.0
 ~~~~~~~~~~~~~~
