@@ -120,6 +120,9 @@ ECO_ROUTE_HOOKS = $(CURDIR)/tools/eco_route.tcl
 # Router settings of the Liberty views of release 2.0
 VIEWS_TIMING_HOOKS = $(CURDIR)/tools/views_timing.tcl
 
+# Router settings of the edge-hold check's timing with inputs switching together
+EDGE_HOLD_JOINT_HOOKS = $(CURDIR)/tools/joint_inputs.tcl
+
 # Unit bench in four states, stopped after a wall time
 # $(call unit_sim,TOP,FILES,LOG,SECONDS) ends with status 0 only if the run raised no error and ended in time.
 unit_sim = timeout $(4) $(call four_state_sim,$(1),$(2),$(3))
