@@ -74,6 +74,73 @@ therefore need up to 6.4 ps more hold under a timer that counts inputs switching
 notes ask a chip timed that way for that margin. With the BUFx2 drivers the view asks up to 10.6 ps more setup and
 9.5 ps less hold at ``obs_data[16]`` than the routed block, against 8.7 and 7.5 ps in 1.0.
 
+Hold at the chip's edge
+-----------------------
+
+The integration notes of 2.0 ask the chip for 6.4 ps more hold at the five AXI handshake inputs, for a timer that
+times inputs switching together, and for 10 ps of hold at the ``obs_*`` inputs, which the driver-free view asks
+9.5 ps less of than the routed block with the BUFx2 driver. A note can be dropped only where the routed block
+keeps that margin itself. ``make r2-edge-hold`` checks this on the layout at FF. It extracts the routed DEF with
+the kit's rules as the views rules do (the SPEF equals the views' FF SPEF apart from its header), and times it in
+two sessions with only the FF cells loaded, one with inputs switching together (the router's default) and one
+with inputs one by one (the setting of the views, which sign-off's timer also uses). Both read
+``constraints/dpd_adapt_1474_func.sdc`` as it stands, with its input budgets counted from the register nearest
+the mean clock arrival at FF, its 8 ps hold uncertainty and its BUFx2 driver on every input. A note can be dropped
+when every handshake input passes hold under both timings, and when every ``obs_*`` input keeps at least 9.5 ps
+of hold slack under both timings.
+
+The run at commit 42feb6b on the signed-off layout (``6_final.def`` with sha256 ``b42c57f67037384e...``) took 30
+s, and both notes can be dropped:
+
+.. list-table:: Hold slack at FF, release 2.0 (ps)
+   :header-rows: 1
+
+   * - Input
+     - Switching together
+     - One by one
+   * - ``s_axi_arvalid``
+     - 22.39
+     - 22.39
+   * - ``s_axi_awvalid``
+     - 21.49
+     - 24.24
+   * - ``s_axi_wvalid``
+     - 30.55
+     - 33.31
+   * - ``s_axi_bready``
+     - 24.20
+     - 24.20
+   * - ``s_axi_rready``
+     - 19.58
+     - 19.58
+   * - worst of 40 ``obs_*`` inputs (``obs_data[1]``)
+     - 13.94
+     - 13.94
+
+::
+
+    PASS edge_hold axi_handshake_hold: worst hold slack 19.58 ps at FF >= 0.00 ps, note can be dropped
+    PASS edge_hold obs_hold: worst hold slack 13.94 ps at FF >= 9.50 ps, note can be dropped
+
+Timing inputs together costs 2.75 ps at ``s_axi_awvalid`` and ``s_axi_wvalid``, whose paths end at
+``u_axi_slave.state[0]``, and nothing at the other three. The 6.4 ps of the notes were measured at SS, where the
+views' hold values differ most, and this check times FF only. The summary is written to
+``build/release2/edge_hold/edge_hold.json``. ``make r21-edge-hold`` runs the same check on the layout of 2.1 and
+stops with a message while that layout does not exist.
+
+``make r2-edge-hold-bad-input`` made the check fail twice, as it must. A copy of the constraints whose AXI inputs
+have a hold budget of -25 ps in place of 0 (``set_input_delay -min -25``, the chip may change them 25 ps before
+the clock edge) failed the handshake note, and a margin of 14.94 ps, 1 ps above the measured slack, failed the
+``obs_*`` note::
+
+    FAIL edge_hold axi_handshake_hold: worst hold slack -5.42 ps at FF < 0.00 ps, note stays
+    FAIL edge_hold obs_hold: worst hold slack 13.94 ps at FF < 14.94 ps, note stays
+
+The check was not run with sign-off's own timer. A first trial of its timing steps in that timer, before the
+script was written, gave the five handshake inputs within 0.01 ps of the one-by-one session and ``obs_data[16]``
+0.13 ps higher. The script itself ended with a segmentation fault in that timer, which was not followed up. Hold
+at SS and TT, and with the chip's own drivers in place of BUFx2, was not checked.
+
 Abstract against 1.0
 --------------------
 
