@@ -3,21 +3,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source [file join [file dirname [info script]] common.tcl]
-load_design eco2_start.odb eco2_start.sdc
+load_design ${::eco_tag}_start.odb ${::eco_tag}_start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set spef_file $::env(OBJECTS_DIR)/eco2.spef
+set spef_file $::env(OBJECTS_DIR)/${::eco_tag}.spef
 
 # Margins and targets, in ps
-set setup_margin $::env(ECO2_SETUP_MARGIN)
-set hold_margin $::env(ECO2_HOLD_MARGIN)
-set bin_loop_margin [expr { $setup_margin + $::env(ECO2_BIN_LOOP_MARGIN) }]
-set clock_slew_limit $::env(ECO2_CLOCK_SLEW)
-lassign $::env(ECO2_LEAF_SHIFT) leaf_shift_slow leaf_shift_fast
-set leaf_tolerance $::env(ECO2_LEAF_TOLERANCE)
-set trunk_tolerance $::env(ECO2_TRUNK_TOLERANCE)
-set clock_cells $::env(ECO2_CLOCK_CELLS)
+set setup_margin $::env(RECOVERY_SETUP_MARGIN)
+set hold_margin $::env(RECOVERY_HOLD_MARGIN)
+set bin_loop_margin [expr { $setup_margin + $::env(RECOVERY_BIN_LOOP_MARGIN) }]
 
 # Record cells, connections and wires of the start
 set before [dict create]
@@ -35,16 +30,37 @@ foreach net [$block getNets] {
     dict set wired [$net getName] 1
   }
 }
-puts "eco2: start has [dict size $before] cells and [dict size $connections_before] signal and clock nets"
+puts "$::eco_tag: start has [dict size $before] cells and [dict size $connections_before] signal and clock nets"
 
 # Keep the start's record for the data step, which counts every change against it
-set record [open $::env(RESULTS_DIR)/eco2_start_record.tcl w]
+set record [open $::env(RESULTS_DIR)/${::eco_tag}_start_record.tcl w]
 puts $record [list set before $before]
 puts $record [list set connections_before $connections_before]
 puts $record [list set wired $wired]
 close $record
 read_routed_parasitics $spef_file
 eco_figures start
+
+# Keep the trees as built where the release resizes no clock buffer
+if { [env_var_equals RECOVERY_CLOCK_STEP 0] } {
+  set record [open $::env(RESULTS_DIR)/${::eco_tag}_start_record.tcl a]
+  puts $record [list set clock_rerouted {}]
+  puts $record [list set clock_rewired {}]
+  if { [info exists ::start_leads] } {
+    puts $record [list set ::start_leads $::start_leads]
+  }
+  close $record
+  puts "$::eco_tag: clock trees kept as built"
+  write_db $::env(RESULTS_DIR)/${::eco_tag}_clock.odb
+  exit
+}
+
+# Targets of the clock buffers, in ps
+set clock_slew_limit $::env(RECOVERY_CLOCK_SLEW)
+lassign $::env(RECOVERY_LEAF_SHIFT) leaf_shift_slow leaf_shift_fast
+set leaf_tolerance $::env(RECOVERY_LEAF_TOLERANCE)
+set trunk_tolerance $::env(RECOVERY_TRUNK_TOLERANCE)
+set clock_cells $::env(RECOVERY_CLOCK_CELLS)
 
 # Sort the clock buffers into leaves and trunk
 # A leaf drives register or memory clock pins, and its first such pin stands for all of them. The trunk comes
@@ -71,7 +87,7 @@ foreach inst [clock_tree_buffers] {
     lappend trunk $inst
   }
 }
-puts "eco2: clock trees have [llength $leaves] leaf and [llength $trunk] trunk buffers"
+puts "$::eco_tag: clock trees have [llength $leaves] leaf and [llength $trunk] trunk buffers"
 
 # Record the start's arrivals at each leaf's sink and each trunk buffer's output
 set start_arrival [dict create]
@@ -146,7 +162,7 @@ proc size_leaves { pass } {
     }
     set worst [expr { max($worst, $miss) }]
   }
-  puts [format "eco2: leaves, pass %d: trunk shift %.1f ps at SS and %.1f ps at FF, %d of %d leaves off their\
+  puts [format "$::eco_tag: leaves, pass %d: trunk shift %.1f ps at SS and %.1f ps at FF, %d of %d leaves off their\
     target by more than %.1f ps, worst %.1f ps" $pass $trunk_slow $trunk_fast $missed [llength $leaves] \
     $leaf_tolerance $worst]
 }
@@ -165,7 +181,7 @@ foreach inst $trunk {
     incr missed
   }
 }
-puts "eco2: trunk: $missed of [llength $trunk] off their start arrival by more than $trunk_tolerance ps"
+puts "$::eco_tag: trunk: $missed of [llength $trunk] off their start arrival by more than $trunk_tolerance ps"
 
 # Resize the leaves again on the final trunk
 size_leaves 2
@@ -175,13 +191,13 @@ foreach inst [concat $leaves $trunk] {
     incr clock_resized
   }
 }
-puts "eco2: $clock_resized of [expr { [llength $leaves] + [llength $trunk] }] clock buffers resized"
+puts "$::eco_tag: $clock_resized of [expr { [llength $leaves] + [llength $trunk] }] clock buffers resized"
 
 # Route the nets of the resized buffers, whose pins moved
 remove_fillers
 lassign [place_and_route clock [list $before [dict map {name pins} $connections_before {
   list $pins [dict exists $wired $name] }]]] clock_rerouted clock_rewired
-set record [open $::env(RESULTS_DIR)/eco2_start_record.tcl a]
+set record [open $::env(RESULTS_DIR)/${::eco_tag}_start_record.tcl a]
 puts $record [list set clock_rerouted $clock_rerouted]
 puts $record [list set clock_rewired $clock_rewired]
 close $record
@@ -190,20 +206,20 @@ read_routed_parasitics $spef_file
 # Check the routed trees against the limits of the ECO
 # A memory must lead its feeding flip-flops by the lead given, the two clocks' mean insertion must agree within
 # the match given, and the port registers must stay within the spread given of their clock's mean.
-with_output_to_variable text { clock_figures eco2_clock }
+with_output_to_variable text { clock_figures ${::eco_tag}_clock }
 puts -nonewline $text
 set failures {}
 set insertion [dict create]
 foreach line [split $text \n] {
-  if { [regexp {^eco2_clock: (slow|fast)\s+(\S+)\s+latency mean\s+(\S+) .* ports within\s+(\S+) of the mean} $line \
+  if { [regexp {^[a-z0-9]+_clock: (slow|fast)\s+(\S+)\s+latency mean\s+(\S+) .* ports within\s+(\S+) of the mean} $line \
          -> corner clock mean ports] } {
     dict set insertion $corner $clock $mean
-    if { $ports > $::env(ECO2_PORT_SPREAD) } {
+    if { $ports > $::env(RECOVERY_PORT_SPREAD) } {
       lappend failures "$clock port registers $ports ps from the mean at $corner"
     }
-  } elseif { [regexp {^eco2_clock: macro (\S+)\s+slow lead\s+(\S+)\s+fast lead\s+(\S+)} $line -> macro slow fast] } {
+  } elseif { [regexp {^[a-z0-9]+_clock: macro (\S+)\s+slow lead\s+(\S+)\s+fast lead\s+(\S+)} $line -> macro slow fast] } {
     foreach lead [list $slow $fast] {
-      if { $lead < $::env(ECO2_MEMORY_LEAD) } {
+      if { $lead < $::env(RECOVERY_MEMORY_LEAD) } {
         lappend failures "$macro leads by $lead ps"
       }
     }
@@ -211,10 +227,10 @@ foreach line [split $text \n] {
 }
 foreach corner {slow fast} {
   if { ![dict exists $insertion $corner core_clk] || ![dict exists $insertion $corner axi_clk] } {
-    error "eco2: no insertion figure of both clocks at $corner"
+    error "$::eco_tag: no insertion figure of both clocks at $corner"
   }
   set gap [expr { abs([dict get $insertion $corner core_clk] - [dict get $insertion $corner axi_clk]) }]
-  if { $gap > $::env(ECO2_INSERTION_MATCH) } {
+  if { $gap > $::env(RECOVERY_INSERTION_MATCH) } {
     lappend failures "the clocks' insertion differs by $gap ps at $corner"
   }
 }
@@ -222,11 +238,11 @@ if { [sta::max_slew_violation_count] > 0 } {
   lappend failures "[sta::max_slew_violation_count] slew violations"
 }
 if { [llength $failures] } {
-  write_db $::env(RESULTS_DIR)/eco2_clock-failed.odb
-  error "eco2: the resized trees miss: [join $failures {, }]"
+  write_db $::env(RESULTS_DIR)/${::eco_tag}_clock-failed.odb
+  error "$::eco_tag: the resized trees miss: [join $failures {, }]"
 }
-puts "eco2: trees within the memory lead of $::env(ECO2_MEMORY_LEAD) ps, the insertion match of\
-  $::env(ECO2_INSERTION_MATCH) ps and the port spread of $::env(ECO2_PORT_SPREAD) ps"
+puts "$::eco_tag: trees within the memory lead of $::env(RECOVERY_MEMORY_LEAD) ps, the insertion match of\
+  $::env(RECOVERY_INSERTION_MATCH) ps and the port spread of $::env(RECOVERY_PORT_SPREAD) ps"
 power_figures clock
-write_db $::env(RESULTS_DIR)/eco2_clock.odb
+write_db $::env(RESULTS_DIR)/${::eco_tag}_clock.odb
 

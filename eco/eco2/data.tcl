@@ -3,19 +3,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source [file join [file dirname [info script]] common.tcl]
-load_design eco2_clock.odb eco2_start.sdc
+load_design ${::eco_tag}_clock.odb ${::eco_tag}_start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set spef_file $::env(OBJECTS_DIR)/eco2.spef
-set changes_file $::env(REPORTS_DIR)/eco2_changes.rpt
-source $::env(RESULTS_DIR)/eco2_start_record.tcl
+set spef_file $::env(OBJECTS_DIR)/${::eco_tag}.spef
+set changes_file $::env(REPORTS_DIR)/${::eco_tag}_changes.rpt
+source $::env(RESULTS_DIR)/${::eco_tag}_start_record.tcl
 set data_reference [snapshot]
 
 # Margins in ps
-set setup_margin $::env(ECO2_SETUP_MARGIN)
-set hold_margin $::env(ECO2_HOLD_MARGIN)
-set bin_loop_margin [expr { $setup_margin + $::env(ECO2_BIN_LOOP_MARGIN) }]
+set setup_margin $::env(RECOVERY_SETUP_MARGIN)
+set hold_margin $::env(RECOVERY_HOLD_MARGIN)
+set bin_loop_margin [expr { $setup_margin + $::env(RECOVERY_BIN_LOOP_MARGIN) }]
 read_routed_parasitics $spef_file
 
 # Keep the clock trees out of the data path steps
@@ -38,7 +38,72 @@ foreach path [find_timing_paths -path_group bin_loop -path_delay max -scenes slo
     }
   }
 }
-puts "eco2: [dict size $bin_loop_cells] cells on bin_loop paths keep its margin"
+puts "$::eco_tag: [dict size $bin_loop_cells] cells on bin_loop paths keep its margin"
+
+# Flip-flops on the leaves that clock the memories' feeders
+# A threshold swap changes a flip-flop's clock pin load and so its leaf's arrival, which would move the
+# memories' leads, so these keep their cells.
+set kept_cells [dict create]
+if { [env_var_equals RECOVERY_KEEP_FEEDER_LEAVES 1] } {
+  set leaf_nets [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach pin [macro_launch_pins $inst] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set leaf_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $leaf_nets {
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "CLK" } {
+        dict set kept_cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  puts "$::eco_tag: [dict size $kept_cells] flip-flops on [dict size $leaf_nets] leaves of the memories' feeders keep their cells"
+}
+
+# Leakage of each cell at SS, where the release orders its candidates by it
+set leakage [dict create]
+if { [env_var_equals RECOVERY_ORDER leakage] } {
+  set table [open $::env(RECOVERY_LEAKAGE_TABLE)]
+  foreach line [split [read $table] \n] {
+    if { [llength $line] == 2 } {
+      dict set leakage {*}$line
+    }
+  }
+  close $table
+}
+
+# Order candidates by slack, or by leakage where the release asks for it
+# Each entry starts with the instance and its slack.
+proc ordered { candidates } {
+  global leakage
+  set by_slack [lsort -real -decreasing -index 1 $candidates]
+  if { ![env_var_equals RECOVERY_ORDER leakage] } {
+    return $by_slack
+  }
+  set keyed [lmap entry $by_slack {
+    set master [[[lindex $entry 0] getMaster] getName]
+    if { ![dict exists $leakage $master] } {
+      error "$::eco_tag: no leakage of $master in $::env(RECOVERY_LEAKAGE_TABLE)"
+    }
+    list [dict get $leakage $master] $entry
+  }]
+  return [lmap item [lsort -real -decreasing -index 0 $keyed] { lindex $item 1 }]
+}
+
+# Count each change alone, on the start, where the release asks only for the count
+set counting [env_var_equals RECOVERY_COUNT 1]
+set counted {}
+proc keep_or_count { inst start_master cell } {
+  global counting counted
+  if { $counting } {
+    lappend counted [list [$inst getName] $start_master $cell]
+    replace_cell [$inst getName] $start_master
+  }
+}
 
 # Worst setup slack over a cell's pins
 proc cell_slack { inst } {
@@ -72,12 +137,12 @@ proc cell_hold_slack { inst } {
 }
 
 proc data_cell { inst } {
-  global tree_cells
+  global tree_cells kept_cells
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] ne "CORE" || [fill_master [$master getName]] } {
     return 0
   }
-  if { [dict exists $tree_cells [$inst getName]] } {
+  if { [dict exists $tree_cells [$inst getName]] || [$inst isDoNotTouch] || [dict exists $kept_cells [$inst getName]] } {
     return 0
   }
   return [regexp {^(?!ICG).*_ASAP7_75t_(R|L|SL)$} [$master getName]]
@@ -151,18 +216,21 @@ foreach inst [$block getInsts] {
   }
 }
 set swapped 0
-foreach entry [lsort -real -decreasing -index 1 $candidates] {
+foreach entry [ordered $candidates] {
   set inst [lindex $entry 0]
-  regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base flavor
+  set start_master [[$inst getMaster] getName]
+  regexp {^(.*)_ASAP7_75t_(L|SL)$} $start_master -> base flavor
   set cells [list ${base}_ASAP7_75t_R]
   if { $flavor eq "SL" } {
     lappend cells ${base}_ASAP7_75t_L
   }
-  if { [try_masters $inst $cells] ne "" } {
+  set cell [try_masters $inst $cells]
+  if { $cell ne "" } {
     incr swapped
+    keep_or_count $inst $start_master $cell
   }
 }
-puts "eco2: $swapped of [llength $candidates] data cells moved to a higher threshold voltage"
+puts "$::eco_tag: $swapped of [llength $candidates] data cells moved to a higher threshold voltage"
 power_figures swapped
 
 # Resize buffers and inverters down
@@ -184,24 +252,40 @@ foreach inst [$block getInsts] {
   }
 }
 set downsized 0
-foreach entry [lsort -real -decreasing -index 1 $candidates] {
+foreach entry [ordered $candidates] {
   lassign $entry inst slack kind current flavor
   set steps [dict get $size_steps $kind]
   set index [lsearch -exact $steps $current]
   if { $index <= 0 } {
     continue
   }
+  set start_master [[$inst getMaster] getName]
   set cells [lmap size [lrange $steps 0 [expr { $index - 1 }]] { format %s_ASAP7_75t_%s $size $flavor }]
-  if { [try_masters $inst $cells] ne "" } {
+  set cell [try_masters $inst $cells]
+  if { $cell ne "" } {
     incr downsized
+    keep_or_count $inst $start_master $cell
   }
 }
-puts "eco2: $downsized of [llength $candidates] buffers and inverters resized down"
+puts "$::eco_tag: $downsized of [llength $candidates] buffers and inverters resized down"
+
+# Write the count and stop, where only the count was asked for
+if { $counting } {
+  set count_file [open $::env(REPORTS_DIR)/${::eco_tag}_count.tsv w]
+  puts $count_file "instance\tfrom\tto"
+  foreach entry $counted {
+    puts $count_file [join $entry \t]
+  }
+  close $count_file
+  puts "$::eco_tag: counted [llength $counted] changes, each alone on the start, in\
+    $::env(REPORTS_DIR)/${::eco_tag}_count.tsv"
+  exit
+}
 
 # Remove repair buffers and inverter pairs
 # The loads move to the input net of the chain first, and go back where a margin or a limit then fails. The
 # start's parasitics have no wire for the new connection, so removals keep a margin of their own on top.
-set removal_margin [expr { $setup_margin + $::env(ECO2_REMOVAL_MARGIN) }]
+set removal_margin [expr { $setup_margin + $::env(RECOVERY_REMOVAL_MARGIN) }]
 
 proc move_loads { from to } {
   set moved {}
@@ -299,13 +383,13 @@ foreach names $chains {
     }
   }
 }
-puts "eco2: removed $removed_buffers repair buffers and $removed_pairs inverter pairs of [llength $chains] tried"
+puts "$::eco_tag: removed $removed_buffers repair buffers and $removed_pairs inverter pairs of [llength $chains] tried"
 power_figures removed
 
 # Repair hold at FF where the clock's new skew took it under the margin
 set hold_misses [ends_under min $hold_margin]
 if { $hold_misses > 0 } {
-  puts "eco2: $hold_misses hold ends under $hold_margin ps, repaired"
+  puts "$::eco_tag: $hold_misses hold ends under $hold_margin ps, repaired"
   repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -335,7 +419,13 @@ if { [tcl::mathop::+ {*}[dict values $misses]] > 0 } {
   set rerouted [lsort -unique [concat $rerouted $repaired_nets]]
   set rewired [lsort -unique [concat $rewired $repaired_rewired]]
   read_routed_parasitics $spef_file
-  eco_figures repaired
+  set misses [eco_figures repaired]
+}
+
+# Stop where a memory lost lead, which no repair round mends
+if { [dict exists $misses lead] && [dict get $misses lead] > 0 } {
+  write_db $::env(RESULTS_DIR)/${::eco_tag}-failed.odb
+  error "$::eco_tag: [dict get $misses lead] memory leads under their floor"
 }
 
 # Sort the cells into added, removed, resized and moved ones
@@ -377,11 +467,11 @@ foreach name $rewired {
   puts $changes "rewired $name"
 }
 close $changes
-puts [format "eco2: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted, %d others rewired" \
+puts [format "$::eco_tag: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted, %d others rewired" \
   [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
   [llength $rerouted] [llength $rewired]]
-puts "eco2: changes listed in $changes_file"
+puts "$::eco_tag: changes listed in $changes_file"
 if { [tcl::mathop::+ {*}[dict values $counts]] == 0 } {
-  error "eco2: the ECO changed nothing"
+  error "$::eco_tag: the ECO changed nothing"
 }
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -30,12 +30,12 @@ ECO2_CLOCK_CELLS ?= BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4f
 	BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_L \
 	BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
-ECO2_SETTINGS = ECO2_SETUP_MARGIN="$(ECO2_SETUP_MARGIN)" ECO2_HOLD_MARGIN="$(ECO2_HOLD_MARGIN)" \
-	ECO2_BIN_LOOP_MARGIN="$(ECO2_BIN_LOOP_MARGIN)" ECO2_REMOVAL_MARGIN="$(ECO2_REMOVAL_MARGIN)" \
-	ECO2_CLOCK_SLEW="$(ECO2_CLOCK_SLEW)" ECO2_LEAF_SHIFT="$(ECO2_LEAF_SHIFT)" \
-	ECO2_LEAF_TOLERANCE="$(ECO2_LEAF_TOLERANCE)" ECO2_TRUNK_TOLERANCE="$(ECO2_TRUNK_TOLERANCE)" \
-	ECO2_MEMORY_LEAD="$(ECO2_MEMORY_LEAD)" ECO2_INSERTION_MATCH="$(ECO2_INSERTION_MATCH)" \
-	ECO2_PORT_SPREAD="$(ECO2_PORT_SPREAD)" ECO2_CLOCK_CELLS="$(ECO2_CLOCK_CELLS)"
+ECO2_SETTINGS = RECOVERY_SETUP_MARGIN="$(ECO2_SETUP_MARGIN)" RECOVERY_HOLD_MARGIN="$(ECO2_HOLD_MARGIN)" \
+	RECOVERY_BIN_LOOP_MARGIN="$(ECO2_BIN_LOOP_MARGIN)" RECOVERY_REMOVAL_MARGIN="$(ECO2_REMOVAL_MARGIN)" \
+	RECOVERY_CLOCK_SLEW="$(ECO2_CLOCK_SLEW)" RECOVERY_LEAF_SHIFT="$(ECO2_LEAF_SHIFT)" \
+	RECOVERY_LEAF_TOLERANCE="$(ECO2_LEAF_TOLERANCE)" RECOVERY_TRUNK_TOLERANCE="$(ECO2_TRUNK_TOLERANCE)" \
+	RECOVERY_MEMORY_LEAD="$(ECO2_MEMORY_LEAD)" RECOVERY_INSERTION_MATCH="$(ECO2_INSERTION_MATCH)" \
+	RECOVERY_PORT_SPREAD="$(ECO2_PORT_SPREAD)" RECOVERY_CLOCK_CELLS="$(ECO2_CLOCK_CELLS)"
 
 .PHONY: eco2-start eco2-digest eco2-route
 
