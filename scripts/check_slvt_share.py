@@ -33,6 +33,8 @@ def netlist_masters(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="a netlist (.v) or a DEF (.def)")
+    parser.add_argument("--limit", type=float, default=LIMIT_PCT,
+                        help="largest share in percent, a release's own bound under the specification's 32")
     args = parser.parse_args()
 
     # Read the instances' masters
@@ -70,8 +72,11 @@ def main():
         print(f"slvt_share: {name} {flavours[name]} cells, {100.0 * flavours[name] / cells:.1f}%")
     share = 100.0 * flavours["SLVT"] / cells
     print(f"FIGURE slvt_share_pct {share:.1f}")
-    verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
-    print(f"{verdict} slvt_share_pct: {share:.1f}% of {cells} cells (at most {LIMIT_PCT:.0f}%)")
+    if args.limit > LIMIT_PCT:
+        print(f"FAIL slvt_share_pct: a bound of {args.limit}% is over the specification's {LIMIT_PCT:.0f}%")
+        return 1
+    verdict = "PASS" if share <= args.limit else "FAIL"
+    print(f"{verdict} slvt_share_pct: {share:.1f}% of {cells} cells (at most {args.limit:g}%)")
     return 0 if verdict == "PASS" else 1
 
 

@@ -44,10 +44,14 @@ SHOW_VERDICT = grep -E '^(FIGURE |PASS |FAIL |fail: |parasitics: |Error)'
 
 own-checks: check-slvt check-aspect check-utilization check-bin-loop check-clock-lead
 
+# A release may hold the SLVT share under its own bound, below the specification's 32%
+SLVT_LIMIT ?=
+
 check-slvt:
 	@mkdir -p $(OWN_CHECKS)
 	@echo "own check: SLVT share of $(OWN_DEF)"
-	@python3 scripts/check_slvt_share.py $(OWN_DEF) > $(OWN_CHECKS)/slvt_share.log 2>&1; status=$$?; \
+	@python3 scripts/check_slvt_share.py $(OWN_DEF) $(if $(SLVT_LIMIT),--limit $(SLVT_LIMIT)) \
+		> $(OWN_CHECKS)/slvt_share.log 2>&1; status=$$?; \
 		$(SHOW_VERDICT) $(OWN_CHECKS)/slvt_share.log; exit $$status
 
 check-aspect: $(OWN_VARS)
