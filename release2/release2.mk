@@ -214,3 +214,4 @@ release-checks-2.0: | release-checks-1.4
 	$(call run_part,r2-handoff)
 
 include release2/lockstep.mk release2/handoff.mk release2/images.mk
+include release21/release21.mk
