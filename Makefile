@@ -20,7 +20,7 @@ FLOW_VARS = $(FLOW_WORK)/objects/asap7/dpd_adapt/base/vars.sh
 PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 ROUTE_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/cts_leaves.tcl flow/cts_repair.tcl flow/clock_tree.tcl \
-	flow/figures.tcl flow/global_route_report.tcl flow/final_figures.tcl
+	flow/figures.tcl flow/spare_clusters.tcl flow/spare_ties.tcl flow/global_route_report.tcl flow/final_figures.tcl
 FLOW_INPUTS = $(FLOW_CONFIG_FILES) $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) $(SDC_FUNC) \
 	$(SYNTH_DIR)/dpd_adapt.v
 
@@ -114,7 +114,7 @@ include flow/eco.mk
 ROUTE_SCRIPTS += flow/eco.tcl
 
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/cts_leaves.tcl flow/cts_repair.tcl \
-	flow/clock_tree.tcl flow/figures.tcl $(FLOW_SDC)
+	flow/clock_tree.tcl flow/figures.tcl $(FLOW_SDC) $(CTS_RELEASE_INPUTS)
 ROUTE_INPUTS = flow/route.mk flow/global_route_report.tcl flow/clock_tree.tcl flow/figures.tcl
 ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/clock_tree.tcl flow/figures.tcl
 FINISH_INPUTS = flow/route.mk flow/final_figures.tcl flow/clock_tree.tcl flow/figures.tcl

@@ -51,12 +51,14 @@ r2-mutants: $(R2_DESIGN) $(MACRO_LIB) $(MACRO_LEF)
 	signoff run $(R2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(R2)/signoff_mutants
 
 # Layout of 2.0
-# The rules of 1.0 run again with 2.0's settings, constraints and netlist, in a work folder of their own.
+# The rules of 1.0 run again with 2.0's settings, constraints and netlist, in a work folder of their own. Its tree
+# stage also adds the spare clusters, whose shared steps count among that stage's inputs.
 R2_FLOW_WORK = $(R2)/flow
 R2_RESULTS = $(R2_FLOW_WORK)/results/asap7/dpd_adapt/base
 R2_LAYOUT = FLOW_WORK=$(R2_FLOW_WORK) SYNTH_DIR=$(R2_SYNTH) RTL_LIST=$(R2_RTL_LIST) SDC_FUNC=$(R2_SDC_FUNC) \
 	FLOW_CONFIG=flow/dpd_adapt_1474/config.mk FLOW_CONFIG_FILES="flow/config.mk $(wildcard flow/dpd_adapt_1474/*)" \
-	FLOW_SDC=constraints/dpd_adapt_1474_flow.sdc CONFIG=$(R2_CONFIG)
+	FLOW_SDC=constraints/dpd_adapt_1474_flow.sdc CONFIG=$(R2_CONFIG) \
+	CTS_RELEASE_INPUTS="flow/spare_clusters.tcl flow/spare_ties.tcl"
 
 .PHONY: r2-place r2-placed-def r2-cts r2-route r2-check-floorplan r2-early r2-placed-equiv
 

@@ -26,8 +26,9 @@ ECO3_KINDS ?= inv INVx1_ASAP7_75t_SL buf BUFx2_ASAP7_75t_SL nand2 NAND2x1_ASAP7_
 ECO3_TIE ?= TIELOx1_ASAP7_75t_L
 ECO3_TIE_PIN ?= L
 
-ECO3_SETTINGS = ECO3_CLUSTER_ROWS="$(ECO3_CLUSTER_ROWS)" ECO3_PITCH="$(ECO3_PITCH)" ECO3_EDGE="$(ECO3_EDGE)" \
-	ECO3_ROOM="$(ECO3_ROOM)" ECO3_KINDS="$(ECO3_KINDS)" ECO3_TIE="$(ECO3_TIE)" ECO3_TIE_PIN="$(ECO3_TIE_PIN)"
+# The cluster steps are shared with 2.0, whose settings file names them SPARE_*.
+ECO3_SETTINGS = SPARE_CLUSTER_ROWS="$(ECO3_CLUSTER_ROWS)" SPARE_PITCH="$(ECO3_PITCH)" SPARE_EDGE="$(ECO3_EDGE)" \
+	SPARE_ROOM="$(ECO3_ROOM)" SPARE_KINDS="$(ECO3_KINDS)" SPARE_TIE="$(ECO3_TIE)" SPARE_TIE_PIN="$(ECO3_TIE_PIN)"
 
 .PHONY: eco3-start eco3-digest eco3-route
 
@@ -49,7 +50,8 @@ eco3-digest: $(ECO2_GDS) $(ECO2_DEF)
 # ECO on the routed database of 1.2, into the flow's variant eco3
 $(ECO3)/spares.sha256: tools_force
 	@mkdir -p $(@D)
-	@{ echo '$(ECO3_SETTINGS)'; sha256sum eco/eco3/spares.tcl eco/eco2/common.tcl flow/figures.tcl flow/clock_tree.tcl; } > $@.new
+	@{ echo '$(ECO3_SETTINGS)'; sha256sum eco/eco3/spares.tcl flow/spare_clusters.tcl flow/spare_ties.tcl eco/eco2/common.tcl \
+		flow/figures.tcl flow/clock_tree.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO3_RESULTS)/5_route.odb: $(ECO3)/start.checked $(ECO3)/spares.sha256

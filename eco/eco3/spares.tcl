@@ -7,13 +7,8 @@ load_design eco3_start.odb eco3_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set spef_file $::env(OBJECTS_DIR)/eco3.spef
 set changes_file $::env(REPORTS_DIR)/eco3_changes.rpt
-
-proc um { value } {
-  return [expr { double($value) / $::dbu }]
-}
 
 # Print timing, clock and power figures of a stage
 proc stage_figures { stage } {
@@ -66,123 +61,9 @@ set start_arrivals [sink_arrivals]
 # Remove the fill
 remove_fillers
 
-# Cluster places
-# Rows of clusters run across the core, the outer ones ECO3_EDGE in from its edges. Over the main standard-cell
-# area the clusters stand ECO3_PITCH apart, every other row shifted by half a pitch. Each narrower strip of rows
-# left of it (beside and between the capture memories) has a cluster at its middle in every row. A place that
-# falls in a macro halo moves to the nearest row that leaves room for a cluster.
-set pitch [expr { $::env(ECO3_PITCH) * $dbu }]
-set edge [expr { $::env(ECO3_EDGE) * $dbu }]
-set room [expr { $::env(ECO3_ROOM) * $dbu }]
-set cluster_rows $::env(ECO3_CLUSTER_ROWS)
-set core [$block getCoreArea]
-set segments {}
-set widest 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend segments [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-  if { [$box dx] > $widest } {
-    set widest [$box dx]
-    set main_left [$box xMin]
-  }
-}
-set strips {}
-foreach segment $segments {
-  lassign $segment x0 x1
-  if { $x1 <= $main_left && $x1 - $x0 >= $room } {
-    lappend strips [expr { ($x0 + $x1) / 2 }]
-  }
-}
-set strips [lsort -integer -unique $strips]
-puts "eco3: main area from [um $main_left] um, strips centred at [lmap x $strips { um $x }] um"
-
-proc snap_to_rows { x y } {
-  global segments room
-  set best {}
-  foreach segment $segments {
-    lassign $segment x0 x1 y0 y1
-    if { $x1 - $x0 < $room } {
-      continue
-    }
-    set cx [expr { min(max($x, $x0 + $room / 2), $x1 - $room / 2) }]
-    set cy [expr { ($y0 + $y1) / 2 }]
-    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
-    if { $best eq {} || $distance < [lindex $best 0] } {
-      set best [list $distance $cx $cy]
-    }
-  }
-  return [lrange $best 1 2]
-}
-
-set places {}
-set row_step [expr { double([$core dy] - 2 * $edge) / ($cluster_rows - 1) }]
-for { set row 0 } { $row < $cluster_rows } { incr row } {
-  set y [expr { round([$core yMin] + $edge + $row * $row_step) }]
-  set columns $strips
-  for { set x [expr { $main_left + ($row % 2) * $pitch / 2 }] } { $x < [$core xMax] + $pitch / 2 } \
-    { set x [expr { $x + $pitch }] } {
-    lappend columns $x
-  }
-  foreach x $columns {
-    lassign [snap_to_rows $x $y] cx cy
-    set taken 0
-    foreach place $places {
-      if { abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy) < $room } {
-        set taken 1
-      }
-    }
-    if { !$taken } {
-      lappend places [list $cx $cy]
-    }
-  }
-}
-puts "eco3: [llength $places] cluster places in $cluster_rows rows"
-
-# Create the clusters
-# Every cluster holds one cell of each kind and a tie cell for the gates and one for the flip-flop. Each cell
-# starts in a block of four rows around the place and is then legalized into the nearest free sites.
-set kinds $::env(ECO3_KINDS)
-set tie_master [$db findMaster $::env(ECO3_TIE)]
-set tie_pin $::env(ECO3_TIE_PIN)
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [$row_height dy]
-set spares {}
-set index 0
-foreach place $places {
-  lassign $place cx cy
-  set cluster [format c%02d $index]
-  incr index
-  set members {}
-  foreach {kind master_name} $kinds {
-    set master [$db findMaster $master_name]
-    if { $master eq "NULL" } {
-      error "eco3: no master $master_name"
-    }
-    lappend members [list spare_${cluster}_$kind $master]
-  }
-  lappend members [list spare_${cluster}_tie_gates $tie_master] [list spare_${cluster}_tie_flop $tie_master]
-  set lanes [lrepeat 4 {}]
-  set widths [lrepeat 4 0]
-  foreach member [lsort -decreasing -command { apply {{a b} {
-    expr { [[lindex $a 1] getWidth] - [[lindex $b 1] getWidth] } } } } $members] {
-    set lane [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
-    lset lanes $lane [concat [lindex $lanes $lane] [list $member]]
-    lset widths $lane [expr { [lindex $widths $lane] + [[lindex $member 1] getWidth] }]
-  }
-  for { set lane 0 } { $lane < 4 } { incr lane } {
-    set x [expr { $cx - [lindex $widths $lane] / 2 }]
-    set y [expr { $cy - $row_height / 2 + ($lane - 1) * $row_height }]
-    foreach member [lindex $lanes $lane] {
-      lassign $member name master
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setLocation [expr { int($x) }] [expr { int($y) }]
-      $inst setPlacementStatus PLACED
-      lappend spares $inst
-      set x [expr { $x + [$master getWidth] }]
-    }
-  }
-}
-puts "eco3: created [llength $spares] spare and tie cells in $index clusters"
+# Place and create the clusters
+set spare_prefix eco3
+source $::env(FLOW_DIR)/spare_clusters.tcl
 
 # Legalize the spares with every other cell locked
 set locked {}
@@ -243,34 +124,8 @@ foreach place $places {
 puts [format "eco3: cluster centres at most %.2f um from their places, largest cluster %.2f um wide plus high" \
   [um $worst_offset] [um $largest_span]]
 
-# Tie every spare input to a tie cell of its cluster
-# The flip-flop's data, scan input, scan enable and clock go to a tie of their own, so that a later change can
-# free the flip-flop without touching the gates' tie net.
-set tied 0
-foreach inst $spares {
-  set name [$inst getName]
-  if { [string match *_tie_* $name] } {
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType SIGNAL
-    [$inst findITerm $tie_pin] connect $net
-  }
-}
-foreach inst $spares {
-  set name [$inst getName]
-  if { [string match *_tie_* $name] } {
-    continue
-  }
-  regexp {^(spare_c[0-9]+)_(.*)$} $name -> cluster kind
-  set tie [expr { $kind eq "flop" ? "${cluster}_tie_flop" : "${cluster}_tie_gates" }]
-  set net [$block findNet ${tie}_net]
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] || ([[$iterm getMTerm] getIoType] eq "INPUT" \
-                                   && [[$iterm getMTerm] getSigType] eq "CLOCK") } {
-      $iterm connect $net
-      incr tied
-    }
-  }
-}
+# Tie the spare inputs, then hold every spare and tie net
+source $::env(FLOW_DIR)/spare_ties.tcl
 foreach inst $spares {
   $inst setDoNotTouch 1
   if { [string match *_tie_* [$inst getName]] } {
