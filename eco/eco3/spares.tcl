@@ -62,6 +62,7 @@ set start_arrivals [sink_arrivals]
 remove_fillers
 
 # Place and create the clusters
+# The shared steps take block, db and the log prefix from here and leave places, spares and tie_pin here.
 set spare_prefix eco3
 source $::env(FLOW_DIR)/spare_clusters.tcl
 

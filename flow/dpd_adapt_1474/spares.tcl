@@ -13,6 +13,7 @@ foreach inst [$block getInsts] {
 }
 
 # Place and create the clusters by the rules of 1.3
+# The shared steps take block, db and the log prefix from here and leave places, spares and tie_pin here.
 set spare_prefix spares
 source $::env(FLOW_DIR)/spare_clusters.tcl
 
