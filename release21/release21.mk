@@ -60,16 +60,18 @@ $(R21_RESULTS)/eco21_clock.odb: $(R2)/release.checked $(R21)/start.sha256
 
 r21-start: $(R21_RESULTS)/eco21_clock.odb
 
-# Count of the changes that each keep the margins alone on the start, before any change is kept
-$(R21)/count.tsv: $(R21_RESULTS)/eco21_clock.odb $(R21)/data.sha256
-	$(R21_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2/data.tcl RUN_LOG_NAME_STEM=eco21_count $(R21_SETTINGS) \
-		RECOVERY_COUNT=1 > $(R21)/count.log 2>&1 || true
-	test -s $(R21_REPORTS)/eco21_count.tsv || { grep -E "^eco21|Error" $(R21)/count.log | tail -30; \
+# Count of the changes that keep the margins on the start, before any change is kept
+# Alone, each change is undone before the next is tried; together, they add up as in the data step, but
+# nothing is routed or written.
+$(R21)/count_alone.tsv $(R21)/count_together.tsv: $(R21)/count_%.tsv: $(R21_RESULTS)/eco21_clock.odb $(R21)/data.sha256
+	$(R21_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2/data.tcl RUN_LOG_NAME_STEM=eco21_count_$* $(R21_SETTINGS) \
+		RECOVERY_COUNT=$* > $(R21)/count_$*.log 2>&1 || true
+	test -s $(R21_REPORTS)/eco21_count_$*.tsv || { grep -E "^eco21|Error" $(R21)/count_$*.log | tail -30; \
 		echo "eco21: the count wrote no list"; exit 1; }
-	cp $(R21_REPORTS)/eco21_count.tsv $@
-	grep -E "^eco21: " $(R21)/count.log
+	cp $(R21_REPORTS)/eco21_count_$*.tsv $@
+	grep -E "^eco21: " $(R21)/count_$*.log | grep -v " macro "
 
-r21-count: $(R21)/count.tsv
+r21-count: $(R21)/count_alone.tsv $(R21)/count_together.tsv
 
 # Data step, hold at FF and the repair round after routing
 $(R21_RESULTS)/5_route.odb: $(R21_RESULTS)/eco21_clock.odb $(R21)/data.sha256
@@ -85,3 +87,89 @@ $(R21_GDS) $(R21_DEF) $(R21_NETLIST) &: $(R21_RESULTS)/5_route.odb
 	grep -E "^final:" $(R21)/finish.log
 
 r21-route: $(R21_GDS)
+
+# Feed points of the 2.1 supplies, from its routed grid, which is 2.0's
+R21_POWER_SOURCES = $(R21)/power_sources.toml
+
+$(R21_POWER_SOURCES): $(R21_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(R21_DEF) $@ r2-power-sources
+
+# Sign-off of 2.1, and the own checks on its layout
+# The SLVT share is held to 2.1's own bound: the start's 30.93% less three quarters of the 18.26 points that the
+# counted swaps take out of SLVT (signoff/dpd_adapt_1474_eco1.toml gives the count).
+R21_SLVT_LIMIT = 17.2
+R21_OWN = CONFIG=$(R21_CONFIG) SIGNOFF_NAME=dpd_adapt_1474_eco1 OWN_CHECKS=$(R21)/own_checks OWN_DEF=$(R21_DEF) \
+	RELEASE_RESULTS=$(R21_RESULTS) VIEWS_ROOT=$(R21)/views HANDOFF=$(R21)/handoff \
+	EXTRA_OWN_LOGS=$(R21)/own_checks/spares.log OWN_FUNC_SDC=$(R2_SDC_FUNC) SLVT_LIMIT=$(R21_SLVT_LIMIT)
+
+.PHONY: r21-signoff-run r21-check-spares r21-scan-shift r21-xcheck-routed r21-equiv
+
+r21-signoff-run:
+	-$(MAKE) --no-print-directory r21-check-spares
+	$(MAKE) --no-print-directory signoff-run $(R21_OWN)
+
+r21-check-spares: $(MACRO_LEF)
+	@mkdir -p $(R21)/own_checks
+	@echo "own check: spare cells of $(R21_DEF)"
+	@python3 scripts/check_spares.py $(R21_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --kinds $(SPARE_KINDS) \
+		--limit $(ECO3_COVERAGE) > $(R21)/own_checks/spares.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE |PASS |FAIL |fail: |coverage: |spares: )' $(R21)/own_checks/spares.log; exit $$status
+
+# Scan shift, four-state check and equivalence of the routed 2.1, whose function is 2.0's
+r21-scan-shift:
+	scripts/scan_shift.sh $(R21_NETLIST) $(R21)/scan_shift $(THREADS) 'spare_*'
+
+r21-xcheck-routed: r2-sources
+	$(MAKE) --no-print-directory xcheck-routed-netlist XCHECK_ROUTED_NETLIST=$(R21_NETLIST) \
+		XCHECK_ROUTED_DIR=$(R21)/xcheck_routed XCHECK_BENCH=$(R2_SRC)/tests/cases/xcheck/tb_xcheck.sv
+
+r21-equiv: r2-synth
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(R21_NETLIST) EQUIV_DIR=$(R21)/equiv_routed EQUIV_HINTS= \
+		RTL_LIST=$(R2_RTL_LIST)
+
+# Digest of the released 2.1 layout
+# It comes from the layout of the recorded sign-off run of 2.1, and make signoff compares the rebuilt 2.1 with it.
+R21_RELEASE_DIGEST = release21/release_2_1.digest
+
+.PHONY: r21-digest r21-release-compare r21-release-compare-bad-input
+
+r21-digest: $(R21_DEF)
+	python3 scripts/layout_digest.py write $(R21_DEF) $(R21_GDS) $(R21_RELEASE_DIGEST)
+
+$(R21)/release.checked: $(R21_DEF) $(R21_RELEASE_DIGEST) scripts/layout_digest.py
+	rm -f $@
+	python3 scripts/layout_digest.py compare $(R21_RELEASE_DIGEST) $(R21_DEF) $(R21_GDS) > $(R21)/release_digest.log 2>&1 \
+		|| { cat $(R21)/release_digest.log; echo "release21: the rebuilt 2.1 is not the released layout"; exit 1; }
+	tail -1 $(R21)/release_digest.log
+	touch $@
+
+r21-release-compare: $(R21)/release.checked
+
+# The comparison must fail on a copy of the rebuilt 2.1 with one component moved by one site
+r21-release-compare-bad-input: $(R21_DEF)
+	@mkdir -p $(R21)/release_digest_bad
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { \
+		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+		sub(/\( [0-9]+ /, "( " (x + 54) " "); moved = 1 } { print }' $(R21_DEF) > $(R21)/release_digest_bad/moved.def
+	@if python3 scripts/layout_digest.py compare $(R21_RELEASE_DIGEST) $(R21)/release_digest_bad/moved.def \
+		$(R21_GDS) > $(R21)/release_digest_bad/compare.log 2>&1; then \
+		echo "bad input moved.def: the comparison passed"; exit 1; fi
+	@echo "bad input moved.def: $$(grep '^FAIL' $(R21)/release_digest_bad/compare.log)"
+
+# Checks of 2.1 in the release run, with the release bars unless signoff/pending holds a row of it
+R21_RELEASE_FLAGS = $(if $(shell grep -s '^dpd_adapt_1474_eco1' signoff/pending),,--release)
+
+.PHONY: release-checks-2.1
+
+release-checks-2.1: | release-checks-2.0
+	$(call run_part,r21-route)
+	$(call run_part,r21-release-compare)
+	$(call run_part,$(R21_POWER_SOURCES))
+	@if [ -z "$(R21_RELEASE_FLAGS)" ]; then \
+		echo "signoff: the release bars of 2.1 are left out, since signoff/pending holds rows of dpd_adapt_1474_eco1"; fi
+	$(call run_part,r21-signoff-run SIGNOFF_FLAGS=$(R21_RELEASE_FLAGS))
+	$(call run_part,r21-scan-shift)
+	$(call run_part,r21-xcheck-routed)
+	$(call run_part,r21-equiv)
+	$(call run_part,r21-handoff)
+	$(call run_part,r21-edge-hold)

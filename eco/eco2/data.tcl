@@ -94,13 +94,17 @@ proc ordered { candidates } {
   return [lmap item [lsort -real -decreasing -index 0 $keyed] { lindex $item 1 }]
 }
 
-# Count each change alone, on the start, where the release asks only for the count
-set counting [env_var_equals RECOVERY_COUNT 1]
+# Count the changes where the release asks only for the count
+# Counted alone, each change is undone before the next is tried. Counted together, they stay, as in the
+# step itself, but nothing is routed or written.
+set counting [expr { [env_var_exists_and_non_empty RECOVERY_COUNT] ? $::env(RECOVERY_COUNT) : "" }]
 set counted {}
 proc keep_or_count { inst start_master cell } {
   global counting counted
-  if { $counting } {
+  if { $counting ne "" } {
     lappend counted [list [$inst getName] $start_master $cell]
+  }
+  if { $counting eq "alone" } {
     replace_cell [$inst getName] $start_master
   }
 }
@@ -270,15 +274,16 @@ foreach entry [ordered $candidates] {
 puts "$::eco_tag: $downsized of [llength $candidates] buffers and inverters resized down"
 
 # Write the count and stop, where only the count was asked for
-if { $counting } {
-  set count_file [open $::env(REPORTS_DIR)/${::eco_tag}_count.tsv w]
+if { $counting ne "" } {
+  slvt_share counted
+  set count_file [open $::env(REPORTS_DIR)/${::eco_tag}_count_$counting.tsv w]
   puts $count_file "instance\tfrom\tto"
   foreach entry $counted {
     puts $count_file [join $entry \t]
   }
   close $count_file
-  puts "$::eco_tag: counted [llength $counted] changes, each alone on the start, in\
-    $::env(REPORTS_DIR)/${::eco_tag}_count.tsv"
+  puts "$::eco_tag: counted [llength $counted] changes, $counting, in\
+    $::env(REPORTS_DIR)/${::eco_tag}_count_$counting.tsv"
   exit
 }
 
