@@ -38,6 +38,23 @@ foreach path [find_timing_paths -path_group bin_loop -path_delay max -scenes slo
     }
   }
 }
+
+# Every cell in the fan-in of a bin_loop end, where the release asks for it
+# The worst path to each end names only part of the loop's cells, and a cell off those paths could give up the
+# loop's margin down to the setup margin (2.1's first data step took bin_loop from 65.7 to 7.1 ps so).
+if { [env_var_equals RECOVERY_BIN_LOOP_CONE 1] } {
+  set bin_loop_ends {}
+  foreach path [find_timing_paths -path_group bin_loop -path_delay max -scenes slow -slack_max 1e6 \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    lappend bin_loop_ends [get_property $path endpoint]
+  }
+  foreach cell [get_fanin -to $bin_loop_ends -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst ne "NULL" } {
+      dict set bin_loop_cells [$inst getName] 1
+    }
+  }
+}
 puts "$::eco_tag: [dict size $bin_loop_cells] cells on bin_loop paths keep its margin"
 
 # Flip-flops on the leaves that clock the memories' feeders
