@@ -9,6 +9,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set spef_file $::env(OBJECTS_DIR)/${::eco_tag}.spef
 set changes_file $::env(REPORTS_DIR)/${::eco_tag}_changes.rpt
+
+# Hold every pin's slew under a margin of the kit's limit, where the release gives one
+# 2.1's first sign-off found 32 pins at 320.1 ps against 320 ps behind a select inverter that the data step had
+# taken from INVx4 to INVx1 at 319.9 ps in the stage.
+if { [env_var_exists_and_non_empty RECOVERY_SLEW_LIMIT] } {
+  set_max_transition $::env(RECOVERY_SLEW_LIMIT) [current_design]
+}
 source $::env(RESULTS_DIR)/${::eco_tag}_start_record.tcl
 set data_reference [snapshot]
 
