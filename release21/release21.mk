@@ -24,7 +24,7 @@ R21_SLEW_LIMIT ?= 310
 
 # The clock trees stay as 2.0 built them from 1.2's cells, since the count finds no saving there.
 R21_SETTINGS = RECOVERY_TAG=eco21 RECOVERY_EXTRACTION=open RECOVERY_CLOCK_STEP=0 RECOVERY_ORDER=leakage \
-	RECOVERY_LEAD_FROM=earliest RECOVERY_KEEP_FEEDER_LEAVES=1 RECOVERY_BIN_LOOP_CONE=1 RECOVERY_LEAKAGE_TABLE=$(CURDIR)/$(R21_LEAKAGE) \
+	RECOVERY_LEAD_FROM=earliest RECOVERY_KEEP_FEEDER_LEAVES=1 RECOVERY_BIN_LOOP_CONE=1 RECOVERY_KEEP_PORT_BUFFERS=1 RECOVERY_LEAKAGE_TABLE=$(CURDIR)/$(R21_LEAKAGE) \
 	RECOVERY_SETUP_MARGIN="$(R21_SETUP_MARGIN)" RECOVERY_HOLD_MARGIN="$(R21_HOLD_MARGIN)" \
 	RECOVERY_BIN_LOOP_MARGIN="$(R21_BIN_LOOP_MARGIN)" RECOVERY_REMOVAL_MARGIN="$(R21_REMOVAL_MARGIN)" \
 	RECOVERY_MEMORY_LEAD="$(R21_MEMORY_LEAD)" RECOVERY_SLEW_LIMIT="$(R21_SLEW_LIMIT)"
@@ -174,3 +174,13 @@ release-checks-2.1: | release-checks-2.0
 	$(call run_part,r21-equiv)
 	$(call run_part,r21-handoff)
 	$(call run_part,r21-edge-hold)
+
+# Picture of the changed cells for the record of 2.1
+.PHONY: r21-image
+
+r21-image: $(R21_DEF) $(OWN_VARS)
+	mkdir -p doc/images
+	. ./$(OWN_VARS) && DEF_FILE=$(R21_DEF) CHANGES_FILE=$(R21_REPORTS)/eco21_changes.rpt \
+		IMAGE_FILE=$(R21)/eco21_cells.png IMAGE_WIDTH=1600 IMAGE_CLOCK_CHANGES=0 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco2_image.tcl
+	python3 scripts/shrink_png.py $(R21)/eco21_cells.png doc/images/release21_cells.png 2

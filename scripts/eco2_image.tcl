@@ -42,7 +42,9 @@ foreach line [split [read $report] \n] {
 close $report
 puts "eco2_image: [dict get $counts 0] clock buffers, [dict get $counts 1] threshold swaps and\
   [dict get $counts 2] smaller sizes highlighted"
-if { [dict get $counts 0] == 0 || [dict get $counts 1] == 0 } {
+# A release that keeps its clock trees (IMAGE_CLOCK_CHANGES = 0) has no clock buffer to show
+set clock_changes [expr { ![info exists ::env(IMAGE_CLOCK_CHANGES)] || $::env(IMAGE_CLOCK_CHANGES) }]
+if { ($clock_changes && [dict get $counts 0] == 0) || [dict get $counts 1] == 0 } {
   error "eco2_image: no resized cell found in $::env(CHANGES_FILE)"
 }
 

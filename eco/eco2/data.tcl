@@ -391,6 +391,12 @@ foreach names $chains {
   if { $input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] } {
     continue
   }
+
+  # Keep the buffers at the ports, where the release asks for it
+  # 2.1's second sign-off found obs_data[24] meeting logic, after the step had removed the repair buffer behind it.
+  if { [env_var_equals RECOVERY_KEEP_PORT_BUFFERS 1] && [llength [$input getBTerms]] } {
+    continue
+  }
   set violations [limit_violations]
   set moved [move_loads $output $input]
   if { [chain_holds $input $moved] && [limit_violations] <= $violations } {
