@@ -457,6 +457,65 @@ if { [tcl::mathop::+ {*}[dict values $misses]] > 0 } {
   set misses [eco_figures repaired]
 }
 
+# Mend a memory's lead that routing took under its floor, where the release asks for it
+# The router rewires clock nets beside the nets that it routes again, which moved OBS's lead by tenths of a ps.
+# A faster threshold voltage on the buffers that clock the memory alone keeps their pins and wires and brings
+# its clock earlier. A swap stays only if every memory then keeps its floor and no margin or limit gets worse.
+proc lead_short { macro } {
+  dict for {corner lead} [dict get [macro_leads] $macro] {
+    set floor [expr { min($::env(RECOVERY_MEMORY_LEAD), [dict get $::start_leads $macro $corner]) }]
+    if { $lead < $floor - 0.005 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { [env_var_equals RECOVERY_MEND_LEADS 1] && [dict exists $misses lead] && [dict get $misses lead] > 0 } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || ![lead_short [$inst getName]] } {
+      continue
+    }
+    set buffers {}
+    set net [[lindex [macro_clock_iterms $inst] 0] getNet]
+    while { [llength $buffers] < 3 } {
+      set driver [net_driver $net]
+      if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
+        break
+      }
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set mended 0
+    foreach buffer $buffers {
+      set name [$buffer getName]
+      set start_master [[$buffer getMaster] getName]
+      if { ![regexp {^(.*)_ASAP7_75t_(R|L)$} $start_master -> base flavor] } {
+        continue
+      }
+      set hold_ends [ends_under min $hold_margin]
+      set setup_ends [ends_under max $setup_margin]
+      set violations [limit_violations]
+      unset_dont_touch [get_cells $name]
+      foreach cell [expr { $flavor eq "R" ? [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL] : [list ${base}_ASAP7_75t_SL] }] {
+        replace_cell $name $cell
+        if { [lead_misses mend] == 0 && [ends_under min $hold_margin] <= $hold_ends
+             && [ends_under max $setup_margin] <= $setup_ends && [limit_violations] <= $violations } {
+          puts "$::eco_tag: [$inst getName] leads again with $name as $cell"
+          set mended 1
+          break
+        }
+        replace_cell $name $start_master
+      }
+      set_dont_touch [get_cells $name]
+      if { $mended } {
+        break
+      }
+    }
+  }
+  set misses [eco_figures mended]
+}
+
 # Stop where a memory lost lead, which no repair round mends
 if { [dict exists $misses lead] && [dict get $misses lead] > 0 } {
   write_db $::env(RESULTS_DIR)/${::eco_tag}-failed.odb
