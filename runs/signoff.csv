@@ -27,6 +27,20 @@ dpd_adapt_1474,setup_slack_ns,0.02149
 dpd_adapt_1474,synth_cells,32040
 dpd_adapt_1474,timed_endpoints,22640
 dpd_adapt_1474,wire_length_um,279007
+dpd_adapt_1474_eco1,bench_iteration_cycles,6206
+dpd_adapt_1474_eco1,cell_area_um2,5488.55
+dpd_adapt_1474_eco1,core_area_um2,29963.2
+dpd_adapt_1474_eco1,die_area_um2,31478.1
+dpd_adapt_1474_eco1,excepted_endpoints,24
+dpd_adapt_1474_eco1,exceptions,6
+dpd_adapt_1474_eco1,hold_slack_ns,0.00558
+dpd_adapt_1474_eco1,max_delays_ns,0.4
+dpd_adapt_1474_eco1,period_ns,0.6781
+dpd_adapt_1474_eco1,power_mw,25.2743
+dpd_adapt_1474_eco1,setup_slack_ns,0.004196
+dpd_adapt_1474_eco1,synth_cells,32040
+dpd_adapt_1474_eco1,timed_endpoints,22640
+dpd_adapt_1474_eco1,wire_length_um,280209
 dpd_adapt_eco1,bench_iteration_cycles,6206
 dpd_adapt_eco1,cell_area_um2,5247.2
 dpd_adapt_eco1,core_area_um2,29818.1
