@@ -121,3 +121,191 @@ The goals in ``signoff/dpd_adapt_1474_eco1.toml`` follow from the count, set bef
 leakage at most 0.869 - 0.75 x 0.539 = 0.465 mW, power at most 26.63 - 0.40 = 26.23 mW, and the SLVT share
 that the own check counts over every cell at most 30.93 - 0.75 x 18.26 = 17.2% (``R21_SLVT_LIMIT``). The
 bounds of the ECO's changes are derived there too.
+
+The ECO
+-------
+
+The start step (``eco/eco2/clock.tcl`` with ``RECOVERY_CLOCK_STEP = 0``) records the start, times it and saves
+it as ``eco21_clock.odb``. The data step (``eco/eco2/data.tcl``) then works as in 1.2, with 2.1's settings:
+
+1. Data cells move to a higher threshold voltage, largest leakage at SS first (``scripts/cell_leakage.py``
+   writes each cell's leakage from the kit's SS Liberty). A change stays only if the cell and every load of its
+   outputs keep the margins and the count of slew and capacitance violations does not grow.
+2. Buffers and inverters take a smaller size in the same place, in the same order.
+3. Repair buffers and inverter pairs are removed where their loads can take the input net.
+4. Hold at FF is repaired, the changed nets are routed, and one round of the flow's repairs takes back what the
+   new wires left under a margin.
+
+It skips the clock trees, do-not-touch cells and the flip-flops on the memories' feeder leaves, as the count
+did. Four data steps ran before the last, each followed by a setting at the cause that it showed:
+
+.. list-table:: Data steps of 2.1
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cause, and the setting that followed
+   * - first
+     - ``bin_loop`` at 7.6 ps in the stage after repair, so it was not signed off
+     - Only the cells on each ``bin_loop`` end's worst path kept that group's margin (753 cells). A cell on
+       another ``bin_loop`` path kept only the setup margin. ``RECOVERY_BIN_LOOP_CONE`` gives every cell in the
+       fan-in of a ``bin_loop`` end (2,003 cells) the group's margin.
+   * - second
+     - SIGNOFF FAIL, electrical: 32 pins at 320.1 ps against the kit's 320 ps at SS
+     - The step took the select inverter ``rebuffer2977`` (42 loads) from INVx4 to INVx1, at 319.9 ps in the
+       stage. ``RECOVERY_SLEW_LIMIT`` holds every pin at 310 ps in the stage.
+   * - third
+     - SIGNOFF FAIL, electrical: ``obs_data[24]`` meets logic with no buffer
+     - The step had removed ``rebuffer3321``, the only buffer behind that input. ``RECOVERY_KEEP_PORT_BUFFERS``
+       keeps every chain whose input net is a port's.
+   * - fourth
+     - The step stopped itself: OBS led by 27.6 ps at FF in the stage, under its floor of 27.8 ps
+     - The router rewires clock nets beside the nets it routes again, and OBS's lead moved by 0.2 ps.
+       ``RECOVERY_MEND_LEADS`` then tries a faster threshold voltage on the buffers that clock the memory alone,
+       which keeps their pins and wires.
+
+The second and third runs otherwise met every goal: 25.27 mW, 0.367 mW of leakage and 1.841 mW in the clock
+network, with setup at +3.5 and +3.8 ps and hold at +12.2 and +13.4 ps.
+
+A fifth run stopped on a fault of the new mending step's script (it read the count of lead misses as a
+dictionary), which was fixed. The last data step kept the port buffers and mended OBS with ``u_obs_u_macro_clock4646`` as BUFx12f in SLVT::
+
+    eco21: 10370 of 18496 data cells moved to a higher threshold voltage
+    eco21: removed 21 repair buffers and 2 inverter pairs of 1116 tried
+    eco21: routed   SS setup 2.7, FF hold 5.8, bin_loop SS setup 35.3
+    eco21: repaired SS setup 3.6, FF hold 6.1, bin_loop SS setup 32.4
+    eco21: u_obs.u_macro leads again with u_obs_u_macro_clock4646 as BUFx12f_ASAP7_75t_SL
+    eco21: mended   macro u_obs.u_macro      slow least lead  34.2 (floor 30.0)  fast least lead  28.7 (floor 27.8)
+    eco21: mended   SLVT share 12.73% (4816 of 37827 cells)
+    eco21: 1 cells added, 25 removed, 11636 resized, 0 moved; 3108 nets rerouted, 326 others rewired
+
+The repair round left 33 ends under the 5 ps setup margin in the stage (worst +3.6 ps) and two ``bin_loop`` ends
+under 35 ps (worst +32.4 ps), which the step reports but does not stop on. ``make r21-image`` draws the changed
+cells (``doc/images/release21_cells.png``): threshold swaps in yellow fill the lanes and the adder tree, and the
+smaller sizes in cyan lie along the sample bus.
+
+.. image:: ../doc/images/release21_cells.png
+
+Result
+------
+
+``signoff_1474_eco1`` is the recorded sign-off run of this layout (work tree at commit ed40737, whose rules
+made the layout): SIGNOFF PASS with 30 checks, and every own check passes but the
+listed aspect ratio and spare coverage.
+
+.. list-table:: Sign-off of 2.0 (``signoff_1474_closed``) and of 2.1 (``signoff_1474_eco1``), and the own checks
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+     - Asked for
+   * - power at SS, workload run at 678.1 ps
+     - 26.63 mW
+     - 25.27 mW
+     - at most 26.23 mW (goal)
+   * - leakage
+     - 0.869 mW
+     - 0.366 mW
+     - at most 0.465 mW (goal)
+   * - internal, switching power
+     - 6.44, 4.32 mW
+     - 5.73, 4.18 mW
+     -
+   * - clock network power
+     - 1.845 mW
+     - 1.846 mW
+     - at most 1.85 mW (goal)
+   * - SLVT share (own check)
+     - 30.9%
+     - 12.7%
+     - at most 17.2% (2.1's bound)
+   * - setup at SS, func / shift
+     - +21.5 / +136.0 ps
+     - +4.2 / +120.1 ps
+     - 0 or more
+   * - hold at FF
+     - +12.7 ps
+     - +5.6 ps
+     - 0 or more
+   * - ``bin_loop`` setup at SS (own check)
+     - +65.8 ps
+     - +32.8 ps
+     - at least 30 ps
+   * - least memory lead, FF / SS (own check)
+     - 27.0 / 30.3 ps (OBS)
+     - 27.9 / 33.5 ps (OBS)
+     - 25 ps, OBS at least 27.0 ps at FF
+   * - clock slew, skew, port registers from the mean
+     - 30.9, 14.3, 7.2 ps
+     - 30.0, 15.8, 8.0 ps
+     - 60 ps; -; 30 ps
+   * - insertion ``core_clk`` / ``axi_clk`` at SS
+     - 202.9 / 209.0 ps
+     - 203.3 / 208.9 ps
+     - within 10 ps of each other
+   * - static IR drop
+     - 0.32% (2.02 mV)
+     - 0.45% (2.83 mV)
+     - at most 3% per rail
+   * - placed cells, utilization
+     - 37,851, 57.1%
+     - 37,827, 56.9%
+     -
+   * - cells added / removed / moved, nets rerouted
+     -
+     - 1 / 25 / 0, 3,166
+     - at most 50 / 150 / 10, 4,900 (goals)
+   * - workload energy
+     - 2,465 nJ
+     - 2,339 nJ
+     -
+
+.. list-table:: Power by class on the workload at SS (``scripts/power_breakdown.py`` on sign-off's per-instance table), mW
+   :header-rows: 1
+
+   * - Class
+     - 2.0
+     - 2.1
+   * - flip-flops
+     - 4.170 (leakage 0.194)
+     - 3.805 (leakage 0.055)
+   * - other logic
+     - 3.165 (leakage 0.491)
+     - 2.547 (leakage 0.234)
+   * - inverters
+     - 1.258
+     - 1.077
+   * - repair buffers (rebuffer, load_slew)
+     - 0.727
+     - 0.566
+   * - clock leaves, trunk and memory buffers
+     - 1.831
+     - 1.831
+   * - memories (specification's figures)
+     - 15.04
+     - 15.04
+
+Leakage fell by 0.503 mW, against the 0.404 mW that the goal took from the count. Internal power fell by
+0.71 mW as well, mostly in the flip-flops and the lanes, so the block came to 25.27 mW, 0.96 mW under its goal.
+The price is margin: setup at SS fell from +21.5 to +4.2 ps and hold at FF from +12.7 to +5.6 ps.
+
+Own checks
+----------
+
+On the routed 2.1 (work tree at commit 8c5f6ef, the same layout), the layout matched
+``release21/release_2_1.digest``,
+and ``make r21-release-compare-bad-input`` failed as it must on a copy with one component moved. The hand-off,
+scan, four-state, equivalence and edge-hold results are in the hand-off section of this record.
+
+What is weak, and what was not checked
+--------------------------------------
+
+- Hold at FF is down to +5.6 ps and setup at SS to +4.2 ps. A later fix has little room left.
+- The count that set the goals ran before the ``bin_loop`` cone, the slew limit, the kept port buffers and the
+  lead mending were added, so the final step differs from the counted one. The goals were not changed.
+- The stage reads hold up to 0.8 ps higher than sign-off, measured only on the 2.0 start.
+- The mending step swaps only buffers that clock one memory alone, and was exercised on OBS alone.
+- The power of each step on the workload was not measured one step at a time; the stage prints its own power
+  at the timer's default activity.
+- The memories' timing is typical only, with sign-off's 10% derate, so the leads and ``bin_loop`` are estimates.
