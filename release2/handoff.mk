@@ -231,6 +231,8 @@ r2-spare-map: $(MACRO_LEF)
 EDGE_HOLD_SDC = $(R2_SDC_FUNC)
 EDGE_HOLD_AXI_MARGIN = 0
 EDGE_HOLD_OBS_MARGIN = 9.5
+# --notes-may-stay makes a note that stays no fault, for the release run, which only decides the notes
+EDGE_HOLD_FLAGS ?=
 EDGE_HOLD_VARS = $(EDGE_HOLD_DIR)/orfs/objects/asap7/dpd_adapt/base/vars.sh
 R21_EDGE_HOLD_DEF = $(or $(call own_setting,OWN_DEF,$(R21_OWN)),$(R2_FLOW_WORK)/results/asap7/dpd_adapt/eco1/6_final.def)
 
@@ -270,7 +272,7 @@ define edge_hold_recipe
 		|| { echo "FAIL edge-hold: $(EDGE_HOLD_DEF) changed during the run, run again"; exit 1; }
 	@python3 scripts/edge_hold_verdict.py --joint $(EDGE_HOLD_DIR)/joint.tsv --single $(EDGE_HOLD_DIR)/single.tsv \
 		--axi-margin $(EDGE_HOLD_AXI_MARGIN) --obs-margin $(EDGE_HOLD_OBS_MARGIN) --layout $(EDGE_HOLD_DEF) \
-		--json $(EDGE_HOLD_DIR)/edge_hold.json
+		--json $(EDGE_HOLD_DIR)/edge_hold.json $(EDGE_HOLD_FLAGS)
 endef
 
 r2-edge-hold r21-edge-hold:

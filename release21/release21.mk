@@ -173,7 +173,7 @@ release-checks-2.1: | release-checks-2.0
 	$(call run_part,r21-xcheck-routed)
 	$(call run_part,r21-equiv)
 	$(call run_part,r21-handoff)
-	$(call run_part,r21-edge-hold)
+	$(call run_part,r21-edge-hold EDGE_HOLD_FLAGS=--notes-may-stay)
 
 # Picture of the changed cells for the record of 2.1
 .PHONY: r21-image

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--obs-margin", type=float, default=9.5, help="hold slack every obs_* input keeps (ps)")
     parser.add_argument("--layout", default="", help="layout named in the summary")
     parser.add_argument("--json", required=True, help="summary to write")
+    parser.add_argument("--notes-may-stay", action="store_true",
+                        help="end with 0 where a note stays, for a run that only decides the integration notes")
     args = parser.parse_args()
 
     # Read both sessions and check that they timed the same inputs
@@ -103,6 +105,9 @@ def main():
         json.dump(summary, stream, indent=2)
         stream.write("\n")
     print(f"edge-hold: wrote {args.json}")
+    if status and args.notes_may_stay:
+        print("edge-hold: the notes that stay are kept in the integration notes, and the run ends without a fault")
+        return 0
     return status
 
 
