@@ -309,3 +309,36 @@ What is weak, and what was not checked
 - The power of each step on the workload was not measured one step at a time; the stage prints its own power
   at the timer's default activity.
 - The memories' timing is typical only, with sign-off's 10% derate, so the leads and ``bin_loop`` are estimates.
+
+Hand-off
+--------
+
+``make r21-handoff`` wrote the views of 2.1, each Liberty view in a session of its own, and read them back
+(work tree at commit 8c5f6ef): within 0.52 ps of the routed block at SS and 0.44 ps at FF over 1,652 port
+values, with both modes' periods as in 2.0. ``scripts/compare_lef.py``, without ``--outline-may-differ``, found
+the 2.1 abstract equal to 2.0's in all 14 items, and ``make r21-check-lef-bad-inputs`` fails on two pins
+swapped, on ``irq`` moved to the south edge and on an outline one site wider. The chains are 2.0's: 87, 352 and
+353 x 14 flip-flops, with the 52 spare flip-flops on none.
+
+``make r21-edge-hold`` judged the integration notes' two hold notes on the routed block at FF, with the
+functional constraints:
+
+.. list-table:: Hold at the chip's edge at FF (ps)
+   :header-rows: 1
+
+   * - Inputs
+     - 2.0
+     - 2.1
+     - Needed to drop the note
+   * - five AXI handshake inputs, worst, inputs switching together
+     - 19.58 (``s_axi_rready``)
+     - 18.16 (``s_axi_arvalid``)
+     - 0 or more
+   * - ``obs_*``, worst, with the BUFx2 driver
+     - 13.94 (``obs_data[1]``)
+     - 5.80 (``obs_data[17]``)
+     - 9.5 or more
+
+The AXI note is dropped for 2.1. The ``obs_*`` note stays: the data step kept only its 5 ps hold margin on
+those paths, so the block now has 5.80 ps there, and a chip that reads the view without the driver needs the
+10 ps that the notes ask for.
