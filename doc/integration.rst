@@ -318,3 +318,55 @@ every spare cell with its cluster, kind, master, placement (lower-left corner, u
 ``make r2-spare-map`` writes it from the routed DEF named in its first line. The clusters leave 9 of the
 design's 37,019 cells, in a strip at x = 65.1 to 65.4 um, farther than 20 um from a cluster (38.3 um at most),
 which stands as a listed miss of 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with less leakage. It runs at the periods of 2.0, with the same function, ports,
+pins, outline and supply pins, and its LEF equals that of 2.0 in every item, so it takes the slot of 2.0 without a
+change at the chip. Only threshold voltages, sizes and a few repair buffers differ. The figures below come from
+its signed-off layout (sign-off run ``signoff_1474_eco1``) and its hand-off views, which ``make r21-handoff``
+wrote and read back (run ``release21_power_recovery``).
+
+.. list-table:: Release 2.1 beside 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - power at SS on the workload run at 678.1 ps
+     - 26.63 mW
+     - 25.27 mW
+   * - leakage at SS
+     - 0.869 mW
+     - 0.366 mW
+   * - mean insertion at SS, ``core_clk`` / ``axi_clk``
+     - 202.8 / 209.0 ps
+     - 203.3 / 208.9 ps
+   * - mean insertion at FF, ``core_clk`` / ``axi_clk``
+     - 125.7 / 124.1 ps
+     - 126.0 / 124.1 ps
+   * - IR drop at SS, worst rail
+     - 0.32% (2.02 mV)
+     - 0.45% (2.83 mV)
+   * - largest difference of the Liberty views at read-back, SS / FF
+     - 0.51 / 0.40 ps
+     - 0.52 / 0.44 ps
+
+The insertion figures come from the own clock check on the layout of the views, timed with the views'
+parasitics. Balance your tree against the latency of the 2.1 Liberty views. The drop stays well inside the block's
+1% share, and the chip's M8 straps must still cross every M7 pin at least every 21.6 um.
+
+The scan chains are those of 2.0 (87, 352 and 353 x 14 flip-flops, 353 shift cycles), and the spare cells are
+those of 2.0, unused and in the same places, so ``spare_map_2_0.csv`` serves 2.1 too (``make r21-check-spares``).
+
+Hold margins at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed 2.1 keeps at least 18.16 ps of hold at FF at ``s_axi_arvalid``, ``s_axi_awvalid``, ``s_axi_wvalid``,
+``s_axi_bready`` and ``s_axi_rready`` under a timer that counts inputs of one gate that carry the same signal as
+switching together, so the 6.4 ps that the notes of 2.0 ask at those pins is not needed with 2.1.
+
+At the ``obs_*`` inputs the routed 2.1 keeps only 5.80 ps of hold at FF with the constraints' BUFx2 driver
+(``obs_data[17]``), less than the 9.5 ps by which the driver-free view asks less hold than the block. Keep 10 ps
+of hold margin at the ``obs_*`` inputs of 2.1, as for 2.0, or time those paths flat.
