@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Version 2.1
+-----------
+
+Version 2.1 is version 2.0 with its timing surplus taken back as leakage. The function, RTL, ports, pins,
+outline and cycle behaviour are those of 2.0, and its LEF equals 2.0's in every item, so it takes 2.0's place at
+the chip. It is an ECO on the routed 2.0 layout (``make r21-route``), signed off as ``dpd_adapt_1474_eco1``.
+
+The ECO runs the steps of 1.2's recovery with 2.1's settings (``release21/release21.mk``). The stage now takes
+its parasitics from the open extractor that sign-off uses, because the router's own extraction read 8% more wire
+capacitance and put setup up to 9.7 ps under sign-off's. Before any change, a count on the start found 11,665
+cells whose threshold swap or smaller size keeps the margins together, carrying 0.539 mW of leakage, and the
+goals were set from it. The clock trees keep 2.0's cells. The data step moved 10,370 cells to a higher threshold
+voltage, sized 1,624 buffers and inverters down and removed 23 repair buffers and inverter pairs, and gave OBS's
+clock buffer an SLVT cell to keep its lead.
+
+.. list-table:: Version 2.1 against 2.0 (sign-off runs ``signoff_1474_closed`` and ``signoff_1474_eco1``)
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+     - Goal or limit
+   * - power at SS, workload run
+     - 26.63 mW
+     - 25.27 mW
+     - at most 26.23 mW
+   * - leakage
+     - 0.869 mW
+     - 0.366 mW
+     - at most 0.465 mW
+   * - clock network power
+     - 1.845 mW
+     - 1.846 mW
+     - at most 1.85 mW
+   * - SLVT share
+     - 30.9%
+     - 12.7%
+     - at most 17.2%
+   * - setup at SS, hold at FF
+     - +21.5, +12.7 ps
+     - +4.2, +5.6 ps
+     - 0 or more
+   * - ``bin_loop`` setup at SS
+     - +65.8 ps
+     - +32.8 ps
+     - at least 30 ps
+   * - least memory lead at FF (OBS)
+     - 27.0 ps
+     - 27.9 ps
+     - at least 27.0 ps
+   * - static IR drop
+     - 0.32%
+     - 0.45%
+     - at most 3%
+
+Sign-off gave SIGNOFF PASS with 30 checks, and the own checks pass but the aspect ratio and spare coverage,
+which 2.1 keeps from 2.0. Scan shift through all 16 chains, the four-state check of the routed netlist and its
+equivalence with the 2.0 RTL pass. The hand-off views read back within 0.52 ps. The integration notes drop the
+6.4 ps hold note at the five AXI handshake inputs, which the block now keeps, and keep the 10 ps note at
+``obs_*``, where the block has 5.80 ps with the BUFx2 driver.
+
+Four data steps failed before the last, each on a cause that led to a setting: a ``bin_loop`` margin that
+reached only the worst paths, a select net at 320.1 ps of slew, a removed port buffer at ``obs_data[24]``, and
+OBS's lead moved by the router's rewiring. The record is ``runs/release21_power_recovery.rst``.
+
+Weaknesses of 2.1:
+
+- Setup at SS keeps +4.2 ps and hold at FF +5.6 ps, so a later fix has little room.
+- The count that set the goals ran before the settings that the failed data steps brought, and the goals were
+  not changed after it.
+- The ``obs_*`` inputs keep 5.80 ps of hold with the constraints' driver, so the chip must keep the 10 ps note.
+- The release run of 2.1 (``make signoff`` of a clean checkout with the release bars of 2.1) is
+  described in the run table once it has completed.
+
 Version 2.0
 -----------
 
