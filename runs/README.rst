@@ -356,6 +356,56 @@ reports, macros included.
      - 0
      - 0
      - 57.1% (2.0)
+   * - ``r21_count`` (release 2.1, the count on the 2.0 start before any change, ``make r21-count``, commit
+       3be1e2c's rules with the count modes of 3199ac6, ``runs/release21_power_recovery.rst``)
+     - 19,843 cells alone, 11,665 together keep the margins, 0.539 mW of leakage
+     - +21.2 (stage)
+     - 0
+     - +13.3 (stage)
+     - not routed
+     - not routed
+     - 57.1%
+   * - ``r21_data_first`` (release 2.1, data step with ``bin_loop`` kept on its worst paths only, commit 3199ac6)
+     - routed; not signed off, ``bin_loop`` at +7.6 ps in the stage
+     - +3.5 (stage)
+     - 0
+     - +10.5 (stage)
+     - 0
+     - 0
+     - 56.9%
+   * - ``signoff_1474_eco1_slew`` (release 2.1, data step with the ``bin_loop`` cone, commit 7ce823d, recorded run
+       later replaced)
+     - SIGNOFF FAIL, electrical: 32 pins at 320.1 ps of slew
+     - +3.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 56.9%
+   * - ``signoff_1474_eco1_port`` (release 2.1, with the slew limit of 310 ps, commit 92063ef)
+     - SIGNOFF FAIL, electrical: ``obs_data[24]`` meets logic with no buffer
+     - +3.8
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 56.9%
+   * - ``r21_data_lead`` (release 2.1, with the port buffers kept, commit f350a12)
+     - routed; the stage stopped itself on OBS's lead, 27.6 ps at FF against its floor of 27.8 ps
+     - +3.6 (stage)
+     - 0
+     - +6.1 (stage)
+     - 0
+     - 0
+     - 56.9%
+   * - ``signoff_1474_eco1`` (release 2.1, with OBS's lead mended, work tree at commit ed40737, recorded)
+     - SIGNOFF PASS, 30 checks; own checks pass but for the listed aspect ratio and spare coverage
+     - +4.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 56.9%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
