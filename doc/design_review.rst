@@ -360,3 +360,34 @@ spare map and the RTL of the sequencer, register file and capture unit. G1 to G5
        and stops on a mismatch
      - ``make eco4-release-compare`` on a full rebuild (matched), and ``make eco4-release-compare-bad-input``
        (fails on a copy with one component moved)
+   * - H1
+     - A clock step after the hold repair moves the leaves by several ps after hold was closed at a 5 ps margin
+     - high
+     - 1.2's order, the clock step first, and a check and repair round after any clock change. 2.1's count found
+       0.029 mW of leakage in the trees, so the trees keep 2.0's cells and the only clock change is the one
+       buffer that mends OBS's lead, made after the repair round with every margin checked on the routed wires
+     - hold at FF in ``signoff_1474_eco1`` (+5.6 ps)
+   * - H2
+     - 1.2's clock step judges a memory's lead from its feeders' mean, which leaves OBS about 10 ps less over its
+       earliest feeder
+     - high
+     - The stage judges each memory from its earliest feeder at FF and SS, with 30 ps or the start's lead where
+       that was less as its floor, and stops under it
+     - own check ``macro_clock_lead_ps`` on 2.1 (OBS 27.9 ps at FF)
+   * - H3
+     - The 832 spare and tie cells head the list of candidates and are do-not-touch
+     - medium
+     - The data step skips do-not-touch cells, and the SLVT share counts the spares as they stand
+     - ``make r21-check-spares`` (52 complete, free clusters) and the step's SLVT share over every cell (12.73%)
+   * - H4
+     - The surplus that sign-off shows may be the gap between the flow's timer and sign-off's
+     - medium
+     - The gap was measured end by end on the 2.0 start and found in the extraction, the stage now uses the
+       extractor that sign-off uses, and the goals came from a count on the start before the first ECO run
+     - the correlation and count in ``runs/release21_power_recovery.rst``
+   * - H5
+     - A hand-off note is dropped because the views agree, while a chip timed another way still sees less hold
+     - medium
+     - A note is dropped only when the routed block keeps the margin at those inputs, under both timings and
+       with the constraints' driver
+     - ``make r21-edge-hold``: the AXI note is dropped (18.16 ps), the ``obs_*`` note stays (5.80 ps)
