@@ -44,7 +44,7 @@ $(R21)/start.sha256: tools_force
 	@{ echo '$(R21_SETTINGS)'; sha256sum $(R21_START_SCRIPTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(R21)/data.sha256: tools_force
+$(R21)/data.sha256: tools_force $(R21_LEAKAGE)
 	@mkdir -p $(@D)
 	@{ echo '$(R21_SETTINGS)'; sha256sum $(R21_START_SCRIPTS) eco/eco2/data.tcl $(R21_LEAKAGE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
