@@ -72,8 +72,9 @@ Weaknesses of 2.1:
 - The count that set the goals ran before the settings that the failed data steps brought, and the goals were
   not changed after it.
 - The ``obs_*`` inputs keep 5.80 ps of hold with the constraints' driver, so the chip must keep the 10 ps note.
-- The release run of 2.1 (``make signoff`` of a clean checkout with the release bars of 2.1) is
-  described in the run table once it has completed.
+- No ``make signoff`` of one commit has yet released 2.1. The first, of commit 4683255, signed off 1.0 to 2.0
+  and matched their digests, but 2.1's data step found no leakage table in the empty build. Commit ef47dbd
+  mends the rule, and a clean rebuild of 2.1 at that commit matched its digest (``runs/release_2_1.rst``).
 
 Version 2.0
 -----------

@@ -406,6 +406,23 @@ reports, macros included.
      - 0
      - 0
      - 56.9%
+   * - ``release_2_1_first`` (``make signoff`` of seven releases, clean checkout of 4683255, 149 minutes,
+       ``runs/release_2_1.rst``)
+     - 1.0 to 2.0 signed off and equal to their digests; every part of 2.1 failed, its leakage table not made
+     - +21.5 (2.0)
+     - 0
+     - +12.7 (2.0)
+     - 0
+     - 0
+     - 57.1% (2.0)
+   * - ``r21_rebuild`` (clean clone of ef47dbd, ``make r2-route`` and ``make r21-release-compare`` only)
+     - 2.0 and 2.1 equal to their digests
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 56.9% (2.1)
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

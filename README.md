@@ -24,8 +24,9 @@ drawn in [its record](runs/release21_power_recovery.rst).
 
 The figures of 1.4 come from `signoff_eco4` (work tree at commit 92f4ae4) and those of 2.1 from
 `signoff_1474_eco1` (work tree at commit ed40737), own checks included, unless a cell names another run. The
-release run `release_1_4` (clean checkout of 143a5cd) rebuilt 1.4 and signed it off with the release bars. 2.1's
-release run is in the [run table](runs/README.rst), and 2.0's figures are in the
+release run `release_1_4` (clean checkout of 143a5cd) rebuilt 1.4 and signed it off with the release bars. No
+whole run has released 2.1 yet: the first, of 4683255, signed off 1.0 to 2.0 but not 2.1, whose rule is mended
+in ef47dbd ([Release 2.1 from a clean checkout](runs/release_2_1.rst)). 2.0's figures are in the
 [release notes](doc/release_notes.rst).
 
 | Target | Specification | 1.4 | 2.1 |
