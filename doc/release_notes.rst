@@ -66,15 +66,21 @@ Four data steps failed before the last, each on a cause that led to a setting: a
 reached only the worst paths, a select net at 320.1 ps of slew, a removed port buffer at ``obs_data[24]``, and
 OBS's lead moved by the router's rewiring. The record is ``runs/release21_power_recovery.rst``.
 
+``release_2_1``, a ``make signoff`` of a clean checkout of commit c78010d, rebuilt the seven releases in 171
+minutes 39 seconds on 8 threads (`Release 2.1 from a clean checkout <../runs/release_2_1.rst>`__). Releases 1.0
+to 2.1 matched their committed digests, and every configuration gave SIGNOFF PASS, 1.4, 2.0 and 2.1 with the
+release bars. The own checks passed but the listed aspect ratio and spare coverage, and 2.1's figures equal those
+of ``signoff_1474_eco1``. ``make signoff`` compares the rebuilt 2.1 with the digest of its released layout (``make
+r21-release-compare``), and the comparison fails on a copy with one component moved (``make
+r21-release-compare-bad-input``). An earlier run, of commit 4683255, signed off 1.0 to 2.0 but failed in 2.1's
+data step, whose leakage table no rule made in an empty build. Commit ef47dbd mends that rule.
+
 Weaknesses of 2.1:
 
 - Setup at SS keeps +4.2 ps and hold at FF +5.6 ps, so a later fix has little room.
 - The count that set the goals ran before the settings that the failed data steps brought, and the goals were
   not changed after it.
 - The ``obs_*`` inputs keep 5.80 ps of hold with the constraints' driver, so the chip must keep the 10 ps note.
-- No ``make signoff`` of one commit has yet released 2.1. The first, of commit 4683255, signed off 1.0 to 2.0
-  and matched their digests, but 2.1's data step found no leakage table in the empty build. Commit ef47dbd
-  mends the rule, and a clean rebuild of 2.1 at that commit matched its digest (``runs/release_2_1.rst``).
 
 Version 2.0
 -----------

@@ -423,6 +423,16 @@ reports, macros included.
      - 0
      - 0
      - 56.9% (2.1)
+   * - ``release_2_1`` (``make signoff`` of seven releases, clean checkout of c78010d, 172 minutes,
+       ``runs/release_2_1.rst``)
+     - seven configurations SIGNOFF PASS, 1.4, 2.0 and 2.1 with the release bars; all seven layouts equal to their
+       digests
+     - +4.2 (2.1)
+     - 0
+     - +5.6 (2.1)
+     - 0
+     - 0
+     - 56.9% (2.1)
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

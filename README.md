@@ -24,9 +24,9 @@ drawn in [its record](runs/release21_power_recovery.rst).
 
 The figures of 1.4 come from `signoff_eco4` (work tree at commit 92f4ae4) and those of 2.1 from
 `signoff_1474_eco1` (work tree at commit ed40737), own checks included, unless a cell names another run. The
-release run `release_1_4` (clean checkout of 143a5cd) rebuilt 1.4 and signed it off with the release bars. No
-whole run has released 2.1 yet: the first, of 4683255, signed off 1.0 to 2.0 but not 2.1, whose rule is mended
-in ef47dbd ([Release 2.1 from a clean checkout](runs/release_2_1.rst)). 2.0's figures are in the
+release runs `release_1_4` (clean checkout of 143a5cd) and `release_2_1` (clean checkout of c78010d) rebuilt
+1.4 and 2.1 equal to their recorded layouts and signed them off with the release bars
+([Release 2.1 from a clean checkout](runs/release_2_1.rst)). 2.0's figures are in the
 [release notes](doc/release_notes.rst).
 
 | Target | Specification | 1.4 | 2.1 |
@@ -53,7 +53,7 @@ in ef47dbd ([Release 2.1 from a clean checkout](runs/release_2_1.rst)). 2.0's fi
 | Abstract | takes the place of 1.0 | equal to 1.0's (`release_1_4`) | equal to 2.0's in all 14 items, which is 1.0's but 0.864 um wider at the east edge (`release21_power_recovery`) |
 | Mutants | sign-off's bars | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | DRC, LVS | no error beyond a stock block's | pass | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars in `release_1_4` | SIGNOFF PASS, 30 checks (`signoff_1474_eco1`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars in `release_1_4` | SIGNOFF PASS, 30 checks (`signoff_1474_eco1`), 31 with the release bars in `release_2_1` |
 
 The memories have typical-only timing, which sign-off derates by 10%, so every figure that rests on it is an
 estimate. The [release notes](doc/release_notes.rst) give every release's figures and runs.
@@ -87,13 +87,13 @@ You test the design with this command, which CI runs with two jobs (`.ci/run`):
 
 It runs the testbench with coverage and mutants of 1.0, 1.1, 1.4 and 2.0 (2.1 has 2.0's RTL), the unit benches of the first three, the
 placed checks of 1.0 and 2.0 (floorplan and scan, equivalence, early sign-off), the four-state check of 1.0, and
-the lockstep bench of 2.0 against 1.4 with its three faulty copies. The latest CI pass took 10 min 54 s on a clean
-clone of commit 7ebccf1, run at low priority beside the release run of 2.1.
+the lockstep bench of 2.0 against 1.4 with its three faulty copies. The latest CI pass took 10 min 16 s on a clean
+clone of commit c78010d, run at low priority beside the release run of 2.1.
 
 `make signoff` builds 1.0 and 2.0 to GDS, makes the ECOs of 1.1 to 1.4 and 2.1, compares each layout with its digest, and
 runs on each the sign-off command, the own checks, the scan shift simulation, the four-state checks, routed
-equivalence and the read-back of the hand-off views. The latest whole run, `release_2_0`, took 147 minutes 26
-seconds on 8 threads for the six releases before 2.1 ([Release 2.0 from a clean checkout](runs/release_2_0.rst)).
+equivalence and the read-back of the hand-off views. The latest whole run, `release_2_1`, took 171 minutes 39
+seconds on 8 threads for the seven releases ([Release 2.1 from a clean checkout](runs/release_2_1.rst)).
 The targets of 2.0 begin with `r2-`, those of 2.1 with `r21-` and those of the ECOs with `eco1-` to `eco4-`.
 
 The build needs the synthesis, layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst)
