@@ -87,8 +87,8 @@ You test the design with this command, which CI runs with two jobs (`.ci/run`):
 
 It runs the testbench with coverage and mutants of 1.0, 1.1, 1.4 and 2.0 (2.1 has 2.0's RTL), the unit benches of the first three, the
 placed checks of 1.0 and 2.0 (floorplan and scan, equivalence, early sign-off), the four-state check of 1.0, and
-the lockstep bench of 2.0 against 1.4 with its three faulty copies. The latest CI pass took 10 min 16 s on a clean
-clone of commit c78010d, run at low priority beside the release run of 2.1.
+the lockstep bench of 2.0 against 1.4 with its three faulty copies. CI passed in 9 min 9 s on a clean clone of
+commit 0b18978, the commit that records the release run of 2.1.
 
 `make signoff` builds 1.0 and 2.0 to GDS, makes the ECOs of 1.1 to 1.4 and 2.1, compares each layout with its digest, and
 runs on each the sign-off command, the own checks, the scan shift simulation, the four-state checks, routed
