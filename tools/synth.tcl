@@ -20,7 +20,11 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty $kit/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
     read_liberty $kit/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
-foreach memory {fakeram7_2048x39 fakeregfile_128x64 fakeram7_128x64} {
+set memories {fakeram7_2048x39 fakeregfile_128x64 fakeram7_128x64}
+if {[info exists env(SYNTH_MEMORIES)]} {
+    set memories $env(SYNTH_MEMORIES)
+}
+foreach memory $memories {
     read_liberty $kit/$memory.lib
 }
 

@@ -19,7 +19,8 @@ KIT_CELLS = $(foreach flavour,LVT RVT SLVT, \
 	$(KIT_LIBRARY)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
 	$(KIT_LIBRARY)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
 	$(KIT_LIBRARY)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
-KIT_MEMORIES = $(foreach memory,fakeram7_2048x39 fakeregfile_128x64 fakeram7_128x64,$(KIT_LIBRARY)/$(memory).lib)
+KIT_MEMORY_NAMES ?= fakeram7_2048x39 fakeregfile_128x64 fakeram7_128x64
+KIT_MEMORIES = $(foreach memory,$(KIT_MEMORY_NAMES),$(KIT_LIBRARY)/$(memory).lib)
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST) 2>/dev/null)
 comma := ,
 empty :=
@@ -36,12 +37,14 @@ synth: $(SYNTH_DIR)/dpd_adapt.v
 # Rebuild when the inputs' contents change, not their dates
 $(SYNTH_DIR)/inputs.sha256: tools_force
 	@mkdir -p $(@D)
-	@{ $(SYNTH_EXE) --version; sha256sum tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(RTL_LIST) $(RTL_SOURCES); } > $@.new
+	@{ $(SYNTH_EXE) --version; echo "$(KIT_MEMORY_NAMES)"; \
+	  sha256sum tools/synth.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl $(RTL_LIST) $(RTL_SOURCES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/dpd_adapt.v: $(SYNTH_DIR)/inputs.sha256
 	@test -s $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing or empty"; exit 1; }
-	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(SDC_FUNC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_THREADS=$(THREADS) SYNTH_MEMORIES="$(KIT_MEMORY_NAMES)" $(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) \
+		$(SDC_FUNC) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	cp $(SDC_FUNC) $(SYNTH_DIR)/dpd_adapt.sdc
@@ -51,7 +54,8 @@ synth_units: $(SYNTH_DIR)/units/dpd_adapt.units.txt
 
 $(SYNTH_DIR)/units/dpd_adapt.units.txt: $(SYNTH_DIR)/inputs.sha256 tools/unit_counts.awk
 	@mkdir -p $(@D)
-	SYNTH_UNITS=1 SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl $(@D) $(RTL_LIST) $(SDC_FUNC) > $(@D)/synth.log 2>&1 \
+	SYNTH_UNITS=1 SYNTH_THREADS=$(THREADS) SYNTH_MEMORIES="$(KIT_MEMORY_NAMES)" $(SYNTH_EXE) tools/synth.tcl $(@D) \
+		$(RTL_LIST) $(SDC_FUNC) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	awk -f tools/unit_counts.awk $(@D)/dpd_adapt.stat.txt $(@D)/dpd_adapt.v > $@
 	cat $@
