@@ -111,12 +111,12 @@ early: $(PLACED_DEF)
 # Each stage keeps its database and is done again when the content of its own inputs
 # changes, or when an earlier stage was done again. A stage clears the later ones first.
 include flow/eco.mk
-ROUTE_SCRIPTS += flow/eco.tcl flow/eco_figures.tcl
+ROUTE_SCRIPTS += flow/eco.tcl flow/eco_figures.tcl flow/eco_changes.tcl
 
 CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/cts_leaves.tcl flow/cts_repair.tcl \
 	flow/clock_tree.tcl flow/figures.tcl $(FLOW_SDC) $(CTS_RELEASE_INPUTS)
 ROUTE_INPUTS = flow/route.mk flow/global_route_report.tcl flow/clock_tree.tcl flow/figures.tcl
-ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_figures.tcl flow/clock_tree.tcl flow/figures.tcl
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_figures.tcl flow/eco_changes.tcl flow/clock_tree.tcl flow/figures.tcl
 FINISH_INPUTS = flow/route.mk flow/final_figures.tcl flow/clock_tree.tcl flow/figures.tcl
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 ROUTED_GDS = $(FLOW_RESULTS)/6_final.gds
@@ -285,6 +285,7 @@ include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
 include eco/eco4/eco4.mk
 include release2/release2.mk
+include release3/release3.mk
 
 # Everything from the sources to GDS, the sign-off command and the project's own checks
 # Release 1.0 comes first, then each ECO on the layout of the release before it. The checks of a release run

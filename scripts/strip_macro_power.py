@@ -171,6 +171,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", nargs="?", default="build/macros", help="folder for the copies")
     parser.add_argument("--views", help="folder of the kit's Liberty (default $FLOW_HOME/platforms/asap7/lib/NLDM)")
+    parser.add_argument("--macros", nargs="+", default=MACROS, help="macros to copy (default: those of 1.0)")
     arguments = parser.parse_args()
 
     views = arguments.views
@@ -184,7 +185,7 @@ def main():
         sys.exit(f"error: {out} resolves to {out.resolve()}, inside the repository but outside build/; write the copies under build/ or elsewhere")
     out.mkdir(parents=True, exist_ok=True)
 
-    for macro in MACROS:
+    for macro in arguments.macros:
         source = views / f"{macro}.lib"
         print(f"{macro}: reading {source}", flush=True)
         try:
