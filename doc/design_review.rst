@@ -11,7 +11,10 @@ specification. P1 to P3 come from a reading of release 1.1 as it landed, ahead o
 release 1.2 as it landed, ahead of release 1.3. A1 to A4 come from a review of release 1.4, the automatic table
 pass as a metal-only change, whose reader had the requirements, the plan, the released interface description, the
 spare map and the RTL of the sequencer, register file and capture unit. G1 to G5 come from a review of release
-2.0, the speed grade at 1474.56 MHz, whose reader had the requirements and the plan.
+2.0, the speed grade at 1474.56 MHz, whose reader had the requirements and the plan, and H1 to H5 from a review
+of release 2.1, release 2.0 with less leakage. W1 to W4 come from a review of release 3.0, the function of 1.4
+with row-wide capture memories, whose reader had the requirements, the whole plan, the proposed limits of
+``dpd_adapt_wide`` and the kit's views of the macros.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +394,46 @@ spare map and the RTL of the sequencer, register file and capture unit. G1 to G5
      - A note is dropped only when the routed block keeps the margin at those inputs, under both timings and
        with the constraints' driver
      - ``make r21-edge-hold``: the AXI note is dropped (18.16 ps), the ``obs_*`` note stays (5.80 ps)
+   * - W1
+     - Release 3.0 was to be signed off with no listed miss of the requirements. The requirements name the
+       capture memories, two 2048x39 for the capture and a third for RES among seven macros, and give the IR-drop
+       figure for each 2048x39, while 3.0 has eight macros and no 2048x39 and its 3.0 mW and 0.75 mW for the new
+       shapes are derived
+     - high
+     - That claim is dropped. The specification, the integration notes and the README of 3.0 state the other
+       memory list and the derived figures plainly, and the integration notes say that the chip needs the memory
+       supplier's views of the two new shapes before tape-out
+     - the integration notes (Release 3.0) and the README of 3.0
+   * - W2
+     - With every slot taken from the row register, row r must be read one edge before 1.4 reads sample 8r. The
+       plan has an automatic table pass read OBS address 0 on the edge after the capture writes sample 2047, so
+       the read of row 0 would fall on the edge that writes row 255 of the single-port macro, and a third pass
+       would meet the last RES write in the same way. Either the bins go wrong or ``TABLE_DONE`` comes 2,066
+       cycles after ``CAPTURE_DONE`` instead of 2,065
+     - high
+     - Slot 0 comes straight from the macro's read data, and the row register loads the row on the next edge, so
+       no read comes before 1.4's (the specification, Release 3.0, Read and write edges)
+     - lockstep bench of 3.0 (``make r3-lockstep``), cases whose first read of row 0 follows the last write of a
+       capture or of a second pass as closely as 1.4 allows
+   * - W3
+     - The exception to lockstep covered one row after a core reset. With ``ALIGN`` 13 and a core reset at
+       t0 + 100, REF holds samples 96 to 99 of row 12 and OBS samples 80 to 86 of row 10 only in their row
+       registers, so two rows differ, and a later iteration on that capture differs in the bins, R[k] and p[k].
+       A capture that ends with ``CAPTURE_ERROR`` (the chain's valid dropped at t0 + 20, where 1.4 writes REF 0
+       to 20, the last with the word of that cycle, and 3.0 only 0 to 15) lies outside the exception, so the
+       lockstep bench would fail on its own stimulus
+     - medium
+     - The exception is stated per stream for every early end of a capture (core reset or ``CAPTURE_ERROR``) and
+       of a second pass, with every result computed from those rows, until the next capture or second pass that
+       completes (the specification, Release 3.0, Early ends). The bench skips and counts exactly those reads
+     - lockstep bench of 3.0 (``make r3-lockstep``), cases of early ends in each slot cycle at two ``ALIGN``
+       values
+   * - W4
+     - The power goal took 1.4's 7.97 mW of logic, which includes the recovery ECO of 1.2, while 3.0 is built from
+       the RTL with no recovery step. By the method of 2.0, from 1.1's 8.90 mW before recovery, 3.0 comes to
+       25.15 mW against the goal of 24.5 mW, and with only 1.2's tree cells to 24.46 mW
+     - medium
+     - The 3.0 flow ends with the recovery of 1.2 and 2.1 as a scripted stage on the routed layout, and the goal
+       is derived from 1.1's figure less the two savings of 1.2 (24.20 mW), with 0.3 mW for the longer bus and
+       the delay that the hold margin at the edge needs (the specification, Release 3.0, Power goal)
+     - the power figure of the 3.0 sign-off and the record of the recovery stage

@@ -370,3 +370,112 @@ switching together, so the 6.4 ps that the notes of 2.0 ask at those pins is not
 At the ``obs_*`` inputs the routed 2.1 keeps only 5.80 ps of hold at FF with the constraints' BUFx2 driver
 (``obs_data[17]``), less than the 9.5 ps by which the driver-free view asks less hold than the block. Keep 10 ps
 of hold margin at the ``obs_*`` inputs of 2.1, as for 2.0, or time those paths flat.
+
+Release 3.0
+-----------
+
+Release 3.0 has the function, ports and cycle behaviour of 1.4 at the clocks of 1.4, with capture memories of
+another shape so that its core can be 1.3:1. This section gives its memory list, the power figures of its
+memories and its outline as planned, an estimate that the first full layout of 3.0 replaces. The pin places, the
+Liberty views, the clock insertion, the scan chains and the spare map come with that layout, in subsections of
+their own as for 2.0.
+
+Memory list
+~~~~~~~~~~~
+
+The requirements list seven macros, two 2048x39 for the capture and a third for RES. Release 3.0 has eight and no
+2048x39, so its memory list is not that of the requirements. A 2048x39 stands 166.6 um tall, while a 1.3:1 core
+at 53% is about 151 um tall, so no release built with it meets the aspect ratio. The ``fakeram7_256x256`` stands
+84 um tall and holds eight samples in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Releases 1.0 to 2.1
+     - Release 3.0
+   * - REF
+     - ``fakeram7_2048x39``
+     - ``fakeram7_256x256``
+   * - OBS with its bins
+     - ``fakeram7_2048x39``
+     - ``fakeram7_256x256`` for the samples and ``fakeram_256x64`` for the bins (OBS_BIN)
+   * - RES
+     - ``fakeram7_2048x39``
+     - ``fakeram7_256x256``
+   * - BIN_XRE, BIN_XIM, BIN_EN
+     - ``fakeregfile_128x64``
+     - ``fakeregfile_128x64``
+   * - TABLE
+     - ``fakeram7_128x64``
+     - ``fakeram7_128x64``
+   * - macros in all
+     - 7
+     - 8
+
+Memory power
+~~~~~~~~~~~~
+
+The requirements give 3 mW for each 2048x39, which carries one stream of samples, and 1.5 mW for each 128x64. They
+give no figure for the two new shapes, so the figures below are derived, not given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Figure each
+     - Derivation
+   * - ``fakeram7_256x256``
+     - 3
+     - 3 mW
+     - carries one stream of samples, as a 2048x39 does
+   * - ``fakeram_256x64``
+     - 1
+     - 0.75 mW
+     - read and written in the same cycles as the 256x256 of OBS, with a quarter of its word width
+   * - ``fakeregfile_128x64`` and ``fakeram7_128x64``
+     - 4
+     - 1.5 mW
+     - the requirements' figure
+   * - all
+     - 8
+     - 15.75 mW
+     - 0.75 mW more than the 15 mW of 1.0 to 2.1
+
+The locked limits of ``dpd_adapt_wide`` hold these figures, so the block's power and IR drop are judged with them.
+If your chip budgets the block's memories from the requirements, allow the 15.75 mW above for 3.0.
+
+Memory views
+~~~~~~~~~~~~
+
+The kit's ``fakeram7_256x256`` and ``fakeram_256x64`` are abstracts, as its 2048x39 is, and their timing is the
+2048x39's tables, typical only and derated by 10%. The chip needs the memory supplier's views of these two shapes
+before tape-out, and their layout must be merged into the GDS of 3.0 as for the other memories. Until then every
+figure of 3.0 that depends on the memories is an estimate.
+
+Planned outline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 3.0, planned
+   * - core
+     - 177.552 x 167.940 um, 1.057:1
+     - about 193 x 148.5 um, 1.30:1, at 53%
+   * - die
+     - 181.872 x 172.260 um
+     - about 197 x 153 um
+   * - ports
+     - as given in Ports
+     - the edges and order of 1.0
+   * - west and east pin pitch
+     - 1.152 um, M4 and M6 in turn
+     - chosen again on whole M4 and M6 tracks
+
+The die of 3.0 is about 15 um wider and 19 um lower than that of 1.0, so 3.0 needs a slot of its own. The ports
+stay on the edges of 1.0 in the order of 1.0, but the sample bus cannot keep its pitch, because 132 pins 1.152 um
+apart span 151 um, more than the core is tall. The pin places will be given with the first full layout.

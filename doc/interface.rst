@@ -7,7 +7,8 @@ from it alone. Numeric formats and the passes themselves are in the specificatio
 The page describes release 1.4. Releases 1.1 to 1.3 have the same ports and behaviour, except that bit 2 of
 ``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by
 itself. Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Release 2.0 is release 1.4 at
-faster clocks (see `Release 2.0`_).
+faster clocks (see `Release 2.0`_), and release 3.0 is release 1.4 with other capture memories (see
+`Release 3.0`_).
 
 Ports
 -----
@@ -384,3 +385,48 @@ and every minimum is 0 ps.
 
 Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles (5.42 ns at 2.0) and ``axi_rst_n`` low for at least 4
 ``axi_clk`` cycles (5.42 ns), with both clocks running.
+
+Release 3.0
+-----------
+
+Release 3.0 runs at the clocks of 1.4 and has its ports, register map, responses and resets. Its behaviour at
+every port in every cycle is that of 1.4, apart from the early ends below, and every figure on this page that is
+counted in cycles holds for 3.0 unchanged. For example ``TABLE_DONE`` of an automatic pass is set exactly 2,065
+cycles after ``CAPTURE_DONE``. The memory windows keep their addresses and formats.
+
+Inside the block REF, OBS and RES hold eight samples in each row of a macro, and a row is written only when its
+eighth sample arrives. A capture or a second pass that ends early therefore leaves the row that it was filling as
+it was before. Here a row is the eight samples 8r to 8r + 7, for example ``REF[96]`` to ``REF[103]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rows that read as they did before the event
+     - Until
+   * - A core reset during a capture, or a capture that ends with ``CAPTURE_ERROR``
+     - the row of ``REF`` in which the capture stopped, unless it stopped right after the eighth sample of a row
+     - the next capture that completes
+   * - The same
+     - the row of ``OBS`` and ``OBS_BIN`` in which the capture stopped, with the same exception. With ``ALIGN`` at
+       0 it is the row of ``REF``. Otherwise it can be another, or none if the observation window had not begun
+     - the next capture that completes
+   * - A core reset during ``CORRELATE``, before its second pass has written ``RES[2047]``
+     - the row of ``RES`` in which the second pass stopped, unless it stopped right after the eighth sample of a
+       row
+     - the next ``CORRELATE`` whose second pass runs to its end
+
+For example, with ``ALIGN`` at 13 and a core reset in cycle t0 + 100, release 1.4 keeps ``REF[96]`` to
+``REF[99]`` and ``OBS[80]`` to ``OBS[86]`` of the interrupted capture, while 3.0 returns the earlier contents of
+``REF[96]`` to ``REF[103]`` and ``OBS[80]`` to ``OBS[87]``.
+
+Every result computed from such a row can also differ from 1.4's until it is computed again after a capture, or
+a second pass, that completes. This holds for the bin sums and counts, R[k], p[k] and ``RES``. No other read
+differs. After ``CAPTURE_ERROR`` release 1.4 leaves ``REF`` and ``OBS`` undefined as well, so nothing changes
+for firmware that captures again after an error. After a core reset that ends a capture, capture again before
+you use ``REF``, ``OBS`` or a result computed from them. After a core reset that ends ``CORRELATE``, run
+``CORRELATE`` again before you read ``RES``.
+
+The memories of 3.0 are not those that the requirements list. Eight macros, none of them a 2048x39, take the
+place of seven with three 2048x39 (see the specification, Release 3.0, Memory list and IR-drop figures). You see
+this only in the early ends above.

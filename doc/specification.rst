@@ -10,7 +10,7 @@ actuator partitions to the DAC interface through exactly two register stages.
 
 The block is hardened flat on ASAP7 at 1228.8 MHz with seven SRAM macros. Ports and registers are given in the
 interface description, which this page does not repeat. Release 2.0 is the same block at 1474.56 MHz (see
-`Release 2.0`_).
+`Release 2.0`_), and release 3.0 is the function of 1.4 with row-wide capture memories (see `Release 3.0`_).
 
 Operation
 ---------
@@ -722,3 +722,326 @@ The chains are stitched by location as in 1.0, after the first global placement 
 ``axi_clk`` flip-flops, chain 1 holds 352 ``core_clk`` flip-flops and chains 2 to 15 hold 353 each, 5,381 in all.
 A shift through a ``core_clk`` chain of 2.0 therefore takes 353 cycles. The 52 spare flip-flops of 2.0 are on no
 chain, as in 1.3.
+
+Release 3.0
+-----------
+
+Release 3.0 has the function of release 1.4 at 1228.8 MHz, with ``core_clk`` at 813.8 ps and ``axi_clk`` at
+1627.6 ps as in 1.4. Its REF, OBS and RES are built from macros 84 um tall, so that the core can be 1.3:1 at 53%
+starting utilization. Every earlier release misses that aspect ratio, because a 2048x39 stands 166.6 um tall
+while a 1.3:1 core of 1.0's area at 53% would be 151.5 um tall (see `Outline`_).
+
+Release 3.0 is a new layout from the RTL, as 2.0 is, and releases 1.0 to 2.1 stay as they are. Its RTL is that of
+1.4 with three new modules, the row register ``row_buffer`` and the macro wrappers ``sram_256x256`` and
+``sram_256x64``. ``dpd_adapt`` connects them in place of the three 2048x39 wrappers, and ``register_file`` marks
+the window reads for them. Its sign-off configuration is ``dpd_adapt_wide``.
+
+Every port of 3.0 behaves as in 1.4 in every cycle, from reset and with any traffic, with the one exception that
+`Early ends`_ gives for each stream. The pipeline depth, the register map, every response and every cycle figure
+of the interface description are those of 1.4, so ``TABLE_DONE`` of an automatic pass is still set exactly 2,065
+cycles after ``CAPTURE_DONE``.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - One row holds
+   * - REF
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - eight reference samples of 32 bits
+   * - OBS
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - eight observation samples of 32 bits
+   * - OBS_BIN
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - the eight 7-bit bins of the same samples in bits 55 to 0, with bits 63 to 56 written as 0
+   * - RES
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - eight samples of u, 32 bits each
+   * - BIN_XRE, BIN_XIM, BIN_EN
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - as in 1.0
+   * - TABLE
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - as in 1.0
+
+The two new macros are the kit's abstracts, as its 2048x39 is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - ``fakeram7_256x256``
+     - ``fakeram_256x64``
+   * - Words
+     - 256 of 256 bits
+     - 256 of 64 bits
+   * - Pins
+     - M4, on one vertical edge, 0.144 um apart
+     - M4, on one vertical edge, 0.288 um apart
+   * - Obstruction
+     - M1 to M4
+     - M1 to M4
+   * - Timing
+     - the tables of the 2048x39
+     - the tables of the 2048x39
+   * - Write mask
+     - none
+     - none
+   * - Read data after a cycle without a read
+     - unknown
+     - unknown
+
+Because the timing tables are those of the 2048x39, the figures of `Macro clocks and hold`_ hold for the new
+macros too. Without a write mask a row can only be written whole, so each stream collects a row in a row
+register before the row is written (see `Row registers`_).
+
+Row and slot map
+~~~~~~~~~~~~~~~~
+
+Sample n of a stream lies in row n / 8, rounded down, at slot n mod 8. In REF, OBS and RES slot s is bits 32s + 31
+to 32s of the row, with I in the low 16 bits and Q in the high 16 bits as at the ports. In OBS_BIN the bin of slot
+s is bits 7s + 6 to 7s. The 2,048 samples of a capture fill all 256 rows. For example, sample 2047 is slot 7 of
+row 255, which is bits 255 to 224 of that row in REF, and its bin is bits 55 to 49 of row 255 in OBS_BIN.
+
+Row registers
+~~~~~~~~~~~~~
+
+Each stream has one row register, an instance of ``row_buffer`` beside its macro. A row register has seven
+places of 32 bits, or 39 bits in the register of OBS, which keeps each sample with its bin. Every place has its
+own clock gate and is clocked only when it loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Stream
+     - Places
+     - Flip-flops in the places
+   * - ``u_ref_row``
+     - REF
+     - 7 of 32 bits
+     - 224
+   * - ``u_obs_row``
+     - OBS and OBS_BIN
+     - 7 of 39 bits
+     - 273
+   * - ``u_res_row``
+     - RES
+     - 7 of 32 bits
+     - 224
+
+Each register also has five flip-flops that follow a read to its data, and the three registers add 21 clock
+gates.
+
+A write of slot 0 to 6 loads the place of that slot and leaves the macro idle. The write of slot 7 writes the
+whole row on the edge on which 1.4 wrote that sample, from places 0 to 6 and, for slot 7, straight from the
+write data.
+
+A stream read reads the macro only for slot 0, on the edge on which 1.4 read the slot-0 sample and never
+earlier. Slot 0 goes on straight from the macro's read data in the cycle in which 1.4 used it. On the next edge
+the register loads the row, slots 1 to 6 into places 1 to 6 and slot 7 into place 0, which slot 0 no longer
+needs. The register then hands on slots 1 to 7 in the following cycles. This relies on the replay unit, which
+reads every address of a pass in order, one in each cycle.
+
+A memory-window read reads the macro for every slot, selects the slot of its address from the read data and
+leaves the places as they are. The register file tells each row register which of its reads are window reads
+(``ref_window``, ``obs_window`` and ``res_window``). While a stream runs, each macro and each place sees one
+access in eight cycles.
+
+The row registers add one path that counts, the one of slot 0. It runs from the macro's clock pin through the
+macro's read data and the slot select to the register that takes the sample, a word register of the replay
+unit or, for a window read, the register file's memory word. It starts with the macro's clock-to-output of
+218 ps, 240 ps with sign-off's 10% derate, and it is timed at SS.
+
+Read and write edges
+~~~~~~~~~~~~~~~~~~~~
+
+Edges are numbered as in `The bin loop`_. The tables compare each access of 3.0 with the access of 1.4 that
+it replaces. For a write of row r, w is the edge on which 1.4 writes sample 8r + k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - Edge
+     - Release 1.4
+     - Release 3.0
+   * - 8r + k, k from 0 to 6
+     - w
+     - writes address 8r + k
+     - place k takes the sample, and the macro is not accessed
+   * - 8r + 7
+     - w
+     - writes address 8r + 7
+     - the macro writes row r from places 0 to 6 and the write data
+
+For a stream read of row r, e is the edge on which 1.4 reads address 8r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Release 1.4
+     - Release 3.0
+   * - e
+     - reads address 8r
+     - reads row r
+   * - e + 1
+     - takes sample 8r from the macro and reads address 8r + 1
+     - takes slot 0 from the macro's read data, and the places load the row
+   * - e + 1 + k, k from 1 to 7
+     - takes sample 8r + k from the macro
+     - takes slot k from place k, or slot 7 from place 0
+
+A window read of sample n reads row n / 8 on the edge on which 1.4 reads address n, and the register file
+takes slot n mod 8 of the read data on the next edge, as it takes the word of 1.4.
+
+No read of 3.0 comes before the read of 1.4 that it replaces, and every row is written on an edge on which 1.4
+wrote, so a single-port macro never sees a read and a write on one edge. The last row of a capture is written on
+the edge on which 1.4 wrote sample 2047. An automatic table pass then reads row 0 of REF and OBS on the edges on
+which 1.4 read their address 0, and the third pass follows the last RES write of the second pass in the same way.
+
+Early ends
+~~~~~~~~~~
+
+A row reaches its macro only with its slot 7, so the samples of a row that a stream has not finished are held in
+its row register alone. When a capture or a second pass ends early, those samples are lost, and the row keeps
+the contents it had before. 1.4 kept the samples that it had written before the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Ended early by
+     - Left in the memory
+     - Reads may differ until
+   * - REF
+     - a core reset during a capture, or ``CAPTURE_ERROR``
+     - the row that REF was collecting, as it was before the capture
+     - the next capture that completes
+   * - OBS and OBS_BIN
+     - a core reset during a capture, or ``CAPTURE_ERROR``
+     - the row that OBS was collecting, as it was before the capture
+     - the next capture that completes
+   * - RES
+     - a core reset during the second pass
+     - the row that RES was collecting, as it was before the pass
+     - the next second pass that completes
+
+REF and OBS can each leave such a row, at different indices when ``ALIGN`` is not 0. Reads of those rows may
+differ from 1.4's, and so may every result computed from them (bin sums and counts, RES, R[k] and p[k]) until it
+is computed again from rows that a completed capture or second pass wrote. No other read differs. 1.4 already
+leaves REF and OBS undefined after ``CAPTURE_ERROR``, so the exception adds to 1.4's behaviour only after a core
+reset.
+
+Memory list and IR-drop figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements name the capture memories, two 2048x39 for the capture and a third for RES, seven macros in
+all, and give the IR-drop figure of 3 mW for each 2048x39, which carries one stream of samples. Release 3.0 has
+eight macros and no 2048x39, so its memory list is not that of the requirements, and the figures of its two new
+shapes are derived here rather than given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Figure each
+     - Derivation
+   * - ``fakeram7_256x256``
+     - REF, OBS, RES
+     - 3 mW
+     - each carries one stream of samples, as a 2048x39 does
+   * - ``fakeram_256x64``
+     - OBS_BIN
+     - 0.75 mW
+     - read and written in the same cycles as OBS, with a quarter of its word width
+   * - ``fakeregfile_128x64``
+     - BIN_XRE, BIN_XIM, BIN_EN
+     - 1.5 mW
+     - the figure of 1.0
+   * - ``fakeram7_128x64``
+     - TABLE
+     - 1.5 mW
+     - the figure of 1.0
+   * - all eight
+     -
+     - 15.75 mW
+     - against 15 mW for the seven of 1.0
+
+The locked limits of ``dpd_adapt_wide`` hold these figures. The kit's 256x256 and 256x64 are abstracts, so the
+chip needs the memory supplier's views of these two shapes before tape-out (see the integration notes,
+Release 3.0).
+
+Power goal
+~~~~~~~~~~
+
+Release 3.0 is built from the RTL rather than by ECO, so its flow ends with the power recovery of 1.2 and 2.1 as
+a scripted stage on the routed layout. Its goal starts from 1.1's logic before any recovery, not from
+1.4's, which includes the recovery of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at SS (mW)
+   * - logic of 1.1 before any recovery
+     - 8.90
+   * - recovery of 1.2 in the clock tree
+     - -0.69
+   * - recovery of 1.2 in the data step
+     - -0.26
+   * - row registers and their gated clocks, each loading once in eight cycles
+     - 0.50
+   * - memories, by the figures above
+     - 15.75
+   * - sum
+     - 24.20
+   * - longer bus wires of the wider outline, and the delay that the hold margin at the edge needs
+     - 0.30
+   * - goal on the workload run at 813.8 ps
+     - 24.50
+
+The clock network took 1.47 mW after the recovery of 1.2. The tree of 3.0 is built from 1.2's cells from the
+start, and the 21 gated clocks of the row registers and their leaves are allowed 0.33 mW, so the goal for the
+clock network is 1.80 mW.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The estimate for 3.0 was 33,500 logic cells, the 31,572 of 1.4 and about 2,000 for the row registers, the slot
+selects and the clock gates. The first synthesis of the 3.0 copy (``make r3-synth``) gives 34,149 cells, of which
+6,109 are flip-flops, 1.9% over the estimate.
+
+The outline below is planned from the estimate, and the floorplan's figures from the synthesized netlist will
+replace it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+   * - core
+     - about 193 x 148.5 um, 1.30:1, at 53%
+   * - die
+     - about 197 x 153 um
+   * - ports
+     - on the edges of 1.0, in the order of 1.0
+   * - west and east pin pitch
+     - chosen again on whole M4 and M6 tracks
+
+The pitch of the sample bus changes because 132 pins 1.152 um apart span 151 um, more than the planned core is
+tall.
