@@ -19,9 +19,12 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = $(BUILD)/own_checks
 OWN_VARS = $(OWN_CHECKS)/orfs/objects/asap7/dpd_adapt/base/vars.sh
 
-$(OWN_VARS): flow/config.mk
+# A release with macros of its own names its own settings in OWN_FLOW_CONFIG.
+OWN_FLOW_CONFIG ?= flow/config.mk
+
+$(OWN_VARS): $(OWN_FLOW_CONFIG)
 	@mkdir -p $(OWN_CHECKS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(OWN_FLOW_CONFIG) \
 		WORK_HOME=$(CURDIR)/$(OWN_CHECKS)/orfs BUILD_DIR=$(CURDIR)/$(BUILD) vars > $(OWN_CHECKS)/vars.log 2>&1 \
 		|| { tail -20 $(OWN_CHECKS)/vars.log; exit 1; }
 	test -s $@
