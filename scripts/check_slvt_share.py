@@ -10,7 +10,7 @@ LIMIT_PCT = 32.0
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 FLAVOUR_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-MACROS = {"fakeram7_2048x39", "fakeregfile_128x64", "fakeram7_128x64"}
+MACROS = {"fakeram7_2048x39", "fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_128x64"}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 
