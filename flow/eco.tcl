@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/eco_changes.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -115,33 +116,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Find the nets whose pins changed or moved, or whose wires the repair took off
-set touched [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {SIGNAL CLOCK} } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]
-       || ([dict exists $wired $name] && [$net getWire] eq "NULL") } {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] master location orient
-    if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
-         && [$inst getOrient] eq $orient } {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [touched_nets $before $connections $wired]
 
 # Take the wires off the touched nets and route them again
 set unwired 0

@@ -46,7 +46,7 @@ $(R21)/start.sha256: tools_force
 
 $(R21)/data.sha256: tools_force $(R21_LEAKAGE)
 	@mkdir -p $(@D)
-	@{ echo '$(R21_SETTINGS)'; sha256sum $(R21_START_SCRIPTS) eco/eco2/data.tcl $(R21_LEAKAGE); } > $@.new
+	@{ echo '$(R21_SETTINGS)'; sha256sum $(R21_START_SCRIPTS) eco/eco2/data.tcl flow/eco_changes.tcl $(R21_LEAKAGE); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(R21_RESULTS)/eco21_clock.odb: $(R2)/release.checked $(R21)/start.sha256

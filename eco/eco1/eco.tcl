@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/eco_changes.tcl
 load_design eco1_start.odb eco1_start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -465,34 +466,8 @@ puts [format "eco1: new cells placed, the farthest %.2f um from its target" \
 
 # Route the nets whose pins changed, and report what else the router had to move
 proc route_touched { } {
-  global block connections_before wired before
-  set touched [dict create]
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {SIGNAL CLOCK} } {
-      continue
-    }
-    set name [$net getName]
-    if { ![dict exists $connections_before $name] || [dict get $connections_before $name] ne [net_pins $net]
-         || ([dict exists $wired $name] && [$net getWire] eq "NULL") } {
-      dict set touched $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] } {
-      lassign [dict get $before $name] master location orient
-      if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
-           && [$inst getOrient] eq $orient } {
-        continue
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
+  global connections_before wired before
+  set touched [touched_nets $before $connections_before $wired]
   dict for {name net} $touched {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
@@ -579,56 +554,5 @@ if { [tcl::mathop::+ {*}[dict values $misses]] > 0 } {
 }
 
 # Sort the cells into added, removed, resized and moved ones
-# Fill cells are taken out and put back around every change, so they are not counted.
-proc fill_master { name } {
-  foreach pattern $::env(FILL_CELLS) {
-    if { [string match $pattern $name] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-set after [dict create]
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set changes [open $changes_file w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if { [fill_master $master] } {
-    continue
-  }
-  dict set after $name 1
-  if { ![dict exists $before $name] } {
-    puts $changes "added $name $master"
-    dict incr counts added
-    continue
-  }
-  lassign [dict get $before $name] old_master location orient
-  if { $master ne $old_master } {
-    puts $changes "resized $name $old_master $master"
-    dict incr counts resized
-  }
-  if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
-    puts $changes "moved $name $master"
-    dict incr counts moved
-  }
-}
-dict for {name entry} $before {
-  if { ![dict exists $after $name] && ![fill_master [lindex $entry 0]] } {
-    puts $changes "removed $name [lindex $entry 0]"
-    dict incr counts removed
-  }
-}
-foreach name $rerouted {
-  puts $changes "rerouted $name"
-}
-foreach name $rewired {
-  puts $changes "rewired $name"
-}
-close $changes
-puts [format "eco1: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted, %d others rewired" \
-  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
-  [llength $rerouted] [llength $rewired]]
-puts "eco1: changes listed in $changes_file"
+write_changes eco1 $before $rerouted $rewired $changes_file
 write_db $::env(RESULTS_DIR)/5_route.odb

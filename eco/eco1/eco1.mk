@@ -80,7 +80,8 @@ eco1-patch: $(ECO1_PATCH)
 # Its margins are those of the timing ECO of 1.0, so their values count as inputs too.
 $(ECO1)/eco.sha256: tools_force
 	@mkdir -p $(@D)
-	@{ env | grep '^ECO_' | sort; sha256sum eco/eco1/eco.tcl flow/eco_figures.tcl flow/figures.tcl flow/clock_tree.tcl; } > $@.new
+	@{ env | grep '^ECO_' | sort; sha256sum eco/eco1/eco.tcl flow/eco_figures.tcl flow/eco_changes.tcl flow/figures.tcl \
+		flow/clock_tree.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1)/start.checked $(ECO1_PATCH) $(ECO1)/eco.sha256

@@ -172,15 +172,6 @@ proc wire_signatures { } {
   return $signatures
 }
 
-proc fill_master { name } {
-  foreach pattern $::env(FILL_CELLS) {
-    if { [string match $pattern $name] } {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc usable_cell { cell } {
   if { [[ord::get_db] findMaster $cell] eq "NULL" } {
     return 0

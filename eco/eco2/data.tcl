@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source [file join [file dirname [info script]] common.tcl]
+source $::env(FLOW_DIR)/eco_changes.tcl
 load_design ${::eco_tag}_clock.odb ${::eco_tag}_start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -523,48 +524,7 @@ if { [dict exists $misses lead] && [dict get $misses lead] > 0 } {
 }
 
 # Sort the cells into added, removed, resized and moved ones
-set after [dict create]
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set changes [open $changes_file w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if { [fill_master $master] } {
-    continue
-  }
-  dict set after $name 1
-  if { ![dict exists $before $name] } {
-    puts $changes "added $name $master"
-    dict incr counts added
-    continue
-  }
-  lassign [dict get $before $name] old_master location orient
-  if { $master ne $old_master } {
-    puts $changes "resized $name $old_master $master"
-    dict incr counts resized
-  }
-  if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
-    puts $changes "moved $name $master"
-    dict incr counts moved
-  }
-}
-dict for {name entry} $before {
-  if { ![dict exists $after $name] && ![fill_master [lindex $entry 0]] } {
-    puts $changes "removed $name [lindex $entry 0]"
-    dict incr counts removed
-  }
-}
-foreach name $rerouted {
-  puts $changes "rerouted $name"
-}
-foreach name $rewired {
-  puts $changes "rewired $name"
-}
-close $changes
-puts [format "$::eco_tag: %d cells added, %d removed, %d resized, %d moved; %d nets rerouted, %d others rewired" \
-  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
-  [llength $rerouted] [llength $rewired]]
-puts "$::eco_tag: changes listed in $changes_file"
+set counts [write_changes $::eco_tag $before $rerouted $rewired $changes_file]
 if { [tcl::mathop::+ {*}[dict values $counts]] == 0 } {
   error "$::eco_tag: the ECO changed nothing"
 }

@@ -63,7 +63,7 @@ $(ECO2)/clock.sha256: tools_force
 
 $(ECO2)/data.sha256: tools_force
 	@mkdir -p $(@D)
-	@{ echo '$(ECO2_SETTINGS)'; sha256sum eco/eco2/data.tcl eco/eco2/common.tcl; } > $@.new
+	@{ echo '$(ECO2_SETTINGS)'; sha256sum eco/eco2/data.tcl eco/eco2/common.tcl flow/eco_changes.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO2_RESULTS)/eco2_clock.odb: $(ECO2)/start.checked $(ECO2)/clock.sha256

@@ -51,7 +51,7 @@ eco3-digest: $(ECO2_GDS) $(ECO2_DEF)
 $(ECO3)/spares.sha256: tools_force
 	@mkdir -p $(@D)
 	@{ echo '$(ECO3_SETTINGS)'; sha256sum eco/eco3/spares.tcl flow/spare_clusters.tcl flow/spare_ties.tcl eco/eco2/common.tcl \
-		flow/figures.tcl flow/clock_tree.tcl; } > $@.new
+		flow/eco_changes.tcl flow/figures.tcl flow/clock_tree.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO3_RESULTS)/5_route.odb: $(ECO3)/start.checked $(ECO3)/spares.sha256

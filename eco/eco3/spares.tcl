@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source [file join [file dirname [info script]] .. eco2 common.tcl]
+source $::env(FLOW_DIR)/eco_changes.tcl
 load_design eco3_start.odb eco3_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -172,37 +173,13 @@ stage_figures spares
 set spare_arrivals [sink_arrivals]
 
 # Sort the changes
-set after [dict create]
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set added_kinds [dict create]
 set changes [open $changes_file w]
+set counts [sort_cells $before $changes]
+set added_kinds [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if { [fill_master $master] } {
-    continue
-  }
-  dict set after $name 1
-  if { ![dict exists $before $name] } {
-    puts $changes "added $name $master"
-    dict incr counts added
+  if { ![dict exists $before [$inst getName]] && ![fill_master $master] } {
     dict incr added_kinds $master
-    continue
-  }
-  lassign [dict get $before $name] old_master location orient
-  if { $master ne $old_master } {
-    puts $changes "resized $name $old_master $master"
-    dict incr counts resized
-  }
-  if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
-    puts $changes "moved $name $master"
-    dict incr counts moved
-  }
-}
-dict for {name entry} $before {
-  if { ![dict exists $after $name] && ![fill_master [lindex $entry 0]] } {
-    puts $changes "removed $name [lindex $entry 0]"
-    dict incr counts removed
   }
 }
 set new_nets {}
