@@ -433,6 +433,15 @@ reports, macros included.
      - 0
      - 0
      - 56.9% (2.1)
+   * - ``eco_shared_steps`` (the ECO change steps in ``flow/eco_changes.tcl``, commit d634e6a, rebuild of 1.0 to
+       2.1 in the work tree on 4 threads, 22 minutes, ``runs/eco_shared_steps.rst``)
+     - all seven layouts equal to their digests; ECO log lines and changes files as before
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 56.9% (2.1)
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
