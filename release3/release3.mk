@@ -63,3 +63,4 @@ r3-mutants: $(R3_DESIGN) r3-macros
 	signoff run $(R3_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(R3)/signoff_mutants
 
 -include release3/lockstep.mk release3/layout.mk
+-include release3/signoff.mk

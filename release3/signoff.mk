@@ -1,0 +1,144 @@
+# Release 3.0: power recovery as the last stage, sign-off and the own checks
+
+# Power recovery on the routed layout
+# The steps of 1.2's and 2.1's recovery run in their order on the routed 3.0, into the flow variant recovery of
+# 3.0's work folder. The hold margin of the data step is the layout's constraints' own, so the margin that they
+# add at the obs_* and AXI handshake inputs stays with every change.
+R3_RECOVERY_RESULTS = $(R3_FLOW_WORK)/results/asap7/dpd_adapt/recovery
+R3_RECOVERY_REPORTS = $(R3_FLOW_WORK)/reports/asap7/dpd_adapt/recovery
+R3_RECOVERY_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/dpd_adapt_wide/config.mk WORK_HOME=$(CURDIR)/$(R3_FLOW_WORK) \
+	BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) FLOW_VARIANT=recovery
+R3_ROUTED_DEF = $(R3_RECOVERY_RESULTS)/6_final.def
+R3_ROUTED_GDS = $(R3_RECOVERY_RESULTS)/6_final.gds
+R3_ROUTED_NETLIST = $(R3_RECOVERY_RESULTS)/6_final.v
+
+# Margins of the recovery, in ps
+R3_SETUP_MARGIN ?= 5
+R3_HOLD_MARGIN ?= 5
+R3_BIN_LOOP_MARGIN ?= 30
+R3_REMOVAL_MARGIN ?= 10
+R3_MEMORY_LEAD ?= 30
+R3_SLEW_LIMIT ?= 310
+
+R3_RECOVERY_SETTINGS = RECOVERY_TAG=eco30 RECOVERY_EXTRACTION=open RECOVERY_CLOCK_STEP=0 RECOVERY_ORDER=leakage \
+	RECOVERY_LEAD_FROM=earliest RECOVERY_KEEP_FEEDER_LEAVES=1 RECOVERY_BIN_LOOP_CONE=1 RECOVERY_KEEP_PORT_BUFFERS=1 \
+	RECOVERY_MEND_LEADS=1 RECOVERY_LEAKAGE_TABLE=$(CURDIR)/$(R21_LEAKAGE) \
+	RECOVERY_SETUP_MARGIN="$(R3_SETUP_MARGIN)" RECOVERY_HOLD_MARGIN="$(R3_HOLD_MARGIN)" \
+	RECOVERY_BIN_LOOP_MARGIN="$(R3_BIN_LOOP_MARGIN)" RECOVERY_REMOVAL_MARGIN="$(R3_REMOVAL_MARGIN)" \
+	RECOVERY_MEMORY_LEAD="$(R3_MEMORY_LEAD)" RECOVERY_SLEW_LIMIT="$(R3_SLEW_LIMIT)"
+R3_RECOVERY_SCRIPTS = eco/eco2/clock.tcl eco/eco2/common.tcl eco/eco2/data.tcl flow/eco_changes.tcl \
+	flow/figures.tcl flow/clock_tree.tcl scripts/extract_views_spef.tcl
+
+.PHONY: r3-recovery-start r3-recovery r3-final
+
+$(R3)/recovery.sha256: tools_force $(R21_LEAKAGE)
+	@mkdir -p $(@D)
+	@{ echo '$(R3_RECOVERY_SETTINGS)'; sha256sum $(R3_RECOVERY_SCRIPTS) $(R21_LEAKAGE); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Start step: the routed layout, timed and with its tree measured
+$(R3_RECOVERY_RESULTS)/eco30_clock.odb: $(R3_RESULTS)/6_final.gds $(R3)/recovery.sha256
+	rm -rf $(R3_RECOVERY_RESULTS) $(R3_RECOVERY_REPORTS) $(R3_FLOW_WORK)/logs/asap7/dpd_adapt/recovery
+	mkdir -p $(R3_RECOVERY_RESULTS)
+	cp $(R3_RESULTS)/6_final.odb $(R3_RECOVERY_RESULTS)/eco30_start.odb
+	cp $(R3_RESULTS)/6_final.sdc $(R3_RECOVERY_RESULTS)/eco30_start.sdc
+	$(R3_RECOVERY_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2/clock.tcl RUN_LOG_NAME_STEM=eco30_start \
+		$(R3_RECOVERY_SETTINGS) > $(R3)/recovery_start.log 2>&1 || true
+	test -s $@ || { grep -E "^eco30|Error" $(R3)/recovery_start.log | tail -30; \
+		echo "eco30: the start step wrote no database"; exit 1; }
+	grep -E "^eco30: " $(R3)/recovery_start.log
+
+r3-recovery-start: r3-synth r3-macros
+	$(MAKE) --no-print-directory $(R3_RECOVERY_RESULTS)/eco30_clock.odb
+
+# Data step, hold at FF and the repair round after routing
+$(R3_RECOVERY_RESULTS)/5_route.odb: $(R3_RECOVERY_RESULTS)/eco30_clock.odb
+	rm -f $@ $(R3_RECOVERY_RESULTS)/6_*
+	$(R3_RECOVERY_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2/data.tcl RUN_LOG_NAME_STEM=eco30_data \
+		$(R3_RECOVERY_SETTINGS) > $(R3)/recovery_data.log 2>&1 || true
+	test -s $@ || { grep -E "^eco30|Error" $(R3)/recovery_data.log | tail -30; \
+		echo "eco30: the data step wrote no database"; exit 1; }
+	cp $(R3_RECOVERY_RESULTS)/eco30_start.sdc $(R3_RECOVERY_RESULTS)/5_route.sdc
+	grep -E "^eco30: " $(R3)/recovery_data.log
+
+$(R3_ROUTED_GDS) $(R3_ROUTED_DEF) $(R3_ROUTED_NETLIST) &: $(R3_RECOVERY_RESULTS)/5_route.odb
+	$(R3_RECOVERY_FLOW) do-finish do-gds > $(R3)/recovery_finish.log 2>&1 \
+		|| { tail -30 $(R3)/recovery_finish.log; exit 1; }
+	grep -E "^final:" $(R3)/recovery_finish.log
+
+r3-recovery: r3-route
+	$(MAKE) --no-print-directory $(R3_ROUTED_GDS)
+
+r3-final: r3-recovery
+
+# Feed points of the 3.0 supplies, from its routed grid
+R3_POWER_SOURCES = $(R3)/power_sources.toml
+
+.PHONY: r3-power-sources
+
+$(R3_POWER_SOURCES): $(R3_ROUTED_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(R3_ROUTED_DEF) $@ r3-power-sources
+
+r3-power-sources: $(R3_POWER_SOURCES)
+	cp $(R3_POWER_SOURCES) signoff/power_sources_wide.toml
+
+# Sign-off of 3.0, and the own checks on its layout
+# The own checks read 3.0's flow settings, whose kit files hold the new memories.
+R3_OWN = CONFIG=$(R3_CONFIG) SIGNOFF_NAME=dpd_adapt_wide OWN_CHECKS=$(R3)/own_checks OWN_DEF=$(R3_ROUTED_DEF) \
+	RELEASE_RESULTS=$(R3_RECOVERY_RESULTS) VIEWS_ROOT=$(R3)/views HANDOFF=$(R3)/handoff \
+	OWN_FLOW_CONFIG=flow/dpd_adapt_wide/config.mk OWN_FUNC_SDC=$(R3_SDC_FUNC) \
+	EXTRA_OWN_LOGS="$(R3)/own_checks/spares.log $(R3)/edge_hold/edge_hold.log"
+
+.PHONY: r3-signoff-run r3-check-spares r3-edge-hold r3-scan-shift r3-xcheck r3-xcheck-routed r3-equiv
+
+r3-signoff-run:
+	-$(MAKE) --no-print-directory r3-check-spares
+	-$(MAKE) --no-print-directory r3-edge-hold
+	$(MAKE) --no-print-directory signoff-run $(R3_OWN)
+
+# Spare check of 3.0, by the rule of 1.3, with the LEF of the new memories
+R3_SPARE_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(MACRO_LEF)
+
+r3-check-spares: $(MACRO_LEF)
+	@mkdir -p $(R3)/own_checks
+	@echo "own check: spare cells of $(R3_ROUTED_DEF)"
+	@python3 scripts/check_spares.py $(R3_ROUTED_DEF) $(addprefix --lef ,$(R3_SPARE_LEFS)) --kinds $(SPARE_KINDS) \
+		--limit $(ECO3_COVERAGE) > $(R3)/own_checks/spares.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE |PASS |FAIL |fail: |coverage: |spares: )' $(R3)/own_checks/spares.log; exit $$status
+
+# Hold at the chip's edge, by the rules of 2.0, with both notes to be dropped
+# The check's output goes to a log of its own, which the summary of the sign-off run reads.
+.PHONY: r3-edge-hold-run
+
+r3-edge-hold-run: EDGE_HOLD_DEF = $(R3_ROUTED_DEF)
+r3-edge-hold-run: EDGE_HOLD_DIR = $(R3)/edge_hold
+r3-edge-hold-run: EDGE_HOLD_SDC = $(R3_SDC_FUNC)
+r3-edge-hold-run: export OWN_FLOW_CONFIG = flow/dpd_adapt_wide/config.mk
+
+r3-edge-hold-run:
+	$(edge_hold_recipe)
+
+r3-edge-hold:
+	@mkdir -p $(R3)/edge_hold
+	@$(MAKE) --no-print-directory r3-edge-hold-run > $(R3)/edge_hold.log 2>&1; status=$$?; \
+		cp $(R3)/edge_hold.log $(R3)/edge_hold/edge_hold.log; \
+		grep -E '^(edge-hold: [0-9]|FIGURE |PASS |FAIL |fail: )' $(R3)/edge_hold.log; exit $$status
+
+# Scan shift, four-state checks and equivalence of the routed 3.0
+r3-scan-shift:
+	scripts/scan_shift.sh $(R3_ROUTED_NETLIST) $(R3)/scan_shift $(THREADS) 'spare_*'
+
+r3-xcheck: r3-synth
+	$(MAKE) --no-print-directory xcheck RTL_LIST=$(R3_RTL_LIST) XCHECK_NETLIST=$(R3_SYNTH)/dpd_adapt.v \
+		XCHECK_DIR=$(R3)/xcheck XCHECK_BENCH=$(R3_SRC)/tests/cases/xcheck/tb_xcheck.sv
+
+r3-xcheck-routed: r3-sources
+	$(MAKE) --no-print-directory xcheck-routed-netlist XCHECK_ROUTED_NETLIST=$(R3_ROUTED_NETLIST) \
+		XCHECK_ROUTED_DIR=$(R3)/xcheck_routed XCHECK_BENCH=$(R3_SRC)/tests/cases/xcheck/tb_xcheck.sv
+
+r3-equiv: r3-synth
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(R3_ROUTED_NETLIST) EQUIV_DIR=$(R3)/equiv_routed EQUIV_HINTS= \
+		RTL_LIST=$(R3_RTL_LIST) KIT_MEMORY_NAMES="$(R3_MEMORIES)"
