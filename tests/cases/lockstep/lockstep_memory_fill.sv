@@ -2,7 +2,9 @@
 
 module lockstep_memory_fill #(
   parameter string MACRO = "",
-  parameter int WORDS = 1
+  parameter int WORDS = 1,
+  parameter string KEY_FROM = "",
+  parameter string KEY_TO = ""
 ) ();
 
   // The key is the instance path below the copy, so that both copies get the same words in the same macro.
@@ -16,6 +18,13 @@ module lockstep_memory_fill #(
       end
     end
     return path;
+  endfunction
+
+  // A macro that holds part of another copy's words takes that macro's key, found by renaming its path
+  function automatic string key_path(string path);
+    if (KEY_FROM == "" || path.len() < KEY_FROM.len() || path.substr(0, KEY_FROM.len() - 1) != KEY_FROM)
+      return path;
+    return {KEY_TO, path.substr(KEY_FROM.len(), path.len() - 1)};
   endfunction
 
   function automatic longint unsigned path_hash(string path);
@@ -35,7 +44,7 @@ module lockstep_memory_fill #(
   function automatic longint unsigned start_key();
     int unsigned seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    return path_hash(copy_path($sformatf("%m"))) ^ mix(seed);
+    return path_hash(key_path(copy_path($sformatf("%m")))) ^ mix(seed);
   endfunction
 
   longint unsigned key;
@@ -58,6 +67,26 @@ module lockstep_memory_fill #(
       key = start_key();
       for (int word = 0; word < WORDS; word++)
         fakeregfile_128x64.memory[word] = mix(key + word);
+    end
+  end else if (MACRO == "fakeram7_256x256") begin : g_ram_256x256
+    // Slot s of row r gets the low 32 bits of word 8r+s of the 2048-word macro on the same path
+    initial begin
+      key = start_key();
+      for (int row = 0; row < WORDS; row++)
+        for (int slot = 0; slot < 8; slot++)
+          fakeram7_256x256.memory[row][32 * slot +: 32] = 32'(mix(key + 8 * row + slot));
+    end
+  end else if (MACRO == "fakeram_256x64") begin : g_ram_256x64
+    // Slot s of row r gets bits 38 to 32 of word 8r+s, the bin of the OBS word, and bits 63 to 56 are random
+    initial begin
+      logic [63:0] word;
+      key = start_key();
+      for (int row = 0; row < WORDS; row++) begin
+        word = mix(key + 2048 + row);
+        for (int slot = 0; slot < 8; slot++)
+          word[7 * slot +: 7] = 7'(mix(key + 8 * row + slot) >> 32);
+        fakeram_256x64.memory[row] = word;
+      end
     end
   end else begin : g_unknown
     initial

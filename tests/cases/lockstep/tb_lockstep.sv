@@ -1,11 +1,9 @@
-// Lockstep bench of release 1.4 against release 2.0
+// Lockstep bench of release 1.4 against a later release
 
 module tb_lockstep;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_NS = 0.6781;
-  localparam real DRIVE_NS = 0.75 * CORE_NS;
   localparam int AXI_TIMEOUT = 4000;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -63,7 +61,7 @@ module tb_lockstep;
   logic         ref_irq;
   logic [15:0]  ref_scan_out;
 
-  // Outputs of release 2.0
+  // Outputs of the release under test
   logic [127:0] new_tx_out_data;
   logic [3:0]   new_tx_out_valid;
   logic         new_awready;
@@ -153,17 +151,23 @@ module tb_lockstep;
   bind fakeregfile_128x64 lockstep_memory_fill #(.MACRO("fakeregfile_128x64"), .WORDS(128)) u_lockstep_fill ();
 
   // Clocks: axi_clk rises with every second core_clk rising edge
-  initial begin
+  // The period comes from +core_ns, 678.1 ps (2.0) unless given, and the inputs change three quarters of a
+  // period after each rising edge.
+  real core_ns = 0.6781;
+  real drive_ns = 0.75 * 0.6781;
+  string release_name = "2.0";
+
+  task automatic run_clocks();
     core_clk = 0;
     axi_clk = 0;
     forever begin
-      #(CORE_NS / 2.0);
+      #(core_ns / 2.0);
       core_clk = 1;
       axi_clk = !axi_clk;
-      #(CORE_NS / 2.0);
+      #(core_ns / 2.0);
       core_clk = 0;
     end
-  end
+  endtask
 
   longint core_cycle = 0;
   longint axi_cycle = 0;
@@ -220,9 +224,35 @@ module tb_lockstep;
     mismatching[name] = 1;
     mismatch_starts++;
     if (mismatch_starts <= report_limit)
-      $display("lockstep: MISMATCH in %s at %0.3f ns, core cycle %0d, axi cycle %0d, %s edge of core_clk, port %s: 1.4 %0h, 2.0 %0h (last read %h, last write %h)",
-               phase, $realtime, core_cycle, axi_cycle, edge_name, name, reference, release2, last_read_address,
-               last_write_address);
+      $display("lockstep: MISMATCH in %s at %0.3f ns, core cycle %0d, axi cycle %0d, %s edge of core_clk, port %s: 1.4 %0h, %s %0h (last read %h, last write %h)",
+               phase, $realtime, core_cycle, axi_cycle, edge_name, name, reference, release_name, release2,
+               last_read_address, last_write_address);
+  endfunction
+
+  // A difference in a memory that no port shows yet
+  function automatic void content_mismatch(string message);
+    mismatches++;
+    if (first_mismatch_cycle < 0)
+      first_mismatch_cycle = core_cycle;
+    mismatch_starts++;
+    if (mismatch_starts <= report_limit)
+      $display("lockstep: MISMATCH in %s at %0.3f ns, core cycle %0d, axi cycle %0d, contents: %s", phase, $realtime,
+               core_cycle, axi_cycle, message);
+  endfunction
+
+  // Reads that a release's own rule lets differ
+  // Where the early-end rule of 3.0 holds, lockstep_rows is bound into the copy under test. It sets rule_on, marks
+  // each read of a word that may differ so that s_axi_rdata is not compared while that word is on the port, and
+  // counts what it skipped and checked in rule_counts.
+  bit rule_on = 0;
+  bit rdata_skip = 0;
+  longint skipped_compares = 0;
+  longint rule_counts [string];
+
+  function automatic void count_rule(string name);
+    if (!rule_counts.exists(name))
+      rule_counts[name] = 0;
+    rule_counts[name]++;
   endfunction
 
   function automatic void compare_ports(string edge_name);
@@ -233,7 +263,10 @@ module tb_lockstep;
     compare_port("s_axi_bresp", ref_bresp, new_bresp, edge_name);
     compare_port("s_axi_bvalid", ref_bvalid, new_bvalid, edge_name);
     compare_port("s_axi_arready", ref_arready, new_arready, edge_name);
-    compare_port("s_axi_rdata", ref_rdata, new_rdata, edge_name);
+    if (rdata_skip)
+      skipped_compares++;
+    else
+      compare_port("s_axi_rdata", ref_rdata, new_rdata, edge_name);
     compare_port("s_axi_rresp", ref_rresp, new_rresp, edge_name);
     compare_port("s_axi_rvalid", ref_rvalid, new_rvalid, edge_name);
     compare_port("irq", ref_irq, new_irq, edge_name);
@@ -314,7 +347,7 @@ module tb_lockstep;
 
   always @(posedge core_clk) begin
     longint sample;
-    #(DRIVE_NS);
+    #(drive_ns);
     sample = core_cycle + 1;
     for (int chain = 0; chain < 4; chain++) begin
       tx_in_data[32 * chain +: 32] <= {sample_word(), sample_word()};
@@ -331,7 +364,7 @@ module tb_lockstep;
 
   task automatic core_wait(int cycles);
     repeat (cycles) @(posedge core_clk);
-    #(DRIVE_NS);
+    #(drive_ns);
   endtask
 
   // AXI master
@@ -405,7 +438,7 @@ module tb_lockstep;
       data_taken = s_axi_wvalid && ref_wready;
       response_taken = ref_bvalid && s_axi_bready && address_done && data_done;
       response = ref_bresp;
-      #(DRIVE_NS);
+      #(drive_ns);
       if (axi_abort)
         continue;
       if (address_taken) begin
@@ -458,7 +491,7 @@ module tb_lockstep;
       response_taken = ref_rvalid && s_axi_rready && address_done;
       response = ref_rresp;
       data = ref_rdata;
-      #(DRIVE_NS);
+      #(drive_ns);
       if (axi_abort)
         continue;
       if (address_taken) begin
@@ -499,7 +532,7 @@ module tb_lockstep;
     s_axi_bready = 0;
     s_axi_rready = 0;
     repeat (cycles) @(posedge axi_clk);
-    #(DRIVE_NS);
+    #(drive_ns);
   endtask
 
   task automatic start_command(int command);
@@ -1033,6 +1066,264 @@ module tb_lockstep;
     read_bins();
   endtask
 
+  // Edges of 1.4, as core_cycle reads at a rising edge
+  // Even edges are also rising edges of axi_clk. Each memory's pins are read before the edge, so the address is
+  // the one that the macro takes at that edge.
+  localparam int MEMORY_REF = 0;
+  localparam int MEMORY_OBS = 1;
+  localparam int MEMORY_RES = 2;
+
+  function automatic int written_address(int memory);
+    case (memory)
+      MEMORY_REF: return (ref14.u_ref.u_macro.ce_in === 1'b1 && ref14.u_ref.u_macro.we_in === 1'b1)
+                         ? int'(ref14.u_ref.u_macro.addr_in) : -1;
+      MEMORY_OBS: return (ref14.u_obs.u_macro.ce_in === 1'b1 && ref14.u_obs.u_macro.we_in === 1'b1)
+                         ? int'(ref14.u_obs.u_macro.addr_in) : -1;
+      default: return (ref14.u_res.u_macro.ce_in === 1'b1 && ref14.u_res.u_macro.we_in === 1'b1)
+                      ? int'(ref14.u_res.u_macro.addr_in) : -1;
+    endcase
+  endfunction
+
+  // Last address that 1.4 wrote in the capture or second pass, the edge at which BUSY last fell, and the edge
+  // that ended the last check of an access
+  int last_written [3] = '{-1, -1, -1};
+  longint idle_edge = -1;
+  longint check_edge = -1;
+
+  always @(posedge core_clk) begin
+    if (ref14.u_sequencer.state == 3'd0 && ref14.u_sequencer.next_state == 3'd1) begin
+      last_written[MEMORY_REF] = -1;
+      last_written[MEMORY_OBS] = -1;
+    end
+    if (ref14.u_sequencer.next_start && ref14.u_sequencer.next_state == 3'd3)
+      last_written[MEMORY_RES] = -1;
+    for (int memory = 0; memory < 3; memory++)
+      if (written_address(memory) >= 0)
+        last_written[memory] = written_address(memory);
+    if (ref14.u_sequencer.state != 3'd0 && ref14.u_sequencer.next_state == 3'd0)
+      idle_edge = core_cycle;
+    if (ref14.u_register_file.state == 2'd1)
+      check_edge = core_cycle;
+  end
+
+  // Window words of sample n
+  localparam int WORD_REF = 0;
+  localparam int WORD_OBS = 1;
+  localparam int WORD_BIN = 2;
+  localparam int WORD_RES = 3;
+  localparam string WORD_NAMES [4] = '{"REF", "OBS", "OBS_BIN", "RES"};
+
+  function automatic logic [15:0] window_address(int word, int n);
+    case (word)
+      WORD_REF: return 16'h8000 + 16'(4 * n);
+      WORD_OBS: return 16'hC000 + 16'(8 * n);
+      WORD_BIN: return 16'hC004 + 16'(8 * n);
+      default: return 16'hA000 + 16'(4 * n);
+    endcase
+  endfunction
+
+  task automatic read_window(int word);
+    logic [31:0] data;
+    for (int n = 0; n < 2048; n++)
+      read_word(window_address(word, n), data);
+  endtask
+
+  task automatic read_every_sample();
+    for (int word = 0; word < 4; word++)
+      read_window(word);
+  endtask
+
+  // Read a window word in the first cycle that BUSY allows after a capture or a CORRELATE
+  // The fall of BUSY is foreseen from 1.4's write of OBS sample 2047 - MARK_BACK, or from the third pass's read of
+  // that sample, and the read is presented so that its check lands in the cycle after the fall. A check can only
+  // follow an odd edge, so the fall must come at an odd edge, which a capture gets when t0 plus ALIGN is even.
+  localparam int MARK_BACK = 24;
+  localparam int CAPTURE_TAIL = 24;
+  localparam int CROSS_TAIL = 32;
+  localparam int FIRST_PARITY = 0;
+
+  task automatic read_at_idle(input bit after_capture, input int word, input int n);
+    longint limit;
+    longint mark;
+    longint fall;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    limit = core_cycle + 30000;
+    mark = -1;
+    while (mark < 0 && core_cycle < limit) begin
+      @(posedge core_clk);
+      if (after_capture ? written_address(MEMORY_OBS) == 2047 - MARK_BACK
+                        : (ref14.u_sequencer.state == 3'd4 && ref14.u_replay.read_enable === 1'b1
+                           && ref14.u_replay.read_address == 11'(2047 - MARK_BACK)))
+        mark = core_cycle;
+    end
+    if (mark < 0) begin
+      bench_error($sformatf("no mark for the read of %s[%0d]", WORD_NAMES[word], n));
+      return;
+    end
+    fall = mark + (after_capture ? CAPTURE_TAIL : CROSS_TAIL);
+    if (fall % 2 == 0) begin
+      bench_error($sformatf("BUSY will fall at the even edge %0d", fall));
+      return;
+    end
+
+    // Present the address at the axi_clk edge three edges before the fall
+    repeat (fall - 4 - mark) @(posedge core_clk);
+    #(drive_ns);
+    axi_read(window_address(word, n), data, response, answered);
+    if (!answered || response !== OKAY)
+      bench_error($sformatf("read of %s[%0d] after the %s answered %b", WORD_NAMES[word], n,
+                            after_capture ? "capture" : "CORRELATE", response));
+    if (idle_edge != fall)
+      bench_error($sformatf("BUSY fell at edge %0d, %0d after the mark, foreseen at %0d", idle_edge,
+                            idle_edge - mark, fall));
+    if (check_edge != fall + 1)
+      bench_error($sformatf("the read of %s[%0d] was checked at edge %0d, planned %0d", WORD_NAMES[word], n,
+                            check_edge, fall + 1));
+    note($sformatf("%s[%0d] read in the first cycle after BUSY fell at the end of the %s", WORD_NAMES[word], n,
+                   after_capture ? "capture" : "CORRELATE"));
+  endtask
+
+  // Core reset timed from the writes of 1.4, so that its last write in the capture or pass is sample target
+  // 1.4 writes three more samples of a capture, and two more of the second pass, after core_rst_n falls at the
+  // drive point that follows an edge at which it writes.
+  localparam int CAPTURE_RESET_LEAD = 3;
+  localparam int PASS_RESET_LEAD = 2;
+
+  task automatic reset_at_write(int memory, int target, int lead);
+    longint limit;
+    limit = core_cycle + 30000;
+    do
+      @(posedge core_clk);
+    while (written_address(memory) != target - lead && core_cycle < limit);
+    if (core_cycle >= limit) begin
+      bench_error($sformatf("1.4 never wrote address %0d", target - lead));
+      return;
+    end
+    #(drive_ns);
+    core_rst_n = 0;
+    core_wait(8);
+    core_rst_n = 1;
+    core_wait(4);
+  endtask
+
+  // The usual passes on the capture in the memories
+  task automatic iteration();
+    write_taps();
+    run_command(TABLE_PASS, TABLE_DONE, "TABLE_PASS");
+    read_bins();
+    write_table();
+    run_command(CORRELATE, CORRELATE_DONE, "CORRELATE");
+    read_lanes();
+    read_window(WORD_RES);
+  endtask
+
+  // Window reads of the first and last rows right after each capture and CORRELATE, then passes that follow
+  // their capture or pass as closely as 1.4 runs them
+  task automatic row_edges();
+    longint first;
+    int align;
+    int word;
+    int samples [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 2040, 2041, 2042, 2043, 2044, 2045, 2046, 2047};
+    logic [31:0] status;
+    word = (seed - 1) % 4;
+    write_taps();
+    write_table();
+    foreach (samples[index]) begin
+      align = $urandom_range(40);
+      capture_at($urandom_range(3), align, 0, first);
+      // Move t0 by a cycle where needed, so that BUSY falls on the edge that lets the read be checked at once
+      if ((first + align) % 2 != FIRST_PARITY) begin
+        first++;
+        chain_low_until = first;
+      end
+      read_at_idle(1, word, samples[index]);
+      wait_done(CAPTURE_DONE, 1000, "capture", status);
+      chain_low_until = -1;
+      start_command(CORRELATE);
+      read_at_idle(0, word, samples[index]);
+      wait_done(CORRELATE_DONE, 1000, "CORRELATE", status);
+    end
+
+    note("row_edges: capture with AUTO_TABLE, then CORRELATE");
+    capture_at($urandom_range(3), $urandom_range(40), 1, first);
+    wait_done(TABLE_DONE, 12000, "automatic table pass", status);
+    chain_low_until = -1;
+    read_bins();
+    run_command(CORRELATE, CORRELATE_DONE, "CORRELATE");
+    read_lanes();
+    read_window(word);
+  endtask
+
+  // Captures ended in one slot cycle by a core reset or a dropped valid, and a second pass ended by a core reset
+  localparam int END_RESET = 0;
+  localparam int END_CHAIN = 1;
+  localparam int END_OBS = 2;
+  localparam string END_NAMES [3] = '{"core reset", "chain valid dropped", "obs_valid dropped"};
+
+  task automatic early_capture(int kind, int align, int slot);
+    longint first;
+    int target;
+    int memory;
+    logic [31:0] status;
+    target = 8 * $urandom_range(255, 2) + slot;
+    memory = kind == END_OBS ? MEMORY_OBS : MEMORY_REF;
+    note($sformatf("early_end: %s at %s sample %0d (row %0d, slot %0d), ALIGN %0d", END_NAMES[kind],
+                   kind == END_OBS ? "OBS" : "REF", target, target / 8, slot, align));
+    write_taps();
+    capture_at($urandom_range(3), align, 0, first);
+    case (kind)
+      END_RESET: reset_at_write(MEMORY_REF, target, CAPTURE_RESET_LEAD);
+      END_CHAIN: begin
+        chain_drop_at = first + target;
+        wait_done(CAPTURE_ERROR, 8000, "failed capture", status);
+      end
+      default: begin
+        obs_drop_at = first + align + target;
+        wait_done(CAPTURE_ERROR, 8000, "failed capture", status);
+      end
+    endcase
+    chain_low_until = -1;
+    chain_drop_at = -1;
+    obs_drop_at = -1;
+    if (last_written[memory] != target)
+      bench_error($sformatf("1.4 last wrote sample %0d, planned %0d", last_written[memory], target));
+    read_every_sample();
+    iteration();
+  endtask
+
+  task automatic early_pass(int slot);
+    longint first;
+    int target;
+    target = 8 * $urandom_range(255, 1) + slot;
+    note($sformatf("early_end: core reset at RES sample %0d (row %0d, slot %0d) of the second pass", target,
+                   target / 8, slot));
+    write_taps();
+    capture_at($urandom_range(3), $urandom_range(40), 0, first);
+    finish_capture();
+    write_table();
+    start_command(CORRELATE);
+    reset_at_write(MEMORY_RES, target, PASS_RESET_LEAD);
+    if (last_written[MEMORY_RES] != target)
+      bench_error($sformatf("1.4 last wrote RES sample %0d, planned %0d", last_written[MEMORY_RES], target));
+    read_every_sample();
+    iteration();
+  endtask
+
+  // Seeds 1 to 8 end captures at ALIGN 0 and a second pass in slot cycles 0 to 7, and seeds 9 to 16 end captures at
+  // ALIGN 13, which puts OBS 13 samples (one or two rows) behind REF.
+  task automatic early_end();
+    int slot;
+    bit aligned;
+    slot = (seed - 1) % 8;
+    aligned = ((seed - 1) / 8) % 2 == 0;
+    for (int kind = 0; kind < 3; kind++)
+      early_capture(kind, aligned ? 0 : 13, slot);
+    if (aligned)
+      early_pass(slot);
+  endtask
+
   // Run one phase
   task automatic finish_run();
     if (finishing)
@@ -1042,6 +1333,11 @@ module tb_lockstep;
                    core_cycle, axi_cycle, compares, unknown_compares, mismatches, mismatch_starts));
     note($sformatf("%0d transfers answered by 1.4 (OKAY %0d, SLVERR %0d, DECERR %0d), %0d dropped by a reset",
                    count_transfers, count_okay, count_slverr, count_decerr, count_dropped));
+    if (rule_on) begin
+      note($sformatf("rows: %0d s_axi_rdata compares skipped under the early-end rule", skipped_compares));
+      foreach (rule_counts[name])
+        note($sformatf("rows: %s: %0d", name, rule_counts[name]));
+    end
     if (mismatches > 0 || bench_errors > 0) begin
       $error("lockstep: phase %s seed %0d failed with %0d mismatches and %0d bench errors", phase, seed,
              mismatches, bench_errors);
@@ -1063,7 +1359,10 @@ module tb_lockstep;
     void'($value$plusargs("cycles=%d", limit));
     void'($value$plusargs("report=%d", report_limit));
     void'($value$plusargs("stop_after=%d", stop_after));
-    $display("lockstep: phase %s, seed %0d, core_clk %0.4f ns", phase, seed, CORE_NS);
+    void'($value$plusargs("core_ns=%f", core_ns));
+    void'($value$plusargs("release=%s", release_name));
+    drive_ns = 0.75 * core_ns;
+    $display("lockstep: phase %s, seed %0d, core_clk %0.4f ns", phase, seed, core_ns);
 
     scan_en = 0;
     scan_in = '0;
@@ -1077,6 +1376,7 @@ module tb_lockstep;
     s_axi_wstrb = '0;
     s_axi_araddr = '0;
     fork
+      run_clocks();
       begin
         core_wait(limit);
         bench_error($sformatf("phase %s still running after %0d cycles", phase, limit));
@@ -1094,6 +1394,8 @@ module tb_lockstep;
       "capture_error": capture_error();
       "resets": resets();
       "pass_boundary": pass_boundary();
+      "row_edges": row_edges();
+      "early_end": early_end();
       default: bench_error($sformatf("no phase %s", phase));
     endcase
     core_wait(50);
