@@ -9,13 +9,26 @@ R3_LOCKSTEP_WALL_S = 300
 # Each run keeps two threads busy, its simulation thread and its build thread, so THREADS (at most 4) gives half
 # as many runs at a time
 R3_LOCKSTEP_JOBS = $(shell threads=$(THREADS); echo $$(( threads < 4 ? (threads < 2 ? 1 : threads / 2) : 2 )))
+R3_FAULTS = $(R3_LOCKSTEP)/faults
+R3_FAULT_NAMES = slot_select read_early last_row_write partial_row_write
 
 # Runs as phase:seed: those of 2.0, then window reads at the first and last rows (one window word a seed), and
 # captures and second passes ended in one slot cycle (seeds 1 to 8 at ALIGN 0 with a second pass, 9 to 16 at 13)
 R3_LOCKSTEP_RUNS = $(LOCKSTEP_RUNS) row_edges:1 row_edges:2 row_edges:3 row_edges:4 \
 	$(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,early_end:$(seed))
 
-.PHONY: r3-lockstep
+.PHONY: r3-lockstep r3-lockstep-faults
+
+# Faulty copies: the 3.0 copy with one patch of release3/faults
+# Each copy is kept after its runs, so that a run can be repeated on it by hand.
+.PRECIOUS: $(R3_FAULTS)/%/rtl/files.f
+
+$(R3_FAULTS)/%/rtl/files.f: release3/faults/%.patch $(R3_DESIGN)
+	rm -rf $(R3_FAULTS)/$*
+	mkdir -p $(R3_FAULTS)/$*
+	cp -r $(R3_SRC)/. $(R3_FAULTS)/$*/
+	patch -p1 --no-backup-if-mismatch -s -d $(R3_FAULTS)/$* < $<
+	sed -e 's|^$(R3_SRC)/rtl/|$(R3_FAULTS)/$*/rtl/|' $(R3_RTL_LIST) > $@
 
 # One run, given as phase:seed in $1 of the shell
 # $(call R3_LOCKSTEP_RUN,RTL_LIST,LOG_DIR) writes the line of lockstep_runs to LOG_DIR/PHASE.SEED.result, with the
@@ -64,3 +77,32 @@ r3-lockstep: $(R3_DESIGN) $(LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS)
 	echo "r3-lockstep: $$passed of $$runs runs passed in $$(cat $(R3_LOCKSTEP)/runs/wall_ms) ms of wall time" \
 		"($$total ms summed, $(R3_LOCKSTEP_JOBS) at a time), logs in $(R3_LOCKSTEP)/runs"; \
 	[ $$runs -eq $(words $(R3_LOCKSTEP_RUNS)) ] && [ $$passed -eq $$runs ] || { echo "r3-lockstep: FAILED"; exit 1; }
+
+# Each faulty copy must fail at least one run on a mismatch, and no run may break
+# The copies go one after the other, each with R3_LOCKSTEP_JOBS runs at a time.
+$(R3_FAULTS)/%/runs/results.txt: $(R3_FAULTS)/%/rtl/files.f $(LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS) tools_force
+	$(call R3_LOCKSTEP_SET,$(R3_FAULTS)/$*/rtl/files.f,$(R3_FAULTS)/$*/runs)
+
+.NOTPARALLEL: r3-lockstep-faults
+
+r3-lockstep-faults: $(foreach fault,$(R3_FAULT_NAMES),$(R3_FAULTS)/$(fault)/runs/results.txt)
+	@failed=""; \
+	for fault in $(R3_FAULT_NAMES); do \
+		results=$(R3_FAULTS)/$$fault/runs/results.txt; \
+		caught=$$(awk '$$3 == "mismatch" { printf " %s:%s", $$1, $$2 }' $$results); \
+		broken=$$(awk '$$3 == "broken" { printf " %s:%s", $$1, $$2 }' $$results); \
+		runs=$$(wc -l < $$results); \
+		if [ $$runs -ne $(words $(R3_LOCKSTEP_RUNS)) ] || [ -n "$$broken" ] || [ -z "$$caught" ]; then \
+			echo "r3-lockstep-faults: $$fault NOT caught (caught by:$${caught:- none}, broken:$${broken:- none})"; \
+			failed="$$failed $$fault"; \
+		else \
+			echo "r3-lockstep-faults: $$fault caught by $$(echo $$caught | wc -w) of $$runs runs" \
+				"in $$(cat $(R3_FAULTS)/$$fault/runs/wall_ms) ms:$$caught"; \
+			for run in $$caught; do \
+				log=$(R3_FAULTS)/$$fault/runs/$${run%:*}.$${run#*:}.log; \
+				echo "  $$run: $$(grep -m 1 MISMATCH $$log | sed 's/^lockstep: //')"; \
+			done; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "r3-lockstep-faults: FAILED for$$failed"; exit 1; fi; \
+	echo "r3-lockstep-faults: the bench failed on every fault"
