@@ -413,8 +413,9 @@ with row-wide capture memories, whose reader had the requirements, the whole pla
      - high
      - Slot 0 comes straight from the macro's read data, and the row register loads the row on the next edge, so
        no read comes before 1.4's (the specification, Release 3.0, Read and write edges)
-     - lockstep bench of 3.0 (``make r3-lockstep``), cases whose first read of row 0 follows the last write of a
-       capture or of a second pass as closely as 1.4 allows
+     - lockstep bench of 3.0 (``make r3-lockstep``), phase ``row_edges``: the automatic table pass reads OBS row 0
+       two cycles after the write of row 255 and the third pass reads RES row 0 nine cycles after the last write,
+       both as 1.4; 47 of 47 runs pass (``runs/release3_lockstep.rst``)
    * - W3
      - The exception to lockstep covered one row after a core reset. With ``ALIGN`` 13 and a core reset at
        t0 + 100, REF holds samples 96 to 99 of row 12 and OBS samples 80 to 86 of row 10 only in their row
@@ -426,8 +427,9 @@ with row-wide capture memories, whose reader had the requirements, the whole pla
      - The exception is stated per stream for every early end of a capture (core reset or ``CAPTURE_ERROR``) and
        of a second pass, with every result computed from those rows, until the next capture or second pass that
        completes (the specification, Release 3.0, Early ends). The bench skips and counts exactly those reads
-     - lockstep bench of 3.0 (``make r3-lockstep``), cases of early ends in each slot cycle at two ``ALIGN``
-       values
+     - lockstep bench of 3.0 (``make r3-lockstep``), phase ``early_end``: 16 runs with ends in each slot cycle at
+       ``ALIGN`` 0 and 13, 772 to 1,367 reads skipped in each, every other read compared; all pass
+       (``runs/release3_lockstep.rst``)
    * - W4
      - The power goal took 1.4's 7.97 mW of logic, which includes the recovery ECO of 1.2, while 3.0 is built from
        the RTL with no recovery step. By the method of 2.0, from 1.1's 8.90 mW before recovery, 3.0 comes to

@@ -442,6 +442,15 @@ reports, macros included.
      - 0
      - 0
      - 56.9% (2.1)
+   * - ``release3_lockstep`` (3.0 copy beside 1.4, 47 runs and four faulty copies, commit 0e54c8d,
+       ``runs/release3_lockstep.rst``)
+     - RTL simulation: 47 of 47 equal; each faulty copy caught (47, 44, 47 and 29 runs), none broken
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
