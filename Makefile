@@ -83,8 +83,11 @@ placed-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PLACED_EQUIV_DIR) EQUIV_HINTS=
 
 # Floorplan and scan targets held against the placed design
+# A release with an outline of its own names its check and gives it its rules as FLOORPLAN_* variables.
+FLOORPLAN_CHECK ?= scripts/check_floorplan.tcl
+
 check-floorplan: $(PLACED_DEF)
-	. ./$(FLOW_VARS) && DEF_FILE=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+	. ./$(FLOW_VARS) && DEF_FILE=$(PLACED_DEF) openroad -no_init -exit $(FLOORPLAN_CHECK)
 
 # Picture of the placed layout for the README
 # The viewer leaves out cells smaller than a pixel, so the picture is drawn large and then shrunk.
