@@ -3,6 +3,7 @@
 set macro_labels {
   u_ref.u_macro REF
   u_obs.u_macro OBS
+  u_obs_bin.u_macro OBS_BIN
   u_res.u_macro RES
   u_table_apply.u_table.u_macro TABLE
   u_bin.u_xre.u_macro BIN_XRE

@@ -1,4 +1,4 @@
-# Floorplan picture of a routed layout
+# Floorplan picture of a layout
 
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] layout_view.tcl]
@@ -15,9 +15,11 @@ foreach layer {M2 M3} {
 }
 
 # Highlight the clock nets
+# A placed layout has no tree yet, so with IMAGE_STAGE=placed they are left out.
+set placed [expr { [info exists ::env(IMAGE_STAGE)] && $::env(IMAGE_STAGE) eq "placed" }]
 set clock_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" } {
+  if { !$placed && [$net getSigType] eq "CLOCK" } {
     gui::highlight_net [$net getName] 1
     incr clock_nets
   }
@@ -31,7 +33,7 @@ set area [list 0 0 [microns [$die xMax]] [microns [$die yMax]]]
 set macros [label_macros 22 $area]
 puts "floorplan image: $macros macros, $clock_nets clock nets, $lane_registers lane registers,\
   $sample_registers sample bus registers"
-if { $macros == 0 || $clock_nets == 0 || $lane_registers == 0 || $sample_registers == 0 } {
+if { $macros == 0 || (!$placed && $clock_nets == 0) || $lane_registers == 0 || $sample_registers == 0 } {
   error "floorplan image: a group to show is missing from $::env(DEF_FILE)"
 }
 
