@@ -363,7 +363,7 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO4_GDS)
 
 # Everything that CI runs
 check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants eco4-unit eco4-mutants \
-	r2-mutants r2-placed-checks r2-lockstep r2-lockstep-faults
+	r2-mutants r2-placed-checks r2-lockstep r2-lockstep-faults r3-bench r3-placed-checks
 
 clean:
 	rm -rf $(BUILD)/*
