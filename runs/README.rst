@@ -451,6 +451,14 @@ reports, macros included.
      - not run
      - not run
      - not built
+   * - ``release3_place`` (release 3.0, its own 1.3:1 floorplan placed, commit 57b6bab, ``runs/release3_place.rst``)
+     - placed
+     - +27.4
+     - 0
+     - -10.4 (ideal clocks)
+     - 27 gcells at a trial global route (0.093)
+     - 0 at a trial route of the placement
+     - 15,966, 56%
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.
