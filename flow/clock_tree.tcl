@@ -156,15 +156,22 @@ proc drop_buffer { inst } {
 
 # Repeater places every step um along an L from one point to another
 # Of the two L shapes, the first whose places all lie clear of the macros is taken,
-# since the repeaters need rows. Empty if neither is clear.
-proc repeater_path { from to step } {
+# since the repeaters need rows. Each detour offset adds a route that runs down a
+# channel that far west of the target, for a target with macros on both L shapes.
+# Empty if no route is clear.
+proc repeater_path { from to step { detours {} } } {
   lassign $from x1 y1
   lassign $to x2 y2
-  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+  set routes [list [list $from [list $x2 $y1] $to] [list $from [list $x1 $y2] $to]]
+  foreach offset $detours {
+    set channel [expr { $x2 - $offset }]
+    lappend routes [list $from [list $channel $y1] [list $channel $y2] $to]
+  }
+  foreach route $routes {
     set places {}
     set walked 0.0
     set next 0.0
-    foreach {a b} [list $from $corner $corner $to] {
+    foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
       lassign $a ax ay
       lassign $b bx by
       set length [expr { abs($bx - $ax) + abs($by - $ay) }]
@@ -243,6 +250,8 @@ proc delay_loads { name loads measured target tolerance corner } {
 # early by more than it.
 proc hang_on_tree { name loads measured source target tolerance corner own_buffer } {
   set block [ord::get_db_block]
+  set step [expr { [info exists ::env(MACRO_CLOCK_STEP)] ? $::env(MACRO_CLOCK_STEP) : 80.0 }]
+  set detours [expr { [info exists ::env(MACRO_CLOCK_DETOURS)] ? $::env(MACRO_CLOCK_DETOURS) : {} }]
   set own_nets {}
   foreach load $loads {
     if { [is_tree_buffer [$load getInst]] } {
@@ -289,7 +298,7 @@ proc hang_on_tree { name loads measured source target tolerance corner own_buffe
     if { abs($to_x - $driver_x) + abs($to_y - $driver_y) < 25 } {
       set ways [expr { $own_buffer ? [list [list $to]] : [list {} [list $to]] }]
     }
-    set chain [repeater_path [location_of $driver] $to 80.0]
+    set chain [repeater_path [location_of $driver] $to $step $detours]
     if { $chain ne "" } {
       lassign [lindex $chain end] last_x last_y
       if { abs($to_x - $last_x) + abs($to_y - $last_y) > 10 } {
