@@ -1,7 +1,8 @@
 # Layout of release 3.0
 
 # The rules of 1.0 run again with 3.0's settings, constraints, netlist and memories, in a work folder of their
-# own. Its tree stage adds the spare clusters by the hooks of 2.0, whose files count among that stage's inputs.
+# own. Its tree stage adds the spare clusters by the hooks of 2.0, whose files count among that stage's inputs
+# with 3.0's tree settings, and not among the placement's.
 R3_FLOW_WORK = $(R3)/flow
 R3_RESULTS = $(R3_FLOW_WORK)/results/asap7/dpd_adapt/base
 R3_FLOW_VARS = $(R3_FLOW_WORK)/objects/asap7/dpd_adapt/base/vars.sh
@@ -18,9 +19,9 @@ R3_FLOORPLAN_RULES = FLOORPLAN_CHECK=scripts/check_floorplan_release.tcl \
 	FLOORPLAN_MACROS=8 FLOORPLAN_ORIENTATIONS="$(R3_ORIENTATIONS)" FLOORPLAN_LEAST_ROW_UM=6
 
 R3_LAYOUT = FLOW_WORK=$(R3_FLOW_WORK) $(R3_SYNTH_VARS) FLOW_CONFIG=flow/dpd_adapt_wide/config.mk \
-	FLOW_CONFIG_FILES="flow/config.mk $(wildcard flow/dpd_adapt_wide/*) $(wildcard $(R3_MACROS)/*.lib)" \
+	FLOW_CONFIG_FILES="flow/config.mk $(filter-out flow/dpd_adapt_wide/cts.mk,$(wildcard flow/dpd_adapt_wide/*)) $(wildcard $(R3_MACROS)/*.lib)" \
 	FLOW_SDC=constraints/dpd_adapt_wide_flow.sdc CONFIG=$(R3_CONFIG) \
-	CTS_RELEASE_INPUTS="flow/spare_clusters.tcl flow/spare_ties.tcl $(wildcard flow/dpd_adapt_1474/*.tcl)" \
+	CTS_RELEASE_INPUTS="flow/dpd_adapt_wide/cts.mk flow/spare_clusters.tcl flow/spare_ties.tcl $(wildcard flow/dpd_adapt_1474/*.tcl)" \
 	$(R3_FLOORPLAN_RULES)
 
 .PHONY: r3-place r3-placed-def r3-floorplan-def r3-cts r3-route r3-check-floorplan r3-check-outline r3-early \
