@@ -363,7 +363,8 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO4_GDS)
 
 # Everything that CI runs
 check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants eco4-unit eco4-mutants \
-	r2-mutants r2-placed-checks r2-lockstep r2-lockstep-faults r3-bench r3-placed-checks
+	r2-mutants r2-placed-checks r2-lockstep r2-lockstep-faults r3-mutants r3-xcheck r3-placed-checks \
+	r3-lockstep r3-lockstep-faults
 
 clean:
 	rm -rf $(BUILD)/*
