@@ -442,6 +442,15 @@ reports, macros included.
      - 0
      - 0
      - 56.9% (2.1)
+   * - ``release3_rtl`` (3.0 copy: bench, coverage, mutants, four-state check and cell count, commit a6fef50,
+       ``runs/release3_rtl.rst``)
+     - synthesized: 34,149 cells (estimate 33,500), 11 bench runs pass, 28 of 30 and 19 of 20 mutants
+     - +3 (synthesis estimate)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 15,000.6 (synthesis)
    * - ``release3_lockstep`` (3.0 copy beside 1.4, 47 runs and four faulty copies, commit 0e54c8d,
        ``runs/release3_lockstep.rst``)
      - RTL simulation: 47 of 47 equal; each faulty copy caught (47, 44, 47 and 29 runs), none broken
