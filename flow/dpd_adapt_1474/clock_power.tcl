@@ -59,10 +59,12 @@ proc clock_power_figures { stage } {
   with_output_to_variable text {
     report_power -instances [get_cells [lmap cell $cells { lindex $cell 0 }]] -scene slow -digits 6
   }
+  # Take each name as printed, since reading the line as a list would drop the backslashes of escaped brackets
   set power [dict create]
   foreach line [split $text \n] {
     if { [llength $line] == 5 && [string is double -strict [lindex $line 3]] } {
-      dict set power [lindex $line 4] [lrange $line 0 2]
+      regexp {(\S+)\s*$} $line -> printed
+      dict set power $printed [lrange $line 0 2]
     }
   }
   if { [dict size $power] != [llength $cells] } {
