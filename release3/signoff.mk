@@ -14,7 +14,10 @@ R3_ROUTED_GDS = $(R3_RECOVERY_RESULTS)/6_final.gds
 R3_ROUTED_NETLIST = $(R3_RECOVERY_RESULTS)/6_final.v
 
 # Margins of the recovery, in ps
-R3_SETUP_MARGIN ?= 5
+# 3.0 runs at 1.2's clock, so the setup margin is 1.2's 10 ps. With 2.1's 5 ps the first recovery ended at
+# -0.5 ps of setup at SS, since rerouting the changed nets took 21 ps from the start and 4.6 ps more in the
+# repair round (run release3_first_pass).
+R3_SETUP_MARGIN ?= 10
 R3_HOLD_MARGIN ?= 5
 R3_BIN_LOOP_MARGIN ?= 30
 R3_REMOVAL_MARGIN ?= 10

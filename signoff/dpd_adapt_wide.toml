@@ -1,15 +1,16 @@
-include = ["signoff/dpd_adapt_wide.limits.toml"]
+include = ["signoff/dpd_adapt_wide.limits.toml", "signoff/power_sources_wide.toml"]
 name = "dpd_adapt_wide"
 design = "build/release3/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 # Layout of release 3.0
 # A new implementation of the 1.4 function from RTL at 1228.8 MHz, with the capture memories built from
-# 256x256 macros and the bins of OBS in a 256x64.
+# 256x256 macros and the bins of OBS in a 256x64. The layout is the one that the power recovery, the flow's
+# last stage, leaves.
 [files]
 synth = "build/release3/synth/dpd_adapt.v"
-def = "build/release3/flow/results/asap7/dpd_adapt/base/6_final.def"
-gds = "build/release3/flow/results/asap7/dpd_adapt/base/6_final.gds"
+def = "build/release3/flow/results/asap7/dpd_adapt/recovery/6_final.def"
+gds = "build/release3/flow/results/asap7/dpd_adapt/recovery/6_final.gds"
 
 # Ports of release 1.0
 # The chip's top connects 3.0 as it connects 1.0, so the ports and their order along each edge stay those of
@@ -102,6 +103,12 @@ workload = "test=workload"
 what = "unread_input"
 names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "No register holds write data bits 15 to 12 or 31 to 28. Taps and gains are 12-bit fields at 11:0 and 27:16, the other registers use bits 25:0 at most, and the interface description says that bits a register does not name ignore writes."
+
+# Feed points of the supplies
+# They follow from the grid, so the committed file must equal the one written from the routed layout.
+[[rebuilt]]
+committed = "signoff/power_sources_wide.toml"
+built = "build/release3/power_sources.toml"
 
 # Power at SS on the workload run at 813.8 ps
 # Release 1.1 took 8.90 mW of logic before any recovery. The recovery of 1.2 saved 0.69 mW in the clock tree and
