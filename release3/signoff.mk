@@ -95,7 +95,16 @@ R3_OWN = CONFIG=$(R3_CONFIG) SIGNOFF_NAME=dpd_adapt_wide OWN_CHECKS=$(R3)/own_ch
 
 .PHONY: r3-signoff-run r3-check-spares r3-edge-hold r3-scan-shift r3-xcheck r3-xcheck-routed r3-equiv
 
-r3-signoff-run:
+# Ports of the routed 1.0, which sign-off's frozen check compares with 3.0's
+# The check reads its start with 3.0's LEF list, which has no 2048x39, so the start is the routed 1.0 without
+# its three 2048x39 instances. The ports and pins are those of 1.0.
+R3_FROZEN_START = $(R3)/start_1_0.def
+
+$(R3_FROZEN_START): $(BUILD)/flow/results/asap7/dpd_adapt/base/6_final.def scripts/start_without_macros.py
+	@mkdir -p $(@D)
+	python3 scripts/start_without_macros.py $< $@ --masters fakeram7_2048x39
+
+r3-signoff-run: $(R3_FROZEN_START)
 	-$(MAKE) --no-print-directory r3-check-spares
 	-$(MAKE) --no-print-directory r3-edge-hold
 	$(MAKE) --no-print-directory signoff-run $(R3_OWN)

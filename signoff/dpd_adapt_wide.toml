@@ -15,8 +15,10 @@ gds = "build/release3/flow/results/asap7/dpd_adapt/recovery/6_final.gds"
 # Ports of release 1.0
 # The chip's top connects 3.0 as it connects 1.0, so the ports and their order along each edge stay those of
 # the routed 1.0 layout. The outline, the pitch on the west and east edges, the cells and the wiring are new.
+# The start is the routed 1.0 without its three 2048x39 instances (make r3-signoff-run writes it), because
+# 3.0's LEF list has no 2048x39 to read them with.
 [frozen]
-start = "build/flow/results/asap7/dpd_adapt/base/6_final.def"
+start = "build/release3/start_1_0.def"
 keep = ["ports", "pin_order"]
 reason = "Release 3.0 is a derivative that the chip's top connects as it connects 1.0: its ports and their order along each edge are those of 1.0, while its outline, pin pitch, cells and wiring are its own."
 
