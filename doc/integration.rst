@@ -376,9 +376,9 @@ Release 3.0
 
 Release 3.0 has the function, ports and cycle behaviour of 1.4 at the clocks of 1.4, with capture memories of
 another shape so that its core can be 1.3:1. This section gives its memory list, the power figures of its
-memories and its outline as planned, an estimate that the first full layout of 3.0 replaces. The pin places, the
-Liberty views, the clock insertion, the scan chains and the spare map come with that layout, in subsections of
-their own as for 2.0.
+memories, its outline and pins, its clock insertion and its hold margins at the chip, from its first full layout.
+The Liberty views, the scan chains and the spare map of 3.0 come with its hand-off, in subsections of their own as
+for 2.0.
 
 Memory list
 ~~~~~~~~~~~
@@ -454,28 +454,62 @@ The kit's ``fakeram7_256x256`` and ``fakeram_256x64`` are abstracts, as its 2048
 before tape-out, and their layout must be merged into the GDS of 3.0 as for the other memories. Until then every
 figure of 3.0 that depends on the memories is an estimate.
 
-Planned outline
-~~~~~~~~~~~~~~~
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline of 3.0 is sized from its frozen netlist at 53% and 1.3:1 (see the specification, Release 3.0, Size
+and outline). The figures are those of the first full layout of 3.0 (run ``release3_first_pass``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Release 3.0, planned
+     - Release 3.0
    * - core
      - 177.552 x 167.940 um, 1.057:1
-     - about 193 x 148.5 um, 1.30:1, at 53%
+     - 192.672 x 148.500 um, 1.297:1
    * - die
-     - 181.872 x 172.260 um
-     - about 197 x 153 um
-   * - ports
-     - as given in Ports
-     - the edges and order of 1.0
-   * - west and east pin pitch
-     - 1.152 um, M4 and M6 in turn
-     - chosen again on whole M4 and M6 tracks
+     - 181.872 x 172.260 um (31,329 um²)
+     - 196.992 x 152.820 um (30,104 um²)
+   * - west and east pins
+     - 132 each, 1.152 um apart, M4 and M6 in turn
+     - 132 each, 0.960 um apart from y 13.548 to 139.280 um, M4 and M6 in turn
+   * - north pins
+     - 154 on M5 and M7
+     - 154 on M5 and M7, x 88.140 to 194.056 um
+   * - south pins
+     - 40 (``obs_*``) on M5
+     - 40 (``obs_*``) on M5, x 44.364 to 53.724 um, under the channel between REF and OBS
 
-The die of 3.0 is about 15 um wider and 19 um lower than that of 1.0, so 3.0 needs a slot of its own. The ports
-stay on the edges of 1.0 in the order of 1.0, but the sample bus cannot keep its pitch, because 132 pins 1.152 um
-apart span 151 um, more than the core is tall. The pin places will be given with the first full layout.
+The die of 3.0 is 15.1 um wider and 19.4 um lower than that of 1.0, so 3.0 needs a slot of its own. The ports
+stay on the edges of 1.0 in the order of 1.0, which sign-off's frozen check compares with the routed 1.0. The
+sample bus cannot keep its pitch, because 132 pins 1.152 um apart span 151 um, more than the core is tall, so its
+pins are 0.960 um apart, five M4 or M6 tracks of 0.192 um.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion at SS
+     - Mean insertion at FF
+   * - ``core_clk``
+     - 193.6 ps
+     - 120.1 ps
+   * - ``axi_clk``
+     - 206.3 ps
+     - 126.7 ps
+
+Every memory's clock leads its earliest feeding flip-flop by at least 33.1 ps at FF and 43.4 ps at SS.
+
+Hold margins at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of 3.0 keeps the hold margins that 2.0 asked of the chip itself, so neither of the two hold notes of
+2.0 applies to 3.0. At FF with the constraints' BUFx2 driver, every ``obs_*`` input keeps at least 15.64 ps of
+hold (``obs_data[26]``), more than the 9.5 ps by which the driver-free view asks less hold than the block, and the
+five AXI handshake inputs keep at least 24.31 ps (``s_axi_awvalid``), both with inputs switching together and one
+by one.

@@ -1023,25 +1023,43 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The estimate for 3.0 was 33,500 logic cells, the 31,572 of 1.4 and about 2,000 for the row registers, the slot
-selects and the clock gates. The first synthesis of the 3.0 copy (``make r3-synth``) gives 34,149 cells, of which
-6,109 are flip-flops, 1.9% over the estimate.
-
-The outline below is planned from the estimate, and the floorplan's figures from the synthesized netlist will
-replace it.
+selects and the clock gates. Synthesis of the 3.0 copy (``make r3-synth``) gives 34,149 cells, of which 6,109 are
+flip-flops, 1.9% over the estimate, so the planned size stands. The floorplan script of 3.0 sizes the core from
+that netlist, 4,887 um² of standard cells and 10,285 um² of macros, at 53% and 1.3:1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planned
+     - From the frozen netlist
    * - core
-     - about 193 x 148.5 um, 1.30:1, at 53%
+     - about 193 x 148.5 um
+     - 192.672 x 148.500 um (28,612 um²)
    * - die
      - about 197 x 153 um
+     - 196.992 x 152.820 um (30,104 um²)
+   * - utilization at the floorplan
+     - 53%
+     - 53.0% of the core in cells and macros
+   * - aspect ratio, long along the bus
+     - 1.30
+     - 1.297
+   * - west and east pin pitch
+     - whole M4 and M6 tracks
+     - 0.960 um, from y 13.548 to 139.280 um
    * - ports
      - on the edges of 1.0, in the order of 1.0
-   * - west and east pin pitch
-     - chosen again on whole M4 and M6 tracks
+     - on the edges of 1.0, in the order of 1.0
 
-The pitch of the sample bus changes because 132 pins 1.152 um apart span 151 um, more than the planned core is
-tall.
+The pitch of the sample bus changes because 132 pins 1.152 um apart span 151 um, more than the core is tall. The
+floorplan's DEF holds 55.1% of the core once the scan flip-flops and tap cells are in, and the layout that the
+power recovery leaves 56.9%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of 3.0 is frozen at commit a6fef50: the 1.4 copy with ``release3/rtl.patch`` and the files of
+``release3/rtl/``. The first full layout met every timing target without an RTL change, so the outline above is
+that of the frozen netlist, and its die area of 30,104 um² is the figure to lock. A later RTL change of 3.0 needs
+a reason from a report, a review or a failing test, named in its commit, and must pass the lockstep bench.

@@ -468,6 +468,33 @@ reports, macros included.
      - 27 gcells at a trial global route (0.093)
      - 0 at a trial route of the placement
      - 15,966, 56%
+   * - ``release3_first_tree`` (3.0, tree stage with 1.0's L routes for the macro clocks, ``runs/release3_first_pass.rst``)
+     - stopped in the tree stage: BIN_XRE's clock reached 99.0 ps at FF against 82.2 ps
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - ``signoff_wide_first`` (3.0 routed with the recovery at 5 ps and then 10 ps of setup margin, commit 504dc03,
+       ``runs/release3_first_pass.rst``)
+     - signed off: SIGNOFF FAIL, 29 checks passed, ``frozen`` unable to read 1.0 with 3.0's LEF list, no record row
+     - +10.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 56.9% routed
+   * - ``signoff_wide`` (3.0, the same layout, work tree at commit 6a11d69 with ``--record``,
+       ``runs/release3_first_pass.rst``)
+     - signed off: SIGNOFF PASS, 30 checks, own checks all pass (aspect 1.297, spare coverage 19.84 um, both edge
+       hold notes dropped)
+     - +10.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 56.9% routed
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

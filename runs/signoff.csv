@@ -97,3 +97,17 @@ dpd_adapt_eco4,setup_slack_ns,0.013738
 dpd_adapt_eco4,synth_cells,31591
 dpd_adapt_eco4,timed_endpoints,22640
 dpd_adapt_eco4,wire_length_um,295628
+dpd_adapt_wide,bench_iteration_cycles,6206
+dpd_adapt_wide,cell_area_um2,5856.98
+dpd_adapt_wide,core_area_um2,28611.8
+dpd_adapt_wide,die_area_um2,30104.3
+dpd_adapt_wide,excepted_endpoints,24
+dpd_adapt_wide,exceptions,6
+dpd_adapt_wide,hold_slack_ns,0.006389
+dpd_adapt_wide,max_delays_ns,0.4
+dpd_adapt_wide,period_ns,0.8138
+dpd_adapt_wide,power_mw,24.266
+dpd_adapt_wide,setup_slack_ns,0.009959
+dpd_adapt_wide,synth_cells,34141
+dpd_adapt_wide,timed_endpoints,27014
+dpd_adapt_wide,wire_length_um,330267
