@@ -309,10 +309,10 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-releases || echo "signoff-releases" >> $(SIGNOFF_STATUS)/failed
 	@if [ -s $(SIGNOFF_STATUS)/failed ]; then \
 		echo "signoff: failed parts:"; sort -u $(SIGNOFF_STATUS)/failed; exit 1; fi
-	@echo "signoff: every part of the seven releases passed"
+	@echo "signoff: every part of the eight releases passed"
 
 signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 release-checks-1.4 \
-	release-checks-2.0 release-checks-2.1
+	release-checks-2.0 release-checks-2.1 release-checks-3.0
 
 release-checks-1.0: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(call run_part,signoff-run)

@@ -185,3 +185,48 @@ r3-path-classes:
 			|| { tail -20 $(R3)/path_classes/$$corner.log; exit 1; }; \
 		grep '^classes: ' $(R3)/path_classes/$$corner.log; \
 	done
+
+# Digest of the 3.0 layout of the recorded sign-off run
+# make signoff rebuilds 3.0 from a clean checkout and stops if the rebuilt layout differs from it.
+R3_RELEASE_DIGEST = release3/release_3_0.digest
+
+.PHONY: r3-digest r3-release-compare r3-release-compare-bad-input
+
+r3-digest: $(R3_ROUTED_DEF)
+	python3 scripts/layout_digest.py write $(R3_ROUTED_DEF) $(R3_ROUTED_GDS) $(R3_RELEASE_DIGEST)
+
+$(R3)/release.checked: $(R3_ROUTED_DEF) $(R3_RELEASE_DIGEST) scripts/layout_digest.py
+	rm -f $@
+	python3 scripts/layout_digest.py compare $(R3_RELEASE_DIGEST) $(R3_ROUTED_DEF) $(R3_ROUTED_GDS) \
+		> $(R3)/release_digest.log 2>&1 \
+		|| { cat $(R3)/release_digest.log; echo "release3: the rebuilt 3.0 is not the recorded layout"; exit 1; }
+	tail -1 $(R3)/release_digest.log
+	touch $@
+
+r3-release-compare: $(R3)/release.checked
+
+# The comparison must fail on a copy of the rebuilt 3.0 with one component moved by one site
+r3-release-compare-bad-input: $(R3_ROUTED_DEF)
+	@mkdir -p $(R3)/release_digest_bad
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { \
+		match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+		sub(/\( [0-9]+ /, "( " (x + 54) " "); moved = 1 } { print }' $(R3_ROUTED_DEF) > $(R3)/release_digest_bad/moved.def
+	@if python3 scripts/layout_digest.py compare $(R3_RELEASE_DIGEST) $(R3)/release_digest_bad/moved.def \
+		$(R3_ROUTED_GDS) > $(R3)/release_digest_bad/compare.log 2>&1; then \
+		echo "bad input moved.def: the comparison passed"; exit 1; fi
+	@echo "bad input moved.def: $$(grep '^FAIL' $(R3)/release_digest_bad/compare.log)"
+
+# Checks of 3.0 in the release run
+# 3.0 is built after 2.1, and runs the ordinary sign-off run, which compares its figures with the record. Its
+# release bars and hand-off views are not part of the run yet.
+.PHONY: release-checks-3.0
+
+release-checks-3.0: | release-checks-2.1
+	$(call run_part,r3-recovery)
+	$(call run_part,r3-release-compare)
+	$(call run_part,$(R3_POWER_SOURCES))
+	$(call run_part,r3-signoff-run)
+	$(call run_part,r3-scan-shift)
+	$(call run_part,r3-xcheck)
+	$(call run_part,r3-xcheck-routed)
+	$(call run_part,r3-equiv)
