@@ -403,7 +403,8 @@ with row-wide capture memories, whose reader had the requirements, the whole pla
      - That claim is dropped. The specification, the integration notes and the README of 3.0 state the other
        memory list and the derived figures plainly, and the integration notes say that the chip needs the memory
        supplier's views of the two new shapes before tape-out
-     - the integration notes (Release 3.0) and the README of 3.0
+     - the integration notes (Release 3.0, Memory list, Memory power and Memory views) and the README, which
+       state the memory list, the derived figures and the need for the supplier's views
    * - W2
      - With every slot taken from the row register, row r must be read one edge before 1.4 reads sample 8r. The
        plan has an automatic table pass read OBS address 0 on the edge after the capture writes sample 2047, so
@@ -438,4 +439,5 @@ with row-wide capture memories, whose reader had the requirements, the whole pla
      - The 3.0 flow ends with the recovery of 1.2 and 2.1 as a scripted stage on the routed layout, and the goal
        is derived from 1.1's figure less the two savings of 1.2 (24.20 mW), with 0.3 mW for the longer bus and
        the delay that the hold margin at the edge needs (the specification, Release 3.0, Power goal)
-     - the power figure of the 3.0 sign-off and the record of the recovery stage
+     - the recorded sign-off run ``signoff_wide``: 24.27 mW against the goal of 24.5 mW after the recovery stage,
+       which changed 8,490 cells (``runs/release3_first_pass.rst``)

@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Version 3.0, first full pass
+----------------------------
+
+Version 3.0 is a derivative of 1.4 with the capture memories built from ``fakeram7_256x256`` macros, eight samples
+a row behind a row register, and the bins of OBS in a ``fakeram_256x64``, so that its core is 1.3:1 at 53%. It
+has the function of 1.4 at 1228.8 MHz and is a new implementation from RTL, signed off as ``dpd_adapt_wide``. Its
+memory list is not the requirements' (eight macros, no 2048x39), and the IR-drop figures of its two new macros are
+derived (the specification, Release 3.0, Memory list and IR-drop figures). Its RTL is frozen at commit a6fef50,
+and its outline from that netlist is 196.992 x 152.820 um (30,104 um²), 1.297:1.
+
+The first full pass (``runs/release3_first_pass.rst``) placed, routed and recovered the layout, and the recorded
+sign-off run ``signoff_wide`` gave SIGNOFF PASS on 30 checks with every own check passed: setup +10.0 ps at SS,
+hold +6.4 ps at FF, ``bin_loop`` +34.6 ps, 24.27 mW against 24.5 mW, clock network 1.735 mW against 1.80 mW, SLVT
+5.6%, IR drop 0.53%, aspect ratio 1.297 and the worst site 19.84 um from a spare cluster. The layout keeps the hold
+margins at the chip's edge itself (15.64 ps at the ``obs_*`` inputs, 24.31 ps at the AXI handshake inputs), so
+neither hold note of 2.0 applies. The lockstep bench (``runs/release3_lockstep.rst``) found every port equal to
+1.4's in 47 runs, with the reads that the early-end rule allows skipped and counted.
+
+Not yet done for 3.0: the lock of its die area, the release bars, the hand-off views with their read-back, and a
+release run from a clean checkout. Setup keeps +10.0 ps, hold +6.4 ps and the clock slew 2.9 ps to spare, and the
+spare coverage holds by 0.16 um. The memories' timing is typical only, so figures at the memories are estimates.
+
 Version 2.1
 -----------
 
