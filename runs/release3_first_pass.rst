@@ -74,6 +74,8 @@ Sign-off
 The first sign-off run gave 29 checks passed and two errors. ``frozen`` could not read its start, the routed 1.0,
 with 3.0's LEF list, which has no 2048x39. The start is now the routed 1.0 without its three 2048x39 instances
 (``scripts/start_without_macros.py``), on which ``frozen`` passes with 3.0's ports and pin order equal to 1.0's.
+The script stops with an error on a layout that holds no instance of the named master, as it did when given the
+routed 3.0. A start of 1.0's pins alone was tried first, and the check refused it because it holds no cell.
 ``record`` had no row of ``dpd_adapt_wide``.
 
 The recorded run ``signoff_wide`` (work tree at commit 6a11d69 with ``--record``, 17 minutes 50 seconds) wrote the
