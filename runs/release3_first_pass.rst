@@ -159,6 +159,14 @@ flip-flops, the 63 spare flip-flops off every chain), ``make r3-xcheck-routed`` 
 routed netlist (12,688 cycles, no unknown control output), and ``make r3-equiv`` proved the routed netlist equal
 to the 3.0 RTL (``Verdict: EQUIVALENT (exit 0)``).
 
+A clean clone of commit d7f7507 rebuilt 3.0 from the sources through the recovery (``make r3-recovery
+r3-release-compare``, 8 threads, 7 minutes 18 seconds) equal to the digest of this layout
+(``release3/release_3_0.digest``)::
+
+    PASS layout_digest: build/release3/flow/results/asap7/dpd_adapt/recovery/6_final.def and
+    build/release3/flow/results/asap7/dpd_adapt/recovery/6_final.gds match release3/release_3_0.digest
+    (111450 components, 43728 nets, 260 GDS structures)
+
 Worst paths by class
 --------------------
 
