@@ -105,8 +105,8 @@ You test the design with this command, which CI runs with two jobs (`.ci/run`):
 It runs the testbench with coverage and mutants of 1.0, 1.1, 1.4, 2.0 and 3.0 (2.1 has 2.0's RTL), the unit
 benches of the first three, the placed checks of 1.0, 2.0 and 3.0 (floorplan and scan, equivalence, early
 sign-off, and for 3.0 the aspect ratio and utilization at the floorplan), the four-state checks of 1.0 and 3.0, and
-the lockstep benches of 2.0 and 3.0 against 1.4 with their faulty copies. CI passed in 11 min 49 s on a clean
-clone of commit adeabea, the commit that records the first full pass of 3.0.
+the lockstep benches of 2.0 and 3.0 against 1.4 with their faulty copies. CI passed in 13 min 38 s on a clean
+clone of commit 82ca89e, after the first full pass of 3.0 was recorded.
 
 `make signoff` builds 1.0, 2.0 and 3.0 to GDS, makes the ECOs of 1.1 to 1.4 and 2.1 and the power recovery of
 3.0, compares each layout with its digest, and runs on each the sign-off command, the own checks, the scan shift
