@@ -71,7 +71,7 @@ estimate. The [release notes](doc/release_notes.rst) give every release's figure
 
 ## Closed and open
 
-On both releases the scan shift simulation passes on all 16 chains, the four-state check passes on the routed
+On 1.4 and 2.1 the scan shift simulation passes on all 16 chains, the four-state check passes on the routed
 netlist, and the routed netlist is proved equal to its RTL. Release 2.1 took 0.50 mW of leakage and 1.36 mW of
 power back from 2.0 and met every goal set from its count
 ([Release 2.1: leakage and power recovery](runs/release21_power_recovery.rst)). Its abstract equals 2.0's.
