@@ -287,6 +287,7 @@ include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include eco/eco3/eco3.mk
 include eco/eco4/eco4.mk
+include eco/eco5/eco5.mk
 include release2/release2.mk
 include release3/release3.mk
 
