@@ -89,14 +89,15 @@ reset and has no meaning while its valid is low.
 
 Every AXI output comes from a register, gated only by the synchronized resets so that it falls as soon as a
 reset asserts. The slave takes one transfer at a time and answers it before it takes the
-next. A write needs ``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together
+next. It raises no ready before the ``axi_clk`` edge after the one at which the master takes the response. A write needs ``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together
 for one cycle, one or more cycles later.
 
 Register map
 ------------
 
 Addresses are byte addresses. Every register is 32 bits wide, and bits that a table does not name read as 0 and
-ignore writes. All values reset to 0 on a core reset unless the table says otherwise.
+ignore writes. All values reset to 0 on a core reset unless the table says otherwise. An AXI reset alone changes
+none of them, apart from a write that it cuts off (see `Resets`_).
 
 .. list-table::
    :header-rows: 1
@@ -170,11 +171,13 @@ sign-extended to 32 bits. Every address that the table does not list is unmapped
 of k at or above ``LANES``. In release 1.0 the address 0x0014 is unmapped too, and a read or a write of it is
 answered with DECERR.
 
-The bin sums, ``TABLE``, ``REF``, ``RES`` and ``OBS`` are the memory windows. The memories are not cleared by any
+The bin sums, ``TABLE``, ``REF``, ``RES``, and ``OBS`` with ``OBS_BIN`` are the memory windows. The memories are not cleared by any
 reset. A bin whose valid bit is clear reads as 0 in every word. The valid bits are cleared by a core reset and at
 the start of every table pass, and a bin's bit is set when the table pass first adds a sample into it.
 
-The lane results hold no reset value. They are defined once a ``CORRELATE`` command has completed.
+The lane results hold no reset value. They are defined once a ``CORRELATE`` command has completed. A reset leaves
+them as they are, except that a core reset during ``CORRELATE`` leaves them undefined until the next ``CORRELATE``
+completes.
 
 Responses
 ---------
@@ -190,8 +193,8 @@ with every response other than OKAY.
 6. A write to ``COMMAND`` while ``BUSY`` is 1, or with more than one of bits [2:0] set, is answered with SLVERR.
 7. Every other transfer is answered with OKAY.
 
-A transfer that is answered with SLVERR or DECERR has no effect. A write of 0 to ``COMMAND`` is answered with OKAY
-and starts nothing.
+A transfer that is answered with SLVERR or DECERR has no effect. A write of 0 to ``COMMAND`` while ``BUSY`` is 0
+is answered with OKAY and starts nothing.
 
 Commands
 --------
@@ -201,12 +204,15 @@ cleared when the command ends. When it ends the engine sets its done bit, or ``C
 capture, in the same cycle as it clears ``BUSY``.
 
 ``CAPTURE`` copies ``CHAIN``, ``ALIGN`` and ``AUTO_TABLE`` when it starts. Later writes to ``CAPTURE_CONFIG``
-apply to the next capture. The capture then waits for the first ``core_clk`` cycle t0 in which ``tx_in_valid[CHAIN]`` is 1 at the
-ports. ``REF[n]`` receives chain ``CHAIN`` of ``tx_in_data`` from cycle t0 + n, and ``OBS[n]`` and
+apply to the next capture. The capture then waits for the first ``core_clk`` cycle t0, from the one sampled at the fourth ``core_clk`` edge
+after the ``axi_clk`` edge at which the slave takes the ``CAPTURE`` write, in which ``tx_in_valid[CHAIN]`` is 1 at
+the ports. ``REF[n]`` receives chain ``CHAIN`` of ``tx_in_data`` from cycle t0 + n, and ``OBS[n]`` and
 ``OBS_BIN[n]`` receive ``obs_data`` and ``obs_bin`` from cycle t0 + ``ALIGN`` + n, for n from 0 to 2047. If
 ``tx_in_valid[CHAIN]`` is 0 in one of the cycles t0 + 1 to t0 + 2047, or ``obs_valid`` is 0 in one of the cycles
-t0 + ``ALIGN`` to t0 + ``ALIGN`` + 2047, the capture ends at once with ``CAPTURE_ERROR``, and the contents of
-``REF`` and ``OBS`` are undefined. The cycles are counted at the ports.
+t0 + ``ALIGN`` to t0 + ``ALIGN`` + 2047, the capture ends with ``CAPTURE_ERROR``, and the contents of ``REF`` and
+``OBS`` are undefined. The cycles are counted at the ports. The engine sets ``CAPTURE_ERROR`` at the third
+``core_clk`` edge after the edge that samples the failing cycle, and ``CAPTURE_DONE`` at the third ``core_clk``
+edge after the edge that samples cycle t0 + ``ALIGN`` + 2047 of a capture that completes.
 
 ``TABLE_PASS`` runs the first replay. It loads every lane's tap from ``TAP[k]`` when it starts, so a tap written
 while the engine is busy applies to the next table pass. It clears every bin's valid bit, then adds the cross
@@ -299,8 +305,10 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A read and a write are presented in the same ``axi_clk`` cycle
-     - The write is taken first. The read is taken after the write response, and returns the value after the write
+   * - A read and a whole write (``awvalid`` and ``wvalid``) are both waiting at the ``axi_clk`` edge at which the
+       slave can take a transfer, for example presented in the same cycle
+     - The write is taken first. The read is taken after the write response, and returns the value after the write.
+       Otherwise the slave takes transfers in the order in which it sees them
    * - The engine sets a ``STATUS`` bit in the cycle in which a write of 1 clears it
      - The bit stays set
    * - A memory window is accessed while ``BUSY`` is 1
@@ -338,11 +346,14 @@ While ``core_rst_n`` is in effect:
 - ``tx_out_valid`` is low, ``tx_in_valid`` and the observation inputs are ignored,
 - any capture, command or automatic table pass ends without a done bit, and ``BUSY`` is 0,
 - every register of the map returns to its reset value, and every bin's valid bit is cleared,
-- the AXI slave accepts no new transfer, and a transfer that it has already accepted is answered with SLVERR.
+- the AXI slave accepts no new transfer, a transfer that it has already taken and not yet answered is answered
+  with SLVERR, and a response that is already presented stays as it is until the master takes it.
 
 While ``axi_rst_n`` alone is in effect the core keeps running. A command in progress completes, and sets its done
 bit. A capture that started with ``AUTO_TABLE`` at 1 still starts its table pass, which sets ``TABLE_DONE``, and
-``AUTO_TABLE`` keeps its value. The AXI slave drops any transfer in progress without a response, and its outputs are low. ``irq`` is low.
+``AUTO_TABLE`` keeps its value. The AXI slave drops any transfer in progress without a response, and its outputs are low. A write that it had
+already taken may or may not take effect, and a ``COMMAND`` write among them may start its command. ``irq`` falls
+as soon as ``axi_rst_n`` asserts, as the ``s_axi`` outputs do.
 
 The AXI slave accepts its first transfer no earlier than the cycle in which both resets have ended inside the
 block. ``awready``, ``wready`` and ``arready`` stay low until then, so a request that is presented in the first

@@ -358,14 +358,14 @@ unit's stage valid bits have cleared, so the sequencer needs no table of depths.
      - the lanes at n + 4, the filter output at n + 9, its bin's write at n + 15
      - bin write of sample 2,047 at cycle 2,062
    * - 2, autocorrelation
-     - TABLE lookup and u at n + 11, RES write at n + 10, the lanes at n + 12
+     - TABLE lookup at n + 5, RES write at n + 10, r12(u) at n + 11, the lanes at n + 12
      - accumulation of sample 2,047 at cycle 2,063
    * - 3, cross-correlation
      - the lanes at n + 4
      - accumulation of sample 2,047 at cycle 2,054
 
-The testbench measures each command from the cycle in which its write is presented to the rise of ``irq``, which
-includes the AXI request path. Its workload run gives 2,074 cycles for ``TABLE_PASS`` and 4,132 for
+The testbench counts ``core_clk`` cycles from the ``axi_clk`` edge after which the master raises ``awvalid`` and
+``wvalid`` to the ``axi_clk`` edge after which ``irq`` is 1, which includes the AXI request path. Its workload run gives 2,074 cycles for ``TABLE_PASS`` and 4,132 for
 ``CORRELATE``, 6,206 together, against the limit of 6,400.
 
 Sizes
