@@ -1,3 +1,148 @@
+--- a/tb/unit/tb_axi_regs.sv
++++ b/tb/unit/tb_axi_regs.sv
+@@ -53,15 +53,43 @@
+   logic core_reset;
+   logic axi_reset;
+   logic axi_core_reset;
++  logic axi_reset_core;
+ 
+   reset_synchronizer u_core_reset_sync (.clk(core_clk), .reset_n_in(core_rst_n), .reset_out(core_reset_sync));
+   reset_synchronizer u_axi_reset_sync (.clk(axi_clk), .reset_n_in(axi_rst_n), .reset_out(axi_reset));
+-  reset_synchronizer u_axi_core_reset_sync (.clk(axi_clk), .reset_n_in(core_rst_n), .reset_out(axi_core_reset));
+ 
+   always_ff @(posedge core_clk) begin
+     core_reset <= core_reset_sync;
+   end
+ 
++  // Core reset into the slave and the register file, AXI reset into the register file
++  always_ff @(posedge axi_clk) begin
++    axi_core_reset <= core_reset;
++  end
++
++  always_ff @(posedge core_clk) begin
++    axi_reset_core <= axi_reset;
++  end
++
++  // Time of the axi_clk edge at which the slave takes the core reset, the first after the first core_clk edge
++  // that samples core_rst_n low. axi_clk is read at the falling core_clk edge, where it is stable.
++  logic coming_axi_edge = 1'b0;
++  logic core_reset_sampled = 1'b0;
++  realtime slave_reset_time = -1.0;
++
++  always @(negedge core_clk) begin
++    coming_axi_edge = axi_clk === 1'b0;
++  end
++
++  always @(posedge core_clk) begin
++    if (core_rst_n === 1'b1) begin
++      core_reset_sampled = 1'b0;
++    end else if (!core_reset_sampled) begin
++      core_reset_sampled = 1'b1;
++      slave_reset_time = $realtime + (coming_axi_edge ? 2.0 : 1.0);
++    end
++  end
++
+   // AXI master signals
+   logic [15:0] awaddr = '0;
+   logic        awvalid = 1'b0;
+@@ -228,15 +256,14 @@
+   logic [6:0]  commit_address;
+   logic [31:0] commit_data;
+ 
+-  // Like table_apply, a write is taken into registers unless the core reset is in effect, and then stored
++  // Like table_apply, a read is dropped by the core reset, and a write is stored through it
+   always_ff @(posedge core_clk) begin
+     if (core_reset) begin
+       table_pipe <= '0;
+-      table_commit <= 1'b0;
+     end else begin
+       table_pipe <= {table_pipe[1:0], table_request && !table_write};
+-      table_commit <= table_request && table_write;
+     end
++    table_commit <= table_request && table_write;
+     commit_address <= table_address;
+     commit_data <= table_write_data;
+     if (table_commit) begin
+@@ -274,8 +301,8 @@
+     .LANES (LANES)
+   ) u_register_file (
+     .clk                 (core_clk),
+-    .rst                 (core_reset),
+-    .axi_reset           (axi_reset),
++    .rst                 (axi_core_reset),
++    .axi_reset           (axi_reset_core),
+     .request_toggle      (request_toggle),
+     .request_write       (request_write),
+     .request_address     (request_address),
+@@ -387,7 +414,9 @@
+       if (arready && !previous_arvalid) fail("arready without a read presented before");
+       if (awready && previous_awready) fail("awready for two cycles");
+       if (arready && previous_arready) fail("arready for two cycles");
+-      if ((awready || arready) && (core_rst_n !== 1'b1 || axi_rst_n !== 1'b1)) fail("ready during a reset");
++      if ((awready || arready) && axi_rst_n !== 1'b1) fail("ready during a reset");
++      if ((awready || arready) && core_rst_n !== 1'b1 && core_reset_sampled && $realtime + 0.5 > slave_reset_time)
++        fail("ready during a reset");
+       if (awready && arready) fail("write and read taken together");
+       if (previous_bvalid && !previous_bready && (!bvalid || bresp !== previous_bresp))
+         fail("write response changed before bready");
+@@ -418,16 +447,21 @@
+     previous_rdata = rdata;
+   endfunction
+ 
+-  // Outputs must drop at once when a reset asserts
++  // Outputs must drop at once when the AXI reset asserts
+   always @(negedge axi_rst_n) begin
+     #0.1;
+     if (monitor_on && (awready || wready || arready || bvalid || rvalid || bresp != 0 || rresp != 0 || rdata != 0
+                        || irq)) fail("AXI outputs not low right after the AXI reset asserted");
+   end
+ 
++  // Readies low from the axi_clk edge at which the slave takes the core reset
+   always @(negedge core_rst_n) begin
++    @(posedge core_clk);
++    #0.1;
++    @(posedge axi_clk);
+     #0.1;
+-    if (monitor_on && (awready || wready || arready)) fail("readies not low right after the core reset asserted");
++    if (monitor_on && core_rst_n === 1'b0 && (awready || wready || arready))
++      fail("readies not low right after the slave took the core reset");
+   end
+ 
+   // Addresses that no register or window covers
+@@ -902,8 +936,9 @@
+   endtask
+ 
+   // A core reset at every half cycle around a TABLE write: an answer of SLVERR leaves the entry as it was, and
+-  // OKAY stores it. A reset that asserts before the answer is taken gives SLVERR. This master samples half a
+-  // core cycle ahead of each axi_clk edge, so a reset in that last half cycle is left out.
++  // OKAY stores it. A write that the slave has taken but not answered at the axi_clk edge at which it takes the
++  // core reset gives SLVERR. This master samples half a core cycle ahead of each axi_clk edge, so a reset in that
++  // last half cycle is left out.
+   task automatic check_table_write_reset();
+     int slverr_count;
+     int okay_count;
+@@ -952,14 +987,19 @@
+           answer_time = $realtime;
+         end
+       join
++      if (slave_reset_time <= assert_time || slave_reset_time > assert_time + 3.0) begin
++        fail($sformatf("step %0d: core reset at %0.1f ns taken by the slave at %0.1f ns", step, assert_time,
++                       slave_reset_time));
++      end
+       repeat (4) early();
+       read(address, data, read_response);
+       checks++;
+       if (response == OKAY) begin
+         okay_count++;
+         if (data !== (new_value & 32'h0FFF_0FFF)) fail($sformatf("step %0d: OKAY but TABLE holds %h", step, data));
+-        if (accept_time < assert_time && answer_time > assert_time + 1.5) begin
+-          fail($sformatf("step %0d: OKAY for a write taken before the core reset and answered after it", step));
++        if (accept_time + 0.5 <= slave_reset_time && answer_time - 1.5 > slave_reset_time) begin
++          fail($sformatf("step %0d: OKAY for a write taken up to the slave's core reset edge and answered after it",
++                         step));
+         end
+       end else begin
+         slverr_count++;
 --- a/tb/unit/tb_capture.sv
 +++ b/tb/unit/tb_capture.sv
 @@ -191,12 +191,21 @@
