@@ -176,3 +176,159 @@ What was not checked
 - The core and AXI resets are not run together, the AXI reset is held for its minimum only, and the only
   transfers under a reset are ``TAP`` and ``TABLE`` accesses.
 - No mutant of 1.5 was judged by sign-off, because its bench fails.
+
+The 1.5 bench patch
+-------------------
+
+``eco/eco5/bench.patch`` (commit 6aeee7d) changes the checks of the locked bench that encode 1.4's asynchronous
+resets, in the copy of 1.5 only. The copy applies it after the 1.1 and 1.4 bench patches. Release 1.4 keeps the
+locked bench, and only the unpatched bench runs on the 1.4 copy. The bench finds the edge at which the slave
+takes the core reset from the ``core_clk`` edges that sample ``core_rst_n``: the first one that samples it low,
+then the first ``axi_clk`` edge after that. In the table this is the slave's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File and check
+     - Rule of 1.4
+     - Rule of 1.5
+   * - ``tb/axi_lite_master.sv``, handshakes in a core reset
+     - No handshake while ``core_rst_n`` is low
+     - Handshakes while ``core_rst_n`` is low only up to and including the slave's edge, each answered SLVERR
+   * - ``tb/axi_lite_master.sv``, first edge after a release
+     - No handshake at an edge whose previous sample had a reset asserted
+     - The same on a release. A handshake inside the core reset is judged by the row above
+   * - ``tb/dpd_tests.sv``, ``core_reset_sweep``
+     - An OKAY taken by the master up to the cycle after the pin's is stored, and a transfer taken before the pin's
+       cycle and answered later gets SLVERR
+     - An answer presented up to and at the slave's edge must be OKAY (stored, or the ``REF`` word returned). A
+       transfer taken up to that edge and answered later must be SLVERR (not stored, data 0). One taken after it
+       must be OKAY. The ``TABLE`` read after each step is kept
+   * - ``tb/sample_source.sv``, ``run_reset_check``
+     - ``tx_out_valid`` is 0 an eighth of a period after the pin falls
+     - ``tx_out_valid`` is 0 just after the first ``core_clk`` edge that samples the pin low, and changes only at
+       ``core_clk`` rising edges while the bench checks
+
+The sweep also fails if the slave's edge that the bench found is not one or two cycles after the pin's cycle. It
+takes the answer's edge as the ``axi_clk`` edge before the one at which the master took it, which holds because
+the sweep keeps ``bready`` and ``rready`` high.
+
+``tb/unit/tb_axi_regs.sv`` in ``eco/eco5/unit.patch`` (commit c66048f) is now wired as the 1.5 top. One
+``axi_clk`` register of the ``core_clk`` core reset drives the slave and the register file, a ``core_clk``
+register of the AXI reset drives the register file, and its model of ``table_apply`` stores a ``TABLE`` write
+through a core reset. Three checks failed on that wiring and were changed to the slave's edge (see the commit
+message). The readies must be low 0.1 ns after that edge, a ready at a sample before a later edge of the reset
+fails, and an OKAY for a write taken up to that edge and answered after it fails.
+
+Runs on 1.5
+~~~~~~~~~~~
+
+The runs were made in the work tree with the patches of commits 6aeee7d and c66048f. The bench was also
+simulated directly with Verilator, with seed 1 and ``core_clk`` at 0.8138 ns, and all 11 runs ended with
+``BENCH PASS``. In ``resets`` the sweeps printed::
+
+    [cycle 198916] TABLE write sweep: 16 OKAY, 4 SLVERR
+    [cycle 199454] REF read sweep: 12 OKAY, 8 SLVERR
+
+The sweeps reach both sides of the slave's edge. Writes at offsets 5 and 6 and reads at offsets 11 and 12 are
+answered at that edge, and were answered OKAY, the writes stored and the reads with their word. The write at offset
+5 gave the two ``TABLE`` failures of the locked bench. Writes at offsets 1 and 2 and reads at offsets 1 and 6 are
+taken at that edge, and were answered SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Before the patches
+     - With the patches
+   * - ``make eco5-unit``
+     - 7 benches passed, ``tb_axi_regs`` with the 1.4 wiring
+     - 7 benches passed, ``tb_axi_regs`` with the 1.5 wiring and 1,157 checks
+   * - ``make eco5-mutants``, bench
+     - 12 of 15 items
+     - 15 of 15 items, all 11 runs ``BENCH PASS``, iteration 6,206 cycles
+   * - ``make eco5-mutants``, coverage
+     - ERROR, bench failed
+     - 847 of 847 lines and 305 of 305 branches
+   * - ``make eco5-mutants``, mutants
+     - ERROR, bench failed
+     - 28 of 30 caught (93.3%), 18 of 20 in control logic (90%), one more proved equivalent
+   * - ``make eco5-mutants``, verdict
+     - ``SIGNOFF FAIL``
+     - ``SIGNOFF PARTIAL``, the five checks asked for passed
+   * - ``make eco5-xcheck``
+     - ``XCHECK PASS``
+     - ``XCHECK PASS`` on the RTL and on the synthesized netlist, 12,688 cycles judged, no unknown control output
+
+The netlist of ``make eco5-xcheck`` was not synthesized again, because the RTL of 1.5 is unchanged and the
+synthesis target found its inputs' hash unchanged.
+
+The survivors are 0, 16, 95 and 98. Numbers 0, 16 and 98 are the replay gate's enable, the table gate's test enable
+and ``table_pass_start``, which 1.4's draw also left (there as 0, 15 and 98). Number 95, a mutant of control logic,
+is new to the list. It inverts the reset value of ``u_bin.read_valid`` (``bin_accumulate.sv``, line 368), so the bin
+unit sets ``read_valid`` during a core reset. By reasoning, no port changes. ``read_valid`` rises at the second
+``core_clk`` edge of the reset at the earliest, so the register file can act on it at the third edge at the
+earliest, which is the slave's edge or later. An answer that the register file gives at the slave's edge reaches the
+slave only after it has taken the reset, and after that edge the register file is in reset, so the slave still
+answers SLVERR. At the release the bin unit leaves its reset before the register file does, and ``read_valid`` falls
+at the first edge after that. A trial on a scratch copy that read ``BIN`` words in place of ``REF`` in the core
+reset sweep gave the same answers with and without the mutant. It was not proved, and it stays listed as survived.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+Each copy below is the 1.5 copy with one change, made outside the repository. The patched bench ran
+``resets``, ``error_info_access`` and ``auto_table_resets`` on each, simulated directly with Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to 1.5
+     - Result
+   * - ``table_apply`` as in 1.4, so a write answered OKAY at the slave's edge is cut off
+     - ``resets`` 3 errors, ``TABLE[65] after a core reset at offset 5 (2104) reads 00a20384, expected 08c10020``
+   * - Readies gated by the slave's core reset registered once more, one ``axi_clk`` edge late
+     - ``resets`` 13 errors, first ``transfer taken while the core reset is asserted, later than cycle 198188``
+   * - A write cut off by the core reset answered OKAY
+     - ``resets`` 7 errors, ``write taken in the core reset answered OKAY`` and ``TABLE write taken in cycle
+       198226, slave reset in cycle 198226, answered OKAY``
+   * - A read cut off by the core reset answered with the register file's code
+     - ``resets`` 12 errors, ``read taken in the core reset answered OKAY`` and ``REF read taken in cycle 199074,
+       slave reset in cycle 199074, answered OKAY data 00000000``
+   * - Slave on the ``core_clk`` register of the core reset, one ``axi_clk`` edge early
+     - ``resets`` 13 errors, ``TABLE write answered in cycle 198292, slave reset in cycle 198292, answered SLVERR``
+   * - Register file on a core reset one ``axi_clk`` edge later than the slave
+     - ``resets`` 2 errors, ``TABLE[39] after a core reset at offset 3 (209c) reads 0e920851, expected 009c0358``
+   * - Slave on a ``core_clk`` register of the pin, taking requests during the core reset
+     - ``resets`` 14 errors, 2 of them ``transfer taken at the first edge after a reset release``
+   * - Stage-2 valids cleared by the registered core reset, one ``core_clk`` edge late
+     - 20, 20 and 20 errors, ``tx_out_valid 1111 right after the first core_clk edge of the core reset``
+   * - ``tx_out_valid`` gated by the synchronizer output as in 1.4
+     - 20, 12 and 17 errors, ``tx_out_valid changed to 0000 at 54639.953 ns, between core_clk edges``
+
+The first seven copies pass ``error_info_access`` and ``auto_table_resets``.
+
+``tb_axi_regs`` failed with its model of ``table_apply`` as in 1.4 (``step 9: OKAY but TABLE holds 01bc0501`` and
+three more steps), on the copy with the late readies (``readies not low right after the slave took the core reset``
+and ``ready during a reset``, 3 each) and on the copy that answers a cut-off write OKAY (``step 1: OKAY for a write
+taken up to the slave's core reset edge and answered after it``, 6 steps). The copy that answers a cut-off read OKAY
+fails an unchanged check (``bin read before the reset``). The copy that takes requests during the core reset passes
+it. The other copies change only the top or ``table_apply``, which this bench does not instantiate, and pass it.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The patched bench was not run on the 1.4 copy. 1.4 is checked by the unpatched bench.
+- Only lock, design, bench, coverage and mutants of the sign-off were run. ``tb_reset_edges`` is unchanged.
+- The bench reads ``core_rst_n`` at each sample point, before the edge at which a handshake completes. Every drive
+  point of the bench is a quarter period away from an edge, so the pin does not change in between. Nothing checks
+  that.
+- RTL simulation has no delays, so the setup and hold window of the interface's definition of the first edge is
+  not modelled.
+- That a transfer taken at the slave's edge has no effect is checked only for ``TABLE`` writes in the sweep, and
+  for ``TAP`` in ``tb_reset_edges``.
+- ``tb_axi_regs`` still leaves out a reset in the last half ``core_clk`` cycle before an ``axi_clk`` edge (every
+  fourth step), although 1.5 defines that case. It has no check of the first edge after a release, and no check
+  that an answer presented at or before the slave's edge is OKAY. The main bench's sweep has the last one.
+- The sections above that say ``tb_axi_regs`` is unchanged and that no mutant of 1.5 was judged describe the runs
+  at commit c6148af.
