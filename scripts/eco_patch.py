@@ -92,6 +92,16 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+    def reconnect(self, name, pin, net):
+        old = self.pins[name].get(pin)
+        if old is not None:
+            self.loads[old].remove((name, pin))
+        self.pins[name][pin] = net
+        if self.is_output(self.cells[name], pin):
+            self.driver[net] = (name, pin)
+        else:
+            self.loads[net].append((name, pin))
+
     def is_output(self, cell, pin):
         bus = pin.split("[")[0]
         table = self.directions_for(cell)
@@ -368,8 +378,8 @@ class Prover:
             if complement:
                 right = f"(not {right})"
             queries.append(f"(push 1) (assert (not (= {left} {right}))) (check-sat) (pop 1)")
+        # Each round runs a new solver, so it gets every definition made so far
         script = "\n".join(["(set-option :timeout 20000)"] + self.lines + queries) + "\n"
-        self.lines = []
         result = subprocess.run(["z3", "-in"], input=script, capture_output=True, text=True)
         answers = result.stdout.split()
         if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
@@ -379,6 +389,133 @@ class Prover:
         print(f"eco_patch: solver: {len(proved)} of {len(pairs)} matches proved, "
               f"{answers.count('sat')} refuted, {answers.count('unknown')} undecided", flush=True)
         return proved
+
+
+# Registers that an earlier metal change made from spares carry the spare's name in the layout. The start takes
+# the patched netlist's name for each, so that both netlists share the cut point, and the patch names the layout's
+# cell again.
+def alias(netlist, pairs):
+    layout_names = {}
+    for old, new in pairs:
+        if old not in netlist.cells or new in netlist.cells:
+            sys.exit(f"eco_patch: cannot take {new} as the name of {old} in the start")
+        netlist.cells[new] = netlist.cells.pop(old)
+        netlist.pins[new] = netlist.pins.pop(old)
+        for pin, net in netlist.pins[new].items():
+            if netlist.driver.get(net) == (old, pin):
+                netlist.driver[net] = (new, pin)
+            else:
+                netlist.loads[net] = [(new if name == old else name, item) for name, item in netlist.loads[net]]
+        layout_names[new] = old
+        print(f"eco_patch: {old} of the start is {new}", flush=True)
+    return layout_names
+
+
+# Branches of new registers
+# A new register that takes over a start signal for the loads of some units is joined by moving those loads onto
+# it, not by copying every cone that it reaches. The loads are the leaves of the source register's buffer and
+# inverter tree whose cones reach a register named by the prefix (any leaf for an empty prefix). A leaf behind an
+# odd number of inverters takes an inverter of the new register's output. The move is made in the start netlist
+# too, so the cones behind it compare equal, and a cone that the move leaves different is copied as usual.
+def branch(patched, start, arguments):
+    moves, gates, connections, registers = [], [], [], []
+    for register, source, prefix in arguments.branch:
+        if register not in patched.cells or register in start.cells and register not in registers:
+            sys.exit(f"eco_patch: branch register {register} is not a new register of the patched netlist")
+        if source not in start.cells:
+            sys.exit(f"eco_patch: branch source {source} is not in the start")
+        cell = patched.cells[register]
+        outputs = [pin for pin in patched.pins[register] if patched.is_output(cell, pin)]
+        source_outputs = [pin for pin in start.pins[source] if start.is_output(start.cells[source], pin)]
+        if len(outputs) != 1 or outputs != source_outputs:
+            sys.exit(f"eco_patch: branch {register} and its source {source} differ in their outputs")
+        output_net = arguments.prefix + patched.pins[register][outputs[0]]
+        if register not in registers:
+            start.cells[register] = cell
+            start.pins[register] = {}
+            start.reconnect(register, outputs[0], output_net)
+            registers.append(register)
+
+        # Walk the source's tree, and mark the leaves whose cones reach the prefix's registers
+        def tree(net, parity):
+            nodes = []
+            for name, pin in sorted(start.loads.get(net, [])):
+                kind = start.cells[name]
+                if BUFFER.match(kind) or kind.startswith("INV"):
+                    below = [child for item in start.pins[name].values() if start.driver.get(item) == (name, "Y")
+                             for child in tree(item, parity ^ kind.startswith("INV"))]
+                    nodes.append((name, pin, parity, below))
+                else:
+                    taken = any(item.startswith(prefix) for item in reached_registers(start, name))
+                    nodes.append((name, pin, parity, taken))
+            return nodes
+
+        def leaves_of(node):
+            below = node[3]
+            if isinstance(below, bool):
+                return [below]
+            return [flag for child in below for flag in leaves_of(child)]
+
+        # Take a whole branch of buffers where every leaf below it moves, so that the tree keeps its buffering,
+        # and single leaves elsewhere
+        def chosen(nodes):
+            picked = []
+            for node in nodes:
+                flags = leaves_of(node)
+                if flags and all(flags):
+                    picked.append(node[:3])
+                elif any(flags) and not isinstance(node[3], bool):
+                    picked.extend(chosen(node[3]))
+            return picked
+
+        nodes = tree(start.pins[source][source_outputs[0]], 0)
+        leaves = [flag for node in nodes for flag in leaves_of(node)]
+        inverted = arguments.prefix + "inverter_" + patched.pins[register][outputs[0]]
+        taken = 0
+        for name, pin, parity in chosen(nodes):
+            target = output_net
+            if parity:
+                target = inverted
+                if not any(gate == arguments.prefix + "inverter_" + register for gate, _ in gates):
+                    gate = arguments.prefix + "inverter_" + register
+                    gates.append((gate, INVERTER))
+                    start.cells[gate] = INVERTER
+                    start.pins[gate] = {}
+                    start.reconnect(gate, "A", output_net)
+                    start.reconnect(gate, "Y", inverted)
+                    connections.append((gate, "A", "new", output_net))
+                    connections.append((gate, "Y", "new", inverted))
+            start.reconnect(name, pin, target)
+            moves.append((name, pin, "new", target))
+            taken += 1
+        if not taken:
+            sys.exit(f"eco_patch: branch {register} takes no load of {source} towards {prefix}*")
+        print(f"eco_patch: branch {register} takes {sum(leaves)} of the {len(leaves)} loads of {source} "
+              f"towards {prefix or 'every unit'}, through {taken} inputs", flush=True)
+    return moves, gates, connections, registers
+
+
+def reached_registers(netlist, name):
+    cell = netlist.cells[name]
+    if SEQUENTIAL.match(cell):
+        return {name}
+    found = set()
+    seen = set()
+    front = [net for pin, net in netlist.pins[name].items() if netlist.is_output(cell, pin)]
+    while front:
+        net = front.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in netlist.ports:
+            found.add(net)
+        for load, _ in netlist.loads.get(net, []):
+            kind = netlist.cells[load]
+            if SEQUENTIAL.match(kind):
+                found.add(load)
+            else:
+                front.extend(item for pin, item in netlist.pins[load].items() if netlist.is_output(kind, pin))
+    return found
 
 
 def input_pins(netlist, name):
@@ -406,6 +543,15 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the routed start")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_", help="prefix of new gate and net names")
+    parser.add_argument("--branch", nargs=3, action="append", default=[],
+                        metavar=("REGISTER", "SOURCE", "PREFIX"),
+                        help="new register that takes over the signal of a start register for the loads whose "
+                             "cones reach registers named PREFIX*")
+    parser.add_argument("--alias", nargs=2, action="append", default=[], metavar=("START", "PATCHED"),
+                        help="register of the start that an earlier metal change made from a spare, and its name "
+                             "in the patched netlist")
+    parser.add_argument("--remove", action="append", default=[], metavar="PREFIX",
+                        help="start registers named PREFIX* that the patched netlist no longer has")
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
     arguments = parser.parse_args()
 
@@ -414,6 +560,9 @@ def main():
     patched = Netlist(arguments.patched, liberty)
     start = Netlist(arguments.start, liberty)
     print(f"eco_patch: patched {len(patched.cells)} cells, start {len(start.cells)}", flush=True)
+    layout_names = alias(start, arguments.alias)
+    branch_moves, branch_gates, branch_connections, branch_registers = branch(patched, start, arguments)
+    branch_made = set(branch_registers) | {name for name, _ in branch_gates}
     new = Signatures(patched)
     old = Signatures(start)
 
@@ -424,7 +573,7 @@ def main():
                        if SEQUENTIAL.match(cell) and name not in start.cells]
     reached = set()
     front = [net for name in added_registers for pin, net in patched.pins[name].items()
-             if patched.is_output(patched.cells[name], pin)]
+             if patched.is_output(patched.cells[name], pin) and name not in branch_registers]
     while front:
         net = front.pop()
         if net in reached:
@@ -441,7 +590,7 @@ def main():
     # equivalence checks of the result would then fail.
     changed = []
     for name, cell in sorted(patched.cells.items()):
-        if not SEQUENTIAL.match(cell) or name in added_registers:
+        if not SEQUENTIAL.match(cell) or name in added_registers or name in branch_registers:
             continue
         for pin in input_pins(patched, name):
             if pin in CLOCK_PINS:
@@ -451,16 +600,25 @@ def main():
                 sys.exit(f"eco_patch: {name}/{pin} is not connected in the start")
             net = patched.pins[name][pin]
             if net in reached or new.of(net) != old.of(start_net):
-                changed.append((name, pin))
-    for port, kind in patched.ports.items():
-        if kind == "output" and not port.startswith("scan_out") and new.of(port) != old.of(port):
-            sys.exit(f"eco_patch: output port {port} changes, which this script does not handle")
-    print(f"eco_patch: {len(added_registers)} new registers, {len(changed)} changed register inputs", flush=True)
-    for name, pin in changed:
+                changed.append((name, pin, net))
+
+    # A changed output port takes the new cone at the input of its port buffer
+    ports_changed = 0
+    for port, kind in sorted(patched.ports.items()):
+        if kind != "output" or port.startswith("scan_out") or new.of(port) == old.of(port):
+            continue
+        driver = start.driver.get(port)
+        if driver is None or not BUFFER.match(start.cells[driver[0]]):
+            sys.exit(f"eco_patch: output port {port} changes, and the start drives it from no buffer")
+        changed.append((driver[0], "A", port))
+        ports_changed += 1
+    print(f"eco_patch: {len(added_registers)} new registers, {len(changed) - ports_changed} changed register "
+          f"inputs, {ports_changed} changed output ports", flush=True)
+    for name, pin, _ in changed:
         print(f"eco_patch: changed {name}/{pin}")
     for name in added_registers:
         print(f"eco_patch: new {name} ({patched.cells[name]})")
-    if not changed and not added_registers:
+    if not changed and not added_registers and not branch_moves:
         sys.exit("eco_patch: the patched netlist does not differ from the start; there is nothing to patch")
 
     # Index the start's nets by signature
@@ -472,6 +630,8 @@ def main():
     clocks = {old.of(net) for name in start.cells for pin, net in start.pins[name].items()
               if pin in CLOCK_PINS and net in start.driver or net in start.ports}
     for net in sorted(start.driver, key=lambda item: (item in start.ports, item)):
+        if start.driver[net][0] in branch_made:
+            continue
         signature = old.of(net)
         if not rare(signature) and signature not in clocks:
             index[signature].append(net)
@@ -510,7 +670,7 @@ def main():
             if net in references:
                 return references[net]
             driver = patched.driver.get(net)
-            if driver and driver[0] in added_registers:
+            if driver and (driver[0] in added_registers or driver[0] in branch_registers):
                 reference = ("new", arguments.prefix + net)
             elif driver and BUFFER.match(patched.cells[driver[0]]):
                 reference = resolve(patched.pins[driver[0]]["A"])
@@ -528,6 +688,11 @@ def main():
                 reused["complement"] += 1
             elif driver is None:
                 sys.exit(f"eco_patch: net {net} of the patch matches no start net and has no driver")
+            elif SEQUENTIAL.match(patched.cells[driver[0]]) and start.pins.get(driver[0], {}).get(driver[1]):
+                # A register of the start keeps its own output, also where no index entry took it (the chain's
+                # last register, whose signal a scan output port carries too)
+                reference = ("start", start.pins[driver[0]][driver[1]])
+                reused["net"] += 1
             elif SEQUENTIAL.match(patched.cells[driver[0]]):
                 sys.exit(f"eco_patch: {driver[0]}/{driver[1]} matches no net of the start")
             else:
@@ -545,12 +710,15 @@ def main():
                 connections.append((arguments.prefix + name, item, kind, target))
             return references[net]
 
-        moves = []
-        for name, pin in changed:
-            kind, target = resolve(patched.pins[name][pin])
-            moves.append((name, pin, kind, target))
+        moves = list(branch_moves)
+        for name, pin, net in changed:
+            kind, target = resolve(net)
+            moves.append((layout_names.get(name, name), pin, kind, target))
+        for name, cell in branch_gates:
+            gates[name] = cell
+        connections.extend(branch_connections)
         registers = []
-        for name in added_registers:
+        for name in added_registers + branch_registers:
             cell = patched.cells[name]
             for pin, net in sorted(patched.pins[name].items()):
                 if patched.is_output(cell, pin):
@@ -584,6 +752,13 @@ def main():
     else:
         sys.exit("eco_patch: the matches were still not decided after 19 rounds")
 
+    # Registers that the patch leaves out
+    removals = sorted(name for name, cell in start.cells.items()
+                      if SEQUENTIAL.match(cell) and name not in patched.cells and name not in branch_made
+                      and any(name.startswith(prefix) for prefix in arguments.remove))
+    for name in removals:
+        print(f"eco_patch: remove {name} ({start.cells[name]})")
+
     # Write the patch
     counts = Counter(base_name(cell) for cell in gates.values())
     with open(arguments.out, "w") as handle:
@@ -593,11 +768,14 @@ def main():
         handle.write(f"set eco_registers {tcl_list(registers)}\n")
         handle.write(f"set eco_connections {tcl_list(connections)}\n")
         handle.write(f"set eco_moves {tcl_list(moves)}\n")
+        if removals:
+            handle.write(f"set eco_removals {tcl_list([(name, start.cells[name]) for name in removals])}\n")
         choices = [(net, "{" + " ".join("{" + item + "}" for item in sorted(set(items))) + "}")
                    for net, items in sorted(alternatives.items())]
         handle.write("set eco_alternatives {" + " ".join("{" + net + "} " + items for net, items in choices) + "}\n")
-    print(f"eco_patch: {len(gates)} gates and {len(registers)} registers to add, {len(moves)} register inputs "
-          f"to move, {reused['net']} start nets reused, {reused['complement']} through an inverter")
+    print(f"eco_patch: {len(gates)} gates and {len(registers)} registers to add, {len(moves)} inputs "
+          f"to move, {len(removals)} registers to remove, {reused['net']} start nets reused, "
+          f"{reused['complement']} through an inverter")
     print("eco_patch: gates by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
     print(f"eco_patch: wrote {arguments.out}")
 

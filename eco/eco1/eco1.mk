@@ -68,11 +68,14 @@ $(ECO1)/patch.sha256: tools_force eco1-synth $(ROUTED_GDS)
 	@sha256sum $(ECO1_SYNTH)/dpd_adapt.v $(ROUTED_NETLIST) scripts/eco_patch.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A patch written again with the same content keeps its date, and so does its hash file, so the ECO does not
+# run again.
 $(ECO1_PATCH): $(ECO1)/patch.sha256
 	python3 scripts/eco_patch.py --patched $(ECO1_SYNTH)/dpd_adapt.v --start $(ROUTED_NETLIST) \
-		--liberty $(KIT_CELLS) $(wildcard $(BUILD)/macros/*.lib) --out $@ > $(ECO1)/patch.log 2>&1 \
+		--liberty $(KIT_CELLS) $(wildcard $(BUILD)/macros/*.lib) --out $@.new > $(ECO1)/patch.log 2>&1 \
 		|| { tail -20 $(ECO1)/patch.log; exit 1; }
 	grep -v -E "^eco_patch: (changed|new) " $(ECO1)/patch.log
+	if cmp -s $@.new $@; then rm $@.new; touch -r $@ $(ECO1)/patch.sha256; else mv $@.new $@; fi
 
 eco1-patch: $(ECO1_PATCH)
 
