@@ -78,7 +78,7 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 stages = 2
-reason = "Both are pins of the chip, asserted asynchronously. Each reaches only two-stage reset synchronizers, and core_rst_n has one in each domain."
+reason = "Both are pins of the chip, asserted asynchronously. Each reaches only the two-stage reset synchronizer of its own domain. The other domain takes each reset from a register after it, as a path between the related clocks."
 
 [[crossing]]
 scheme = "reset"
@@ -114,13 +114,21 @@ figure = "clock_power_mw"
 max = 1.80
 
 # Bounds of the ECO from the size of its patch
+# The patch adds 12 gates and two registers and moves 71 inputs onto them: the loads of the register file and the
+# AXI slave that take the core reset from the new axi_clk register (whole buffer branches where every load below
+# moves, single loads elsewhere) and those of the AXI reset into the register file. It removes the two flip-flops
+# of the core reset's axi_clk synchronizer, and the cells that it leaves without a load follow them: the old
+# output gates of tx_out_valid and the synchronizer's inverters and buffers. The repair may buffer the new
+# register's net, about one buffer for every 12 loads, so 40 cells bound both the added and the removed ones.
+# Only a resized cell may move. The patch connects or cuts at most two nets for each moved input and about 30 for
+# its own cells, 172 in all, and the router may move a neighbour of each, so at most 350 nets are rerouted.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 40
 
 [[goal]]
 figure = "cells_removed"
-max = 400
+max = 40
 
 [[goal]]
 figure = "cells_moved"
@@ -128,4 +136,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 350
