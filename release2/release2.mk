@@ -202,7 +202,7 @@ R2_RELEASE_FLAGS = $(if $(shell grep -s '^dpd_adapt_1474' signoff/pending),,--re
 
 .PHONY: release-checks-2.0
 
-release-checks-2.0: | release-checks-1.4
+release-checks-2.0: | release-checks-1.5
 	$(call run_part,r2-route)
 	$(call run_part,r2-release-compare)
 	$(call run_part,$(R2_POWER_SOURCES))
@@ -217,3 +217,4 @@ release-checks-2.0: | release-checks-1.4
 
 include release2/lockstep.mk release2/handoff.mk release2/images.mk
 include release21/release21.mk
+include release22/release22.mk

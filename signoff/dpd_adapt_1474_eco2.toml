@@ -1,0 +1,144 @@
+include = ["signoff/dpd_adapt_1474.limits.toml", "signoff/power_sources_1474.toml"]
+name = "dpd_adapt_1474_eco2"
+design = "build/release22/design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+# Layout of release 2.2
+# The reset crossings of 1.5 as a functional ECO on the routed 2.1 layout. The function is that of the 2.2 copy,
+# the 1.5 RTL at the clocks of 2.0, so it is the design and its synthesized netlist the reference.
+[files]
+synth = "build/release22/synth/dpd_adapt.v"
+def = "build/release2/flow/results/asap7/dpd_adapt/eco2/6_final.def"
+gds = "build/release2/flow/results/asap7/dpd_adapt/eco2/6_final.gds"
+
+# Start of the ECO
+# The start is the routed DEF of 2.1. The change removes the cells that it leaves without a load, so placement is
+# not kept as a whole; the figures of what changed are bounded by the goals below.
+[frozen]
+start = "build/release2/flow/results/asap7/dpd_adapt/eco1/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_adapt_1474_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_adapt_1474_shift.sdc"]
+
+# Port budgets that the limits leave open
+# In shift the tester drives and samples every port 2 ns from the clock edge. In func the scan ports are unused,
+# and keep a budget of 340 ps, about half a core_clk period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.34]
+
+# Memories
+# The kit's Liberty is typical only. The copies leave out the power tables, since the limits give each
+# memory's power.
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
+lib = { typical = "build/macros/fakeram7_2048x39.lib" }
+model = ["sim/macros/fakeram7_2048x39.v"]
+
+# The layout takes the regfile's LEF from the build, a copy whose M4 obstruction starts at the pin edge.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/macros/fakeregfile_128x64.lef"
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "build/macros/fakeram7_128x64.lib" }
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout swaps the flip-flops for scan flip-flops and stitches the 16 chains after global placement."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+stages = 2
+reason = "Both are pins of the chip, asserted asynchronously. Each reaches only the two-stage reset synchronizer of its own domain. The other domain takes each reset from a register after it, as a path between the related clocks."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+stages = 2
+reason = "The reset paths are the same in shift, because the synchronizers are left out of the scan chains."
+
+[power]
+workload = "test=workload,period_ns=0.6781"
+
+# Unread write data
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "No register holds write data bits 15 to 12 or 31 to 28. Taps and gains are 12-bit fields at 11:0 and 27:16, the other registers use bits 25:0 at most, and the interface description says that bits a register does not name ignore writes."
+
+# Feed points of the supplies
+# They follow from the grid, so the committed file must equal the one written from the routed layout.
+[[rebuilt]]
+committed = "signoff/power_sources_1474.toml"
+built = "build/release22/power_sources.toml"
+
+# Power held from release 2.1
+# Release 2.1 (signoff_1474_eco1) took 25.27 mW at SS on the workload run at 678.1 ps, 0.366 mW of it leakage and
+# 1.846 mW in the clock network. The patch adds two flip-flops and 12 gates and removes two flip-flops, so 2.1's
+# goals stand.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.465
+
+[[goal]]
+figure = "power_mw"
+max = 26.23
+
+[[goal]]
+figure = "clock_power_mw"
+max = 1.85
+
+# Bounds of the ECO from the size of its patch
+# The patch adds 12 gates and two registers and moves 95 inputs onto them: the loads of the register file and the
+# AXI slave that take the core reset from the new axi_clk register (whole buffer branches where every load below
+# moves, single loads elsewhere) and those of the AXI reset into the register file. It removes the two flip-flops
+# of the core reset's axi_clk synchronizer, and the cells that it leaves without a load follow them: the old
+# output gates of tx_out_valid and the synchronizer's inverters and buffers. The repair may buffer the new
+# register's net, about one buffer for every 12 loads, so 40 cells bound both the added and the removed ones.
+# Only a resized cell may move. The patch connects or cuts at most two nets for each moved input and about 30 for
+# its own cells, 220 in all, and the router may move a neighbour of each, so at most 450 nets are rerouted.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
