@@ -1,7 +1,7 @@
 # Lockstep bench of release 1.4 against the 2.0 copy
 
 LOCKSTEP = $(R2)/lockstep
-LOCKSTEP_REF = $(LOCKSTEP)/ref14
+LOCKSTEP_REF = $(LOCKSTEP)/baseline14
 LOCKSTEP_CELLS = $(LOCKSTEP)/rtl_cells.v
 LOCKSTEP_BENCH = tests/cases/lockstep/lockstep_memory_fill.sv tests/cases/lockstep/tb_lockstep.sv
 LOCKSTEP_FILES = -f $(LOCKSTEP_REF)/files.f $(MACRO_MODELS) $(LOCKSTEP_CELLS) $(LOCKSTEP_BENCH)
@@ -17,10 +17,10 @@ LOCKSTEP_RUNS = workload:1 workload:2 workload:3 workload:4 same_bin:1 same_bin:
 
 .PHONY: r2-lockstep r2-lockstep-faults
 
-# Copy of 1.4 with every module renamed
+# Copy of 1.4 with every module renamed, the baseline of 2.0
 $(LOCKSTEP_REF)/files.f: $(ECO4_DESIGN) release2/prefix_modules.py
 	rm -rf $(LOCKSTEP_REF)
-	python3 release2/prefix_modules.py --prefix ref14_ $(ECO4_RTL_LIST) $(LOCKSTEP_REF)
+	python3 release2/prefix_modules.py --prefix baseline_ $(ECO4_RTL_LIST) $(LOCKSTEP_REF)
 
 $(LOCKSTEP_CELLS): scripts/cell_models.py rtl/clock_gate.sv
 	mkdir -p $(@D)

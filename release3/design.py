@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Design description of release 3.0
 
-Writes the design description of the 3.0 copy from that of the 1.4 copy: the sources of the 3.0 copy, with the
+Writes the design description of the 3.0 copy from that of the 1.5 copy: the sources of the 3.0 copy, with the
 row register and the wrappers of the two new macros in place of the 2048x39 wrapper, the eight macros of 3.0, and
-the 3.0 constraints and flow settings. The clocks and bench runs stay those of 1.4.
+the 3.0 constraints and flow settings. The clocks and bench runs stay those of 1.5.
 """
 
 import json
@@ -15,7 +15,7 @@ MACROS = ["fakeram7_256x256", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_
 
 def main():
     if len(sys.argv) != 5:
-        sys.exit("usage: design.py DESIGN_1_4_JSON COPY_1_4 COPY_3_0 OUT_JSON")
+        sys.exit("usage: design.py DESIGN_1_5_JSON COPY_1_5 COPY_3_0 OUT_JSON")
     source, old_copy, new_copy, out = sys.argv[1:]
     with open(source) as handle:
         design = json.load(handle)

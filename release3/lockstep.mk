@@ -1,9 +1,9 @@
-# Lockstep bench of release 1.4 against the 3.0 copy
+# Lockstep bench of release 1.5 against the 3.0 copy
 
 R3_LOCKSTEP = $(R3)/lockstep
 R3_LOCKSTEP_BENCH = tests/cases/lockstep/lockstep_memory_fill.sv tests/cases/lockstep/lockstep_rows.sv \
 	tests/cases/lockstep/tb_lockstep.sv
-R3_LOCKSTEP_FILES = -f $(LOCKSTEP_REF)/files.f $(MACRO_MODELS) $(LOCKSTEP_CELLS) $(R3_LOCKSTEP_BENCH)
+R3_LOCKSTEP_FILES = -f $(R3_LOCKSTEP_REF)/files.f $(MACRO_MODELS) $(LOCKSTEP_CELLS) $(R3_LOCKSTEP_BENCH)
 R3_LOCKSTEP_PLUSARGS = +core_ns=0.8138 +release=3.0
 R3_LOCKSTEP_WALL_S = 300
 # Each run keeps two threads busy, its simulation thread and its build thread, so THREADS (at most 4) gives half
@@ -18,6 +18,13 @@ R3_LOCKSTEP_RUNS = $(LOCKSTEP_RUNS) row_edges:1 row_edges:2 row_edges:3 row_edge
 	$(foreach seed,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,early_end:$(seed))
 
 .PHONY: r3-lockstep r3-lockstep-faults
+
+# Copy of 1.5 with every module renamed, the baseline of 3.0, which carries 1.5's reset crossings
+R3_LOCKSTEP_REF = $(R3_LOCKSTEP)/baseline15
+
+$(R3_LOCKSTEP_REF)/files.f: $(ECO5_DESIGN) release2/prefix_modules.py
+	rm -rf $(R3_LOCKSTEP_REF)
+	python3 release2/prefix_modules.py --prefix baseline_ $(ECO5_RTL_LIST) $(R3_LOCKSTEP_REF)
 
 # Faulty copies: the 3.0 copy with one patch of release3/faults
 # Each copy is kept after its runs, so that a run can be repeated on it by hand.
@@ -68,8 +75,8 @@ define R3_LOCKSTEP_SET
 	done > $(2)/results.txt
 endef
 
-# The 3.0 copy must match 1.4 in every run, within the early-end rule
-r3-lockstep: $(R3_DESIGN) $(LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS)
+# The 3.0 copy must match 1.5 in every run, within the early-end rule
+r3-lockstep: $(R3_DESIGN) $(R3_LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS)
 	$(call R3_LOCKSTEP_SET,$(R3_RTL_LIST),$(R3_LOCKSTEP)/runs)
 	@total=$$(awk '{ sum += $$5 } END { print sum }' $(R3_LOCKSTEP)/runs/results.txt); \
 	runs=$$(wc -l < $(R3_LOCKSTEP)/runs/results.txt); \
@@ -80,7 +87,7 @@ r3-lockstep: $(R3_DESIGN) $(LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS)
 
 # Each faulty copy must fail at least one run on a mismatch, and no run may break
 # The copies go one after the other, each with R3_LOCKSTEP_JOBS runs at a time.
-$(R3_FAULTS)/%/runs/results.txt: $(R3_FAULTS)/%/rtl/files.f $(LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS) tools_force
+$(R3_FAULTS)/%/runs/results.txt: $(R3_FAULTS)/%/rtl/files.f $(R3_LOCKSTEP_REF)/files.f $(LOCKSTEP_CELLS) tools_force
 	$(call R3_LOCKSTEP_SET,$(R3_FAULTS)/$*/rtl/files.f,$(R3_FAULTS)/$*/runs)
 
 .NOTPARALLEL: r3-lockstep-faults

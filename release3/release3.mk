@@ -14,17 +14,17 @@ R3_SDC_FUNC = constraints/dpd_adapt_wide_func.sdc
 .PHONY: r3-sources r3-macros r3-synth r3-synth-units r3-bench r3-mutants
 
 # Patched copy of the sources
-# The copy starts from that of 1.4, so it is made again when the hash of that copy, a patch or a new file of 3.0
+# The copy starts from that of 1.5, so it is made again when the hash of that copy, a patch or a new file of 3.0
 # changes. The row register and the two wrappers take the place of the 2048x39 wrapper in the file list.
-$(R3)/sources.sha256: tools_force $(ECO4_DESIGN)
+$(R3)/sources.sha256: tools_force $(ECO5_DESIGN)
 	@mkdir -p $(@D)
-	@sha256sum $(R3_PATCHES) $(R3_NEW_RTL) $(ECO4)/sources.sha256 release3/design.py > $@.new
+	@sha256sum $(R3_PATCHES) $(R3_NEW_RTL) $(ECO5)/sources.sha256 release3/design.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(R3_DESIGN): $(R3)/sources.sha256
 	rm -rf $(R3_SRC)
 	mkdir -p $(R3_SRC)
-	cp -r $(ECO4_SRC)/. $(R3_SRC)/
+	cp -r $(ECO5_SRC)/. $(R3_SRC)/
 	for patch in $(R3_PATCHES); do \
 		echo "release3: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch -s -d $(R3_SRC) < $$patch || exit 1; \
@@ -33,7 +33,7 @@ $(R3_DESIGN): $(R3)/sources.sha256
 	cp $(R3_NEW_RTL) $(R3_SRC)/rtl/
 	awk -v copy=$(R3_SRC)/rtl/ '/sram_2048x39\.sv$$/ { print copy "row_buffer.sv"; print copy "sram_256x256.sv"; \
 		print copy "sram_256x64.sv"; next } { sub(/^rtl\//, copy); print }' rtl/files.f > $(R3_RTL_LIST)
-	python3 release3/design.py $(ECO4_DESIGN) $(ECO4_SRC) $(R3_SRC) $@
+	python3 release3/design.py $(ECO5_DESIGN) $(ECO5_SRC) $(R3_SRC) $@
 
 r3-sources: $(R3_DESIGN)
 

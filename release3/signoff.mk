@@ -221,7 +221,7 @@ r3-release-compare-bad-input: $(R3_ROUTED_DEF)
 # release bars and hand-off views are not part of the run yet.
 .PHONY: release-checks-3.0
 
-release-checks-3.0: | release-checks-2.1
+release-checks-3.0: | release-checks-2.2
 	$(call run_part,r3-recovery)
 	$(call run_part,r3-release-compare)
 	$(call run_part,$(R3_POWER_SOURCES))

@@ -25,7 +25,7 @@ module lockstep_rows;
   initial
     tb_lockstep.rule_on = 1;
 
-  // Rows of REF, OBS and RES whose words may differ from 1.4's after an early end
+  // Rows of REF, OBS and RES whose words may differ from the baseline's after an early end
   // A row is marked when a capture or second pass ends while it collects the row, and is clear again once a
   // later one writes the row whole. A RES row written from a marked OBS row is marked too.
   bit marked [3][256];
@@ -56,9 +56,9 @@ module lockstep_rows;
 
   function automatic logic [38:0] old_word(int stream, int n);
     case (stream)
-      REF: return tb_lockstep.ref14.u_ref.u_macro.memory[n];
-      OBS: return tb_lockstep.ref14.u_obs.u_macro.memory[n];
-      default: return tb_lockstep.ref14.u_res.u_macro.memory[n];
+      REF: return tb_lockstep.baseline.u_ref.u_macro.memory[n];
+      OBS: return tb_lockstep.baseline.u_obs.u_macro.memory[n];
+      default: return tb_lockstep.baseline.u_res.u_macro.memory[n];
     endcase
   endfunction
 
@@ -79,8 +79,8 @@ module lockstep_rows;
     end
   endfunction
 
-  // Compare a stream's rows after its capture or pass ended with 1.4's last write at sample last
-  // Rows written whole must hold 1.4's words (a RES row only where its OBS row is not marked), and the row being
+  // Compare a stream's rows after its capture or pass ended with the baseline's last write at sample last
+  // Rows written whole must hold the baseline's words (a RES row only where its OBS row is not marked), and the row being
   // collected and those after it must hold what 3.0 held at the start.
   function automatic void check_rows(int stream, int last);
     int whole;
@@ -98,16 +98,16 @@ module lockstep_rows;
           logic [38:0] word;
           word = old_word(stream, 8 * row + slot);
           if (new_sample(stream, row, slot) !== word[31:0])
-            tb_lockstep.content_mismatch($sformatf("%s row %0d slot %0d holds %h, 1.4 holds %h at sample %0d",
+            tb_lockstep.content_mismatch($sformatf("%s row %0d slot %0d holds %h, the baseline holds %h at sample %0d",
                                                    NAMES[stream], row, slot, new_sample(stream, row, slot),
                                                    word[31:0], 8 * row + slot));
           if (stream == OBS && bin_row[7 * slot +: 7] !== word[38:32])
-            tb_lockstep.content_mismatch($sformatf("OBS_BIN row %0d slot %0d holds %h, 1.4 holds %h at sample %0d",
+            tb_lockstep.content_mismatch($sformatf("OBS_BIN row %0d slot %0d holds %h, the baseline holds %h at sample %0d",
                                                    row, slot, bin_row[7 * slot +: 7], word[38:32], 8 * row + slot));
         end
         if (stream == OBS && bin_row[63:56] !== 8'd0)
           tb_lockstep.content_mismatch($sformatf("OBS_BIN row %0d holds %h in bits 63 to 56", row, bin_row[63:56]));
-        tb_lockstep.count_rule($sformatf("%s rows compared with 1.4", NAMES[stream]));
+        tb_lockstep.count_rule($sformatf("%s rows compared with the baseline", NAMES[stream]));
       end else begin
         where = row == whole && (last + 1) % 8 != 0 ? "being collected" : "not reached";
         case (stream)
@@ -177,22 +177,22 @@ module lockstep_rows;
 
   function automatic void decide_read();
     logic [15:0] address;
-    if (tb_lockstep.ref14.u_register_file.state != 2'd1)
+    if (tb_lockstep.baseline.u_register_file.state != 2'd1)
       return;
     pending = "";
-    if (tb_lockstep.ref14.u_register_file.reset_any || !tb_lockstep.ref14.u_register_file.accepted
-        || tb_lockstep.ref14.u_register_file.request_write)
+    if (tb_lockstep.baseline.u_register_file.reset_any || !tb_lockstep.baseline.u_register_file.accepted
+        || tb_lockstep.baseline.u_register_file.request_write)
       return;
-    address = tb_lockstep.ref14.u_register_file.request_address;
-    if (tb_lockstep.ref14.u_register_file.is_ref && marked[REF][address[12:5]])
+    address = tb_lockstep.baseline.u_register_file.request_address;
+    if (tb_lockstep.baseline.u_register_file.is_ref && marked[REF][address[12:5]])
       pending = "REF";
-    else if (tb_lockstep.ref14.u_register_file.is_res && marked[RES][address[12:5]])
+    else if (tb_lockstep.baseline.u_register_file.is_res && marked[RES][address[12:5]])
       pending = "RES";
-    else if (tb_lockstep.ref14.u_register_file.is_obs && marked[OBS][address[13:6]])
+    else if (tb_lockstep.baseline.u_register_file.is_obs && marked[OBS][address[13:6]])
       pending = address[2] ? "OBS_BIN" : "OBS";
-    else if (tb_lockstep.ref14.u_register_file.is_bin && bin_marked[address[11:5]])
+    else if (tb_lockstep.baseline.u_register_file.is_bin && bin_marked[address[11:5]])
       pending = "bin";
-    else if (tb_lockstep.ref14.u_register_file.is_lane && (address[4] ? accumulator_marked : result_marked))
+    else if (tb_lockstep.baseline.u_register_file.is_lane && (address[4] ? accumulator_marked : result_marked))
       pending = "lane";
   endfunction
 
@@ -200,8 +200,8 @@ module lockstep_rows;
   string answered = "";
 
   always @(posedge tb_lockstep.axi_clk) begin
-    if (tb_lockstep.ref14.u_axi_slave.read_answer) begin
-      if (pending != "" && !tb_lockstep.ref14.u_axi_slave.core_reset) begin
+    if (tb_lockstep.baseline.u_axi_slave.read_answer) begin
+      if (pending != "" && !tb_lockstep.baseline.u_axi_slave.core_reset) begin
         tb_lockstep.rdata_skip <= 1'b1;
         tb_lockstep.count_rule($sformatf("%s reads skipped", pending));
         answered = pending;
@@ -218,7 +218,7 @@ module lockstep_rows;
     answered = "";
   end
 
-  // Distance from the write of row 255 to the next read of the same macro, at the pins of 3.0 and of 1.4
+  // Distance from the write of row 255 to the next read of the same macro, at the pins of 3.0 and of the baseline
   // Reads within CLOSE cycles by a pass, or of row 255 by a window read, are noted and counted.
   localparam int CLOSE = 16;
 
@@ -250,22 +250,22 @@ module lockstep_rows;
                                    output logic window);
     case (stream)
       REF: begin
-        enable = tb_lockstep.ref14.u_ref.u_macro.ce_in;
-        write = tb_lockstep.ref14.u_ref.u_macro.we_in;
-        address = tb_lockstep.ref14.u_ref.u_macro.addr_in;
-        window = tb_lockstep.ref14.u_register_file.firmware_ref_read;
+        enable = tb_lockstep.baseline.u_ref.u_macro.ce_in;
+        write = tb_lockstep.baseline.u_ref.u_macro.we_in;
+        address = tb_lockstep.baseline.u_ref.u_macro.addr_in;
+        window = tb_lockstep.baseline.u_register_file.firmware_ref_read;
       end
       OBS: begin
-        enable = tb_lockstep.ref14.u_obs.u_macro.ce_in;
-        write = tb_lockstep.ref14.u_obs.u_macro.we_in;
-        address = tb_lockstep.ref14.u_obs.u_macro.addr_in;
-        window = tb_lockstep.ref14.u_register_file.firmware_obs_read;
+        enable = tb_lockstep.baseline.u_obs.u_macro.ce_in;
+        write = tb_lockstep.baseline.u_obs.u_macro.we_in;
+        address = tb_lockstep.baseline.u_obs.u_macro.addr_in;
+        window = tb_lockstep.baseline.u_register_file.firmware_obs_read;
       end
       default: begin
-        enable = tb_lockstep.ref14.u_res.u_macro.ce_in;
-        write = tb_lockstep.ref14.u_res.u_macro.we_in;
-        address = tb_lockstep.ref14.u_res.u_macro.addr_in;
-        window = tb_lockstep.ref14.u_register_file.firmware_res_read;
+        enable = tb_lockstep.baseline.u_res.u_macro.ce_in;
+        write = tb_lockstep.baseline.u_res.u_macro.we_in;
+        address = tb_lockstep.baseline.u_res.u_macro.addr_in;
+        window = tb_lockstep.baseline.u_register_file.firmware_res_read;
       end
     endcase
   endfunction
@@ -290,7 +290,7 @@ module lockstep_rows;
         written_new[stream] = tb_lockstep.core_cycle;
       end else if (enable === 1'b1 && write === 1'b0 && written_new[stream] >= 0) begin
         if (tb_lockstep.core_cycle - written_new[stream] <= CLOSE && (!window || row == 8'd255)) begin
-          key = $sformatf("%s row %0d read by %s %0d cycles after row 255 was written (1.4: %0d)", NAMES[stream],
+          key = $sformatf("%s row %0d read by %s %0d cycles after row 255 was written (baseline: %0d)", NAMES[stream],
                           row, window ? "a window read" : "the pass", tb_lockstep.core_cycle - written_new[stream],
                           distance_old[stream]);
           if (!tb_lockstep.rule_counts.exists(key))
@@ -302,7 +302,7 @@ module lockstep_rows;
     end
   endfunction
 
-  // Follow the commands of 1.4
+  // Follow the commands of the baseline
   longint capture_settle = -1;
   bit capture_complete = 0;
   longint pass_settle = -1;
@@ -312,9 +312,9 @@ module lockstep_rows;
     logic [2:0] state;
     logic [2:0] next_state;
     logic reset;
-    state = tb_lockstep.ref14.u_sequencer.state;
-    next_state = tb_lockstep.ref14.u_sequencer.next_state;
-    reset = tb_lockstep.ref14.u_sequencer.rst;
+    state = tb_lockstep.baseline.u_sequencer.state;
+    next_state = tb_lockstep.baseline.u_sequencer.next_state;
+    reset = tb_lockstep.baseline.u_sequencer.rst;
 
     // Capture
     if (!reset && state == IDLE && next_state == CAPTURE) begin
@@ -322,7 +322,7 @@ module lockstep_rows;
       keep_rows(OBS);
     end
     if (state == CAPTURE && (reset || next_state != CAPTURE)) begin
-      capture_complete = !reset && tb_lockstep.ref14.u_sequencer.capture_done;
+      capture_complete = !reset && tb_lockstep.baseline.u_sequencer.capture_done;
       if (capture_complete) begin
         end_rows(REF, 2047);
         end_rows(OBS, 2047);
@@ -331,13 +331,13 @@ module lockstep_rows;
     end
 
     // Second pass
-    if (state == AUTO && (reset || tb_lockstep.ref14.u_sequencer.pass_end)) begin
+    if (state == AUTO && (reset || tb_lockstep.baseline.u_sequencer.pass_end)) begin
       pass_complete = !reset;
       if (pass_complete)
         end_rows(RES, 2047);
       pass_settle = tb_lockstep.core_cycle + SETTLE;
     end
-    if (!reset && tb_lockstep.ref14.u_sequencer.next_start) begin
+    if (!reset && tb_lockstep.baseline.u_sequencer.next_start) begin
       case (next_state)
         TABLE: mark_bins();
         AUTO: begin
@@ -350,8 +350,8 @@ module lockstep_rows;
     end
 
     // Lanes clear their accumulators one edge after the start, and the third pass takes the results there
-    if (tb_lockstep.ref14.u_sequencer.lane_clear[0] && tb_lockstep.ref14.u_sequencer.accumulate_enable) begin
-      if (tb_lockstep.ref14.u_sequencer.cross_pass_start)
+    if (tb_lockstep.baseline.u_sequencer.lane_clear[0] && tb_lockstep.baseline.u_sequencer.accumulate_enable) begin
+      if (tb_lockstep.baseline.u_sequencer.cross_pass_start)
         result_marked = accumulator_marked;
       accumulator_marked = accumulator_next;
     end
@@ -364,7 +364,7 @@ module lockstep_rows;
       last[REF] = tb_lockstep.last_written[0];
       last[OBS] = tb_lockstep.last_written[1];
       if (capture_complete && (last[REF] != 2047 || last[OBS] != 2047))
-        tb_lockstep.bench_error($sformatf("capture done with 1.4's last writes at %0d and %0d", last[REF], last[OBS]));
+        tb_lockstep.bench_error($sformatf("capture done with the baseline's last writes at %0d and %0d", last[REF], last[OBS]));
       check_rows(REF, last[REF]);
       check_rows(OBS, last[OBS]);
       if (!capture_complete) begin
@@ -377,7 +377,7 @@ module lockstep_rows;
     if (tb_lockstep.core_cycle == pass_settle) begin
       last[RES] = tb_lockstep.last_written[2];
       if (pass_complete && last[RES] != 2047)
-        tb_lockstep.bench_error($sformatf("second pass done with 1.4's last write at %0d", last[RES]));
+        tb_lockstep.bench_error($sformatf("second pass done with the baseline's last write at %0d", last[RES]));
       check_rows(RES, last[RES]);
       if (!pass_complete) begin
         end_rows(RES, last[RES]);

@@ -1,4 +1,4 @@
-// Lockstep bench of release 1.4 against a later release
+// Lockstep bench of a baseline release against a later release
 
 module tb_lockstep;
   timeunit 1ns;
@@ -47,7 +47,7 @@ module tb_lockstep;
   logic         scan_en;
   logic [15:0]  scan_in;
 
-  // Outputs of release 1.4, which the bench follows
+  // Outputs of the baseline, which the bench follows
   logic [127:0] ref_tx_out_data;
   logic [3:0]   ref_tx_out_valid;
   logic         ref_awready;
@@ -75,7 +75,7 @@ module tb_lockstep;
   logic         new_irq;
   logic [15:0]  new_scan_out;
 
-  ref14_dpd_adapt ref14 (
+  baseline_dpd_adapt baseline (
     .core_clk      (core_clk),
     .axi_clk       (axi_clk),
     .core_rst_n    (core_rst_n),
@@ -224,7 +224,7 @@ module tb_lockstep;
     mismatching[name] = 1;
     mismatch_starts++;
     if (mismatch_starts <= report_limit)
-      $display("lockstep: MISMATCH in %s at %0.3f ns, core cycle %0d, axi cycle %0d, %s edge of core_clk, port %s: 1.4 %0h, %s %0h (last read %h, last write %h)",
+      $display("lockstep: MISMATCH in %s at %0.3f ns, core cycle %0d, axi cycle %0d, %s edge of core_clk, port %s: baseline %0h, %s %0h (last read %h, last write %h)",
                phase, $realtime, core_cycle, axi_cycle, edge_name, name, reference, release_name, release2,
                last_read_address, last_write_address);
   endfunction
@@ -395,7 +395,7 @@ module tb_lockstep;
       OKAY: count_okay++;
       SLVERR: count_slverr++;
       DECERR: count_decerr++;
-      default: bench_error($sformatf("response %b from 1.4", response));
+      default: bench_error($sformatf("response %b from the baseline", response));
     endcase
   endfunction
 
@@ -1066,7 +1066,7 @@ module tb_lockstep;
     read_bins();
   endtask
 
-  // Edges of 1.4, as core_cycle reads at a rising edge
+  // Edges of the baseline, as core_cycle reads at a rising edge
   // Even edges are also rising edges of axi_clk. Each memory's pins are read before the edge, so the address is
   // the one that the macro takes at that edge.
   localparam int MEMORY_REF = 0;
@@ -1075,34 +1075,34 @@ module tb_lockstep;
 
   function automatic int written_address(int memory);
     case (memory)
-      MEMORY_REF: return (ref14.u_ref.u_macro.ce_in === 1'b1 && ref14.u_ref.u_macro.we_in === 1'b1)
-                         ? int'(ref14.u_ref.u_macro.addr_in) : -1;
-      MEMORY_OBS: return (ref14.u_obs.u_macro.ce_in === 1'b1 && ref14.u_obs.u_macro.we_in === 1'b1)
-                         ? int'(ref14.u_obs.u_macro.addr_in) : -1;
-      default: return (ref14.u_res.u_macro.ce_in === 1'b1 && ref14.u_res.u_macro.we_in === 1'b1)
-                      ? int'(ref14.u_res.u_macro.addr_in) : -1;
+      MEMORY_REF: return (baseline.u_ref.u_macro.ce_in === 1'b1 && baseline.u_ref.u_macro.we_in === 1'b1)
+                         ? int'(baseline.u_ref.u_macro.addr_in) : -1;
+      MEMORY_OBS: return (baseline.u_obs.u_macro.ce_in === 1'b1 && baseline.u_obs.u_macro.we_in === 1'b1)
+                         ? int'(baseline.u_obs.u_macro.addr_in) : -1;
+      default: return (baseline.u_res.u_macro.ce_in === 1'b1 && baseline.u_res.u_macro.we_in === 1'b1)
+                      ? int'(baseline.u_res.u_macro.addr_in) : -1;
     endcase
   endfunction
 
-  // Last address that 1.4 wrote in the capture or second pass, the edge at which BUSY last fell, and the edge
+  // Last address that the baseline wrote in the capture or second pass, the edge at which BUSY last fell, and the edge
   // that ended the last check of an access
   int last_written [3] = '{-1, -1, -1};
   longint idle_edge = -1;
   longint check_edge = -1;
 
   always @(posedge core_clk) begin
-    if (ref14.u_sequencer.state == 3'd0 && ref14.u_sequencer.next_state == 3'd1) begin
+    if (baseline.u_sequencer.state == 3'd0 && baseline.u_sequencer.next_state == 3'd1) begin
       last_written[MEMORY_REF] = -1;
       last_written[MEMORY_OBS] = -1;
     end
-    if (ref14.u_sequencer.next_start && ref14.u_sequencer.next_state == 3'd3)
+    if (baseline.u_sequencer.next_start && baseline.u_sequencer.next_state == 3'd3)
       last_written[MEMORY_RES] = -1;
     for (int memory = 0; memory < 3; memory++)
       if (written_address(memory) >= 0)
         last_written[memory] = written_address(memory);
-    if (ref14.u_sequencer.state != 3'd0 && ref14.u_sequencer.next_state == 3'd0)
+    if (baseline.u_sequencer.state != 3'd0 && baseline.u_sequencer.next_state == 3'd0)
       idle_edge = core_cycle;
-    if (ref14.u_register_file.state == 2'd1)
+    if (baseline.u_register_file.state == 2'd1)
       check_edge = core_cycle;
   end
 
@@ -1134,7 +1134,7 @@ module tb_lockstep;
   endtask
 
   // Read a window word in the first cycle that BUSY allows after a capture or a CORRELATE
-  // The fall of BUSY is foreseen from 1.4's write of OBS sample 2047 - MARK_BACK, or from the third pass's read of
+  // The fall of BUSY is foreseen from the baseline's write of OBS sample 2047 - MARK_BACK, or from the third pass's read of
   // that sample, and the read is presented so that its check lands in the cycle after the fall. A check can only
   // follow an odd edge, so the fall must come at an odd edge, which a capture gets when t0 plus ALIGN is even.
   localparam int MARK_BACK = 24;
@@ -1154,8 +1154,8 @@ module tb_lockstep;
     while (mark < 0 && core_cycle < limit) begin
       @(posedge core_clk);
       if (after_capture ? written_address(MEMORY_OBS) == 2047 - MARK_BACK
-                        : (ref14.u_sequencer.state == 3'd4 && ref14.u_replay.read_enable === 1'b1
-                           && ref14.u_replay.read_address == 11'(2047 - MARK_BACK)))
+                        : (baseline.u_sequencer.state == 3'd4 && baseline.u_replay.read_enable === 1'b1
+                           && baseline.u_replay.read_address == 11'(2047 - MARK_BACK)))
         mark = core_cycle;
     end
     if (mark < 0) begin
@@ -1185,8 +1185,8 @@ module tb_lockstep;
                    after_capture ? "capture" : "CORRELATE"));
   endtask
 
-  // Core reset timed from the writes of 1.4, so that its last write in the capture or pass is sample target
-  // 1.4 writes three more samples of a capture, and two more of the second pass, after core_rst_n falls at the
+  // Core reset timed from the writes of the baseline, so that its last write in the capture or pass is sample target
+  // The baseline writes three more samples of a capture, and two more of the second pass, after core_rst_n falls at the
   // drive point that follows an edge at which it writes.
   localparam int CAPTURE_RESET_LEAD = 3;
   localparam int PASS_RESET_LEAD = 2;
@@ -1198,7 +1198,7 @@ module tb_lockstep;
       @(posedge core_clk);
     while (written_address(memory) != target - lead && core_cycle < limit);
     if (core_cycle >= limit) begin
-      bench_error($sformatf("1.4 never wrote address %0d", target - lead));
+      bench_error($sformatf("the baseline never wrote address %0d", target - lead));
       return;
     end
     #(drive_ns);
@@ -1220,7 +1220,7 @@ module tb_lockstep;
   endtask
 
   // Window reads of the first and last rows right after each capture and CORRELATE, then passes that follow
-  // their capture or pass as closely as 1.4 runs them
+  // their capture or pass as closely as the baseline runs them
   task automatic row_edges();
     longint first;
     int align;
@@ -1288,7 +1288,7 @@ module tb_lockstep;
     chain_drop_at = -1;
     obs_drop_at = -1;
     if (last_written[memory] != target)
-      bench_error($sformatf("1.4 last wrote sample %0d, planned %0d", last_written[memory], target));
+      bench_error($sformatf("the baseline last wrote sample %0d, planned %0d", last_written[memory], target));
     read_every_sample();
     iteration();
   endtask
@@ -1306,7 +1306,7 @@ module tb_lockstep;
     start_command(CORRELATE);
     reset_at_write(MEMORY_RES, target, PASS_RESET_LEAD);
     if (last_written[MEMORY_RES] != target)
-      bench_error($sformatf("1.4 last wrote RES sample %0d, planned %0d", last_written[MEMORY_RES], target));
+      bench_error($sformatf("the baseline last wrote RES sample %0d, planned %0d", last_written[MEMORY_RES], target));
     read_every_sample();
     iteration();
   endtask
@@ -1331,7 +1331,7 @@ module tb_lockstep;
     finishing = 1;
     note($sformatf("%0d core cycles, %0d axi cycles, %0d port compares (%0d with unknown bits), %0d mismatches (%0d starts)",
                    core_cycle, axi_cycle, compares, unknown_compares, mismatches, mismatch_starts));
-    note($sformatf("%0d transfers answered by 1.4 (OKAY %0d, SLVERR %0d, DECERR %0d), %0d dropped by a reset",
+    note($sformatf("%0d transfers answered by the baseline (OKAY %0d, SLVERR %0d, DECERR %0d), %0d dropped by a reset",
                    count_transfers, count_okay, count_slverr, count_decerr, count_dropped));
     if (rule_on) begin
       note($sformatf("rows: %0d s_axi_rdata compares skipped under the early-end rule", skipped_compares));
