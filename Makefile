@@ -310,10 +310,10 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-releases || echo "signoff-releases" >> $(SIGNOFF_STATUS)/failed
 	@if [ -s $(SIGNOFF_STATUS)/failed ]; then \
 		echo "signoff: failed parts:"; sort -u $(SIGNOFF_STATUS)/failed; exit 1; fi
-	@echo "signoff: every part of the eight releases passed"
+	@echo "signoff: every part of the ten releases passed"
 
 signoff-releases: release-checks-1.0 release-checks-1.1 release-checks-1.2 release-checks-1.3 release-checks-1.4 \
-	release-checks-2.0 release-checks-2.1 release-checks-3.0
+	release-checks-1.5 release-checks-2.0 release-checks-2.1 release-checks-2.2 release-checks-3.0
 
 release-checks-1.0: $(ROUTED_GDS) $(POWER_SOURCES)
 	$(call run_part,signoff-run)
@@ -364,8 +364,8 @@ handoff: $(ROUTED_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO4_GDS)
 
 # Everything that CI runs
 check: unit eco1-unit mutants check-floorplan placed-equiv early xcheck eco1-mutants eco4-unit eco4-mutants \
-	r2-mutants r2-placed-checks r2-lockstep r2-lockstep-faults r3-mutants r3-xcheck r3-placed-checks \
-	r3-lockstep r3-lockstep-faults
+	eco5-unit eco5-mutants eco5-xcheck r2-mutants r2-placed-checks r2-lockstep r2-lockstep-faults r3-mutants \
+	r3-xcheck r3-placed-checks r3-lockstep r3-lockstep-faults
 
 clean:
 	rm -rf $(BUILD)/*
