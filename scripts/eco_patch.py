@@ -429,7 +429,7 @@ def branch(patched, start, arguments):
         source_outputs = [pin for pin in start.pins[source] if start.is_output(start.cells[source], pin)]
         if len(outputs) != 1 or outputs != source_outputs:
             sys.exit(f"eco_patch: branch {register} and its source {source} differ in their outputs")
-        output_net = arguments.prefix + patched.pins[register][outputs[0]]
+        output_net = fresh(arguments.prefix + patched.pins[register][outputs[0]])
         if register not in registers:
             start.cells[register] = cell
             start.pins[register] = {}
@@ -470,14 +470,14 @@ def branch(patched, start, arguments):
 
         nodes = tree(start.pins[source][source_outputs[0]], 0)
         leaves = [flag for node in nodes for flag in leaves_of(node)]
-        inverted = arguments.prefix + "inverter_" + patched.pins[register][outputs[0]]
+        inverted = fresh(arguments.prefix + "inverter_" + patched.pins[register][outputs[0]])
         taken = 0
         for name, pin, parity in chosen(nodes):
             target = output_net
             if parity:
                 target = inverted
-                if not any(gate == arguments.prefix + "inverter_" + register for gate, _ in gates):
-                    gate = arguments.prefix + "inverter_" + register
+                if not any(gate == fresh(arguments.prefix + "inverter_" + register) for gate, _ in gates):
+                    gate = fresh(arguments.prefix + "inverter_" + register)
                     gates.append((gate, INVERTER))
                     start.cells[gate] = INVERTER
                     start.pins[gate] = {}
@@ -516,6 +516,13 @@ def reached_registers(netlist, name):
             else:
                 front.extend(item for pin, item in netlist.pins[load].items() if netlist.is_output(kind, pin))
     return found
+
+
+# Name of a new cell or net
+# A name made from a port bit keeps no bracket, which the layout's writers would take for a bus index, so that
+# the new cell would not match its parasitics.
+def fresh(name):
+    return re.sub(r"\\?[\[\]]", "_", name)
 
 
 def input_pins(netlist, name):
@@ -671,7 +678,7 @@ def main():
                 return references[net]
             driver = patched.driver.get(net)
             if driver and (driver[0] in added_registers or driver[0] in branch_registers):
-                reference = ("new", arguments.prefix + net)
+                reference = ("new", fresh(arguments.prefix + net))
             elif driver and BUFFER.match(patched.cells[driver[0]]):
                 reference = resolve(patched.pins[driver[0]]["A"])
             elif net in reached:
@@ -680,11 +687,11 @@ def main():
                 reference = ("start", candidates(net, False)[0])
                 reused["net"] += 1
             elif candidates(net, True):
-                name = arguments.prefix + "inverter_" + net
+                name = fresh(arguments.prefix + "inverter_" + net)
                 gates[name] = INVERTER
                 connections.append((name, "A", "start", candidates(net, True)[0]))
-                connections.append((name, "Y", "new", arguments.prefix + net))
-                reference = ("new", arguments.prefix + net)
+                connections.append((name, "Y", "new", fresh(arguments.prefix + net)))
+                reference = ("new", fresh(arguments.prefix + net))
                 reused["complement"] += 1
             elif driver is None:
                 sys.exit(f"eco_patch: net {net} of the patch matches no start net and has no driver")
@@ -702,12 +709,12 @@ def main():
 
         def copy(net):
             name, pin = patched.driver[net]
-            gates[arguments.prefix + name] = patched.cells[name]
-            connections.append((arguments.prefix + name, pin, "new", arguments.prefix + net))
-            references[net] = ("new", arguments.prefix + net)
+            gates[fresh(arguments.prefix + name)] = patched.cells[name]
+            connections.append((fresh(arguments.prefix + name), pin, "new", fresh(arguments.prefix + net)))
+            references[net] = ("new", fresh(arguments.prefix + net))
             for item in input_pins(patched, name):
                 kind, target = resolve(patched.pins[name][item])
-                connections.append((arguments.prefix + name, item, kind, target))
+                connections.append((fresh(arguments.prefix + name), item, kind, target))
             return references[net]
 
         moves = list(branch_moves)
@@ -722,7 +729,7 @@ def main():
             cell = patched.cells[name]
             for pin, net in sorted(patched.pins[name].items()):
                 if patched.is_output(cell, pin):
-                    connections.append((name, pin, "new", arguments.prefix + net))
+                    connections.append((name, pin, "new", fresh(arguments.prefix + net)))
                 elif pin not in CLOCK_PINS:
                     kind, target = resolve(net)
                     connections.append((name, pin, kind, target))
