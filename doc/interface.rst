@@ -4,11 +4,13 @@ Interface of dpd_adapt
 This page gives what is seen at the ports and through the registers of ``dpd_adapt``. You can verify the block
 from it alone. Numeric formats and the passes themselves are in the specification.
 
-The page describes release 1.4. Releases 1.1 to 1.3 have the same ports and behaviour, except that bit 2 of
-``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by
-itself. Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Release 2.0 is release 1.4 at
-faster clocks (see `Release 2.0`_), and release 3.0 is release 1.4 with other capture memories (see
-`Release 3.0`_).
+The page describes release 1.5. Release 1.4 differs only at a core reset, where its readies and ``tx_out_valid``
+fall as soon as ``core_rst_n`` asserts, between clock edges, and a transfer that its slave had taken is answered
+with SLVERR from that moment. Releases 1.1 to 1.3 are release 1.4, except that bit 2 of ``CAPTURE_CONFIG``
+(``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by itself. Release 1.0 is
+release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Releases 2.0 and 2.1 are release 1.4 at faster clocks,
+and release 2.2 is release 1.5 at those clocks (see `Release 2.0`_). Release 3.0 is release 1.5 with other capture
+memories (see `Release 3.0`_).
 
 Ports
 -----
@@ -84,11 +86,14 @@ All ports are synchronous to the clock in the third column, except the two reset
      - Scan chains, stitched in the layout. ``scan_out`` has no meaning while ``scan_en`` is 0
 
 Chain c of the sample bus leaves the block exactly two ``core_clk`` cycles after it enters, data and valid alike.
-While the core reset is in effect ``tx_out_valid`` is low and ``tx_in_valid`` is ignored. ``tx_out_data`` is not
-reset and has no meaning while its valid is low.
+While the core reset is in effect ``tx_out_valid`` is low and ``tx_in_valid`` is ignored. ``tx_out_valid`` comes
+from a register that the core reset clears, so it falls at the first ``core_clk`` edge after ``core_rst_n``
+asserts and changes only at ``core_clk`` edges. ``tx_out_data`` is not reset and has no meaning while its valid is
+low.
 
-Every AXI output comes from a register, gated only by the synchronized resets so that it falls as soon as a
-reset asserts. The slave takes one transfer at a time and answers it before it takes the
+Every AXI output comes from a register. The AXI reset gates each of them, so that it falls as soon as
+``axi_rst_n`` asserts. The core reset reaches them only through registers of ``axi_clk``, so on a core reset alone
+they change only at ``axi_clk`` edges. The slave takes one transfer at a time and answers it before it takes the
 next. It raises no ready before the ``axi_clk`` edge after the one at which the master takes the response. A write needs ``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together
 for one cycle, one or more cycles later.
 
@@ -339,15 +344,24 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously inside the block. Hold ``core_rst_n`` low for at
-least 8 ``core_clk`` cycles and ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles, with both clocks running.
+least 8 ``core_clk`` cycles and ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles, with both clocks running. In
+this section the first edge after a reset asserts is the next one where the assertion falls within the
+flip-flops' setup and hold window before it.
 
 While ``core_rst_n`` is in effect:
 
-- ``tx_out_valid`` is low, ``tx_in_valid`` and the observation inputs are ignored,
+- ``tx_out_valid`` is low from the first ``core_clk`` edge after ``core_rst_n`` asserts, and ``tx_in_valid`` and
+  the observation inputs are ignored,
 - any capture, command or automatic table pass ends without a done bit, and ``BUSY`` is 0,
 - every register of the map returns to its reset value, and every bin's valid bit is cleared,
 - the AXI slave accepts no new transfer, a transfer that it has already taken and not yet answered is answered
   with SLVERR, and a response that is already presented stays as it is until the master takes it.
+
+The AXI slave and the register file take the core reset at the first ``axi_clk`` edge after the ``core_clk`` edge
+at which the core takes it, which is the first ``core_clk`` edge after ``core_rst_n`` asserts. From that
+``axi_clk`` edge on, ``awready``, ``wready`` and ``arready`` are low. A ready that is high before it stays high up
+to that edge, so the master can still complete a handshake at it, and that transfer is answered with SLVERR and
+has no effect.
 
 While ``axi_rst_n`` alone is in effect the core keeps running. A command in progress completes, and sets its done
 bit. A capture that started with ``AUTO_TABLE`` at 1 still starts its table pass, which sets ``TABLE_DONE``, and
@@ -364,8 +378,9 @@ Release 2.0
 
 Release 2.0 runs ``core_clk`` at 1474.56 MHz (678.1 ps) and ``axi_clk`` at 737.28 MHz (1356.2 ps), still
 ``core_clk`` divided by two with every rising edge on a rising edge of ``core_clk``. Its ports, register map,
-responses and resets, and its behaviour at every port in every cycle, are those of release 1.4. Everything on this
-page that is counted in cycles holds for 2.0 unchanged, and only the time changes. For example ``TABLE_DONE`` of
+responses and resets, and its behaviour at every port in every cycle, are those of release 1.4, and so are those
+of 2.1. Release 2.2 behaves as release 1.5 in every cycle. Everything on this page that is counted in cycles holds
+for 2.0 to 2.2 unchanged, and only the time changes. For example ``TABLE_DONE`` of
 an automatic pass is set exactly 2,065 cycles after ``CAPTURE_DONE``, which is 1.40 us at 2.0 against 1.68 us at
 1.4.
 
@@ -400,8 +415,8 @@ Hold ``core_rst_n`` low for at least 8 ``core_clk`` cycles (5.42 ns at 2.0) and 
 Release 3.0
 -----------
 
-Release 3.0 runs at the clocks of 1.4 and has its ports, register map, responses and resets. Its behaviour at
-every port in every cycle is that of 1.4, apart from the early ends below, and every figure on this page that is
+Release 3.0 runs at the clocks of 1.5 and has its ports, register map, responses and resets. Its behaviour at
+every port in every cycle is that of 1.5, apart from the early ends below, and every figure on this page that is
 counted in cycles holds for 3.0 unchanged. For example ``TABLE_DONE`` of an automatic pass is set exactly 2,065
 cycles after ``CAPTURE_DONE``. The memory windows keep their addresses and formats.
 
@@ -427,13 +442,13 @@ it was before. Here a row is the eight samples 8r to 8r + 7, for example ``REF[9
        row
      - the next ``CORRELATE`` whose second pass runs to its end
 
-For example, with ``ALIGN`` at 13 and a core reset in cycle t0 + 100, release 1.4 keeps ``REF[96]`` to
+For example, with ``ALIGN`` at 13 and a core reset in cycle t0 + 100, release 1.5 keeps ``REF[96]`` to
 ``REF[99]`` and ``OBS[80]`` to ``OBS[86]`` of the interrupted capture, while 3.0 returns the earlier contents of
 ``REF[96]`` to ``REF[103]`` and ``OBS[80]`` to ``OBS[87]``.
 
-Every result computed from such a row can also differ from 1.4's until it is computed again after a capture, or
+Every result computed from such a row can also differ from 1.5's until it is computed again after a capture, or
 a second pass, that completes. This holds for the bin sums and counts, R[k], p[k] and ``RES``. No other read
-differs. After ``CAPTURE_ERROR`` release 1.4 leaves ``REF`` and ``OBS`` undefined as well, so nothing changes
+differs. After ``CAPTURE_ERROR`` release 1.5 leaves ``REF`` and ``OBS`` undefined as well, so nothing changes
 for firmware that captures again after an error. After a core reset that ends a capture, capture again before
 you use ``REF``, ``OBS`` or a result computed from them. After a core reset that ends ``CORRELATE``, run
 ``CORRELATE`` again before you read ``RES``.

@@ -169,11 +169,23 @@ Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each goes through a two-stage reset
-synchronizer in its own domain, which asserts at once and releases on the second clock edge. ``core_rst_n`` also
-has a synchronizer on ``axi_clk``, so that the AXI slave can drop its readies at once on a core reset while its
-own paths stay in its own domain. Every other flip-flop
-is reset synchronously from the synchronizer's output, because the kit's scan flip-flops have no asynchronous
-reset. Datapath registers without a control role have no reset.
+synchronizer in its own domain, which asserts at once and releases on the second clock edge. Every other
+flip-flop is reset synchronously, because the kit's scan flip-flops have no asynchronous reset, and sees a reset
+only at an edge of its own clock. Datapath registers without a control role have no reset.
+
+A synchronizer's output asserts between clock edges, so it may only reach flip-flops that the same reset clears,
+where a decision that the assertion splits is cleared again while the reset holds. The core units take the core
+reset from a ``core_clk`` register after the synchronizer, and the sample pipe takes the synchronizer itself,
+since it clears its stage registers. The AXI slave and the register file take the core reset from one
+``axi_clk`` register that follows that ``core_clk`` register, so both sides of their request and response
+handshake see a core reset at the same ``axi_clk`` edge, and the readies change only at ``axi_clk`` edges. The
+register file takes the AXI reset from a ``core_clk`` register after the AXI synchronizer. That register is the
+only flip-flop that samples an asynchronous assertion from the other domain, and every flip-flop behind it sees
+the assertion at one edge. Every AXI output is gated by the AXI synchronizer, so that it falls as soon as
+``axi_rst_n`` asserts, which is allowed because the AXI master is in that reset too. A table write that the
+register file has issued at the ``axi_clk`` edge at which the slave answers it with OKAY is finished by the table
+unit even if the core reset asserts in the next cycle, because the table unit takes the core reset from the
+``core_clk`` register, up to two cycles before the register file does.
 
 The clock gates are held open while their domain's synchronized reset is asserted, so that the synchronous reset
 reaches the gated units. The minimum reset lengths count the cycles that must pass while the reset is held:
@@ -185,20 +197,21 @@ reaches the gated units. The minimum reset lengths count the cycles that must pa
      - ``core_clk`` cycles
    * - Synchronizer output asserts (asynchronous)
      - 0
-   * - Reset register after the synchronizer, and the gate enable that it opens
+   * - Reset register after the synchronizer
+     - 1
+   * - The ``axi_clk`` register takes it (at most one ``axi_clk`` period)
      - 2
-   * - Clock gate latch opens, and the gated flip-flops take the reset
+   * - The AXI slave and the register file clear their request and response toggles at the next ``axi_clk`` edge
      - 2
-   * - The ``axi_clk`` side sees the core reset (at most one ``axi_clk`` period) and clears its request toggle
-     - 2
-   * - Margin
-     - 2
+   * - Margin, to a whole number of ``axi_clk`` cycles
+     - 3
    * - Minimum length of ``core_rst_n``
      - 8
 
-``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and one edge of
-``core_clk`` for the core side to clear its toggles, which fits in 2 ``axi_clk`` cycles. With margin its minimum
-length is 4 ``axi_clk`` cycles. What each reset does alone is given in the interface description.
+The clock gates open and the gated flip-flops take the reset within the same cycles, two after the reset
+register. ``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and two
+``core_clk`` edges for the register file, one for its ``core_clk`` register and one to clear its toggles, which
+fits in 2 ``axi_clk`` cycles. With margin its minimum length is 4 ``axi_clk`` cycles. What each reset does alone is given in the interface description.
 
 Clock gating and scan
 ---------------------
