@@ -76,7 +76,7 @@ $(R22_RESULTS)/5_route.odb: $(R21)/release.checked $(R22_PATCH) $(R22)/eco.sha25
 	rm -rf $(R22_RESULTS) $(R2_FLOW_WORK)/logs/asap7/dpd_adapt/eco2 $(R2_FLOW_WORK)/reports/asap7/dpd_adapt/eco2
 	mkdir -p $(R22_RESULTS)
 	cp $(R21_RESULTS)/6_final.odb $(R22_RESULTS)/eco22_start.odb
-	sed -e 's|$(ECO_REMOVED_REFERENCE)|$(ECO_KEPT_REFERENCE)|g' $(R21_RESULTS)/6_final.sdc > $(R22_RESULTS)/eco22_start.sdc
+	cp $(R21_RESULTS)/6_final.sdc $(R22_RESULTS)/eco22_start.sdc
 	$(R22_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco5/eco.tcl RUN_LOG_NAME_STEM=eco22 ECO_NAME=eco22 $(R22_ECO_MARGINS) \
 		ECO_PATCH=$(CURDIR)/$(R22_PATCH) > $(R22)/eco.log 2>&1 || true
 	test -s $@ || { grep -E "^eco22|Error" $(R22)/eco.log | tail -30; echo "eco22: the ECO wrote no database"; exit 1; }

@@ -518,6 +518,18 @@ def reached_registers(netlist, name):
     return found
 
 
+def clock_root(netlist, net):
+    while net is not None:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return net
+        cell = netlist.cells[driver[0]]
+        if not BUFFER.match(cell) and not cell.startswith("INV"):
+            return driver[0]
+        net = netlist.pins[driver[0]].get("A")
+    return None
+
+
 # Name of a new cell or net
 # A name made from a port bit keeps no bracket, which the layout's writers would take for a bus index, so that
 # the new cell would not match its parasitics.
@@ -759,6 +771,19 @@ def main():
     else:
         sys.exit("eco_patch: the matches were still not decided after 19 rounds")
 
+    # Registers whose clock root changes
+    # The root is the clock port or the clock gate above a register; in the start it is found through the tree's
+    # buffers.
+    reclocks = []
+    for name, cell in sorted(patched.cells.items()):
+        if (not SEQUENTIAL.match(cell) or name not in start.cells or name in branch_made
+                or "CLK" not in patched.pins[name]):
+            continue
+        root = clock_root(patched, patched.pins[name]["CLK"])
+        if root != clock_root(start, start.pins[name].get("CLK")):
+            reclocks.append((layout_names.get(name, name), root))
+            print(f"eco_patch: {name} moves to the clock {root}")
+
     # Registers that the patch leaves out
     removals = sorted(name for name, cell in start.cells.items()
                       if SEQUENTIAL.match(cell) and name not in patched.cells and name not in branch_made
@@ -777,6 +802,8 @@ def main():
         handle.write(f"set eco_moves {tcl_list(moves)}\n")
         if removals:
             handle.write(f"set eco_removals {tcl_list([(name, start.cells[name]) for name in removals])}\n")
+        if reclocks:
+            handle.write(f"set eco_reclocks {tcl_list(reclocks)}\n")
         choices = [(net, "{" + " ".join("{" + item + "}" for item in sorted(set(items))) + "}")
                    for net, items in sorted(alternatives.items())]
         handle.write("set eco_alternatives {" + " ".join("{" + net + "} " + items for net, items in choices) + "}\n")

@@ -408,6 +408,50 @@ proc chain_successor { net } {
   return NULL
 }
 
+# Move each register whose clock root changes to the nearest leaf of its new tree, and take it out of its chain
+# The chain closes over the gap, and the register is stitched below like a new one.
+if { ![info exists eco_reclocks] } {
+  set eco_reclocks {}
+}
+foreach reclock $eco_reclocks {
+  lassign $reclock name root
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]] } {
+    error "${eco_name}: $name is no scan flop of the layout"
+  }
+  set root_net [$block findNet $root]
+  if { $root_net eq "NULL" } {
+    error "${eco_name}: clock root $root of $name is not in the layout"
+  }
+  set best {}
+  foreach leaf [tree_leaves $root_net] {
+    set gap [distance [driver_point $leaf] [$inst getLocation]]
+    if { $best eq {} || $gap < $best_distance } {
+      set best $leaf
+      set best_distance $gap
+    }
+  }
+  if { $best eq {} } {
+    error "${eco_name}: no leaf of the tree under $root"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_leaf [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  set scan_in [$inst findITerm SI]
+  set before_net [$scan_in getNet]
+  set successor [chain_successor [[$inst findITerm QN] getNet]]
+  if { $successor eq "NULL" || $before_net eq "NULL" } {
+    error "${eco_name}: $name is not inside a scan chain"
+  }
+  $successor disconnect
+  $successor connect $before_net
+  $scan_in disconnect
+  lappend new_registers [list $inst $root]
+  puts "${eco_name}: $name moves from clock leaf $old_leaf to [$best getName], and leaves its chain ahead of\
+    [[$successor getInst] getName]/[[$successor getMTerm] getName]"
+}
+
 set units [dict create]
 foreach entry $new_registers {
   lassign $entry inst root

@@ -50,30 +50,21 @@ eco5-xcheck: eco5-synth
 		XCHECK_DIR=$(ECO5)/xcheck XCHECK_BENCH=$(ECO5_SRC)/tests/cases/xcheck/tb_xcheck.sv
 
 # Cells of the patch, from the patched netlist and the routed 1.4 netlist
-# The two new registers take over their reset signals by moving the loads of the register file and the AXI
-# slave onto them, and the synchronizer that the patch leaves out is removed.
+# The new register of the AXI reset takes over that reset for the register file by moving its loads there, and
+# the core reset's register moves to the axi_clk tree and an axi_clk scan chain.
 ECO5_RESULTS = $(FLOW_WORK)/results/asap7/dpd_adapt/eco5
 ECO5_FLOW = $(FLOW) FLOW_VARIANT=eco5
 ECO5_PATCH = $(ECO5)/patch.tcl
 ECO5_DEF = $(ECO5_RESULTS)/6_final.def
 ECO5_GDS = $(ECO5_RESULTS)/6_final.gds
 ECO5_NETLIST = $(ECO5_RESULTS)/6_final.v
-ECO5_BRANCHES = --branch 'axi_core_reset$$_DFF_P_' 'u_axi_core_reset_sync.second_stage$$_DFF_PN1_' '' \
-	--branch 'axi_core_reset$$_DFF_P_' 'core_reset$$_DFF_P_' u_register_file. \
-	--branch 'axi_reset_core$$_DFF_P_' 'u_axi_reset_sync.second_stage$$_DFF_PN1_' u_register_file. \
-	--remove u_axi_core_reset_sync.
+ECO5_BRANCHES = --branch 'axi_reset_core$$_DFF_P_' 'u_axi_reset_sync.second_stage$$_DFF_PN1_' u_register_file.
 # The automatic table pass of 1.4 was made from two spare flip-flops, which keep their names in the layout.
 ECO5_ALIASES = --alias spare_c41_flop 'u_sequencer.auto_copy$$_DFFE_PP_' \
 	--alias spare_c42_flop 'u_register_file.auto_table$$_DFFE_PP_'
 
 .PHONY: eco5-patch eco5-route eco5-digest
 
-# The constraints that the flow wrote name the clock pin of the register at the mean clock arrival as the
-# reference of the port delays, and on some layouts that register is the synchronizer that the patch removes.
-# The ECO's copy names the clock pin of the AXI reset synchronizer beside it instead; sign-off evaluates the
-# constraints afresh on the patched layout.
-ECO_REMOVED_REFERENCE = u_axi_core_reset_sync.second_stage$$_DFF_PN1_/CLK
-ECO_KEPT_REFERENCE = u_axi_reset_sync.second_stage$$_DFF_PN1_/CLK
 
 # Write the patch for a start netlist: $(call eco_reset_patch,PATCHED,START,OUT,PREFIX,HASH_FILE,EXTRA_ARGUMENTS)
 # A patch written again with the same content keeps its date, and so does its hash file.
@@ -103,7 +94,7 @@ $(ECO5_RESULTS)/5_route.odb: $(ECO4)/release.checked $(ECO5_PATCH) $(ECO5)/eco.s
 	rm -rf $(ECO5_RESULTS) $(FLOW_WORK)/logs/asap7/dpd_adapt/eco5 $(FLOW_WORK)/reports/asap7/dpd_adapt/eco5
 	mkdir -p $(ECO5_RESULTS)
 	cp $(ECO4_RESULTS)/6_final.odb $(ECO5_RESULTS)/eco5_start.odb
-	sed -e 's|$(ECO_REMOVED_REFERENCE)|$(ECO_KEPT_REFERENCE)|g' $(ECO4_RESULTS)/6_final.sdc > $(ECO5_RESULTS)/eco5_start.sdc
+	cp $(ECO4_RESULTS)/6_final.sdc $(ECO5_RESULTS)/eco5_start.sdc
 	$(ECO5_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco5/eco.tcl RUN_LOG_NAME_STEM=eco5 ECO_NAME=eco5 \
 		ECO_PATCH=$(CURDIR)/$(ECO5_PATCH) > $(ECO5)/eco.log 2>&1 || true
 	test -s $@ || { grep -E "^eco5|Error" $(ECO5)/eco.log | tail -30; echo "eco5: the ECO wrote no database"; exit 1; }

@@ -22,49 +22,52 @@ diff -ru a/rtl/dpd_adapt.sv b/rtl/dpd_adapt.sv
  
    reset_synchronizer u_core_reset_sync (
      .clk        (core_clk),
-@@ -60,19 +61,23 @@
+@@ -60,17 +61,23 @@
      .reset_out  (axi_reset)
    );
  
 -  // The AXI slave takes the core reset on its own clock, so that its readies fall as soon as the core reset
 -  // asserts while their timing stays within axi_clk.
--  reset_synchronizer u_axi_core_reset_sync (
--    .clk        (axi_clk),
--    .reset_n_in (core_rst_n),
--    .reset_out  (axi_core_reset)
--  );
--
-   // Register the core reset once more before its wide fanout
-   always_ff @(posedge core_clk) begin
-     core_reset <= core_reset_sync;
-   end
+   reset_synchronizer u_axi_core_reset_sync (
+     .clk        (axi_clk),
+     .reset_n_in (core_rst_n),
+     .reset_out  (axi_core_reset)
+   );
  
-+  // Hand the core reset to the AXI slave and the register file from one axi_clk register. Both sides of their
-+  // handshake then see it at the same edge, and the readies and the answers change only at axi_clk edges.
+-  // Register the core reset once more before its wide fanout
++  // Register the core reset once more before its wide fanout, on axi_clk, whose edges are also core_clk edges.
++  // Every unit, the register file and the AXI slave then take a core reset at the same edge, so the slave
++  // answers OKAY only for what the core did before it.
 +  always_ff @(posedge axi_clk) begin
-+    axi_core_reset <= core_reset;
++    core_reset <= axi_core_reset;
 +  end
 +
 +  // Take the AXI reset into core_clk for the register file. Its synchronizer output asserts between edges, and
 +  // the register file's flip-flops that it does not clear must all see it at one edge.
-+  always_ff @(posedge core_clk) begin
+   always_ff @(posedge core_clk) begin
+-    core_reset <= core_reset_sync;
 +    axi_reset_core <= axi_reset;
-+  end
-+
+   end
+ 
    // Carry the sample bus
-   logic [127:0] tap_data;
-   logic [3:0]   tap_valid;
-@@ -490,8 +495,8 @@
-     .LANES (LANES)
+@@ -491,7 +498,7 @@
    ) u_register_file (
      .clk                 (core_clk),
--    .rst                 (core_reset),
+     .rst                 (core_reset),
 -    .axi_reset           (axi_reset),
-+    .rst                 (axi_core_reset),
 +    .axi_reset           (axi_reset_core),
      .request_toggle      (request_toggle),
      .request_write       (request_write),
      .request_address     (request_address),
+@@ -564,7 +571,7 @@
+   axi_slave u_axi_slave (
+     .clk                 (axi_clk),
+     .rst                 (axi_reset),
+-    .core_reset          (axi_core_reset),
++    .core_reset          (core_reset),
+     .s_axi_awaddr        (s_axi_awaddr),
+     .s_axi_awvalid       (s_axi_awvalid),
+     .s_axi_awready       (s_axi_awready),
 diff -ru a/rtl/sample_pipe.sv b/rtl/sample_pipe.sv
 --- a/rtl/sample_pipe.sv
 +++ b/rtl/sample_pipe.sv
@@ -92,13 +95,12 @@ diff -ru a/rtl/sample_pipe.sv b/rtl/sample_pipe.sv
 diff -ru a/rtl/table_apply.sv b/rtl/table_apply.sv
 --- a/rtl/table_apply.sv
 +++ b/rtl/table_apply.sv
-@@ -33,14 +33,12 @@
+@@ -33,14 +33,11 @@
    logic [11:0] macro_gain_re;
    logic [11:0] macro_gain_im;
  
 +  // Finish a table write even when the core reset asserts after its request. The register file issues it at
-+  // the axi_clk edge at which the AXI slave answers it with OKAY, and takes the core reset an axi_clk edge later
-+  // than this unit does.
++  // the axi_clk edge at which the AXI slave answers it with OKAY, and the core reset can assert at that edge.
    always_ff @(posedge clk) begin
 -    if (rst) begin
 -      macro_enable <= 1'b0;
