@@ -5,8 +5,9 @@ This page gives what is seen at the ports and through the registers of ``dpd_ada
 from it alone. Numeric formats and the passes themselves are in the specification.
 
 The page describes release 1.5. Release 1.4 differs only at a core reset, where its readies and ``tx_out_valid``
-fall as soon as ``core_rst_n`` asserts, between clock edges, and a transfer that its slave had taken is answered
-with SLVERR from that moment. Releases 1.1 to 1.3 are release 1.4, except that bit 2 of ``CAPTURE_CONFIG``
+fall as soon as ``core_rst_n`` asserts, between clock edges, a transfer that its slave had taken is answered
+with SLVERR from that moment, and its core leaves the reset one ``core_clk`` cycle earlier where ``core_rst_n``
+rises in the second half of an ``axi_clk`` cycle. Releases 1.1 to 1.3 are release 1.4, except that bit 2 of ``CAPTURE_CONFIG``
 (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by itself. Release 1.0 is
 release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Releases 2.0 and 2.1 are release 1.4 at faster clocks,
 and release 2.2 is release 1.5 at those clocks (see `Release 2.0`_). Release 3.0 is release 1.5 with other capture
@@ -345,8 +346,8 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously inside the block. Hold ``core_rst_n`` low for at
 least 8 ``core_clk`` cycles and ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles, with both clocks running. In
-this section the first edge after a reset asserts is the next one where the assertion falls within the
-flip-flops' setup and hold window before it.
+this section the first edge after a reset asserts is the first edge whose setup time the assertion meets. An
+assertion inside an edge's setup and hold window may be taken at that edge or at the next.
 
 While ``core_rst_n`` is in effect:
 
@@ -354,20 +355,22 @@ While ``core_rst_n`` is in effect:
   the observation inputs are ignored,
 - any capture, command or automatic table pass ends without a done bit, and ``BUSY`` is 0,
 - every register of the map returns to its reset value, and every bin's valid bit is cleared,
-- the AXI slave accepts no new transfer, a transfer that it has already taken and not yet answered is answered
-  with SLVERR, and a response that is already presented stays as it is until the master takes it.
+- the AXI slave accepts no new transfer after the edge at which the block takes the reset, a transfer that it has
+  taken and not yet answered by then is answered with SLVERR, and a response that is already presented stays as
+  it is until the master takes it.
 
-The AXI slave and the register file take the core reset at the first ``axi_clk`` edge after the ``core_clk`` edge
-at which the core takes it, which is the first ``core_clk`` edge after ``core_rst_n`` asserts. From that
-``axi_clk`` edge on, ``awready``, ``wready`` and ``arready`` are low. A ready that is high before it stays high up
-to that edge, so the master can still complete a handshake at it, and that transfer is answered with SLVERR and
-has no effect.
+Every unit, the register file and the AXI slave take the core reset together, at the first ``axi_clk`` edge after
+``core_rst_n`` asserts. Only the sample pipe takes it at the first ``core_clk`` edge, which is the same edge or
+one ``core_clk`` cycle earlier. From that ``axi_clk`` edge on, ``awready``, ``wready`` and ``arready`` are low. A
+ready that is high before it stays high up to that edge, so the master can still complete a handshake at it, and
+that transfer is answered with SLVERR and has no effect. A response that the slave presents at that edge or
+earlier is the core's own answer, and the core did that transfer before the reset.
 
 While ``axi_rst_n`` alone is in effect the core keeps running. A command in progress completes, and sets its done
 bit. A capture that started with ``AUTO_TABLE`` at 1 still starts its table pass, which sets ``TABLE_DONE``, and
-``AUTO_TABLE`` keeps its value. The AXI slave drops any transfer in progress without a response, and its outputs are low. A write that it had
-already taken may or may not take effect, and a ``COMMAND`` write among them may start its command. ``irq`` falls
-as soon as ``axi_rst_n`` asserts, as the ``s_axi`` outputs do.
+``AUTO_TABLE`` keeps its value. The AXI slave drops any transfer in progress without a response, and its outputs
+are low. A write that it had already taken may or may not take effect, and a ``COMMAND`` write among them may
+start its command. ``irq`` falls as soon as ``axi_rst_n`` asserts, as the ``s_axi`` outputs do.
 
 The AXI slave accepts its first transfer no earlier than the cycle in which both resets have ended inside the
 block. ``awready``, ``wready`` and ``arready`` stay low until then, so a request that is presented in the first

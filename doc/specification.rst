@@ -174,18 +174,18 @@ flip-flop is reset synchronously, because the kit's scan flip-flops have no asyn
 only at an edge of its own clock. Datapath registers without a control role have no reset.
 
 A synchronizer's output asserts between clock edges, so it may only reach flip-flops that the same reset clears,
-where a decision that the assertion splits is cleared again while the reset holds. The core units take the core
-reset from a ``core_clk`` register after the synchronizer, and the sample pipe takes the synchronizer itself,
-since it clears its stage registers. The AXI slave and the register file take the core reset from one
-``axi_clk`` register that follows that ``core_clk`` register, so both sides of their request and response
-handshake see a core reset at the same ``axi_clk`` edge, and the readies change only at ``axi_clk`` edges. The
-register file takes the AXI reset from a ``core_clk`` register after the AXI synchronizer. That register is the
-only flip-flop that samples an asynchronous assertion from the other domain, and every flip-flop behind it sees
-the assertion at one edge. Every AXI output is gated by the AXI synchronizer, so that it falls as soon as
-``axi_rst_n`` asserts, which is allowed because the AXI master is in that reset too. A table write that the
-register file has issued at the ``axi_clk`` edge at which the slave answers it with OKAY is finished by the table
-unit even if the core reset asserts in the next cycle, because the table unit takes the core reset from the
-``core_clk`` register, up to two cycles before the register file does.
+where a decision that the assertion splits is cleared again while the reset holds. ``core_rst_n`` has a
+synchronizer on ``axi_clk``, and the block's core reset is a register after it, clocked by ``axi_clk``. Every
+``axi_clk`` edge is also a ``core_clk`` edge, so every unit, the register file and the AXI slave take a core reset
+at the same edge, and the slave answers OKAY only for a transfer that the core carried out before its reset. The
+readies, which the core reset gates, change only at ``axi_clk`` edges. A second synchronizer of ``core_rst_n``, on
+``core_clk``, clears only the sample pipe, whose stage 2 register drives ``tx_out_valid``, so the valids fall at
+the first ``core_clk`` edge. The register file takes the AXI reset from a ``core_clk`` register after the AXI
+synchronizer, the only flip-flop that samples an asynchronous assertion from the other domain, so every
+flip-flop behind it sees the assertion at one edge. Every AXI output is gated by the AXI synchronizer, so that it
+falls as soon as ``axi_rst_n`` asserts, which is allowed because the AXI master and the receiver of ``irq`` are
+in that reset too. A table write that the register file has issued at the ``axi_clk`` edge at which the slave
+answers it with OKAY is finished by the table unit even if the core reset asserts at that edge.
 
 The clock gates are held open while their domain's synchronized reset is asserted, so that the synchronous reset
 reaches the gated units. The minimum reset lengths count the cycles that must pass while the reset is held:
@@ -197,19 +197,19 @@ reaches the gated units. The minimum reset lengths count the cycles that must pa
      - ``core_clk`` cycles
    * - Synchronizer output asserts (asynchronous)
      - 0
-   * - Reset register after the synchronizer
-     - 1
-   * - The ``axi_clk`` register takes it (at most one ``axi_clk`` period)
+   * - Reset register after the synchronizer, at the next ``axi_clk`` edge, and the gate enable that it opens
+     - 2
+   * - Clock gate latch opens, and the gated flip-flops take the reset
      - 2
    * - The AXI slave and the register file clear their request and response toggles at the next ``axi_clk`` edge
      - 2
-   * - Margin, to a whole number of ``axi_clk`` cycles
-     - 3
+   * - Margin
+     - 2
    * - Minimum length of ``core_rst_n``
      - 8
 
-The clock gates open and the gated flip-flops take the reset within the same cycles, two after the reset
-register. ``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and two
+The toggles are cleared in the same cycles as the gated flip-flops, so the table adds them as a bound.
+``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and two
 ``core_clk`` edges for the register file, one for its ``core_clk`` register and one to clear its toggles, which
 fits in 2 ``axi_clk`` cycles. With margin its minimum length is 4 ``axi_clk`` cycles. What each reset does alone is given in the interface description.
 
