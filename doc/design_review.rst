@@ -14,7 +14,9 @@ spare map and the RTL of the sequencer, register file and capture unit. G1 to G5
 2.0, the speed grade at 1474.56 MHz, whose reader had the requirements and the plan, and H1 to H5 from a review
 of release 2.1, release 2.0 with less leakage. W1 to W4 come from a review of release 3.0, the function of 1.4
 with row-wide capture memories, whose reader had the requirements, the whole plan, the proposed limits of
-``dpd_adapt_wide`` and the kit's views of the macros.
+``dpd_adapt_wide`` and the kit's views of the macros. X1 to X3 come from a reading of the frozen RTL at its reset
+crossings, and X4 to X7 from a review of the first repair, whose reader had the requirements, the reading, the
+changed documents and the RTL patch.
 
 .. list-table::
    :header-rows: 1
@@ -441,3 +443,63 @@ with row-wide capture memories, whose reader had the requirements, the whole pla
        the delay that the hold margin at the edge needs (the specification, Release 3.0, Power goal)
      - the recorded sign-off run ``signoff_wide``: 24.27 mW against the goal of 24.5 mW after the recovery stage,
        which changed 8,490 cells (``runs/release3_first_pass.rst``)
+   * - X1
+     - An AXI reset alone asserts ``u_axi_reset_sync``'s output between ``core_clk`` edges, and the register file's
+       ``reset_any`` gates decisions that it does not clear. With the pin falling just before the edge after a
+       ``TAP[0]`` write entered CHECK, ``state`` takes WAIT while ``register_pending`` takes 0, the register file
+       waits for ever, and each tap bit takes the write or not on its own
+     - high
+     - The register file takes the AXI reset from a ``core_clk`` register after the synchronizer (the
+       specification, Resets)
+     - ``tb_reset_edges`` in ``make eco5-unit``: an assertion that ``u_register_file.axi_reset`` changes only at
+       ``core_clk`` edges, and an AXI reset at 16 points of a tap write, after which ``INFO`` is answered and the
+       tap holds its old or new value; the bench fails on 1.4 (``runs/eco5_reset_edges.rst``)
+   * - X2
+     - A core reset alone asserts ``u_axi_core_reset_sync``'s output between ``axi_clk`` edges, and the AXI
+       slave's ``state``, readies, valids and codes take decisions on it that it does not clear. With the pin just
+       before the edge that takes a write, ``write_ready`` takes 1 while ``state`` stays IDLE, and the slave takes
+       two writes for one response
+     - high
+     - Every unit, the register file and the slave take the core reset from one register on ``axi_clk`` after
+       that synchronizer, so both sides of the handshake see it at one edge
+     - ``tb_reset_edges``: an assertion on ``u_axi_slave.core_reset`` at ``axi_clk`` edges, and every handshake
+       answered once through core resets at six points of a cycle; the locked bench with 1.5's bench patch
+   * - X3
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and ``tx_out_valid`` are gated combinationally by
+       synchronizer outputs, so they fall between clock edges on a core reset alone, while the master and the
+       receiver of the sample bus keep running
+     - high
+     - The readies are registers gated only by the AXI reset and the core reset's register, and ``tx_out_valid``
+       comes from the stage 2 register, which the core reset clears (the interface description, Ports and Resets)
+     - ``tb_reset_edges``: the readies and ``tx_out_valid`` may change only at their clock's edges, with resets at
+       several points of the cycle; the bench fails on 1.4 with 204 errors
+   * - X4
+     - In the first repair the units took the core reset on ``core_clk`` and the slave and register file one
+       ``axi_clk`` edge later. A ``CAPTURE`` write accepted by the register file in between was dropped by the
+       sequencer, which was already in reset, and answered with OKAY, where 1.4 answers SLVERR
+     - medium
+     - The core reset's register is clocked by ``axi_clk``, so the whole block takes it at one edge and an OKAY
+       means that the core carried the transfer out before its reset
+     - the locked bench with 1.5's bench patch, whose sweep holds every answer to the slave's reset edge, and a
+       faulty copy with the first repair's wiring, which it fails (``runs/eco5_reset_edges.rst``)
+   * - X5
+     - ``irq`` falls as soon as ``axi_rst_n`` asserts, between ``axi_clk`` edges, and nothing said that its
+       receiver is in that reset
+     - low
+     - None in the RTL, since the interface description states that ``irq`` falls with the ``s_axi`` outputs.
+       The integration notes require the receiver of ``irq`` to be held in ``axi_rst_n``, as the AXI master is
+     - the integration notes, Resets
+   * - X6
+     - The interface description defined the first edge after an assertion only for an assertion inside a setup
+       and hold window, and named no edge for one outside it
+     - low
+     - It is the first edge whose setup time the assertion meets, and an assertion inside the window may be taken
+       at that edge or the next
+     - the interface description, Resets
+   * - X7
+     - The interface description said that 1.4 differs from 1.5 only in dropping its readies and ``tx_out_valid``
+       at once, but 1.4 also leaves a core reset one ``core_clk`` cycle earlier when the pin rises in the second
+       half of an ``axi_clk`` cycle
+     - low
+     - The difference is stated
+     - the interface description, first paragraph

@@ -119,21 +119,20 @@ figure = "clock_power_mw"
 max = 1.85
 
 # Bounds of the ECO from the size of its patch
-# The patch adds 12 gates and two registers and moves 95 inputs onto them: the loads of the register file and the
-# AXI slave that take the core reset from the new axi_clk register (whole buffer branches where every load below
-# moves, single loads elsewhere) and those of the AXI reset into the register file. It removes the two flip-flops
-# of the core reset's axi_clk synchronizer, and the cells that it leaves without a load follow them: the old
-# output gates of tx_out_valid and the synchronizer's inverters and buffers. The repair may buffer the new
-# register's net, about one buffer for every 12 loads, so 40 cells bound both the added and the removed ones.
-# Only a resized cell may move. The patch connects or cuts at most two nets for each moved input and about 30 for
-# its own cells, 220 in all, and the router may move a neighbour of each, so at most 450 nets are rerouted.
+# The patch adds 75 gates and a register and moves 60 inputs: the cones of the AXI slave and of the ports that the
+# core reset now reaches from its axi_clk register, the stage 2 valids and outputs of the sample pipe, the table
+# write of the table unit, the D input of the core reset's register, which moves to the axi_clk tree and an
+# axi_clk chain, and the loads of the AXI reset in the register file, which move to the new core_clk register.
+# Its first run with these margins added 76 cells, removed 82 that the patch left without a load, resized 11 and
+# moved one widened cell, and rerouted 226 nets. The bounds are those of 1.5: 150 cells added and removed, 10
+# moved, and 1,000 nets rerouted.
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 150
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 150
 
 [[goal]]
 figure = "cells_moved"
@@ -141,4 +140,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 450
+max = 1000

@@ -408,6 +408,31 @@ proc chain_successor { net } {
   return NULL
 }
 
+# The one scan input that a register's output reaches through the buffers and inverters of its functional loads
+proc scan_load { net } {
+  set found {}
+  set front [list $net]
+  while { [llength $front] } {
+    set current [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        lappend found $iterm
+      } elseif { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend front $output
+        }
+      }
+    }
+  }
+  return [expr { [llength $found] == 1 ? [lindex $found 0] : "NULL" }]
+}
+
 # Move each register whose clock root changes to the nearest leaf of its new tree, and take it out of its chain
 # The chain closes over the gap, and the register is stitched below like a new one.
 if { ![info exists eco_reclocks] } {
@@ -441,6 +466,9 @@ foreach reclock $eco_reclocks {
   set scan_in [$inst findITerm SI]
   set before_net [$scan_in getNet]
   set successor [chain_successor [[$inst findITerm QN] getNet]]
+  if { $successor eq "NULL" } {
+    set successor [scan_load [[$inst findITerm QN] getNet]]
+  }
   if { $successor eq "NULL" || $before_net eq "NULL" } {
     error "${eco_name}: $name is not inside a scan chain"
   }
