@@ -656,6 +656,12 @@ def main():
             index[signature].append(net)
     for net, kind in sorted(start.ports.items()):
         if kind == "input" and not rare(old.of(net)) and net not in index[old.of(net)]:
+            # The port buffer's output comes first, so that no new cell hangs on the port's own net
+            for name, _ in sorted(start.loads.get(net, [])):
+                if BUFFER.match(start.cells[name]):
+                    inner = start.pins[name].get("Y")
+                    if inner and inner not in index[old.of(net)]:
+                        index[old.of(net)].append(inner)
             index[old.of(net)].append(net)
     print(f"eco_patch: {len(index)} distinct signals among {sum(len(item) for item in index.values())} "
           "start nets indexed", flush=True)

@@ -234,7 +234,7 @@ set places [place_targets]
 
 # Take for each input of a new cell the nearest net that carries its signal
 # A signal that the start buffers reaches its far loads through the tree, and the register that drives it
-# keeps its own load.
+# keeps its own load. A port's own net is never taken, so that every input port keeps its buffer.
 set retargeted 0
 foreach inst $added {
   set target [lindex [dict get $places [$inst getName]] 1]
@@ -248,10 +248,16 @@ foreach inst $added {
     }
     set best $net
     set best_distance [distance [driver_point $net] $target]
+    if { [llength [$net getBTerms]] } {
+      set best_distance inf
+    }
     foreach name [dict get $eco_alternatives [$net getName]] {
       set other [$block findNet $name]
       if { $other eq "NULL" } {
         error "${eco_name}: start net $name is not in the layout"
+      }
+      if { [llength [$other getBTerms]] } {
+        continue
       }
       set gap [distance [driver_point $other] $target]
       if { $gap < $best_distance } {
