@@ -1,3 +1,55 @@
+diff -ru a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -59,8 +59,8 @@
+ 
+ The reset sweeps of the ``resets`` run change a reset a quarter period after a rising edge of ``core_clk`` instead.
+ A reset that asserts in the second ``core_clk`` cycle of an ``axi_clk`` cycle then reaches the sample at the falling
+-edge of the same cycle. Driven after that sample, it would drop a ready that the bench had already counted as a
+-handshake.
++edge of the same cycle. Driven after that sample, it would reach the slave at the coming ``axi_clk`` edge while the
++sample still showed the pin high.
+ 
+ Cycle numbers in the messages count ``core_clk`` rising edges since time zero. A capture's t0 is the cycle in which
+ the bench raises ``tx_in_valid[CHAIN]``. From the cycle before the ``CAPTURE`` write until t0 the bench holds that
+@@ -78,16 +78,19 @@
+      - ``tx_out_valid`` equals ``tx_in_valid`` two cycles earlier, and each valid chain's ``tx_out_data`` equals its
+        input. For 16 cycles after the core reset is released a low valid is accepted, never a wrong one
+    * - Core reset
+-     - ``tx_out_valid`` is low an eighth of a period after ``core_rst_n`` falls and while it is low
++     - ``tx_out_valid`` is low just after the first ``core_clk`` edge that samples ``core_rst_n`` low and while the
++       pin stays low, and changes only at ``core_clk`` rising edges
+    * - AXI reset
+      - Every AXI output and ``irq`` is low an eighth of a period after ``axi_rst_n`` falls and while it is low
+    * - AXI handshakes
+      - ``awready`` equals ``wready``, rises only for a write presented in the cycle before, and lasts one cycle.
+        A transfer is taken only when no other is open, never at the same edge as a write response, never while
+-       ``core_rst_n`` is low and never at the first edge after a reset release
++       ``core_rst_n`` is low except at the first ``axi_clk`` edge that samples it low, and never at the first edge
++       after a reset release
+    * - AXI responses
+      - A response comes only for a taken transfer, stays unchanged until its ready, and carries read data 0 unless
+-       it is OKAY
++       it is OKAY. A transfer that the slave has taken but not answered at the first ``axi_clk`` edge that samples
++       ``core_rst_n`` low is answered SLVERR
+    * - Iterations
+      - Each iteration takes at most 6,400 cycles (see below), with a commanded or an automatic table pass
+    * - Capture error report
+@@ -144,9 +147,11 @@
+      - After an AXI reset the command completes with its done bit and registers keep their values, a dropped
+        transfer gets no response, and the slave answers the next transfer. A write answered before the reset was
+        stored, and a dropped one left the old or the new value. After a core reset ``STATUS`` is 0 and stays 0, every register reads its reset
+-       value, every bin reads 0, and ``REF``, ``OBS``, ``RES`` and ``TABLE`` keep their contents. A transfer taken
+-       before the core reset and not yet answered gets SLVERR and has no effect, one taken after it is answered
+-       normally. No valid reaches ``tx_out_valid`` from inputs given during the reset
++       value, every bin reads 0, and ``REF``, ``OBS``, ``RES`` and ``TABLE`` keep their contents. The slave takes
++       the core reset at the first ``axi_clk`` edge that samples ``core_rst_n`` low. An answer presented up to and
++       at that edge comes from the core, so the sweeps expect OKAY there, and a ``TABLE`` write so answered is
++       stored. A transfer taken up to that edge and answered after it gets SLVERR and has no effect, and one taken
++       after the reset is answered normally. No valid reaches ``tx_out_valid`` from inputs given during the reset
+    * - ``capture``
+      - Valids 60% (bus) and 70% (observation) outside the windows. A capture at ALIGN 1023 with both valids low just
+        outside their windows. Six captures with a valid dropped: tx at samples 1, 2047 and 1000, observation at
 diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
 --- a/tb/axi_lite_master.sv
 +++ b/tb/axi_lite_master.sv
@@ -5,10 +57,10 @@ diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
      logic [31:0] previous_rdata;
      logic previous_axi_rst_n;
      logic previous_core_rst_n;
-+    bit write_in_reset;
-+    bit read_in_reset;
++    bit write_cut_off;
++    bit read_cut_off;
 +
-+    // Core reset as the slave takes it, at the axi_clk edge after the first core_clk edge that samples the pin low
++    // Core reset as the slave takes it, at the first axi_clk edge that samples the pin low
 +    bit core_reset_sampled;
 +    longint slave_reset_cycle;
  
@@ -18,14 +70,14 @@ diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
        previous_rdata = 0;
        previous_axi_rst_n = 0;
        previous_core_rst_n = 0;
-+      write_in_reset = 0;
-+      read_in_reset = 0;
++      write_cut_off = 0;
++      read_cut_off = 0;
 +      core_reset_sampled = 0;
 +      slave_reset_cycle = -1;
      endfunction
  
      function void reset_outputs();
-@@ -239,12 +249,40 @@
+@@ -239,12 +249,38 @@
  
      // Protocol checks just before each axi_clk rising edge
      task run_monitor();
@@ -38,44 +90,42 @@ diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
        end
      endtask
  
-+    // Edges are named by the cycle of the sample point before them, as in monitor(). The cycle count and axi_clk
-+    // are read at the falling edge, since both change at the rising one.
++    // Edges are named by the cycle of the sample point before them, as in monitor(). The cycle count is read at
++    // the sample point, since it changes at the rising edge.
 +    task track_core_reset();
 +      longint edge_cycle;
-+      bit axi_edge;
 +      forever begin
-+        @(negedge vif.core_clk);
++        wait_late();
 +        edge_cycle = vif.cycle;
-+        axi_edge = vif.axi_clk === 1'b0;
-+        @(posedge vif.core_clk);
++        @(posedge vif.axi_clk);
 +        if (vif.core_rst_n === 1'b1)
 +          core_reset_sampled = 0;
 +        else if (!core_reset_sampled) begin
 +          core_reset_sampled = 1;
-+          slave_reset_cycle = edge_cycle + (axi_edge ? 2 : 1);
++          slave_reset_cycle = edge_cycle;
 +        end
 +      end
 +    endtask
 +
-+    // A handshake at the coming edge while core_rst_n is low. If no core_clk edge has sampled the pin yet, the
-+    // coming edge is the first, and the slave takes the reset one axi_clk edge later.
-+    function bit handshake_allowed_in_reset(longint cycle);
-+      return !core_reset_sampled || cycle <= slave_reset_cycle;
++    // A handshake at the coming edge while core_rst_n is low. Only the first axi_clk edge that samples the pin low
++    // can take one, since the slave takes the reset at that edge.
++    function bit handshake_allowed_in_reset();
++      return !core_reset_sampled;
 +    endfunction
 +
      function void keep_previous();
        previous_awvalid = vif.s_axi_awvalid;
        previous_wvalid = vif.s_axi_wvalid;
-@@ -293,6 +331,8 @@
+@@ -293,6 +329,8 @@
            fail($sformatf("cycle %0d: irq not low during the AXI reset", cycle));
          write_outstanding = 0;
          read_outstanding = 0;
-+        write_in_reset = 0;
-+        read_in_reset = 0;
++        write_cut_off = 0;
++        read_cut_off = 0;
          keep_previous();
          previous_awready = 0;
          previous_bvalid = 0;
-@@ -328,24 +368,42 @@
+@@ -328,24 +366,51 @@
        if (vif.s_axi_rvalid === 1'b1 && vif.s_axi_rresp !== 2'b00 && vif.s_axi_rdata !== 32'b0)
          fail($sformatf("cycle %0d: read data %h with response %0d", cycle, vif.s_axi_rdata, vif.s_axi_rresp));
  
@@ -88,7 +138,7 @@ diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
 -      if ((write_handshake || read_handshake) && vif.core_rst_n !== 1'b1)
 -        fail($sformatf("cycle %0d: transfer taken while the core reset is asserted", cycle));
 -      if ((write_handshake || read_handshake) && (previous_axi_rst_n !== 1'b1 || previous_core_rst_n !== 1'b1))
-+      if ((write_handshake || read_handshake) && vif.core_rst_n !== 1'b1 && !handshake_allowed_in_reset(cycle))
++      if ((write_handshake || read_handshake) && vif.core_rst_n !== 1'b1 && !handshake_allowed_in_reset())
 +        fail($sformatf("cycle %0d: transfer taken while the core reset is asserted, later than cycle %0d",
 +                       cycle, slave_reset_cycle));
 +      if ((write_handshake || read_handshake)
@@ -96,32 +146,41 @@ diff -ru a/tb/axi_lite_master.sv b/tb/axi_lite_master.sv
          fail($sformatf("cycle %0d: transfer taken at the first edge after a reset release", cycle));
  
 -      if (write_answer)
-+      // A transfer taken in the core reset is answered SLVERR
-+      if (write_answer && write_in_reset && vif.s_axi_bresp !== 2'(SLVERR))
-+        fail($sformatf("cycle %0d: write taken in the core reset answered %s", cycle,
-+                       response_name(int'(vif.s_axi_bresp))));
-+      if (read_answer && read_in_reset && vif.s_axi_rresp !== 2'(SLVERR))
-+        fail($sformatf("cycle %0d: read taken in the core reset answered %s", cycle,
-+                       response_name(int'(vif.s_axi_rresp))));
++      // Mark the transfers that the slave's core reset edge cut off. An answer presented at that edge shows here,
++      // two cycles later, and one still missing comes after the edge.
++      if (cycle == slave_reset_cycle + 2) begin
++        if (write_outstanding && vif.s_axi_bvalid !== 1'b1)
++          write_cut_off = 1;
++        if (read_outstanding && vif.s_axi_rvalid !== 1'b1)
++          read_cut_off = 1;
++      end
++
++      // A transfer taken up to the slave's core reset edge and answered after it is answered SLVERR
++      if (write_answer && write_cut_off && vif.s_axi_bresp !== 2'(SLVERR))
++        fail($sformatf("cycle %0d: write cut off by the core reset in cycle %0d answered %s", cycle,
++                       slave_reset_cycle, response_name(int'(vif.s_axi_bresp))));
++      if (read_answer && read_cut_off && vif.s_axi_rresp !== 2'(SLVERR))
++        fail($sformatf("cycle %0d: read cut off by the core reset in cycle %0d answered %s", cycle,
++                       slave_reset_cycle, response_name(int'(vif.s_axi_rresp))));
 +
 +      if (write_answer) begin
          write_outstanding = 0;
 -      if (read_answer)
-+        write_in_reset = 0;
++        write_cut_off = 0;
 +      end
 +      if (read_answer) begin
          read_outstanding = 0;
 -      if (write_handshake)
-+        read_in_reset = 0;
++        read_cut_off = 0;
 +      end
 +      if (write_handshake) begin
          write_outstanding = 1;
 -      if (read_handshake)
-+        write_in_reset = vif.core_rst_n !== 1'b1;
++        write_cut_off = vif.core_rst_n !== 1'b1;
 +      end
 +      if (read_handshake) begin
          read_outstanding = 1;
-+        read_in_reset = vif.core_rst_n !== 1'b1;
++        read_cut_off = vif.core_rst_n !== 1'b1;
 +      end
        keep_previous();
      endfunction
@@ -138,15 +197,16 @@ diff -ru a/tb/dpd_tests.sv b/tb/dpd_tests.sv
          b = (offset * 13) % BINS;
          n = (offset * 201) % SAMPLES;
          new_value = pack12(random_range(-2048, 2047), random_range(-2048, 2047));
-@@ -1317,13 +1319,26 @@
+@@ -1317,13 +1319,27 @@
          join
          core_reset_state();
  
 +        // The slave answers as usual up to and at the axi_clk edge at which it takes the core reset, and later
-+        // answers SLVERR to a transfer that it took up to that edge. The sweep keeps bready and rready high, so
-+        // each answer is presented at the axi_clk edge before the one at which the master takes it.
++        // answers SLVERR to a transfer that it took up to that edge. That edge is the first axi_clk edge after the
++        // pin falls, so it ends the pin's cycle or the next. The sweep keeps bready and rready high, so each answer
++        // is presented at the axi_clk edge before the one at which the master takes it.
 +        reset_edge_cycle = master.slave_reset_cycle;
-+        if (reset_edge_cycle <= assert_cycle || reset_edge_cycle > assert_cycle + 2)
++        if (reset_edge_cycle < assert_cycle || reset_edge_cycle > assert_cycle + 1)
 +          fail($sformatf("cycle %0d: bench found the slave's core reset edge in cycle %0d for a pin low in cycle %0d",
 +                         vif.cycle, reset_edge_cycle, assert_cycle));
 +        answer_cycle = (is_write ? master.write_response_cycle : master.read_response_cycle) - 2;
@@ -170,7 +230,7 @@ diff -ru a/tb/dpd_tests.sv b/tb/dpd_tests.sv
            end
            else if (write_response != OKAY)
              fail($sformatf("cycle %0d: TABLE write taken after the core reset answered %s", vif.cycle,
-@@ -1334,14 +1349,17 @@
+@@ -1334,14 +1350,17 @@
                            $sformatf("TABLE[%0d] after a core reset at offset %0d", b, offset));
          end
          else begin
