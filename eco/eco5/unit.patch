@@ -1,51 +1,53 @@
 --- a/tb/unit/tb_axi_regs.sv
 +++ b/tb/unit/tb_axi_regs.sv
-@@ -53,15 +53,43 @@
+@@ -49,17 +49,34 @@
+   endfunction
+ 
+   // Resets as in the top
+-  logic core_reset_sync;
    logic core_reset;
    logic axi_reset;
    logic axi_core_reset;
 +  logic axi_reset_core;
  
-   reset_synchronizer u_core_reset_sync (.clk(core_clk), .reset_n_in(core_rst_n), .reset_out(core_reset_sync));
+-  reset_synchronizer u_core_reset_sync (.clk(core_clk), .reset_n_in(core_rst_n), .reset_out(core_reset_sync));
    reset_synchronizer u_axi_reset_sync (.clk(axi_clk), .reset_n_in(axi_rst_n), .reset_out(axi_reset));
--  reset_synchronizer u_axi_core_reset_sync (.clk(axi_clk), .reset_n_in(core_rst_n), .reset_out(axi_core_reset));
+   reset_synchronizer u_axi_core_reset_sync (.clk(axi_clk), .reset_n_in(core_rst_n), .reset_out(axi_core_reset));
  
-   always_ff @(posedge core_clk) begin
-     core_reset <= core_reset_sync;
-   end
- 
-+  // Core reset into the slave and the register file, AXI reset into the register file
++  // Core reset into the slave, the register file and the unit models, AXI reset into the register file
 +  always_ff @(posedge axi_clk) begin
-+    axi_core_reset <= core_reset;
++    core_reset <= axi_core_reset;
 +  end
 +
-+  always_ff @(posedge core_clk) begin
+   always_ff @(posedge core_clk) begin
+-    core_reset <= core_reset_sync;
 +    axi_reset_core <= axi_reset;
 +  end
 +
-+  // Time of the axi_clk edge at which the slave takes the core reset, the first after the first core_clk edge
-+  // that samples core_rst_n low. axi_clk is read at the falling core_clk edge, where it is stable.
-+  logic coming_axi_edge = 1'b0;
++  // Time of the axi_clk edge at which the slave takes the core reset, the first that samples core_rst_n low
 +  logic core_reset_sampled = 1'b0;
 +  realtime slave_reset_time = -1.0;
 +
-+  always @(negedge core_clk) begin
-+    coming_axi_edge = axi_clk === 1'b0;
-+  end
-+
-+  always @(posedge core_clk) begin
++  always @(posedge axi_clk) begin
 +    if (core_rst_n === 1'b1) begin
 +      core_reset_sampled = 1'b0;
 +    end else if (!core_reset_sampled) begin
 +      core_reset_sampled = 1'b1;
-+      slave_reset_time = $realtime + (coming_axi_edge ? 2.0 : 1.0);
++      slave_reset_time = $realtime;
 +    end
-+  end
-+
+   end
+ 
    // AXI master signals
-   logic [15:0] awaddr = '0;
-   logic        awvalid = 1'b0;
-@@ -228,15 +256,14 @@
+@@ -97,7 +114,7 @@
+   axi_slave u_axi_slave (
+     .clk                 (axi_clk),
+     .rst                 (axi_reset),
+-    .core_reset          (axi_core_reset),
++    .core_reset          (core_reset),
+     .s_axi_awaddr        (awaddr),
+     .s_axi_awvalid       (awvalid),
+     .s_axi_awready       (awready),
+@@ -228,15 +245,14 @@
    logic [6:0]  commit_address;
    logic [31:0] commit_data;
  
@@ -63,29 +65,26 @@
      commit_address <= table_address;
      commit_data <= table_write_data;
      if (table_commit) begin
-@@ -274,8 +301,8 @@
-     .LANES (LANES)
+@@ -275,7 +291,7 @@
    ) u_register_file (
      .clk                 (core_clk),
--    .rst                 (core_reset),
+     .rst                 (core_reset),
 -    .axi_reset           (axi_reset),
-+    .rst                 (axi_core_reset),
 +    .axi_reset           (axi_reset_core),
      .request_toggle      (request_toggle),
      .request_write       (request_write),
      .request_address     (request_address),
-@@ -387,7 +414,9 @@
+@@ -387,7 +403,8 @@
        if (arready && !previous_arvalid) fail("arready without a read presented before");
        if (awready && previous_awready) fail("awready for two cycles");
        if (arready && previous_arready) fail("arready for two cycles");
 -      if ((awready || arready) && (core_rst_n !== 1'b1 || axi_rst_n !== 1'b1)) fail("ready during a reset");
 +      if ((awready || arready) && axi_rst_n !== 1'b1) fail("ready during a reset");
-+      if ((awready || arready) && core_rst_n !== 1'b1 && core_reset_sampled && $realtime + 0.5 > slave_reset_time)
-+        fail("ready during a reset");
++      if ((awready || arready) && core_rst_n !== 1'b1 && core_reset_sampled) fail("ready during a reset");
        if (awready && arready) fail("write and read taken together");
        if (previous_bvalid && !previous_bready && (!bvalid || bresp !== previous_bresp))
          fail("write response changed before bready");
-@@ -418,16 +447,21 @@
+@@ -418,16 +435,19 @@
      previous_rdata = rdata;
    endfunction
  
@@ -99,8 +98,6 @@
  
 +  // Readies low from the axi_clk edge at which the slave takes the core reset
    always @(negedge core_rst_n) begin
-+    @(posedge core_clk);
-+    #0.1;
 +    @(posedge axi_clk);
      #0.1;
 -    if (monitor_on && (awready || wready || arready)) fail("readies not low right after the core reset asserted");
@@ -109,23 +106,31 @@
    end
  
    // Addresses that no register or window covers
-@@ -902,8 +936,9 @@
+@@ -902,8 +922,9 @@
    endtask
  
    // A core reset at every half cycle around a TABLE write: an answer of SLVERR leaves the entry as it was, and
 -  // OKAY stores it. A reset that asserts before the answer is taken gives SLVERR. This master samples half a
 -  // core cycle ahead of each axi_clk edge, so a reset in that last half cycle is left out.
 +  // OKAY stores it. A write that the slave has taken but not answered at the axi_clk edge at which it takes the
-+  // core reset gives SLVERR. This master samples half a core cycle ahead of each axi_clk edge, so a reset in that
-+  // last half cycle is left out.
++  // core reset gives SLVERR, and one answered up to that edge gives OKAY. A reset in the last half cycle before
++  // an axi_clk edge falls after this master's sample, and the slave takes it at that edge.
    task automatic check_table_write_reset();
      int slverr_count;
      int okay_count;
-@@ -952,14 +987,19 @@
+@@ -920,7 +941,6 @@
+       realtime assert_time;
+       realtime accept_time;
+       realtime answer_time;
+-      if (step % 4 == 2) continue;
+       address = 16'(16'h2000 + 4 * (step % 128));
+       expect_write(16'h000C, 32'h0, 4'hF, OKAY);
+       old_value = (32'h0123_0456 + 32'(step) * 32'h0011_0013) & 32'h0FFF_0FFF;
+@@ -952,18 +972,26 @@
            answer_time = $realtime;
          end
        join
-+      if (slave_reset_time <= assert_time || slave_reset_time > assert_time + 3.0) begin
++      if (slave_reset_time <= assert_time || slave_reset_time >= assert_time + 2.0) begin
 +        fail($sformatf("step %0d: core reset at %0.1f ns taken by the slave at %0.1f ns", step, assert_time,
 +                       slave_reset_time));
 +      end
@@ -143,6 +148,13 @@
          end
        end else begin
          slverr_count++;
+         if (data !== old_value) fail($sformatf("step %0d: SLVERR but TABLE changed to %h", step, data));
++        if (answer_time - 1.5 <= slave_reset_time) begin
++          fail($sformatf("step %0d: SLVERR for a write answered up to the slave's core reset edge", step));
++        end
+       end
+     end
+     $display("  %0d answered OKAY, %0d SLVERR", okay_count, slverr_count);
 --- a/tb/unit/tb_capture.sv
 +++ b/tb/unit/tb_capture.sv
 @@ -191,12 +191,21 @@
@@ -170,7 +182,7 @@
        if (tx_out_valid !== valid_history[(cycle - 2) % HISTORY]) fail("tx_out_valid not the input two cycles before");
 --- a/tb/unit/tb_reset_edges.sv
 +++ b/tb/unit/tb_reset_edges.sv
-@@ -0,0 +1,595 @@
+@@ -0,0 +1,647 @@
 +// Reset edges at the top level
 +
 +`timescale 1ns/1ps
@@ -298,11 +310,12 @@
 +
 +  // Edge assertion on the watched signals, for the whole run
 +  // The readies may still drop at once on the AXI reset, which is their own domain's.
-+  localparam int WATCHED = 7;
++  localparam int WATCHED = 8;
 +
 +  string watched_name [WATCHED] = '{"s_axi_awready", "s_axi_wready", "s_axi_arready", "tx_out_valid",
-+                                    "u_axi_slave.core_reset", "u_register_file.axi_reset", "u_register_file.rst"};
-+  bit    watched_on_axi [WATCHED] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
++                                    "u_axi_slave.core_reset", "u_register_file.axi_reset", "u_register_file.rst",
++                                    "core_reset"};
++  bit    watched_on_axi [WATCHED] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
 +  int    watched_changes [WATCHED] = '{default: 0};
 +  int    watched_misses [WATCHED] = '{default: 0};
 +
@@ -330,7 +343,8 @@
 +      3: return tx_out_valid;
 +      4: return 4'(dut.u_axi_slave.core_reset);
 +      5: return 4'(dut.u_register_file.axi_reset);
-+      default: return 4'(dut.u_register_file.rst);
++      6: return 4'(dut.u_register_file.rst);
++      default: return 4'(dut.core_reset);
 +    endcase
 +  endfunction
 +
@@ -341,6 +355,50 @@
 +  always @(dut.u_axi_slave.core_reset) check_edge(4);
 +  always @(dut.u_register_file.axi_reset) check_edge(5);
 +  always @(dut.u_register_file.rst) check_edge(6);
++  always @(dut.core_reset) check_edge(7);
++
++  // The core reset reaches the units, the register file and the slave at the first axi_clk edge that samples
++  // core_rst_n low after it falls. The edge is found before the registers change, since they change in the same
++  // time step. At power-up the pin is low without a falling edge, and that first rise is left out.
++  localparam int TAKERS = 3;
++
++  realtime core_reset_edge = -1.0;
++  bit      core_reset_fell = 1'b0;
++  bit      core_reset_pending = 1'b0;
++  int      taker_watched [TAKERS] = '{7, 4, 6};
++  int      taker_rises [TAKERS] = '{default: 0};
++  int      taker_misses [TAKERS] = '{default: 0};
++
++  always @(negedge core_rst_n) begin
++    core_reset_fell = 1'b1;
++    core_reset_pending = 1'b1;
++  end
++
++  always @(posedge axi_clk) begin
++    if (core_reset_pending && core_rst_n === 1'b0) begin
++      core_reset_pending = 1'b0;
++      core_reset_edge = $realtime;
++    end
++  end
++
++  function automatic void check_rise(int index);
++    if (!core_reset_fell) return;
++    taker_rises[index]++;
++    if (core_reset_pending || $realtime != core_reset_edge) begin
++      taker_misses[index]++;
++      errors++;
++      if (taker_misses[index] <= 4) begin
++        $display("ERROR cycle %0d: %s rose at %0.3f ns, %s", cycle, watched_name[taker_watched[index]], $realtime,
++                 core_reset_pending ? "before the first axi_clk edge of the core reset"
++                                    : $sformatf("the first axi_clk edge of the core reset was at %0.3f ns",
++                                                core_reset_edge));
++      end
++    end
++  endfunction
++
++  always @(posedge dut.core_reset) check_rise(0);
++  always @(posedge dut.u_axi_slave.core_reset) check_rise(1);
++  always @(posedge dut.u_register_file.rst) check_rise(2);
 +
 +  // Handshakes and answers at each axi_clk edge
 +  // An AXI reset drops a transfer without an answer, so the counts start again after it.
@@ -749,6 +807,12 @@
 +               watched_misses[index]);
 +      checks++;
 +      if (watched_changes[index] == 0) fail($sformatf("%s never changed", watched_name[index]));
++    end
++    for (int index = 0; index < TAKERS; index++) begin
++      $display("%s: %0d rises, %0d away from the first axi_clk edge of the core reset",
++               watched_name[taker_watched[index]], taker_rises[index], taker_misses[index]);
++      checks++;
++      if (taker_rises[index] == 0) fail($sformatf("%s never rose", watched_name[taker_watched[index]]));
 +    end
 +
 +    if (errors == 0) begin
