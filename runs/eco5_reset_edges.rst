@@ -332,3 +332,172 @@ Not run or not checked
   that an answer presented at or before the slave's edge is OKAY. The main bench's sweep has the last one.
 - The sections above that say ``tb_axi_regs`` is unchanged and that no mutant of 1.5 was judged describe the runs
   at commit c6148af.
+
+The core reset register on axi_clk
+----------------------------------
+
+In the current 1.5, ``core_reset`` is a register of ``axi_clk`` fed by the ``axi_clk`` synchronizer of
+``core_rst_n``. The units, the register file and the AXI slave all take it, so they enter the core reset together at
+the first ``axi_clk`` edge that samples ``core_rst_n`` low. That edge comes 0 to 2 ``core_clk`` cycles after the pin
+falls. The sample pipe keeps the ``core_clk`` synchronizer, so ``tx_out_valid`` still falls at the first
+``core_clk`` edge that samples the pin low, and the register file keeps its ``core_clk`` register of the AXI reset.
+
+For the current 1.5 this section replaces the description of the RTL at the top of this record, the rule for the
+slave's edge and the wiring of ``tb_axi_regs`` in section The 1.5 bench patch, and the figures, survivors and faulty
+copies in its subsections. Those parts describe the first version, in which the units took the core reset at the
+first ``core_clk`` edge and the slave and the register file one ``axi_clk`` register later. The commits that they
+cite as 6aeee7d, c66048f and c6148af are e3a16fc, 77cd3ed and 6bb99c9 in this history.
+
+Changes to the benches
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``tb/axi_lite_master.sv`` (bench patch)
+     - The slave's edge is found at the ``axi_clk`` edges, as the first one that samples ``core_rst_n`` low. A
+       handshake while the pin is low is allowed only at that edge. At the sample two cycles after it, a transfer
+       that is open and not yet answered is marked as cut off, and every cut-off transfer must be answered SLVERR,
+       in every run
+   * - ``tb/dpd_tests.sv``, ``core_reset_sweep``
+     - The edge that the bench found must end the pin's cycle or the next one. The rules on the answers stay. An
+       answer presented up to and at the edge must be OKAY, and a ``TABLE`` write so answered is stored. A transfer
+       taken up to the edge and answered after it must be SLVERR and have no effect
+   * - ``tb/README.rst`` of the copy
+     - The rows on the core reset, the handshakes, the responses and the ``resets`` run give the 1.5 rules
+   * - ``tb/unit/tb_axi_regs.sv``
+     - Wired as the new top. The readies must be low 0.1 ns after the slave's edge, a ready at a later sample of the
+       reset fails, and the edge must come less than one ``axi_clk`` period after the pin falls. In the ``TABLE``
+       write sweep, SLVERR for a write answered up to the edge fails, and the steps with the reset in the last half
+       cycle before an ``axi_clk`` edge now run (40 steps instead of 30)
+   * - ``tb/unit/tb_reset_edges.sv``
+     - ``core_reset`` of the top joins the edge assertion at ``axi_clk`` edges. ``core_reset``,
+       ``u_axi_slave.core_reset`` and ``u_register_file.rst`` must each rise exactly at the first ``axi_clk`` edge
+       that samples the pin low after it falls. The rise at power-up is left out, because the pin is low from time
+       zero and the synchronizer asserts only at the first edge
+
+Results
+~~~~~~~
+
+The runs were made in the work tree with the patches of commit 5d65205. The column Before has the patches of commit
+3274669 on the same RTL. The runs of the locked bench marked direct were simulated outside sign-off, with seed 1 and
+``core_clk`` at 0.8138 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Before
+     - After
+   * - ``make eco5-unit``
+     - 7 benches passed, ``tb_axi_regs`` with the first version's wiring (1,157 checks), ``tb_reset_edges`` 675
+       checks
+     - 7 benches passed, ``tb_axi_regs`` 1,187 checks, ``tb_reset_edges`` 679 checks
+   * - Locked bench, 11 runs, direct
+     - 10 passed, ``resets`` failed with 5 errors
+     - 11 passed
+   * - ``make eco5-mutants``, bench
+     - not run
+     - 15 of 15 items, all 11 runs ``BENCH PASS``, iteration 6,206 cycles
+   * - ``make eco5-mutants``, coverage
+     - not run
+     - 845 of 845 lines and 305 of 305 branches
+   * - ``make eco5-mutants``, mutants
+     - not run
+     - 28 of 30 caught (93.3%), 19 of 20 in control logic (95%), one more in each draw proved equivalent
+   * - ``make eco5-mutants``, verdict
+     - not run
+     - ``SIGNOFF PARTIAL``, the five checks asked for passed
+   * - ``make eco5-xcheck``
+     - not run
+     - ``XCHECK PASS`` on the RTL and on the synthesized netlist, 12,688 cycles judged, no unknown control output
+
+The five errors before came from the sweep, in which the bench placed the slave's edge one ``axi_clk`` edge late::
+
+    ERROR cycle 198326: TABLE write answered in cycle 198320, slave reset in cycle 198320, answered SLVERR
+    ERROR cycle 199310: REF[1809] read answered SLVERR 00000000 in cycle 199304, slave reset in 199304, expected f7eeef84
+
+With the patches the sweeps of ``resets`` print the lines below, directly and in sign-off. In ``tb_reset_edges`` the
+three core resets rose 59 times each, all at the edge, and ``core_reset`` changed 120 times, all at ``axi_clk``
+edges. The synthesized netlist of ``make eco5-xcheck`` was made again from the new RTL.
+
+::
+
+    [cycle 198968] TABLE write sweep: 16 OKAY, 4 SLVERR
+    [cycle 199540] REF read sweep: 13 OKAY, 7 SLVERR
+
+The survivors are 0, 15 and 98, which are the replay gate's enable, the table gate's test enable and
+``table_pass_start``, the three that 1.4's draw also left. Number 95, which survived on the first version, inverts the
+reset value of ``u_bin.read_valid``, and sign-off now proves it equivalent.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+Each copy is the patched 1.5 copy with one change, made outside the repository. Where the change is in the top,
+``tb_axi_regs`` got the same change in its own wiring. Each copy ran ``tb_axi_regs``, ``tb_reset_edges`` and the
+runs ``resets``, ``error_info_access`` and ``auto_table_resets`` of the locked bench, direct. The last two runs
+passed on every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``tb_axi_regs``
+     - ``tb_reset_edges``
+     - ``resets``
+   * - First version, ``core_reset`` on ``core_clk`` and an ``axi_clk`` register after it for the slave and the
+       register file
+     - 8 of 1,187 failed, with ``readies not low right after the slave took the core reset`` and ``ready during a
+       reset`` (3 each), ``OKAY for a write taken up to the slave's core reset edge and answered after it`` (steps
+       9 and 10)
+     - 161 of 679 failed. ``core_reset`` changed 65 of 130 times between ``axi_clk`` edges, and each of the three
+       resets rose away from the edge 32 of 64 times
+     - 9 errors, among them ``transfer taken while the core reset is asserted, later than cycle 198238``, ``write
+       cut off by the core reset in cycle 198358 answered OKAY`` (taken in cycle 198356) and ``TABLE write taken in
+       cycle 198356, slave reset in cycle 198358, answered OKAY``
+   * - Slave on the synchronizer output, as in 1.4
+     - watchdog after ``write to 2018 timed out``
+     - 191 of 679 failed. The readies and ``u_axi_slave.core_reset`` changed between edges, and the slave's reset
+       rose before the edge 64 of 64 times
+     - 13 errors, ``TABLE write answered in cycle 198354, slave reset in cycle 198354, answered SLVERR`` (4) and the
+       same for ``REF`` reads (7)
+   * - Slave on a ``core_clk`` register of the core synchronizer
+     - 6 of 1,186 failed, with ``SLVERR for a write answered up to the slave's core reset edge`` (4), ``SLVERR but TABLE
+       changed`` (2)
+     - 128 of 679 failed, as above for the slave, 32 of 64 rises
+     - 6 errors, ``TABLE write answered in cycle 198334, slave reset in cycle 198334, answered SLVERR``
+   * - Register file on a further ``axi_clk`` register, one edge late
+     - 4 of 1,187 failed, with ``SLVERR but TABLE changed``
+     - 62 of 679 failed. ``u_register_file.rst`` rose one ``axi_clk`` edge late 59 of 59 times, and ``TABLE after a
+       write answered SLVERR`` (3)
+     - 2 errors, a ``TABLE`` entry with the new value after SLVERR
+   * - Units on a ``core_clk`` register of the core synchronizer, slave and register file as in 1.5
+     - passed
+     - 97 of 679 failed. ``core_reset`` changed 65 of 130 times between ``axi_clk`` edges and rose before the edge
+       32 of 64 times
+     - passed
+   * - Bench copies that place the slave's edge one ``axi_clk`` edge late
+     - 48 of 1,187 failed, with ``step 0: core reset at 9197.2 ns taken by the slave at 9200.5 ns`` (40), ``SLVERR for a
+       write answered up to the slave's core reset edge`` (8)
+     - passed (its own finding of the edge is unchanged)
+     - 20 errors, ``bench found the slave's core reset edge in cycle 198212 for a pin low in cycle 198209`` (16)
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The copy with the units on a ``core_clk`` register is the case of a ``CAPTURE`` write that the register file
+  answers OKAY after the sequencer has taken the core reset. Only the edge assertion and the rise check of
+  ``tb_reset_edges`` catch it. No run checks that a command answered OKAY was started before the reset.
+- The benches take the slave's edge as the first ``axi_clk`` edge that samples the pin low. A pulse shorter than
+  one ``axi_clk`` period, which the synchronizer still catches, would not fit that rule, and no run applies one.
+- In ``tb_reset_edges`` 5 of the 64 core resets fall while ``core_reset`` is still high from the one before, so they
+  have no rise to check.
+- The monitor's rule for cut-off transfers failed on the first version's copy only, the one copy whose slave answers
+  a cut-off transfer OKAY.
+- ``make r22-mutants`` and ``make r3-mutants`` were not run, although 2.2 and 3.0 copy the 1.5 sources and so these
+  patches. The 11 runs of the locked bench on each copy were simulated directly (2.2 at 0.6781 ns) and passed, and
+  ``tb_axi_regs``, ``tb_reset_edges`` and ``tb_top_smoke`` passed on the 2.2 copy. ``tb_axi_regs`` does not build on
+  the 3.0 copy, which has no ``sram_2048x39``, with these patches or with the earlier ones.
+- The patched bench was not run on 1.4.
