@@ -6,7 +6,7 @@ from one ``axi_clk`` register, gives the register file the AXI reset through a `
 ``tx_out_valid`` from a stage-2 register that the synchronized core reset clears. In 1.4 the readies and
 ``tx_out_valid`` were gated by synchronizer outputs that assert as soon as a pin falls, and the slave and the
 register file took resets that change between clock edges. Every run named here was made in the work tree at
-commit c6148af.
+commit 6bb99c9.
 
 The bench
 ---------
@@ -180,7 +180,7 @@ What was not checked
 The 1.5 bench patch
 -------------------
 
-``eco/eco5/bench.patch`` (commit 6aeee7d) changes the checks of the locked bench that encode 1.4's asynchronous
+``eco/eco5/bench.patch`` (commit e3a16fc) changes the checks of the locked bench that encode 1.4's asynchronous
 resets, in the copy of 1.5 only. The copy applies it after the 1.1 and 1.4 bench patches. Release 1.4 keeps the
 locked bench, and only the unpatched bench runs on the 1.4 copy. The bench finds the edge at which the slave
 takes the core reset from the ``core_clk`` edges that sample ``core_rst_n``: the first one that samples it low,
@@ -213,7 +213,7 @@ The sweep also fails if the slave's edge that the bench found is not one or two 
 takes the answer's edge as the ``axi_clk`` edge before the one at which the master took it, which holds because
 the sweep keeps ``bready`` and ``rready`` high.
 
-``tb/unit/tb_axi_regs.sv`` in ``eco/eco5/unit.patch`` (commit c66048f) is now wired as the 1.5 top. One
+``tb/unit/tb_axi_regs.sv`` in ``eco/eco5/unit.patch`` (commit 77cd3ed) is now wired as the 1.5 top. One
 ``axi_clk`` register of the ``core_clk`` core reset drives the slave and the register file, a ``core_clk``
 register of the AXI reset drives the register file, and its model of ``table_apply`` stores a ``TABLE`` write
 through a core reset. Three checks failed on that wiring and were changed to the slave's edge (see the commit
@@ -223,7 +223,7 @@ fails, and an OKAY for a write taken up to that edge and answered after it fails
 Runs on 1.5
 ~~~~~~~~~~~
 
-The runs were made in the work tree with the patches of commits 6aeee7d and c66048f. The bench was also
+The runs were made in the work tree with the patches of commits e3a16fc and 77cd3ed. The bench was also
 simulated directly with Verilator, with seed 1 and ``core_clk`` at 0.8138 ns, and all 11 runs ended with
 ``BENCH PASS``. In ``resets`` the sweeps printed::
 
@@ -331,7 +331,7 @@ Not run or not checked
   fourth step), although 1.5 defines that case. It has no check of the first edge after a release, and no check
   that an answer presented at or before the slave's edge is OKAY. The main bench's sweep has the last one.
 - The sections above that say ``tb_axi_regs`` is unchanged and that no mutant of 1.5 was judged describe the runs
-  at commit c6148af.
+  at commit 6bb99c9.
 
 The core reset register on axi_clk
 ----------------------------------
@@ -345,8 +345,7 @@ falls. The sample pipe keeps the ``core_clk`` synchronizer, so ``tx_out_valid`` 
 For the current 1.5 this section replaces the description of the RTL at the top of this record, the rule for the
 slave's edge and the wiring of ``tb_axi_regs`` in section The 1.5 bench patch, and the figures, survivors and faulty
 copies in its subsections. Those parts describe the first version, in which the units took the core reset at the
-first ``core_clk`` edge and the slave and the register file one ``axi_clk`` register later. The commits that they
-cite as 6aeee7d, c66048f and c6148af are e3a16fc, 77cd3ed and 6bb99c9 in this history.
+first ``core_clk`` edge and the slave and the register file one ``axi_clk`` register later.
 
 Changes to the benches
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +380,7 @@ Changes to the benches
 Results
 ~~~~~~~
 
-The runs were made in the work tree with the patches of commit 5d65205. The column Before has the patches of commit
+The runs were made in the work tree with the patches of commit a552d1a. The column Before has the patches of commit
 3274669 on the same RTL. The runs of the locked bench marked direct were simulated outside sign-off, with seed 1 and
 ``core_clk`` at 0.8138 ns.
 

@@ -1,0 +1,138 @@
+Releases 1.5, 2.2 and 3.0: the reset crossings
+===============================================
+
+A reading of the frozen RTL found three ways in which a reset asserted alone reached the other clock domain, or an
+output port, between clock edges. Release 1.5 repairs them as a functional ECO on the routed 1.4, release 2.2 as
+the same ECO on the routed 2.1, and release 3.0 carries the repair in its RTL and was built again.
+
+Cause
+-----
+
+A reset synchronizer asserts its output at once, at any point of a cycle. That is harmless where the same reset
+clears every flip-flop that takes a decision on it, because the reset holds for its minimum length. Three signals
+went further:
+
+- ``u_axi_reset_sync`` (``axi_clk``) reached ``register_file`` (``core_clk``) in ``reset_any``, which gates the
+  decisions of ``state``, ``register_pending``, the taps and more, none of which the AXI reset clears. A pin that
+  falls inside the spread of arrival times before an edge splits them: ``state`` takes WAIT while
+  ``register_pending`` takes 0, and the register file waits for ever.
+- ``u_axi_core_reset_sync`` reached the AXI slave's ``state``, readies, valids and codes, which it does not clear.
+  The slave could take a write with ``write_ready`` while ``state`` stayed IDLE, and take a second write for one
+  response.
+- The readies and ``tx_out_valid`` were gated combinationally by synchronizer outputs, so they fell between the
+  edges at which the AXI master and the sample bus's receiver, which keep running, sample them.
+
+Fix
+---
+
+``eco/eco5/rtl.patch`` on the 1.4 copy:
+
+- ``core_rst_n`` keeps its ``axi_clk`` synchronizer, and the block's core reset, ``core_reset``, is the register
+  after it, now clocked by ``axi_clk``. Every ``axi_clk`` edge is a ``core_clk`` edge, so every unit, the register
+  file and the slave take a core reset at one edge, and the readies, which it gates, change only at ``axi_clk``
+  edges. The ``core_clk`` synchronizer clears only the sample pipe, whose stage 2 register now drives
+  ``tx_out_valid``.
+- The register file takes the AXI reset from a new ``core_clk`` register, ``axi_reset_core``.
+- ``table_apply`` finishes a table write that the register file issued at the edge at which the slave answers it
+  with OKAY, even when the core reset asserts at that edge.
+
+A first version left ``core_reset`` on ``core_clk`` and gave the slave and the register file a second register on
+``axi_clk`` after it. A review of that version (the design review, X4) worked a ``CAPTURE`` write through it: the
+register file, still out of reset, accepted the write one cycle after the core had taken the reset, the sequencer
+dropped the command, and the slave answered OKAY, where 1.4 answers SLVERR. With the whole block on one register
+an OKAY means that the core did the transfer before its reset. The first version's ECO runs below are kept in
+the table for the figures they gave.
+
+The tests are in ``runs/eco5_reset_edges.rst``: a new unit bench ``tb_reset_edges``, which fails on 1.4 and passes
+on 1.5, the unit benches and the locked bench with 1.5's patches of their reset checks, and mutants.
+
+The ECO
+-------
+
+``scripts/eco_patch.py`` writes the patch from 1.5's synthesized netlist and the routed start, as for 1.1, with
+what this patch needs:
+
+- the new ``axi_reset_core`` takes the AXI reset's loads in the register file by moving them (``--branch``),
+  rather than by copying every cone behind it;
+- the two spares that made 1.4's automatic table pass take the names of their registers (``--alias``);
+- changed output ports take their new cone at their port buffer's input;
+- a register whose clock root changes, ``core_reset``, is listed, and ``eco/eco5/eco.tcl`` moves it to the nearest
+  leaf of the ``axi_clk`` tree, closes its ``core_clk`` chain over it, and stitches it into an ``axi_clk`` chain.
+
+::
+
+    eco_patch: 0 new registers, 50 changed register inputs, 7 changed output ports
+    eco_patch: core_reset$_DFF_P_ moves to the clock axi_clk
+    eco_patch: 77 gates and 1 registers to add, 60 inputs to move, 0 registers to remove, 111 start nets reused, 4 through an inverter
+
+The changed inputs are the AXI slave's registers that the core reset reaches (``read_word`` alone is 32 of them,
+behind 41 AO32 gates), the four stage 2 valids, ``macro_enable`` and ``macro_write`` of ``table_apply`` and the D
+input of ``core_reset``. The ports are ``tx_out_valid[3:0]`` and the three readies. 1.1's patch, written again
+by the new script, is byte for byte the old one, so 1.1 to 1.4 are not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patch
+     - Flow's timer after the repair (SS setup, FF hold)
+     - Cells added, removed, resized, moved
+     - Nets rerouted
+   * - 1.5, first version
+     - 12 gates, 2 registers, 71 inputs moved, 2 registers removed
+     - +5.5 ps, +5.4 ps (start +5.5 ps, +5.1 ps)
+     - 15, 13, 2, 0
+     - 51
+   * - 1.5
+     - 77 gates, 1 register, 60 inputs moved, ``core_reset`` to ``axi_clk``
+     - +5.5 ps, +9.2 ps
+     - 119, 99, 133, 0
+     - 520
+   * - 2.2, first version, 1.5's margins
+     - 12 gates, 2 registers, 255 inputs moved
+     - -150.6 ps on ``axi_clk``, +15.3 ps (start -4.0 ps, +7.5 ps)
+     - 608, 23, 871, 10
+     - 3,984
+   * - 2.2, first version, 2.2's margins
+     - 12 gates, 2 registers, 95 inputs moved
+     - -4.0 ps, +7.5 ps
+     - 16, 14, 2, 0
+     - 58
+   * - 2.2
+     - 75 gates, 1 register, 60 inputs moved, ``core_reset`` to ``axi_clk``
+     - -4.0 ps, +7.5 ps
+     - 76, 82, 11, 1
+     - 226
+
+The flow's timer reads setup below sign-off on the 2.x layouts: 2.1's start reads -4.0 ps where
+``signoff_1474_eco1`` read +4.2 ps, and ``bin_loop`` +22.3 ps against +32.8 ps. With 1.5's margins the repair
+of 2.2's first run went through the 519 endpoints of the start under 5 ps, and the new register drove 242 pins of
+one net. Two of its figures were also wrong: the start's constraints named the removed synchronizer's clock pin
+as the reference of the AXI port delays, so the ``axi_clk`` figures lost their reference. 2.2 now repairs only
+what the patch makes worse than -5 ps in the flow's timer (the smallest gap that 2.1's record measured is 5.4 ps),
+the branches move whole buffer branches where every load below moves, and the final repair keeps the synchronizer.
+
+In 1.5 the patched layout missed setup by up to 199.3 ps at 412 ``core_clk`` endpoints, the loads of
+``core_reset``, whose launch moved to an ``axi_clk`` leaf with 44 ps of setup uncertainty between the clocks
+against 24 ps, and the new cones of the slave. The repair resized 133 cells, most of them input and hold buffers
+on those paths, and ended with the start's setup.
+
+Sign-off
+--------
+
+Not yet run on the final layouts.
+
+Release 3.0
+-----------
+
+3.0's copy now starts from 1.5's, so its RTL carries the repair, and the flow built it again from synthesis. Its
+outline is unchanged, 196.992 x 152.820 um. Its lockstep bench compares it with 1.5, whose reset behaviour it
+shares.
+
+What was not checked
+--------------------
+
+- The mean time between failures of the registers that sample an asynchronous assertion (``axi_reset_core`` and
+  ``core_reset``, one each, as ``core_reset`` was in 1.4) was not computed.
+- RTL simulation has no delays, so it cannot show flip-flops of one decision splitting. The edge assertions of
+  ``tb_reset_edges`` show that no reset reaches another domain between edges, which is the condition for the split.
