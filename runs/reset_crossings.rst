@@ -83,11 +83,16 @@ by the new script, is byte for byte the old one, so 1.1 to 1.4 are not rebuilt.
      - +5.5 ps, +5.4 ps (start +5.5 ps, +5.1 ps)
      - 15, 13, 2, 0
      - 51
-   * - 1.5
+   * - 1.5, new cones on three input ports' own nets
      - 77 gates, 1 register, 60 inputs moved, ``core_reset`` to ``axi_clk``
      - +5.5 ps, +9.2 ps
      - 119, 99, 133, 0
      - 520
+   * - 1.5
+     - the same
+     - +5.5 ps, +5.4 ps
+     - 79, 96, 2, 0
+     - 216
    * - 2.2, first version, 1.5's margins
      - 12 gates, 2 registers, 255 inputs moved
      - -150.6 ps on ``axi_clk``, +15.3 ps (start -4.0 ps, +7.5 ps)
@@ -98,11 +103,16 @@ by the new script, is byte for byte the old one, so 1.1 to 1.4 are not rebuilt.
      - -4.0 ps, +7.5 ps
      - 16, 14, 2, 0
      - 58
-   * - 2.2
+   * - 2.2, new cones on three input ports' own nets
      - 75 gates, 1 register, 60 inputs moved, ``core_reset`` to ``axi_clk``
      - -4.0 ps, +7.5 ps
      - 76, 82, 11, 1
      - 226
+   * - 2.2
+     - the same
+     - -4.0 ps, +7.5 ps
+     - 76, 79, 11, 1
+     - 229
 
 The flow's timer reads setup below sign-off on the 2.x layouts: 2.1's start reads -4.0 ps where
 ``signoff_1474_eco1`` read +4.2 ps, and ``bin_loop`` +22.3 ps against +32.8 ps. With 1.5's margins the repair
@@ -112,10 +122,12 @@ as the reference of the AXI port delays, so the ``axi_clk`` figures lost their r
 what the patch makes worse than -5 ps in the flow's timer (the smallest gap that 2.1's record measured is 5.4 ps),
 the branches move whole buffer branches where every load below moves, and the final repair keeps the synchronizer.
 
-In 1.5 the patched layout missed setup by up to 199.3 ps at 412 ``core_clk`` endpoints, the loads of
-``core_reset``, whose launch moved to an ``axi_clk`` leaf with 44 ps of setup uncertainty between the clocks
-against 24 ps, and the new cones of the slave. The repair resized 133 cells, most of them input and hold buffers
-on those paths, and ended with the start's setup.
+The patch's index left out every net whose signal a port also carries, so the new cones of the AXI slave took
+``s_axi_arvalid``, ``s_axi_awvalid`` and ``s_axi_wvalid`` from the ports' own nets. In 1.5 the patched layout then
+missed setup by up to 199.3 ps at 412 ``core_clk`` endpoints, and the repair resized 133 cells, most of them input
+and hold buffers. Sign-off's electrical check failed 2.2's layout on the three ports, which met logic with no
+buffer between. The port buffer's output now comes first in the index, the ECO script never takes a port's own
+net, and the final runs need almost no repair.
 
 Sign-off
 --------

@@ -123,9 +123,9 @@ max = 1.85
 # core reset now reaches from its axi_clk register, the stage 2 valids and outputs of the sample pipe, the table
 # write of the table unit, the D input of the core reset's register, which moves to the axi_clk tree and an
 # axi_clk chain, and the loads of the AXI reset in the register file, which move to the new core_clk register.
-# Its first run with these margins added 76 cells, removed 82 that the patch left without a load, resized 11 and
-# moved one widened cell, and rerouted 226 nets. The bounds are those of 1.5: 150 cells added and removed, 10
-# moved, and 1,000 nets rerouted.
+# Its run with these margins added 76 cells, removed 79 that the patch left without a load, resized 11, moved one
+# widened cell and rerouted 229 nets. The bounds are those of 1.5: 150 cells added and removed, 10 moved, and
+# 1,000 nets rerouted.
 [[goal]]
 figure = "cells_added"
 max = 150

@@ -118,10 +118,10 @@ max = 1.80
 # core reset now reaches from its axi_clk register, the stage 2 valids and outputs of the sample pipe, the table
 # write of the table unit, the D input of the core reset's register, which moves to the axi_clk tree and an
 # axi_clk chain, and the loads of the AXI reset in the register file, which move to the new core_clk register. Its
-# first run added 41 cells more and resized 133 in the repair of the paths that the core reset's new launch
-# from axi_clk (44 ps of setup uncertainty between the clocks against 24 ps) and the new slave cones left short,
-# and removed 99 cells that the patch left without a load. The bounds are 150 cells added and removed, 10 moved
-# (a widened cell only), and 1,000 nets rerouted, about twice the first run's 520.
+# run added 79 cells, removed 96 that the patch left without a load, resized 2 and rerouted 216 nets. An earlier
+# run, whose new cones took three AXI inputs from the ports' own nets, needed a repair of 41 more cells and 133
+# resized ones (520 nets). The bounds, 150 cells added and removed, 10 moved (a widened cell only) and 1,000 nets
+# rerouted, hold that run too.
 [[goal]]
 figure = "cells_added"
 max = 150
