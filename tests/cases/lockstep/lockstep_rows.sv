@@ -302,9 +302,21 @@ module lockstep_rows;
     end
   endfunction
 
+  // Last addresses that the baseline wrote, cleared once a capture's or pass's rows are checked
+  // These are kept here rather than taken from the bench, which clears its own at the start of a capture. A
+  // capture can start within SETTLE edges of the end of the one before, before those rows are checked.
+  int written [3] = '{-1, -1, -1};
+
+  function automatic void follow_writes();
+    for (int stream = 0; stream < 3; stream++)
+      if (tb_lockstep.written_address(stream) >= 0)
+        written[stream] = tb_lockstep.written_address(stream);
+  endfunction
+
   // Follow the commands of the baseline
   longint capture_settle = -1;
   bit capture_complete = 0;
+  bit capture_keep = 0;
   longint pass_settle = -1;
   bit pass_complete = 0;
 
@@ -317,9 +329,15 @@ module lockstep_rows;
     reset = tb_lockstep.baseline.u_sequencer.rst;
 
     // Capture
+    // A capture that starts before the rows of the one before are checked takes its snapshot after the check.
+    // Its first row reaches the macros well after that.
     if (!reset && state == IDLE && next_state == CAPTURE) begin
-      keep_rows(REF);
-      keep_rows(OBS);
+      if (capture_settle >= tb_lockstep.core_cycle) begin
+        capture_keep = 1;
+      end else begin
+        keep_rows(REF);
+        keep_rows(OBS);
+      end
     end
     if (state == CAPTURE && (reset || next_state != CAPTURE)) begin
       capture_complete = !reset && tb_lockstep.baseline.u_sequencer.capture_done;
@@ -361,8 +379,10 @@ module lockstep_rows;
   function automatic void settle();
     int last [3];
     if (tb_lockstep.core_cycle == capture_settle) begin
-      last[REF] = tb_lockstep.last_written[0];
-      last[OBS] = tb_lockstep.last_written[1];
+      last[REF] = written[REF];
+      last[OBS] = written[OBS];
+      written[REF] = -1;
+      written[OBS] = -1;
       if (capture_complete && (last[REF] != 2047 || last[OBS] != 2047))
         tb_lockstep.bench_error($sformatf("capture done with the baseline's last writes at %0d and %0d", last[REF], last[OBS]));
       check_rows(REF, last[REF]);
@@ -373,9 +393,16 @@ module lockstep_rows;
         tb_lockstep.note($sformatf("rows: capture ended with REF sample %0d and OBS sample %0d",
                                    last[REF], last[OBS]));
       end
+      if (capture_keep) begin
+        keep_rows(REF);
+        keep_rows(OBS);
+        capture_keep = 0;
+        tb_lockstep.count_rule("captures started before the rows of the capture before were checked");
+      end
     end
     if (tb_lockstep.core_cycle == pass_settle) begin
-      last[RES] = tb_lockstep.last_written[2];
+      last[RES] = written[RES];
+      written[RES] = -1;
       if (pass_complete && last[RES] != 2047)
         tb_lockstep.bench_error($sformatf("second pass done with the baseline's last write at %0d", last[RES]));
       check_rows(RES, last[RES]);
@@ -389,6 +416,7 @@ module lockstep_rows;
   always @(posedge tb_lockstep.core_clk) begin
     decide_read();
     follow_last_rows();
+    follow_writes();
     follow_sequencer();
     settle();
   end

@@ -1185,27 +1185,109 @@ module tb_lockstep;
                    after_capture ? "capture" : "CORRELATE"));
   endtask
 
-  // Core reset timed from the writes of the baseline, so that its last write in the capture or pass is sample target
-  // The baseline writes three more samples of a capture, and two more of the second pass, after core_rst_n falls at the
-  // drive point that follows an edge at which it writes.
-  localparam int CAPTURE_RESET_LEAD = 3;
-  localparam int PASS_RESET_LEAD = 2;
+  // Reset leads of the baseline
+  // The lead is the count of samples that the baseline still writes after core_rst_n falls at the drive point
+  // that follows an edge at which it writes, indexed by the parity of that edge. It depends on the clock of the
+  // baseline's core reset register, so early_end measures it at its start rather than assuming one release.
+  int capture_lead [2] = '{-1, -1};
+  int pass_lead [2] = '{-1, -1};
+  longint capture_offset = -1;
 
-  task automatic reset_at_write(int memory, int target, int lead);
-    longint limit;
-    limit = core_cycle + 30000;
-    do
-      @(posedge core_clk);
-    while (written_address(memory) != target - lead && core_cycle < limit);
-    if (core_cycle >= limit) begin
-      bench_error($sformatf("the baseline never wrote address %0d", target - lead));
-      return;
-    end
+  task automatic pulse_core_reset();
     #(drive_ns);
     core_rst_n = 0;
     core_wait(8);
     core_rst_n = 1;
     core_wait(4);
+  endtask
+
+  // Reset after a write of sample 64 or later at an edge of the given parity
+  task automatic measure_lead(input int memory, input int parity, output int lead, output longint origin);
+    longint limit;
+    int written;
+    lead = -1;
+    origin = -1;
+    limit = core_cycle + 30000;
+    do
+      @(posedge core_clk);
+    while (!(written_address(memory) >= 64 && core_cycle % 2 == parity) && core_cycle < limit);
+    if (core_cycle >= limit) begin
+      bench_error($sformatf("no write of %s at an edge of parity %0d to measure the reset lead",
+                            memory == MEMORY_RES ? "RES" : "REF", parity));
+      return;
+    end
+    written = written_address(memory);
+    origin = core_cycle - written;
+    pulse_core_reset();
+    lead = last_written[memory] - written;
+  endtask
+
+  // Two captures and two second passes ended by a core reset, one after an even edge and one after an odd edge
+  task automatic measure_reset_leads();
+    longint first;
+    longint origin;
+    longint offsets [2];
+    for (int parity = 0; parity < 2; parity++) begin
+      write_taps();
+      capture_at($urandom_range(3), 0, 0, first);
+      measure_lead(MEMORY_REF, parity, capture_lead[parity], origin);
+      chain_low_until = -1;
+      offsets[parity] = origin - first;
+    end
+    if (offsets[0] != offsets[1])
+      bench_error($sformatf("REF sample 0 written %0d and %0d edges after t0", offsets[0], offsets[1]));
+    capture_offset = offsets[0];
+    for (int parity = 0; parity < 2; parity++) begin
+      start_command(CORRELATE);
+      measure_lead(MEMORY_RES, parity, pass_lead[parity], origin);
+    end
+    foreach (capture_lead[parity])
+      if (capture_lead[parity] < 1 || pass_lead[parity] < 1)
+        bench_error($sformatf("reset leads after an edge of parity %0d: capture %0d, second pass %0d", parity,
+                              capture_lead[parity], pass_lead[parity]));
+    note($sformatf("early_end: the baseline writes %0d and %0d more samples of a capture, and %0d and %0d of a second pass, after core_rst_n falls behind an even and an odd edge; REF sample 0 is written %0d edges after t0",
+                   capture_lead[0], capture_lead[1], pass_lead[0], pass_lead[1], capture_offset));
+  endtask
+
+  // Whether some fall of core_rst_n leaves sample target as the last write of a stream whose sample n is written
+  // at edge origin + n
+  function automatic bit reachable(longint origin, int target, int lead [2]);
+    for (int parity = 0; parity < 2; parity++)
+      if ((origin + target - lead[parity]) % 2 == parity)
+        return 1;
+    return 0;
+  endfunction
+
+  // Edge at which the baseline wrote sample 0 of a stream that is being written
+  task automatic write_origin(input int memory, output longint origin);
+    longint limit;
+    limit = core_cycle + 30000;
+    do
+      @(posedge core_clk);
+    while (written_address(memory) < 0 && core_cycle < limit);
+    if (written_address(memory) < 0) begin
+      bench_error($sformatf("no write of %s by the baseline", memory == MEMORY_RES ? "RES" : "REF"));
+      origin = -1;
+      return;
+    end
+    origin = core_cycle - written_address(memory);
+  endtask
+
+  // Core reset timed from the writes of the baseline, so that its last write in the capture or pass is sample target
+  task automatic reset_at_write(int memory, int target, int lead [2]);
+    longint limit;
+    int written;
+    limit = core_cycle + 30000;
+    do begin
+      @(posedge core_clk);
+      written = written_address(memory);
+    end while (!(written >= 0 && written == target - lead[core_cycle % 2]) && written < target
+               && core_cycle < limit);
+    if (written < 0 || written != target - lead[core_cycle % 2]) begin
+      bench_error($sformatf("no write of the baseline at an edge that ends the stream at sample %0d", target));
+      return;
+    end
+    pulse_core_reset();
   endtask
 
   // The usual passes on the capture in the memories
@@ -1273,8 +1355,13 @@ module tb_lockstep;
                    kind == END_OBS ? "OBS" : "REF", target, target / 8, slot, align));
     write_taps();
     capture_at($urandom_range(3), align, 0, first);
+    // Move t0 by a cycle where the baseline's reset edges cannot end the capture at the target
+    if (kind == END_RESET && !reachable(first + capture_offset, target, capture_lead)) begin
+      first++;
+      chain_low_until = first;
+    end
     case (kind)
-      END_RESET: reset_at_write(MEMORY_REF, target, CAPTURE_RESET_LEAD);
+      END_RESET: reset_at_write(MEMORY_REF, target, capture_lead);
       END_CHAIN: begin
         chain_drop_at = first + target;
         wait_done(CAPTURE_ERROR, 8000, "failed capture", status);
@@ -1295,6 +1382,7 @@ module tb_lockstep;
 
   task automatic early_pass(int slot);
     longint first;
+    longint origin;
     int target;
     target = 8 * $urandom_range(255, 1) + slot;
     note($sformatf("early_end: core reset at RES sample %0d (row %0d, slot %0d) of the second pass", target,
@@ -1304,7 +1392,17 @@ module tb_lockstep;
     finish_capture();
     write_table();
     start_command(CORRELATE);
-    reset_at_write(MEMORY_RES, target, PASS_RESET_LEAD);
+
+    // Take the next sample where no fall of core_rst_n can end the pass at the target
+    // The pass starts at a fixed phase of axi_clk, so a baseline whose core reset lands only at axi_clk edges
+    // can end it after samples of one parity only.
+    write_origin(MEMORY_RES, origin);
+    if (origin >= 0 && !reachable(origin, target, pass_lead)) begin
+      note($sformatf("early_end: no core reset of the baseline ends the second pass at RES sample %0d, so it ends at %0d (slot %0d)",
+                     target, target + 1, (target + 1) % 8));
+      target++;
+    end
+    reset_at_write(MEMORY_RES, target, pass_lead);
     if (last_written[MEMORY_RES] != target)
       bench_error($sformatf("the baseline last wrote RES sample %0d, planned %0d", last_written[MEMORY_RES], target));
     read_every_sample();
@@ -1318,6 +1416,7 @@ module tb_lockstep;
     bit aligned;
     slot = (seed - 1) % 8;
     aligned = ((seed - 1) / 8) % 2 == 0;
+    measure_reset_leads();
     for (int kind = 0; kind < 3; kind++)
       early_capture(kind, aligned ? 0 : 13, slot);
     if (aligned)
