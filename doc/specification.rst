@@ -10,7 +10,7 @@ actuator partitions to the DAC interface through exactly two register stages.
 
 The block is hardened flat on ASAP7 at 1228.8 MHz with seven SRAM macros. Ports and registers are given in the
 interface description, which this page does not repeat. Release 2.0 is the same block at 1474.56 MHz (see
-`Release 2.0`_), and release 3.0 is the function of 1.4 with row-wide capture memories (see `Release 3.0`_).
+`Release 2.0`_), and release 3.0 is the function of 1.5 with row-wide capture memories (see `Release 3.0`_).
 
 Operation
 ---------
@@ -274,6 +274,13 @@ Release 1.4 adds the two flip-flops of the automatic table pass, ``AUTO_TABLE`` 
 flip-flops ``spare_c42_flop`` and ``spare_c41_flop`` of 1.3. Both join chain 5, ``AUTO_TABLE`` after
 ``u_adder_tree.side[4][26]`` and the copy after it, so chain 5 holds 368 flip-flops in 1.4 and the other chains
 keep the lengths of 1.1. The other 50 spare flip-flops stay off every chain.
+
+Release 1.5 moves the core reset's register to ``axi_clk``. It leaves chain 5 and joins chain 0 after
+``u_axi_slave.request_address[15]``, and the new ``core_clk`` register of the AXI reset joins chain 6 after
+``u_register_file.request_seen``. So 1.5 has 88 flip-flops on chain 0, 367 on chain 5 and 352 on chain 6, and a
+full shift takes 367 cycles. In release 2.2 the same two changes give chain 0 88 flip-flops, chain 6 354 and
+chain 10 352 against 2.0's chains, so a full shift of 2.2 takes 354 cycles. These lengths were traced by the scan
+shift simulation of each routed netlist (``make eco5-scan-shift`` and ``make r22-scan-shift``).
 
 Macro clocks and hold
 ---------------------
@@ -739,19 +746,19 @@ chain, as in 1.3.
 Release 3.0
 -----------
 
-Release 3.0 has the function of release 1.4 at 1228.8 MHz, with ``core_clk`` at 813.8 ps and ``axi_clk`` at
-1627.6 ps as in 1.4. Its REF, OBS and RES are built from macros 84 um tall, so that the core can be 1.3:1 at 53%
+Release 3.0 has the function of release 1.5 at 1228.8 MHz, with ``core_clk`` at 813.8 ps and ``axi_clk`` at
+1627.6 ps as in 1.5. Its REF, OBS and RES are built from macros 84 um tall, so that the core can be 1.3:1 at 53%
 starting utilization. Every earlier release misses that aspect ratio, because a 2048x39 stands 166.6 um tall
 while a 1.3:1 core of 1.0's area at 53% would be 151.5 um tall (see `Outline`_).
 
-Release 3.0 is a new layout from the RTL, as 2.0 is, and releases 1.0 to 2.1 stay as they are. Its RTL is that of
-1.4 with three new modules, the row register ``row_buffer`` and the macro wrappers ``sram_256x256`` and
+Release 3.0 is a new layout from the RTL, as 2.0 is, and releases 1.0 to 2.2 stay as they are. Its RTL is that of
+1.5 with three new modules, the row register ``row_buffer`` and the macro wrappers ``sram_256x256`` and
 ``sram_256x64``. ``dpd_adapt`` connects them in place of the three 2048x39 wrappers, and ``register_file`` marks
 the window reads for them. Its sign-off configuration is ``dpd_adapt_wide``.
 
-Every port of 3.0 behaves as in 1.4 in every cycle, from reset and with any traffic, with the one exception that
+Every port of 3.0 behaves as in 1.5 in every cycle, from reset and with any traffic, with the one exception that
 `Early ends`_ gives for each stream. The pipeline depth, the register map, every response and every cycle figure
-of the interface description are those of 1.4, so ``TABLE_DONE`` of an automatic pass is still set exactly 2,065
+of the interface description are those of 1.5, so ``TABLE_DONE`` of an automatic pass is still set exactly 2,065
 cycles after ``CAPTURE_DONE``.
 
 Memories
@@ -1036,9 +1043,9 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The estimate for 3.0 was 33,500 logic cells, the 31,572 of 1.4 and about 2,000 for the row registers, the slot
-selects and the clock gates. Synthesis of the 3.0 copy (``make r3-synth``) gives 34,149 cells, of which 6,109 are
-flip-flops, 1.9% over the estimate, so the planned size stands. The floorplan script of 3.0 sizes the core from
-that netlist, 4,887 um² of standard cells and 10,285 um² of macros, at 53% and 1.3:1.
+selects and the clock gates. Synthesis of the 3.0 copy (``make r3-synth``) gives 34,170 cells, of which 6,110 are
+flip-flops, 2.0% over the estimate, so the planned size stands. The floorplan script of 3.0 sizes the core from
+that netlist, 4,886 um² of standard cells and 10,285 um² of macros, at 53% and 1.3:1.
 
 .. list-table::
    :header-rows: 1
@@ -1072,7 +1079,8 @@ power recovery leaves 56.9%.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of 3.0 is frozen at commit a6fef50: the 1.4 copy with ``release3/rtl.patch`` and the files of
-``release3/rtl/``. The first full layout met every timing target without an RTL change, so the outline above is
-that of the frozen netlist, and its die area of 30,104 um² is the figure to lock. A later RTL change of 3.0 needs
+The RTL of 3.0 is frozen at commit 3274669: the 1.5 copy with ``release3/rtl.patch`` and the files of
+``release3/rtl/``. It differs from the first freeze (commit a6fef50, the 1.4 copy) only by the reset crossings of
+1.5 (see `Resets`_), and the floorplan script gives its netlist the same outline, so the die area of 30,104 um² is
+still the figure to lock. A later RTL change of 3.0 needs
 a reason from a report, a review or a failing test, named in its commit, and must pass the lockstep bench.

@@ -65,7 +65,31 @@ $(R21_HANDOFF_TARGETS): HANDOFF_LEF_BAD_CASES = swapped irq_south wider
 $(R21_HANDOFF_TARGETS): HANDOFF_VIEW_PERIODS = func:core_clk:678.1 func:axi_clk:1356.2 shift:core_clk:10000 \
 	shift:axi_clk:10000
 
-.PHONY: $(R2_HANDOFF_TARGETS) $(R21_HANDOFF_TARGETS) r2-spare-map
+# Release 2.2
+# The ECO keeps the pins and the outline of 2.1, so its abstract must equal that of 2.1 in every item.
+R22_HANDOFF_CHECKS = $(BUILD)/release22/handoff_checks
+R22_HANDOFF_TARGETS = r22-handoff r22-views r22-check-view-periods r22-check-lef r22-check-lef-bad-inputs \
+	r22-handoff-figures
+
+$(R22_HANDOFF_TARGETS): HANDOFF_RELEASE = r22
+$(R22_HANDOFF_TARGETS): HANDOFF_VERSION = 2.2
+$(R22_HANDOFF_TARGETS): HANDOFF_OWN_SETTINGS = $(R22_OWN)
+$(R22_HANDOFF_TARGETS): HANDOFF_RESULTS = $(call own_setting,RELEASE_RESULTS,$(R22_OWN))
+$(R22_HANDOFF_TARGETS): HANDOFF_ROUTED_DEF = $(call own_setting,OWN_DEF,$(R22_OWN))
+$(R22_HANDOFF_TARGETS): HANDOFF_OUT = $(call own_setting,HANDOFF,$(R22_OWN))
+$(R22_HANDOFF_TARGETS): HANDOFF_CHECKS = $(R22_HANDOFF_CHECKS)
+$(R22_HANDOFF_TARGETS): HANDOFF_LEF_LOG = $(R22_HANDOFF_CHECKS)/lef_compare.log
+$(R22_HANDOFF_TARGETS): HANDOFF_LEF_BAD = $(R22_HANDOFF_CHECKS)/lef_compare_bad
+$(R22_HANDOFF_TARGETS): HANDOFF_SIGNOFF_REPORT = \
+	$(BUILD)/signoff/$(call own_setting,SIGNOFF_NAME,$(R22_OWN))/report.json
+$(R22_HANDOFF_TARGETS): HANDOFF_REFERENCE_LEF = $(call own_setting,HANDOFF,$(R21_OWN))/dpd_adapt.lef
+$(R22_HANDOFF_TARGETS): HANDOFF_REFERENCE = 2.1, make r21-handoff
+$(R22_HANDOFF_TARGETS): HANDOFF_LEF_FLAGS =
+$(R22_HANDOFF_TARGETS): HANDOFF_LEF_BAD_CASES = swapped irq_south wider
+$(R22_HANDOFF_TARGETS): HANDOFF_VIEW_PERIODS = func:core_clk:678.1 func:axi_clk:1356.2 shift:core_clk:10000 \
+	shift:axi_clk:10000
+
+.PHONY: $(R2_HANDOFF_TARGETS) $(R21_HANDOFF_TARGETS) $(R22_HANDOFF_TARGETS) r2-spare-map
 
 # Stop where the release's own-check variables are missing
 define handoff_settings_check
@@ -89,7 +113,7 @@ define handoff_recipe
 endef
 HANDOFF_STEPS = $(addprefix $(HANDOFF_RELEASE)-,check-view-periods check-lef handoff-figures)
 
-r2-handoff r21-handoff:
+r2-handoff r21-handoff r22-handoff:
 	$(handoff_recipe)
 
 # Views and their read-back, by the rules of 1.0 with the constraints of the release
@@ -106,7 +130,7 @@ define views_recipe
 	exit $$status
 endef
 
-r2-views r21-views:
+r2-views r21-views r22-views:
 	$(views_recipe)
 
 # Clock periods of the written constraints
@@ -126,7 +150,7 @@ define view_periods_recipe
 	else echo "FAIL view periods of $(HANDOFF_OUT)"; fi; exit $$status
 endef
 
-r2-check-view-periods r21-check-view-periods:
+r2-check-view-periods r21-check-view-periods r22-check-view-periods:
 	$(view_periods_recipe)
 
 # Abstract against that of the reference release
@@ -137,7 +161,7 @@ define check_lef_recipe
 		grep -E "^(allowed|PASS|FAIL|fail):? " $(HANDOFF_LEF_LOG); exit $$status
 endef
 
-r2-check-lef r21-check-lef:
+r2-check-lef r21-check-lef r22-check-lef:
 	$(check_lef_recipe)
 
 # The comparison must fail on the release's abstract with two north pins swapped, and with irq moved to the
@@ -165,7 +189,7 @@ define check_lef_bad_inputs_recipe
 	done
 endef
 
-r2-check-lef-bad-inputs r21-check-lef-bad-inputs:
+r2-check-lef-bad-inputs r21-check-lef-bad-inputs r22-check-lef-bad-inputs:
 	$(check_lef_bad_inputs_recipe)
 
 # Figures of the integration notes
@@ -212,7 +236,7 @@ define handoff_figures_recipe
 		$(HANDOFF_SIGNOFF_REPORT) || { echo "figures: no IR drop of both rails in $(HANDOFF_SIGNOFF_REPORT)"; exit 1; }
 endef
 
-r2-handoff-figures r21-handoff-figures:
+r2-handoff-figures r21-handoff-figures r22-handoff-figures:
 	$(handoff_figures_recipe)
 
 # Spare map of 2.0, from its routed DEF
@@ -240,8 +264,10 @@ r2-edge-hold: EDGE_HOLD_DEF = $(R2_ROUTED_DEF)
 r2-edge-hold: EDGE_HOLD_DIR = $(R2)/edge_hold
 r21-edge-hold: EDGE_HOLD_DEF = $(R21_EDGE_HOLD_DEF)
 r21-edge-hold: EDGE_HOLD_DIR = $(BUILD)/release21/edge_hold
+r22-edge-hold: EDGE_HOLD_DEF = $(R22_DEF)
+r22-edge-hold: EDGE_HOLD_DIR = $(BUILD)/release22/edge_hold
 
-.PHONY: r2-edge-hold r21-edge-hold r2-edge-hold-bad-input
+.PHONY: r2-edge-hold r21-edge-hold r22-edge-hold r2-edge-hold-bad-input
 
 # Each timing gets a session of its own with the FF cells alone. The layout is extracted as for the views, and
 # hashed before and after, so that a layout replaced during the run is not judged.
@@ -275,7 +301,7 @@ define edge_hold_recipe
 		--json $(EDGE_HOLD_DIR)/edge_hold.json $(EDGE_HOLD_FLAGS)
 endef
 
-r2-edge-hold r21-edge-hold:
+r2-edge-hold r21-edge-hold r22-edge-hold:
 	$(edge_hold_recipe)
 
 # The check must fail on two bad inputs. The first is a copy of the functional constraints in which the AXI

@@ -159,3 +159,5 @@ release-checks-2.2: | release-checks-2.1
 	$(call run_part,r22-xcheck)
 	$(call run_part,r22-xcheck-routed)
 	$(call run_part,r22-equiv)
+	$(call run_part,r22-handoff)
+	$(call run_part,r22-edge-hold EDGE_HOLD_FLAGS=--notes-may-stay)

@@ -41,6 +41,20 @@ dpd_adapt_1474_eco1,setup_slack_ns,0.004196
 dpd_adapt_1474_eco1,synth_cells,32040
 dpd_adapt_1474_eco1,timed_endpoints,22640
 dpd_adapt_1474_eco1,wire_length_um,280209
+dpd_adapt_1474_eco2,bench_iteration_cycles,6206
+dpd_adapt_1474_eco2,cell_area_um2,5488.6
+dpd_adapt_1474_eco2,core_area_um2,29963.2
+dpd_adapt_1474_eco2,die_area_um2,31478.1
+dpd_adapt_1474_eco2,excepted_endpoints,24
+dpd_adapt_1474_eco2,exceptions,6
+dpd_adapt_1474_eco2,hold_slack_ns,0.006091
+dpd_adapt_1474_eco2,max_delays_ns,0.4
+dpd_adapt_1474_eco2,period_ns,0.6781
+dpd_adapt_1474_eco2,power_mw,25.2855
+dpd_adapt_1474_eco2,setup_slack_ns,0.004196
+dpd_adapt_1474_eco2,synth_cells,32894
+dpd_adapt_1474_eco2,timed_endpoints,22644
+dpd_adapt_1474_eco2,wire_length_um,280953
 dpd_adapt_eco1,bench_iteration_cycles,6206
 dpd_adapt_eco1,cell_area_um2,5247.2
 dpd_adapt_eco1,core_area_um2,29818.1
@@ -97,17 +111,31 @@ dpd_adapt_eco4,setup_slack_ns,0.013738
 dpd_adapt_eco4,synth_cells,31591
 dpd_adapt_eco4,timed_endpoints,22640
 dpd_adapt_eco4,wire_length_um,295628
+dpd_adapt_eco5,bench_iteration_cycles,6206
+dpd_adapt_eco5,cell_area_um2,5274.2
+dpd_adapt_eco5,core_area_um2,29818.1
+dpd_adapt_eco5,die_area_um2,31329.3
+dpd_adapt_eco5,excepted_endpoints,24
+dpd_adapt_eco5,exceptions,6
+dpd_adapt_eco5,hold_slack_ns,0.005755
+dpd_adapt_eco5,max_delays_ns,0.4
+dpd_adapt_eco5,period_ns,0.8138
+dpd_adapt_eco5,power_mw,23.0057
+dpd_adapt_eco5,setup_slack_ns,0.01392
+dpd_adapt_eco5,synth_cells,31217
+dpd_adapt_eco5,timed_endpoints,22644
+dpd_adapt_eco5,wire_length_um,296552
 dpd_adapt_wide,bench_iteration_cycles,6206
-dpd_adapt_wide,cell_area_um2,5856.98
+dpd_adapt_wide,cell_area_um2,5870.37
 dpd_adapt_wide,core_area_um2,28611.8
 dpd_adapt_wide,die_area_um2,30104.3
 dpd_adapt_wide,excepted_endpoints,24
 dpd_adapt_wide,exceptions,6
-dpd_adapt_wide,hold_slack_ns,0.006389
+dpd_adapt_wide,hold_slack_ns,0.008167
 dpd_adapt_wide,max_delays_ns,0.4
 dpd_adapt_wide,period_ns,0.8138
-dpd_adapt_wide,power_mw,24.266
-dpd_adapt_wide,setup_slack_ns,0.009959
-dpd_adapt_wide,synth_cells,34141
-dpd_adapt_wide,timed_endpoints,27014
-dpd_adapt_wide,wire_length_um,330267
+dpd_adapt_wide,power_mw,24.2802
+dpd_adapt_wide,setup_slack_ns,0.005828
+dpd_adapt_wide,synth_cells,34162
+dpd_adapt_wide,timed_endpoints,27018
+dpd_adapt_wide,wire_length_um,336719
