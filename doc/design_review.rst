@@ -472,7 +472,7 @@ changed documents and the RTL patch.
      - The readies are registers gated only by the AXI reset and the core reset's register, and ``tx_out_valid``
        comes from the stage 2 register, which the core reset clears (the interface description, Ports and Resets)
      - ``tb_reset_edges``: the readies and ``tx_out_valid`` may change only at their clock's edges, with resets at
-       several points of the cycle; the bench fails on 1.4 with 204 errors
+       several points of the cycle; the bench fails 397 of its 679 checks on 1.4
    * - X4
      - In the first repair the units took the core reset on ``core_clk`` and the slave and register file one
        ``axi_clk`` edge later. A ``CAPTURE`` write accepted by the register file in between was dropped by the

@@ -375,6 +375,46 @@ At the ``obs_*`` inputs the routed 2.1 keeps only 5.80 ps of hold at FF with the
 (``obs_data[17]``), less than the 9.5 ps by which the driver-free view asks less hold than the block. Keep 10 ps
 of hold margin at the ``obs_*`` inputs of 2.1, as for 2.0, or time those paths flat.
 
+Releases 1.5 and 2.2
+--------------------
+
+Release 1.5 takes the slot of 1.4 and release 2.2 that of 2.1, with the same periods, ports, pins, outline and
+supply pins: the abstract of 1.5 equals that of 1.0 and the abstract of 2.2 equals that of 2.1 in all 14 items
+(``make eco5-handoff`` and ``make r22-handoff``). Only the resets differ at the ports, as Resets above gives. The
+figures come from their signed-off layouts (sign-off runs ``signoff_eco5`` and ``signoff_1474_eco2``) and their
+hand-off views, which read back within 0.52 ps at SS and 0.45 ps at FF. The views of 1.5 time a gate's inputs one
+by one, as those of 2.0 do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 2.2
+   * - mean insertion at SS, ``core_clk`` / ``axi_clk``
+     - 206.6 / 203.5 ps
+     - 203.3 / 209.0 ps
+   * - IR drop at SS, worst rail
+     - 0.22% (1.38 mV)
+     - 0.45% (2.84 mV)
+   * - scan chains
+     - chain 0 88, chain 5 367, chain 6 352, the others as 1.4 (367 shift cycles)
+     - chain 0 88, chain 6 354, chain 10 352, the others as 2.0 (354 shift cycles)
+   * - hold at FF at the five AXI handshake inputs, inputs switching together
+     - 5.73 ps
+     - 12.66 ps
+   * - hold at FF at ``obs_*`` with the constraints' BUFx2 driver
+     - 11.46 ps
+     - 5.75 ps
+
+The core reset's register now leaves chain 5 of 1.5 (chain 10 of 2.2) and joins chain 0, and the new register of
+the AXI reset joins chain 6, so a test program of 1.4 or 2.1 must follow the chains above (``make eco5-scan-shift``
+and ``make r22-scan-shift`` print them). The spare cells are those of 1.4 and 2.1, in the same places, so
+``spare_map_1_4.csv`` and ``spare_map_2_0.csv`` serve 1.5 and 2.2. Both routed blocks keep the hold that the
+view asks less at the AXI handshake inputs, so that note does not apply to them. 1.5 also keeps 11.46 ps at
+``obs_*``, more than the 9.5 ps the note asks, while 2.2 keeps 5.75 ps, so keep 10 ps of hold margin at the
+``obs_*`` inputs of 2.2, as for 2.0 and 2.1.
+
 Release 3.0
 -----------
 

@@ -1,8 +1,70 @@
 Release notes
 =============
 
+Versions 1.5 and 2.2, and 3.0 from its new freeze: the reset crossings
+----------------------------------------------------------------------
+
+Versions 1.5, 2.2 and 3.0 carry the repair of the reset crossings, and they are the releases that the project
+hands off. Releases 1.0 to 1.4, 2.0 and 2.1 are built as the starts of their ECOs and keep their own sign-off.
+
+In 1.4, 2.1 and the first 3.0 the output of a reset synchronizer, which asserts between clock edges, reached
+flip-flops of the other clock domain that it does not clear, and the readies and ``tx_out_valid`` were gated by
+such outputs. An AXI reset alone could leave the register file waiting for ever, a core reset alone could let the
+AXI slave take two writes for one response, and the readies and ``tx_out_valid`` fell between the edges at which
+the chip samples them. Now the block's core reset is a register on ``axi_clk`` after the ``axi_clk`` synchronizer,
+which every unit, the register file and the AXI slave share, so the whole block takes a core reset at one
+``axi_clk`` edge. The register file takes the AXI reset from a register on ``core_clk``, ``tx_out_valid`` comes
+from the stage 2 register that the ``core_clk`` synchronizer clears, and the table unit finishes a table write
+that the slave has answered with OKAY. The interface description, Resets, gives the edges, and the run record is
+``runs/reset_crossings.rst``.
+
+Version 1.5 (``dpd_adapt_eco5``) is a functional ECO on the routed 1.4 (``make eco5-route``): 78 cells of the
+patch, the core reset's register moved to the ``axi_clk`` tree and an ``axi_clk`` chain, and the AXI reset's loads
+in the register file moved to the new register. Version 2.2 (``dpd_adapt_1474_eco2``) is the same ECO on the
+routed 2.1 (``make r22-route``). Both keep the pins and outline of their starts. Version 3.0 was built again from
+its RTL, now the 1.5 copy with the 3.0 patch (frozen at commit 3274669), with the same outline.
+
+The recorded sign-off runs ``signoff_eco5``, ``signoff_1474_eco2`` and ``signoff_wide_resets`` (work tree at
+commit e09c4e1) gave SIGNOFF PASS with 30 checks for each of the three, and every own check passed or stayed open
+as listed. Scan shift passes through all 16 chains of each routed netlist, the four-state check passes on each,
+and each is proved equal to its RTL. The unit bench ``tb_reset_edges`` fails on 1.4 and passes on 1.5, the locked
+bench passes on 1.5 with 1.5's patch of its reset checks (``eco/eco5/bench.patch``), and the lockstep bench finds
+3.0 equal to 1.5 in 47 runs.
+
+.. list-table:: The three releases against their starts
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (1.4)
+     - 2.2 (2.1)
+     - 3.0 (first 3.0)
+   * - setup at SS, hold at FF
+     - +13.9 ps, +5.8 ps (+13.7 ps, +5.7 ps)
+     - +4.2 ps, +6.1 ps (+4.2 ps, +5.6 ps)
+     - +5.8 ps, +8.2 ps (+10.0 ps, +6.4 ps)
+   * - power at SS, clock network
+     - 23.01 mW, 1.47 mW (23.01 mW, 1.47 mW)
+     - 25.29 mW, 1.846 mW (25.27 mW, 1.846 mW)
+     - 24.28 mW, 1.705 mW (24.27 mW, 1.735 mW)
+   * - ECO changes
+     - 79 cells added, 96 removed, 317 nets rerouted
+     - 76 added, 79 removed, 1 moved, 309 nets
+     - new layout, same outline
+   * - longest scan chain, full shift
+     - 367 cycles (368)
+     - 354 cycles (353)
+     - 402 cycles
+
+The abstract of 1.5 equals that of 1.0, and that of 2.2 equals that of 2.1, in all 14 items. The chip must hold the receiver of ``irq`` in
+``axi_rst_n``, as the AXI master is, since ``irq`` falls as soon as that reset asserts. The spare coverage of the
+rebuilt 3.0 misses by 0.12 um (25 sites up to 20.12 um from a complete cluster), which ``signoff/pending`` lists;
+3.0 keeps 1.7 ps of clock slew to spare. ``make signoff`` has not been run from a clean checkout since the repair.
+
 Version 3.0, first full pass
 ----------------------------
+
+This section describes 3.0 as first frozen at commit a6fef50, before the reset crossings were repaired. Its
+layout is replaced by the one above.
 
 Version 3.0 is a derivative of 1.4 with the capture memories built from ``fakeram7_256x256`` macros, eight samples
 a row behind a row register, and the bins of OBS in a ``fakeram_256x64``, so that its core is 1.3:1 at 53%. It

@@ -495,6 +495,69 @@ reports, macros included.
      - 0
      - 0
      - 56.9% routed
+   * - ``eco5_reset_edges`` (1.5 copy: ``tb_reset_edges`` and the locked bench with 1.5's patch of its reset
+       checks, ``runs/eco5_reset_edges.rst``)
+     - RTL simulation: ``tb_reset_edges`` fails 397 of its 679 checks on 1.4 and passes on 1.5; bench 15 of 15, 845 of
+       845 lines, 28 of 30 and 19 of 20 mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - ``eco5_first`` (1.5, first repair: the slave and the register file on a second register of ``axi_clk``,
+       ``runs/reset_crossings.rst``)
+     - routed by ECO, then set aside after a review of the repair
+     - +5.5 (flow)
+     - 0
+     - +5.4 (flow)
+     - not run
+     - 0
+     - 56.5% routed
+   * - ``eco22_first`` (2.2, first repair, 1.5's repair margins, ``runs/reset_crossings.rst``)
+     - routed by ECO: 608 cells added, 3,984 nets rerouted, ``axi_clk`` at -150.6 ps (flow)
+     - -150.6 (flow)
+     - not kept
+     - +15.3 (flow)
+     - not run
+     - 0
+     - not kept
+   * - ``signoff_eco5`` (1.5, the ECO on 1.4 with the core reset on ``axi_clk``, work tree at commit e09c4e1 with
+       ``--record``, ``runs/reset_crossings.rst``)
+     - signed off: SIGNOFF PASS, 30 checks; 79 cells added, 96 removed, 317 nets rerouted
+     - +13.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 56.5% routed
+   * - ``signoff_1474_eco2`` (2.2, the same ECO on 2.1, work tree at commit e09c4e1 with ``--record``,
+       ``runs/reset_crossings.rst``)
+     - signed off: SIGNOFF PASS, 30 checks; 76 cells added, 79 removed, 309 nets rerouted
+     - +4.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56.9% routed
+   * - ``signoff_wide_resets`` (3.0 built again from the 1.5 copy, work tree at commit e09c4e1 with ``--record``,
+       ``runs/reset_crossings.rst``)
+     - signed off: SIGNOFF PASS, 30 checks; spare coverage 20.12 um (listed miss), both edge hold notes dropped
+     - +5.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 56.9% routed
+   * - ``release3_lockstep_15`` (3.0 copy beside 1.5, 47 runs and four faulty copies,
+       ``runs/release3_lockstep.rst``)
+     - RTL simulation: 47 of 47 equal; each faulty copy caught (47, 44, 47 and 30 runs), none broken
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
 
 The other records (``floorplan_power_grid``, ``floorplan_pin_channel``, ``floorplan_sample_bus``) describe trials of
 one floorplan choice each and are summarized in their own tables.

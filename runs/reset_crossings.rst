@@ -132,7 +132,67 @@ net, and the final runs need almost no repair.
 Sign-off
 --------
 
-Not yet run on the final layouts.
+The recorded runs on the work tree at commit e09c4e1 gave SIGNOFF PASS with 30 checks at every level, and every
+own check passed or stayed open as listed. Scan shift passes through all 16 chains of each routed netlist, the
+four-state check passes on each, and the equivalence checker proves each equal to its RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (``signoff_eco4``)
+     - 1.5 (``signoff_eco5``)
+     - 2.1 (``signoff_1474_eco1``)
+     - 2.2 (``signoff_1474_eco2``)
+     - first 3.0 (``signoff_wide``)
+     - 3.0 (``signoff_wide_resets``)
+   * - setup at SS, hold at FF
+     - +13.7 ps, +5.7 ps
+     - +13.9 ps, +5.8 ps
+     - +4.2 ps, +5.6 ps
+     - +4.2 ps, +6.1 ps
+     - +10.0 ps, +6.4 ps
+     - +5.8 ps, +8.2 ps
+   * - ``bin_loop`` at SS
+     - +45.9 ps
+     - +45.9 ps
+     - +32.8 ps
+     - +32.8 ps
+     - +34.6 ps
+     - +40.3 ps
+   * - power, clock network
+     - 23.01 mW, 1.47 mW
+     - 23.01 mW, 1.47 mW
+     - 25.27 mW, 1.846 mW
+     - 25.29 mW, 1.846 mW
+     - 24.27 mW, 1.735 mW
+     - 24.28 mW, 1.705 mW
+   * - clock slew, port registers
+     - 36.5 ps, 12.7 ps
+     - 36.5 ps, 12.7 ps
+     - 30.0 ps, 8.0 ps
+     - 30.0 ps, 8.0 ps
+     - 57.1 ps, 15.2 ps
+     - 58.3 ps, 20.2 ps
+   * - spare coverage, worst site
+     - 39.66 um (listed)
+     - 39.66 um (listed)
+     - 38.31 um (listed)
+     - 38.31 um (listed)
+     - 19.84 um
+     - 20.12 um (listed)
+   * - scan chains (longest)
+     - 368
+     - 367 (chain 0: 88)
+     - 353
+     - 354 (chain 0: 88)
+     - not listed
+     - 402
+
+The ECOs leave 1.5 and 2.2 with the figures of their starts. The rebuilt 3.0 has 4.2 ps less setup, 1.2 ps less
+clock slew to spare and 5.0 ps more spread at the port registers than the first 3.0, all within their limits,
+and its spare coverage now misses by 0.12 um: the clusters were placed before the clock tree up to 1.52 um from
+their lattice places, and 25 sites around (145.5, 57.6) um lie up to 20.12 um from cluster c16. It stays listed.
 
 Release 3.0
 -----------

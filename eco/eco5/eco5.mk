@@ -140,10 +140,22 @@ eco5-signoff-run:
 	$(MAKE) --no-print-directory signoff-run $(ECO5_OWN)
 
 # Hand-off views of 1.5
-# 1.5 takes the place of 1.4 only if its abstract agrees with that of 1.0, as 1.4's does.
+# 1.5 takes the place of 1.4 only if its abstract agrees with that of 1.0, as 1.4's does. The patch's new gate of
+# the AXI slave takes awvalid and wvalid together, and the view writer times such inputs as switching together,
+# which read back 5.8 ps more hold than the routed block at SS, so 1.5's views time a gate's inputs one by one, as
+# those of 2.0 do.
 eco5-handoff: $(ECO5_GDS)
-	$(MAKE) --no-print-directory release-views $(ECO5_OWN)
+	$(MAKE) --no-print-directory release-views $(ECO5_OWN) VIEWS_HOOKS=$(VIEWS_TIMING_HOOKS)
 	$(MAKE) --no-print-directory eco5-check-lef
+
+# Hold at the chip's edge of 1.5, with 1.0's constraints, by the rule of 2.0
+.PHONY: eco5-edge-hold
+
+eco5-edge-hold: EDGE_HOLD_DEF = $(ECO5_DEF)
+eco5-edge-hold: EDGE_HOLD_DIR = $(ECO5)/edge_hold
+eco5-edge-hold: EDGE_HOLD_SDC = constraints/dpd_adapt_func.sdc
+eco5-edge-hold:
+	$(edge_hold_recipe)
 
 eco5-check-lef:
 	python3 scripts/compare_lef.py $(BUILD)/handoff/dpd_adapt.lef $(ECO5)/handoff/dpd_adapt.lef \
@@ -183,3 +195,4 @@ release-checks-1.5: | release-checks-1.4
 	$(call run_part,eco5-xcheck-routed)
 	$(call run_part,eco5-equiv)
 	$(call run_part,eco5-handoff)
+	$(call run_part,eco5-edge-hold EDGE_HOLD_FLAGS=--notes-may-stay)
