@@ -25,7 +25,9 @@ against seven with three 2048x39. Its IR-drop figures for the new macros are der
 256x256, which carries one stream as a 2048x39 does, and 0.75 mW for the 256x64, whose word is a quarter as wide),
 and the chip needs the memory supplier's views of the two new shapes. Every port behaves as 1.5's in every cycle,
 except for the rows that an early end of a capture or second pass leaves behind (specification, Release 3.0,
-Early ends). Its RTL, the 1.5 copy with a patch and three files of `release3/`, is frozen at commit 3274669.
+Early ends). Its RTL, the 1.5 copy with a patch and three files of `release3/`, is frozen at commit 3274669. The
+first 3.0 layout, built from the 1.4 copy before the repair, is rebuilt by `make r3-recovery` at commit 28050f1,
+whose `release3/release_3_0.digest` it equals.
 
 ![Routed release 3.0](doc/images/routed_3_0.png)
 
