@@ -168,8 +168,9 @@ run at 100 MHz and ``scan_en`` is 1. Capture cycles of a scan test are not a sig
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each goes through a two-stage reset
-synchronizer in its own domain, which asserts at once and releases on the second clock edge. Every other
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. They go through two-stage reset
+synchronizers, which assert at once and release on the second clock edge: ``axi_rst_n`` through one on
+``axi_clk``, and ``core_rst_n`` through one on ``axi_clk`` and one on ``core_clk``. Every other
 flip-flop is reset synchronously, because the kit's scan flip-flops have no asynchronous reset, and sees a reset
 only at an edge of its own clock. Datapath registers without a control role have no reset.
 
