@@ -5,13 +5,13 @@ This page gives what is seen at the ports and through the registers of ``dpd_ada
 from it alone. Numeric formats and the passes themselves are in the specification.
 
 The page describes release 1.5. Release 1.4 differs only at a core reset, where its readies and ``tx_out_valid``
-fall as soon as ``core_rst_n`` asserts, between clock edges, a transfer that its slave had taken is answered
-with SLVERR from that moment, and its core leaves the reset one ``core_clk`` cycle earlier where ``core_rst_n``
-rises in the second half of an ``axi_clk`` cycle. Releases 1.1 to 1.3 are release 1.4, except that bit 2 of ``CAPTURE_CONFIG``
-(``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by itself. Release 1.0 is
-release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Releases 2.0 and 2.1 are release 1.4 at faster clocks,
-and release 2.2 is release 1.5 at those clocks (see `Release 2.0`_). Release 3.0 is release 1.5 with other capture
-memories (see `Release 3.0`_).
+fall as soon as ``core_rst_n`` asserts, between clock edges, a transfer that its slave had taken is answered with
+SLVERR from that moment, and its core leaves the reset one ``core_clk`` cycle earlier where ``core_rst_n`` rises in
+the second half of an ``axi_clk`` cycle. Releases 1.1 to 1.3 are release 1.4, except that bit 2 of
+``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by itself.
+Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Releases 2.0 and 2.1 are release 1.4 at
+faster clocks, and release 2.2 is release 1.5 at those clocks (see `Release 2.0`_). Release 3.0 is release 1.5 with
+other capture memories (see `Release 3.0`_).
 
 Ports
 -----
@@ -92,11 +92,12 @@ from a register that the core reset clears, so it falls at the first ``core_clk`
 asserts and changes only at ``core_clk`` edges. ``tx_out_data`` is not reset and has no meaning while its valid is
 low.
 
-Every AXI output comes from a register. The AXI reset gates each of them, so that it falls as soon as
-``axi_rst_n`` asserts. The core reset reaches them only through registers of ``axi_clk``, so on a core reset alone
-they change only at ``axi_clk`` edges. The slave takes one transfer at a time and answers it before it takes the
-next. It raises no ready before the ``axi_clk`` edge after the one at which the master takes the response. A write needs ``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together
-for one cycle, one or more cycles later.
+Every AXI output comes from a register. The AXI reset gates each of them, so that it falls as soon as ``axi_rst_n``
+asserts. The core reset reaches them only through registers of ``axi_clk``, so on a core reset alone they change
+only at ``axi_clk`` edges. The slave takes one transfer at a time and answers it before it takes the next. It
+raises no ready before the ``axi_clk`` edge after the one at which the master takes the response. A write needs
+``awvalid`` and ``wvalid`` together, and ``awready`` and ``wready`` are then raised together for one cycle, one or
+more cycles later.
 
 Register map
 ------------
@@ -177,9 +178,10 @@ sign-extended to 32 bits. Every address that the table does not list is unmapped
 of k at or above ``LANES``. In release 1.0 the address 0x0014 is unmapped too, and a read or a write of it is
 answered with DECERR.
 
-The bin sums, ``TABLE``, ``REF``, ``RES``, and ``OBS`` with ``OBS_BIN`` are the memory windows. The memories are not cleared by any
-reset. A bin whose valid bit is clear reads as 0 in every word. The valid bits are cleared by a core reset and at
-the start of every table pass, and a bin's bit is set when the table pass first adds a sample into it.
+The bin sums, ``TABLE``, ``REF``, ``RES``, and ``OBS`` with ``OBS_BIN`` are the memory windows. The memories are
+not cleared by any reset. A bin whose valid bit is clear reads as 0 in every word. The valid bits are cleared by a
+core reset and at the start of every table pass, and a bin's bit is set when the table pass first adds a sample
+into it.
 
 The lane results hold no reset value. They are defined once a ``CORRELATE`` command has completed. A reset leaves
 them as they are, except that a core reset during ``CORRELATE`` leaves them undefined until the next ``CORRELATE``
@@ -209,16 +211,16 @@ Write one bit of ``COMMAND`` to start a command. ``BUSY`` is set before the writ
 cleared when the command ends. When it ends the engine sets its done bit, or ``CAPTURE_ERROR`` for a failed
 capture, in the same cycle as it clears ``BUSY``.
 
-``CAPTURE`` copies ``CHAIN``, ``ALIGN`` and ``AUTO_TABLE`` when it starts. Later writes to ``CAPTURE_CONFIG``
-apply to the next capture. The capture then waits for the first ``core_clk`` cycle t0, from the one sampled at the fourth ``core_clk`` edge
-after the ``axi_clk`` edge at which the slave takes the ``CAPTURE`` write, in which ``tx_in_valid[CHAIN]`` is 1 at
-the ports. ``REF[n]`` receives chain ``CHAIN`` of ``tx_in_data`` from cycle t0 + n, and ``OBS[n]`` and
-``OBS_BIN[n]`` receive ``obs_data`` and ``obs_bin`` from cycle t0 + ``ALIGN`` + n, for n from 0 to 2047. If
-``tx_in_valid[CHAIN]`` is 0 in one of the cycles t0 + 1 to t0 + 2047, or ``obs_valid`` is 0 in one of the cycles
-t0 + ``ALIGN`` to t0 + ``ALIGN`` + 2047, the capture ends with ``CAPTURE_ERROR``, and the contents of ``REF`` and
-``OBS`` are undefined. The cycles are counted at the ports. The engine sets ``CAPTURE_ERROR`` at the third
-``core_clk`` edge after the edge that samples the failing cycle, and ``CAPTURE_DONE`` at the third ``core_clk``
-edge after the edge that samples cycle t0 + ``ALIGN`` + 2047 of a capture that completes.
+``CAPTURE`` copies ``CHAIN``, ``ALIGN`` and ``AUTO_TABLE`` when it starts. Later writes to ``CAPTURE_CONFIG`` apply
+to the next capture. The capture then waits for the first ``core_clk`` cycle t0, from the one sampled at the fourth
+``core_clk`` edge after the ``axi_clk`` edge at which the slave takes the ``CAPTURE`` write, in which
+``tx_in_valid[CHAIN]`` is 1 at the ports. ``REF[n]`` receives chain ``CHAIN`` of ``tx_in_data`` from cycle t0 + n,
+and ``OBS[n]`` and ``OBS_BIN[n]`` receive ``obs_data`` and ``obs_bin`` from cycle t0 + ``ALIGN`` + n, for n from 0
+to 2047. If ``tx_in_valid[CHAIN]`` is 0 in one of the cycles t0 + 1 to t0 + 2047, or ``obs_valid`` is 0 in one of
+the cycles t0 + ``ALIGN`` to t0 + ``ALIGN`` + 2047, the capture ends with ``CAPTURE_ERROR``, and the contents of
+``REF`` and ``OBS`` are undefined. The cycles are counted at the ports. The engine sets ``CAPTURE_ERROR`` at the
+third ``core_clk`` edge after the edge that samples the failing cycle, and ``CAPTURE_DONE`` at the third
+``core_clk`` edge after the edge that samples cycle t0 + ``ALIGN`` + 2047 of a capture that completes.
 
 ``TABLE_PASS`` runs the first replay. It loads every lane's tap from ``TAP[k]`` when it starts, so a tap written
 while the engine is busy applies to the next table pass. It clears every bin's valid bit, then adds the cross

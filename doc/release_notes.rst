@@ -55,10 +55,11 @@ bench passes on 1.5 with 1.5's patch of its reset checks (``eco/eco5/bench.patch
      - 354 cycles (353)
      - 402 cycles
 
-The abstract of 1.5 equals that of 1.0, and that of 2.2 equals that of 2.1, in all 14 items. The chip must hold the receiver of ``irq`` in
-``axi_rst_n``, as the AXI master is, since ``irq`` falls as soon as that reset asserts. The spare coverage of the
-rebuilt 3.0 misses by 0.12 um (25 sites up to 20.12 um from a complete cluster), which ``signoff/pending`` lists;
-3.0 keeps 1.7 ps of clock slew to spare. ``make signoff`` has not been run from a clean checkout since the repair.
+The abstract of 1.5 equals that of 1.0, and that of 2.2 equals that of 2.1, in all 14 items. The chip must hold the
+receiver of ``irq`` in ``axi_rst_n``, as the AXI master is, since ``irq`` falls as soon as that reset asserts. The
+spare coverage of the rebuilt 3.0 misses by 0.12 um (25 sites up to 20.12 um from a complete cluster), which
+``signoff/pending`` lists; 3.0 keeps 1.7 ps of clock slew to spare. ``make signoff`` has not been run from a clean
+checkout since the repair.
 
 Version 3.0, first full pass
 ----------------------------

@@ -210,9 +210,10 @@ reaches the gated units. The minimum reset lengths count the cycles that must pa
      - 8
 
 The toggles are cleared in the same cycles as the gated flip-flops, so the table adds them as a bound.
-``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and two
-``core_clk`` edges for the register file, one for its ``core_clk`` register and one to clear its toggles, which
-fits in 2 ``axi_clk`` cycles. With margin its minimum length is 4 ``axi_clk`` cycles. What each reset does alone is given in the interface description.
+``axi_rst_n`` needs its synchronizer's output, one ``axi_clk`` edge for the AXI registers, and two ``core_clk``
+edges for the register file, one for its ``core_clk`` register and one to clear its toggles, which fits in 2
+``axi_clk`` cycles. With margin its minimum length is 4 ``axi_clk`` cycles. What each reset does alone is given in
+the interface description.
 
 Clock gating and scan
 ---------------------
