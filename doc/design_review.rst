@@ -15,8 +15,8 @@ spare map and the RTL of the sequencer, register file and capture unit. G1 to G5
 of release 2.1, release 2.0 with less leakage. W1 to W4 come from a review of release 3.0, the function of 1.4
 with row-wide capture memories, whose reader had the requirements, the whole plan, the proposed limits of
 ``dpd_adapt_wide`` and the kit's views of the macros. X1 to X3 come from a reading of the frozen RTL at its reset
-crossings, and X4 to X7 from a review of the first repair, whose reader had the requirements, the reading, the
-changed documents and the RTL patch.
+crossings, X4 to X7 from a review of the first repair, whose reader had the requirements, the reading, the
+changed documents and the RTL patch, and X8 to X10 from a review of the final repair with the same inputs.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +498,31 @@ changed documents and the RTL patch.
      - the interface description, Resets
    * - X7
      - The interface description said that 1.4 differs from 1.5 only in dropping its readies and ``tx_out_valid``
-       at once, but 1.4 also leaves a core reset one ``core_clk`` cycle earlier when the pin rises in the second
-       half of an ``axi_clk`` cycle
+       at once, but 1.4 also leaves a core reset earlier
      - low
-     - The difference is stated
+     - The difference is stated, as X8 corrects it
      - the interface description, first paragraph
+   * - X8
+     - The figure that X7 added was wrong: with a ``TAP`` write waiting through a core reset of 10 cycles, 1.4's
+       core leaves the reset two ``core_clk`` cycles before 1.5's (three when the pin rises in the first half of
+       an ``axi_clk`` cycle), and 1.4 raises its first ready one ``axi_clk`` cycle earlier at all 16 rise points
+     - low
+     - The interface description states both figures
+     - the interface description, first paragraph
+   * - X9
+     - With ``ALIGN`` 13 and the pin falling before a ``core_clk`` edge e that is not an ``axi_clk`` edge, the
+       sample pipe drops the valid at e but the capture takes the reset only at e + 2, so 1.5 writes ``REF[100]``
+       and ``OBS[87]`` with the words of the cut-off cycle, where the example gave ``REF[99]`` and ``OBS[86]``
+     - low
+     - The example gives both phases, and the first paragraph lists the difference from 1.4. Firmware captures
+       again after a core reset, as the description asks, so no RTL change follows
+     - the interface description, Release 3.0, and the lockstep bench, whose early ends measure the extra sample
+       (``runs/release3_lockstep.rst``)
+   * - X10
+     - The sample pipe leaves the core reset at the second ``core_clk`` edge after the pin rises, up to three
+       cycles before the units, and its synchronizer may see the pin up to 400 ps apart from the ``axi_clk`` one,
+       so ``tx_out_valid`` can fall a cycle after the readies
+     - low
+     - The interface description states when the sample bus enters and leaves the reset, and that its edge lies
+       within one ``core_clk`` cycle of the block's
+     - the interface description, Ports and Resets

@@ -4,14 +4,16 @@ Interface of dpd_adapt
 This page gives what is seen at the ports and through the registers of ``dpd_adapt``. You can verify the block
 from it alone. Numeric formats and the passes themselves are in the specification.
 
-The page describes release 1.5. Release 1.4 differs only at a core reset, where its readies and ``tx_out_valid``
-fall as soon as ``core_rst_n`` asserts, between clock edges, a transfer that its slave had taken is answered with
-SLVERR from that moment, and its core leaves the reset one ``core_clk`` cycle earlier where ``core_rst_n`` rises in
-the second half of an ``axi_clk`` cycle. Releases 1.1 to 1.3 are release 1.4, except that bit 2 of
-``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table pass by itself.
-Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Releases 2.0 and 2.1 are release 1.4 at
-faster clocks, and release 2.2 is release 1.5 at those clocks (see `Release 2.0`_). Release 3.0 is release 1.5 with
-other capture memories (see `Release 3.0`_).
+The page describes release 1.5. Release 1.4 differs only at a core reset. Its readies and ``tx_out_valid`` fall as
+soon as ``core_rst_n`` asserts, between clock edges, and a transfer that its slave had taken is answered with
+SLVERR from that moment. Its core takes the reset at the first ``core_clk`` edge, so a capture cut off by a reset
+writes one sample fewer where that edge is not an ``axi_clk`` edge. It leaves the reset two ``core_clk`` cycles
+earlier than 1.5, or three where ``core_rst_n`` rises in the first half of an ``axi_clk`` cycle, and its slave
+takes its first transfer after the reset one ``axi_clk`` cycle earlier. Releases 1.1 to 1.3 are release 1.4, except
+that bit 2 of ``CAPTURE_CONFIG`` (``AUTO_TABLE``) reads 0 and ignores writes, so a capture never starts a table
+pass by itself. Release 1.0 is release 1.1 without the ``CAPTURE_ERROR_INFO`` register. Releases 2.0 and 2.1 are
+release 1.4 at faster clocks, and release 2.2 is release 1.5 at those clocks (see `Release 2.0`_). Release 3.0 is
+release 1.5 with other capture memories (see `Release 3.0`_).
 
 Ports
 -----
@@ -87,10 +89,11 @@ All ports are synchronous to the clock in the third column, except the two reset
      - Scan chains, stitched in the layout. ``scan_out`` has no meaning while ``scan_en`` is 0
 
 Chain c of the sample bus leaves the block exactly two ``core_clk`` cycles after it enters, data and valid alike.
-While the core reset is in effect ``tx_out_valid`` is low and ``tx_in_valid`` is ignored. ``tx_out_valid`` comes
-from a register that the core reset clears, so it falls at the first ``core_clk`` edge after ``core_rst_n``
-asserts and changes only at ``core_clk`` edges. ``tx_out_data`` is not reset and has no meaning while its valid is
-low.
+The sample bus takes the core reset from its own synchronizer on ``core_clk``: ``tx_out_valid`` comes from a
+register that the reset clears, so it falls at the first ``core_clk`` edge after ``core_rst_n`` asserts and changes
+only at ``core_clk`` edges, and ``tx_in_valid`` is ignored from that edge until the second ``core_clk`` edge after
+``core_rst_n`` rises. The bus can therefore carry samples again up to three ``core_clk`` cycles before the rest of
+the block leaves the reset (see `Resets`_). ``tx_out_data`` is not reset and has no meaning while its valid is low.
 
 Every AXI output comes from a register. The AXI reset gates each of them, so that it falls as soon as ``axi_rst_n``
 asserts. The core reset reaches them only through registers of ``axi_clk``, so on a core reset alone they change
@@ -362,11 +365,13 @@ While ``core_rst_n`` is in effect:
   it is until the master takes it.
 
 Every unit, the register file and the AXI slave take the core reset together, at the first ``axi_clk`` edge after
-``core_rst_n`` asserts. Only the sample pipe takes it at the first ``core_clk`` edge, which is the same edge or
-one ``core_clk`` cycle earlier. From that ``axi_clk`` edge on, ``awready``, ``wready`` and ``arready`` are low. A
-ready that is high before it stays high up to that edge, so the master can still complete a handshake at it, and
-that transfer is answered with SLVERR and has no effect. A response that the slave presents at that edge or
-earlier is the core's own answer, and the core did that transfer before the reset.
+``core_rst_n`` asserts, and leave it together at the third ``axi_clk`` edge after it rises. Only the sample pipe
+takes it from its own synchronizer, at the first ``core_clk`` edge, which lies within one ``core_clk`` cycle of
+that ``axi_clk`` edge, since the two synchronizers of ``core_rst_n`` may see the pin up to 400 ps apart. From that
+``axi_clk`` edge on, ``awready``, ``wready`` and ``arready`` are low. A ready that is high before it stays high up
+to that edge, so the master can still complete a handshake at it, and that transfer is answered with SLVERR and has
+no effect. A response that the slave presents at that edge or earlier is the core's own answer, and the core did
+that transfer before the reset.
 
 While ``axi_rst_n`` alone is in effect the core keeps running. A command in progress completes, and sets its done
 bit. A capture that started with ``AUTO_TABLE`` at 1 still starts its table pass, which sets ``TABLE_DONE``, and
@@ -447,9 +452,11 @@ it was before. Here a row is the eight samples 8r to 8r + 7, for example ``REF[9
        row
      - the next ``CORRELATE`` whose second pass runs to its end
 
-For example, with ``ALIGN`` at 13 and a core reset in cycle t0 + 100, release 1.5 keeps ``REF[96]`` to
-``REF[99]`` and ``OBS[80]`` to ``OBS[86]`` of the interrupted capture, while 3.0 returns the earlier contents of
-``REF[96]`` to ``REF[103]`` and ``OBS[80]`` to ``OBS[87]``.
+For example, with ``ALIGN`` at 13 and a core reset in cycle t0 + 100, release 1.5 keeps ``REF[96]`` to ``REF[99]``
+and ``OBS[80]`` to ``OBS[86]`` of the interrupted capture, while 3.0 returns the earlier contents of ``REF[96]`` to
+``REF[103]`` and ``OBS[80]`` to ``OBS[87]``. Where the first ``core_clk`` edge after the pin falls is not an
+``axi_clk`` edge, the capture takes the reset one cycle later and writes one sample more: 1.5 then also keeps
+``REF[100]`` and ``OBS[87]``, and 3.0 completes OBS row 10 with those words.
 
 Every result computed from such a row can also differ from 1.5's until it is computed again after a capture, or
 a second pass, that completes. This holds for the bin sums and counts, R[k], p[k] and ``RES``. No other read
