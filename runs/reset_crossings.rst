@@ -201,6 +201,27 @@ Release 3.0
 outline is unchanged, 196.992 x 152.820 um. Its lockstep bench compares it with 1.5, whose reset behaviour it
 shares.
 
+Review of the final repair
+--------------------------
+
+A second reading of the final repair, with short RTL simulations of core resets at 96 points of a cycle, AXI
+resets, both resets together at their minimum lengths and every kind of transfer, found no fault in the RTL: every
+handshake was answered once, a TABLE write was stored exactly when it was answered OKAY, and no command taken
+inside a reset was answered OKAY. It found three faults of the documents, now mended (the design review, X8 to
+X10): 1.4 leaves a core reset two or three ``core_clk`` cycles before 1.5, a capture cut off by a core reset
+writes one sample more where the first ``core_clk`` edge after the pin is not an ``axi_clk`` edge, and the sample
+bus takes and leaves the reset on its own synchronizer.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clean clone of commit 8e3fdf2 rebuilt the three layouts from its files alone, each equal to its digest:
+``make eco5-release-compare`` (1.0 to 1.4 again equal to their digests on the way, then 1.5),
+``make r2-route`` and ``make r22-release-compare`` (2.0, 2.1, then 2.2), and ``make r3-recovery`` and
+``make r3-release-compare``. The three ran side by side with 4 threads each, and 1.5's chain took the longest,
+39 minutes. CI passed on a clean clone of commit 09bf607 in 23 min 32 s with the checks of 1.5; the commits
+after it change only documents.
+
 What was not checked
 --------------------
 
