@@ -20,7 +20,8 @@ FLOW_VARS = $(FLOW_WORK)/objects/asap7/dpd_adapt/base/vars.sh
 PLACED_DEF = $(FLOW_RESULTS)/3_place.odb.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 ROUTE_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/cts_leaves.tcl flow/cts_repair.tcl flow/clock_tree.tcl \
-	flow/figures.tcl flow/spare_clusters.tcl flow/spare_ties.tcl flow/global_route_report.tcl flow/final_figures.tcl
+	flow/figures.tcl flow/spare_clusters.tcl flow/spare_ties.tcl flow/spares_in_place.tcl flow/spare_coverage.tcl \
+	flow/global_route_report.tcl flow/final_figures.tcl
 FLOW_INPUTS = $(FLOW_CONFIG_FILES) $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) $(SDC_FUNC) \
 	$(SYNTH_DIR)/dpd_adapt.v
 

@@ -21,7 +21,8 @@ R3_FLOORPLAN_RULES = FLOORPLAN_CHECK=scripts/check_floorplan_release.tcl \
 R3_LAYOUT = FLOW_WORK=$(R3_FLOW_WORK) $(R3_SYNTH_VARS) FLOW_CONFIG=flow/dpd_adapt_wide/config.mk \
 	FLOW_CONFIG_FILES="flow/config.mk $(filter-out flow/dpd_adapt_wide/cts.mk,$(wildcard flow/dpd_adapt_wide/*)) $(wildcard $(R3_MACROS)/*.lib)" \
 	FLOW_SDC=constraints/dpd_adapt_wide_flow.sdc CONFIG=$(R3_CONFIG) \
-	CTS_RELEASE_INPUTS="flow/dpd_adapt_wide/cts.mk flow/spare_clusters.tcl flow/spare_ties.tcl $(wildcard flow/dpd_adapt_1474/*.tcl)" \
+	CTS_RELEASE_INPUTS="flow/dpd_adapt_wide/cts.mk flow/spares_in_place.tcl flow/spare_coverage.tcl flow/spare_clusters.tcl \
+		flow/spare_ties.tcl $(wildcard flow/dpd_adapt_1474/*.tcl)" \
 	$(R3_FLOORPLAN_RULES)
 
 .PHONY: r3-place r3-placed-def r3-floorplan-def r3-cts r3-route r3-check-floorplan r3-check-outline r3-early \

@@ -1,8 +1,8 @@
 # dpd_adapt_wide clock tree and spare settings
 
 # Clock tree
-# The hooks add the spare clusters before the tree, as 2.0 does, and finish it by 2.0's rules.
-export PRE_CTS_TCL = $(FLOW_DIR)/dpd_adapt_1474/cts_prepare.tcl
+# The hooks add the spare clusters before the tree, at their lattice places, and finish the tree by 2.0's rules.
+export PRE_CTS_TCL = $(FLOW_DIR)/spares_in_place.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/dpd_adapt_1474/cts_finish.tcl
 
 # Tree cells at the sizes of 1.2, as in 2.0
@@ -24,9 +24,15 @@ export MACRO_CLOCK_LEAD_LEAST = 29
 export MACRO_CLOCK_STEP = 100
 export MACRO_CLOCK_DETOURS = 6 10 15
 
-# Spares by the rules of 1.3, as in 2.0
+# Spares by the rules of 1.3
+# The clusters stand 22 um apart along their rows, where 2.0's stand 24 um apart. With 24 um, a place that falls
+# on the TABLE memory moves to the row beside it, and the sites just above that memory lay 20.03 um from the
+# nearest cluster on the placed 3.0, even with every cluster within 0.61 um of its place. With 22 um, the placed
+# 3.0 has 64 clusters and every site within 18.70 um of one. The tree stage stops when a site lies farther than
+# SPARE_COVERAGE from every complete cluster.
 export SPARE_CLUSTER_ROWS = 8
-export SPARE_PITCH = 24
+export SPARE_PITCH = 22
+export SPARE_COVERAGE = 20
 export SPARE_EDGE = 6
 export SPARE_ROOM = 6
 export SPARE_KINDS = inv INVx1_ASAP7_75t_SL buf BUFx2_ASAP7_75t_SL nand2 NAND2x1_ASAP7_75t_SL \
