@@ -68,15 +68,15 @@ to their synchronizers and have no hold requirement.
 A core reset drops ``tx_out_valid`` at the first ``core_clk`` edge after ``core_rst_n`` falls, ignores the sample
 bus and the observation input, ends any capture or command without a done bit, returns every register to its reset
 value and clears every bin's valid bit. The memories keep their contents. The block takes the core reset at the
-first ``axi_clk`` edge after ``core_rst_n`` falls, and the AXI slave's readies are low from that edge on. The
-sample bus has a synchronizer of its own on ``core_clk`` and carries samples again up to three ``core_clk`` cycles
-before the rest of the block leaves the reset. They change only at ``axi_clk`` edges, so the AXI master, which
-keeps running through a core reset alone, samples them as usual. A transfer that the slave takes at that edge, or
-had taken and not yet answered, is answered with SLVERR and has no effect. An AXI reset alone leaves the core
-running, and a command in progress completes. The slave drops a transfer in progress without a response and its
-outputs and ``irq`` fall as soon as ``axi_rst_n`` falls, so the receiver of ``irq``, like the AXI master, must be
-held in ``axi_rst_n``. After either reset, the slave takes its first transfer once both resets have ended inside
-the block, so a request in the first cycle after a release waits.
+first ``axi_clk`` edge after ``core_rst_n`` falls, and the AXI slave's readies are low from that edge on. They
+change only at ``axi_clk`` edges, so the AXI master, which keeps running through a core reset alone, samples them
+as usual. The sample bus has a synchronizer of its own on ``core_clk`` and carries samples again up to three
+``core_clk`` cycles before the rest of the block leaves the reset. A transfer that the slave takes at the edge at
+which the block takes the reset, or had taken and not yet answered, is answered with SLVERR and has no effect. An
+AXI reset alone leaves the core running, and a command in progress completes. The slave drops a transfer in
+progress without a response and its outputs and ``irq`` fall as soon as ``axi_rst_n`` falls, so the receiver of
+``irq``, like the AXI master, must be held in ``axi_rst_n``. After either reset, the slave takes its first transfer
+once both resets have ended inside the block, so a request in the first cycle after a release waits.
 
 Ports
 -----

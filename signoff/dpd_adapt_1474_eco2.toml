@@ -78,7 +78,7 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 stages = 2
-reason = "Both are pins of the chip, asserted asynchronously. Each reaches only the two-stage reset synchronizer of its own domain. The other domain takes each reset from a register after it, as a path between the related clocks."
+reason = "Both are pins of the chip, asserted asynchronously. Each reaches only two-stage reset synchronizers, and core_rst_n has one in each domain. Logic of the other clock takes a reset only from a register after a synchronizer, as a path between the related clocks."
 
 [[crossing]]
 scheme = "reset"
