@@ -14,11 +14,10 @@ set db [ord::get_db]
 set spare_prefix spares
 source $::env(FLOW_DIR)/spare_clusters.tcl
 
-# Put each spare on the nearest free sites
-# When the spares alone are legalized among the placed logic, each moves to free sites, and a cluster's centre
-# ended up to 1.52 um from its place, which left sites of 3.0 beyond the coverage. Here the spares take the
-# sites nearest to their start whatever logic stands there, avoiding only the fixed cells (taps) and the spares
-# already put, in the same row or the nearest other row. The logic then moves aside below.
+# Put each spare on the sites nearest its start
+# A spare takes those sites whatever logic stands there, avoiding only the fixed cells (taps) and the spares
+# already put, in its own row or the nearest other row. The logic then moves aside below, so that each cluster
+# stays at its place.
 global spare_rows spare_taken
 set spare_rows [dict create]
 foreach row [$block getRows] {
@@ -134,7 +133,9 @@ foreach inst $spares {
 puts [format "spares: each spare at most %.3f um from its start" [um $worst_move]]
 
 # Move the logic aside
-# The spares stay locked, here and in every later legalization, so that no step moves a cluster off its place.
+# The spares stay locked while the logic moves, and are placed again after it, as the logic is. Held locked
+# through the tree stage, they led the tree builder to 418 clock buffers where it built 374 without the hold.
+# The spare check of the routed layout measures where they end.
 set moved_before {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -156,6 +157,9 @@ foreach entry $moved_before {
   }
 }
 puts [format "spares: %d placed cells moved aside, at most %.3f um" $moved [um $worst_logic]]
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
 
 # Measure how far each cluster ended from its place
 set worst_offset 0

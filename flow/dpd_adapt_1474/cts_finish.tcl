@@ -31,6 +31,11 @@ proc unhang_macro { name clock_pins } {
     }
     drop_buffer [$driver getInst]
   }
+  if { [env_var_equals MACRO_LEAD_REMEASURE 1] } {
+    foreach iterm $clock_pins {
+      $iterm disconnect
+    }
+  }
   estimate_parasitics -placement
 }
 
@@ -46,6 +51,10 @@ source $::env(FLOW_DIR)/cts_leaves.tcl
 # at both corners. The tree mixes LVT and SLVT cells, which scale apart between FF and SS, so the lead is aimed
 # at FF and checked at both corners, and a shortfall at either moves the aim at FF earlier by as much. Where the lead is out
 # of reach, the least lead that routing is known to keep is accepted instead.
+# With MACRO_LEAD_REMEASURE set to 1 (3.0), an attempt that misses takes the macro's clock pins off the tree, and
+# the feeders are timed again after each attempt. Otherwise the pins stay on the net that the attempt hung them
+# from, and their wire slows the feeders below that net, so the next aim and the lead checked against it can
+# come from feeders later than they end. 2.0 was built without it.
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -63,6 +72,10 @@ foreach inst [$block getInsts] {
       set hung [hang_on_tree $name $clock_pins $measured $core_root $target 3 fast 1]
       if { $hung eq "" } {
         break
+      }
+      if { [env_var_equals MACRO_LEAD_REMEASURE 1] } {
+        set earliest_fast [tcl::mathfunc::min {*}[lmap pin $launch { clock_arrival $pin fast }]]
+        set earliest_slow [tcl::mathfunc::min {*}[lmap pin $launch { clock_arrival $pin slow }]]
       }
       set lead_fast [expr { $earliest_fast - [clock_arrival [lindex $measured 0] fast] }]
       set lead_slow [expr { $earliest_slow - [clock_arrival [lindex $measured 0] slow] }]

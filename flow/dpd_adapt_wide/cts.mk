@@ -24,12 +24,13 @@ export MACRO_CLOCK_LEAD_LEAST = 29
 export MACRO_CLOCK_STEP = 100
 export MACRO_CLOCK_DETOURS = 6 10 15
 
+# Feeders timed again after each attempt to hang a macro, with a missed attempt's pins taken off the tree
+export MACRO_LEAD_REMEASURE = 1
+
 # Spares by the rules of 1.3
-# The clusters stand 22 um apart along their rows, where 2.0's stand 24 um apart. With 24 um, a place that falls
-# on the TABLE memory moves to the row beside it, and the sites just above that memory lay 20.03 um from the
-# nearest cluster on the placed 3.0, even with every cluster within 0.61 um of its place. With 22 um, the placed
-# 3.0 has 64 clusters and every site within 18.70 um of one. The tree stage stops when a site lies farther than
-# SPARE_COVERAGE from every complete cluster.
+# The clusters stand 22 um apart along their rows, where 2.0's stand 24 um apart, since a place that falls on a
+# memory moves to the nearest row beside it and leaves the sites beyond that memory's edge farther from a
+# cluster. The tree stage stops when a site lies farther than SPARE_COVERAGE from every complete cluster.
 export SPARE_CLUSTER_ROWS = 8
 export SPARE_PITCH = 22
 export SPARE_COVERAGE = 20
