@@ -126,16 +126,16 @@ dpd_adapt_eco5,synth_cells,31217
 dpd_adapt_eco5,timed_endpoints,22644
 dpd_adapt_eco5,wire_length_um,296552
 dpd_adapt_wide,bench_iteration_cycles,6206
-dpd_adapt_wide,cell_area_um2,5870.37
+dpd_adapt_wide,cell_area_um2,5865.8
 dpd_adapt_wide,core_area_um2,28611.8
 dpd_adapt_wide,die_area_um2,30104.3
 dpd_adapt_wide,excepted_endpoints,24
 dpd_adapt_wide,exceptions,6
-dpd_adapt_wide,hold_slack_ns,0.008167
+dpd_adapt_wide,hold_slack_ns,0.005474
 dpd_adapt_wide,max_delays_ns,0.4
 dpd_adapt_wide,period_ns,0.8138
-dpd_adapt_wide,power_mw,24.2802
-dpd_adapt_wide,setup_slack_ns,0.005828
+dpd_adapt_wide,power_mw,24.3429
+dpd_adapt_wide,setup_slack_ns,0.010022
 dpd_adapt_wide,synth_cells,34162
 dpd_adapt_wide,timed_endpoints,27018
-dpd_adapt_wide,wire_length_um,336719
+dpd_adapt_wide,wire_length_um,339465
