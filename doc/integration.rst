@@ -419,9 +419,10 @@ view asks less at the AXI handshake inputs, so that note does not apply to them.
 Release 3.0
 -----------
 
-Release 3.0 has the function, ports and cycle behaviour of 1.4 at the clocks of 1.4, with capture memories of
+Release 3.0 has the function, ports and cycle behaviour of 1.5 at the clocks of 1.5, with capture memories of
 another shape so that its core can be 1.3:1. This section gives its memory list, the power figures of its
-memories, its outline and pins, its clock insertion and its hold margins at the chip, from its first full layout.
+memories, its outline and pins, its clock insertion and its hold margins at the chip, from the layout of the
+sign-off run ``signoff_wide_spares``.
 The Liberty views, the scan chains and the spare map of 3.0 come with its hand-off, in subsections of their own as
 for 2.0.
 
@@ -503,7 +504,7 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The outline of 3.0 is sized from its frozen netlist at 53% and 1.3:1 (see the specification, Release 3.0, Size
-and outline). The figures are those of the first full layout of 3.0 (run ``release3_first_pass``).
+and outline).
 
 .. list-table::
    :header-rows: 1
@@ -542,19 +543,20 @@ Clock insertion
      - Mean insertion at SS
      - Mean insertion at FF
    * - ``core_clk``
-     - 193.6 ps
-     - 120.1 ps
+     - 205.5 ps
+     - 125.9 ps
    * - ``axi_clk``
-     - 206.3 ps
-     - 126.7 ps
+     - 201.1 ps
+     - 123.6 ps
 
-Every memory's clock leads its earliest feeding flip-flop by at least 33.1 ps at FF and 43.4 ps at SS.
+Every memory's clock leads its earliest feeding flip-flop by at least 36.8 ps at FF (TABLE) and 57.2 ps at SS
+(BIN_XIM).
 
 Hold margins at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout of 3.0 keeps the hold margins that 2.0 asked of the chip itself, so neither of the two hold notes of
-2.0 applies to 3.0. At FF with the constraints' BUFx2 driver, every ``obs_*`` input keeps at least 15.64 ps of
-hold (``obs_data[26]``), more than the 9.5 ps by which the driver-free view asks less hold than the block, and the
-five AXI handshake inputs keep at least 24.31 ps (``s_axi_awvalid``), both with inputs switching together and one
+2.0 applies to 3.0. At FF with the constraints' BUFx2 driver, every ``obs_*`` input keeps at least 23.60 ps of
+hold (``obs_data[27]``), more than the 9.5 ps by which the driver-free view asks less hold than the block, and the
+five AXI handshake inputs keep at least 26.36 ps (``s_axi_awvalid``), both with inputs switching together and one
 by one.

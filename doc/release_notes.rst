@@ -22,11 +22,12 @@ Version 1.5 (``dpd_adapt_eco5``) is a functional ECO on the routed 1.4 (``make e
 patch, the core reset's register moved to the ``axi_clk`` tree and an ``axi_clk`` chain, and the AXI reset's loads
 in the register file moved to the new register. Version 2.2 (``dpd_adapt_1474_eco2``) is the same ECO on the
 routed 2.1 (``make r22-route``). Both keep the pins and outline of their starts. Version 3.0 was built again from
-its RTL, now the 1.5 copy with the 3.0 patch (frozen at commit 3274669), with the same outline.
+its RTL, now the 1.5 copy with the 3.0 patch (frozen at commit 3274669), with the same outline, and its spare
+clusters stand on their lattice places, every site within 18.68 um of one (``runs/release3_spares.rst``).
 
-The recorded sign-off runs ``signoff_eco5``, ``signoff_1474_eco2`` and ``signoff_wide_resets`` (work tree at
-commit e09c4e1) gave SIGNOFF PASS with 30 checks for each of the three, and every own check passed or stayed open
-as listed. Scan shift passes through all 16 chains of each routed netlist, the four-state check passes on each,
+The recorded sign-off runs ``signoff_eco5`` and ``signoff_1474_eco2`` (work tree at commit e09c4e1) and
+``signoff_wide_spares`` (work tree at commit 29ba8d8) gave SIGNOFF PASS with 30 checks for each of the three, and
+every own check passed or stayed open as listed. Scan shift passes through all 16 chains of each routed netlist, the four-state check passes on each,
 and each is proved equal to its RTL. The unit bench ``tb_reset_edges`` fails on 1.4 and passes on 1.5, the locked
 bench passes on 1.5 with 1.5's patch of its reset checks (``eco/eco5/bench.patch``), and the lockstep bench finds
 3.0 equal to 1.5 in 47 runs.
@@ -41,11 +42,11 @@ bench passes on 1.5 with 1.5's patch of its reset checks (``eco/eco5/bench.patch
    * - setup at SS, hold at FF
      - +13.9 ps, +5.8 ps (+13.7 ps, +5.7 ps)
      - +4.2 ps, +6.1 ps (+4.2 ps, +5.6 ps)
-     - +5.8 ps, +8.2 ps (+10.0 ps, +6.4 ps)
+     - +10.0 ps, +5.5 ps (+10.0 ps, +6.4 ps)
    * - power at SS, clock network
      - 23.01 mW, 1.47 mW (23.01 mW, 1.47 mW)
      - 25.29 mW, 1.846 mW (25.27 mW, 1.846 mW)
-     - 24.28 mW, 1.705 mW (24.27 mW, 1.735 mW)
+     - 24.34 mW, 1.773 mW (24.27 mW, 1.735 mW)
    * - ECO changes
      - 79 cells added, 96 removed, 317 nets rerouted
      - 76 added, 79 removed, 1 moved, 309 nets
@@ -56,10 +57,9 @@ bench passes on 1.5 with 1.5's patch of its reset checks (``eco/eco5/bench.patch
      - 402 cycles
 
 The abstract of 1.5 equals that of 1.0, and that of 2.2 equals that of 2.1, in all 14 items. The chip must hold the
-receiver of ``irq`` in ``axi_rst_n``, as the AXI master is, since ``irq`` falls as soon as that reset asserts. The
-spare coverage of the rebuilt 3.0 misses by 0.12 um (25 sites up to 20.12 um from a complete cluster), which
-``signoff/pending`` lists; 3.0 keeps 1.7 ps of clock slew to spare. ``make signoff`` has not been run from a clean
-checkout since the repair.
+receiver of ``irq`` in ``axi_rst_n``, as the AXI master is, since ``irq`` falls as soon as that reset asserts. 3.0
+keeps only +5.5 ps of hold at FF, 3.0 ps of clock slew and 0.027 mW of clock network power to spare. ``make
+signoff`` has not been run from a clean checkout since the repair.
 
 Version 3.0, first full pass
 ----------------------------

@@ -549,6 +549,50 @@ reports, macros included.
      - 0
      - 0
      - 56.9% routed
+   * - ``release3_spares_place`` (3.0's tree stage hook alone on the placed 3.0, four lattices,
+       ``runs/release3_spares.rst``)
+     - placed: worst site 20.034 um at 24 um (the stage stops), 18.698 um at 22 um with 64 clusters
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - ``signoff_wide_spares_locked`` (3.0 with the spares held through the tree, work tree at commit ee1924d with
+       ``--record``, ``runs/release3_spares.rst``)
+     - signed off: SIGNOFF FAIL, 29 checks passed, ``goals`` failed on clock network power 1.8253 mW against
+       1.80 mW; spare coverage 18.68 um
+     - +7.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 57.0% routed
+   * - ``release3_spares_tree`` (tree stage in scratch clones from one placement, ``runs/release3_spares.rst``)
+     - tree built: 399, 418, 374 and 397 clock buffers (2.051, 2.135, 2.037 and 2.026 mW estimated)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not built
+   * - ``release3_spares_lead`` (spares placed again, before the macro step's fix, ``runs/release3_spares.rst``)
+     - routed; power recovery stopped: ``u_bin.u_xim.u_macro`` led its feeders by -1.6 ps at SS
+     - +21.4 (flow)
+     - 0
+     - +14.8 (flow)
+     - not run
+     - 0
+     - not kept
+   * - ``signoff_wide_spares`` (3.0 with its spares on the lattice, work tree at commit 29ba8d8 with ``--record``,
+       ``runs/release3_spares.rst``)
+     - signed off: SIGNOFF PASS, 30 checks; spare coverage 18.68 um, both edge hold notes dropped
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 56.9% routed
    * - ``release3_lockstep_15`` (3.0 copy beside 1.5, 47 runs and four faulty copies,
        ``runs/release3_lockstep.rst``)
      - RTL simulation: 47 of 47 equal; each faulty copy caught (47, 44, 47 and 30 runs), none broken

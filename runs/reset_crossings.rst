@@ -192,7 +192,8 @@ four-state check passes on each, and the equivalence checker proves each equal t
 The ECOs leave 1.5 and 2.2 with the figures of their starts. The rebuilt 3.0 has 4.2 ps less setup, 1.2 ps less
 clock slew to spare and 5.0 ps more spread at the port registers than the first 3.0, all within their limits,
 and its spare coverage now misses by 0.12 um: the clusters were placed before the clock tree up to 1.52 um from
-their lattice places, and 25 sites around (145.5, 57.6) um lie up to 20.12 um from cluster c16. It stays listed.
+their lattice places, and 25 sites around (145.5, 57.6) um lie up to 20.12 um from cluster c16. It was listed then,
+and a later layout mends it (``runs/release3_spares.rst``).
 
 Release 3.0
 -----------

@@ -25,9 +25,11 @@ against seven with three 2048x39. Its IR-drop figures for the new macros are der
 256x256, which carries one stream as a 2048x39 does, and 0.75 mW for the 256x64, whose word is a quarter as wide),
 and the chip needs the memory supplier's views of the two new shapes. Every port behaves as 1.5's in every cycle,
 except for the rows that an early end of a capture or second pass leaves behind (specification, Release 3.0,
-Early ends). Its RTL, the 1.5 copy with a patch and three files of `release3/`, is frozen at commit 3274669. The
-first 3.0 layout, built from the 1.4 copy before the repair, is rebuilt by `make r3-recovery` at commit 28050f1,
-whose `release3/release_3_0.digest` it equals.
+Early ends). Its RTL, the 1.5 copy with a patch and three files of `release3/`, is frozen at commit 3274669. Its
+spare clusters stand on their lattice places, and the tree stage stops if any site lies beyond 20 um of one. The
+two layouts of 3.0 that this one replaces are rebuilt by `make r3-recovery`, each equal to the
+`release3/release_3_0.digest` of its commit: the first, from the 1.4 copy before the repair, at commit 28050f1,
+and the one of the reset repair, whose spare coverage missed 20 um, at commit c47a22a.
 
 ![Routed release 3.0](doc/images/routed_3_0.png)
 
@@ -39,20 +41,21 @@ yellow.
 ## Targets
 
 The figures of 1.5 come from its recorded sign-off run `signoff_eco5`, those of 2.2 from `signoff_1474_eco2` and
-those of 3.0 from `signoff_wide_resets`, each on the work tree at commit e09c4e1 with its own checks, unless a
-cell names another run ([Releases 1.5, 2.2 and 3.0: the reset crossings](runs/reset_crossings.rst)). The earlier
-releases' figures are in the [release notes](doc/release_notes.rst).
+those of 3.0 from `signoff_wide_spares`, on the work tree at commit e09c4e1 for 1.5 and 2.2 and at commit 29ba8d8
+for 3.0, each with its own checks, unless a cell names another run ([Releases 1.5, 2.2 and 3.0: the reset
+crossings](runs/reset_crossings.rst), [Release 3.0: spare coverage held at the lattice](runs/release3_spares.rst)).
+The earlier releases' figures are in the [release notes](doc/release_notes.rst).
 
 | Target | Specification | 1.5 | 2.2 | 3.0 |
 |---|---|---|---|---|
-| Setup at SS | 24 ps uncertainty, 5% OCV | +13.9 ps | +4.2 ps | +5.8 ps |
-| Hold at FF | 8 ps uncertainty | +5.8 ps | +6.1 ps | +8.2 ps |
-| Shift mode setup at SS | 10 ns | +138.6 ps | +120.1 ps | +124.2 ps |
-| `bin_loop` setup at SS | 30 ps of slack | +45.9 ps | +32.8 ps | +40.3 ps |
-| Port registers | within 30 ps of the mean | 12.7 ps | 8.0 ps | 20.2 ps |
-| Clock slew | 60 ps | 36.5 ps | 30.0 ps | 58.3 ps |
-| Clock insertion at SS, `core_clk` / `axi_clk` | equal trees | 206.6 / 203.5 ps | 203.3 / 209.0 ps | 207.7 / 204.9 ps |
-| Memory clock lead | 25 ps over the earliest feeder | 35.3 ps at FF, 42.5 ps at SS (REF) | 32.7 ps at FF, 38.4 ps at SS (OBS) | 33.0 ps at FF, 46.2 ps at SS (OBS_BIN) |
+| Setup at SS | 24 ps uncertainty, 5% OCV | +13.9 ps | +4.2 ps | +10.0 ps |
+| Hold at FF | 8 ps uncertainty | +5.8 ps | +6.1 ps | +5.5 ps |
+| Shift mode setup at SS | 10 ns | +138.6 ps | +120.1 ps | +131.1 ps |
+| `bin_loop` setup at SS | 30 ps of slack | +45.9 ps | +32.8 ps | +42.1 ps |
+| Port registers | within 30 ps of the mean | 12.7 ps | 8.0 ps | 11.3 ps |
+| Clock slew | 60 ps | 36.5 ps | 30.0 ps | 57.0 ps |
+| Clock insertion at SS, `core_clk` / `axi_clk` | equal trees | 206.6 / 203.5 ps | 203.3 / 209.0 ps | 205.5 / 201.1 ps |
+| Memory clock lead | 25 ps over the earliest feeder | 35.3 ps at FF, 42.5 ps at SS (REF) | 32.7 ps at FF, 38.4 ps at SS (OBS) | 36.8 ps at FF (TABLE), 57.2 ps at SS (BIN_XIM) |
 | Iteration time | at most 6,400 cycles | 6,206 cycles, 5.05 us | 6,206 cycles, 4.21 us | 6,206 cycles, 5.05 us |
 | Resets | each reset reaches a clock domain only at its edges | `tb_reset_edges` passes, fails on 1.4 | 1.5's RTL at 678.1 ps | 1.5's RTL with the 3.0 patch |
 | Cycle behaviour | 1.5's at every output port in every cycle | | 1.5's RTL | 47 runs equal but the early-end reads, four faulty copies caught (`release3_lockstep`, baseline 1.5) |
@@ -60,12 +63,12 @@ releases' figures are in the [release notes](doc/release_notes.rst).
 | Die area | at most 31,400 um², for 2.x the locked 31,550 um² | 31,329 um² | 31,478 um² | 30,104 um², to be locked |
 | Starting utilization | 53% | 53.0% (`release_1_0`), 56.5% routed | 53.1% (`r2_place_first`), 56.9% routed | 53.0%, 56.9% routed |
 | SLVT share | at most 32% of cells | 5.5% | 12.7% (2.1's bound 17.2%) | 5.7% |
-| Static IR drop | 3% per rail at SS | 0.22% (1.38 mV) | 0.45% (2.84 mV) | 0.41% (2.57 mV), derived macro figures |
-| Power at SS, workload | the release's goal | 23.01 mW (goal 23.40 mW) | 25.29 mW (goal 26.23 mW), leakage 0.367 mW (goal 0.465 mW) | 24.28 mW (goal 24.5 mW), leakage 0.27 mW |
-| Clock network power | the release's goal | 1.47 mW (goal 1.80 mW) | 1.846 mW (goal 1.85 mW) | 1.705 mW (goal 1.80 mW) |
+| Static IR drop | 3% per rail at SS | 0.22% (1.38 mV) | 0.45% (2.84 mV) | 0.41% (2.58 mV), derived macro figures |
+| Power at SS, workload | the release's goal | 23.01 mW (goal 23.40 mW) | 25.29 mW (goal 26.23 mW), leakage 0.367 mW (goal 0.465 mW) | 24.34 mW (goal 24.5 mW), leakage 0.27 mW |
+| Clock network power | the release's goal | 1.47 mW (goal 1.80 mW) | 1.846 mW (goal 1.85 mW) | 1.773 mW (goal 1.80 mW) |
 | Logic cells | at most 62,000 | 31,198 | 32,875 | 34,143 (ceiling 67,000) |
 | ECO changes | the release's bounds | 79 cells added, 96 removed, 0 moved, 317 nets rerouted | 76 added, 79 removed, 1 moved, 309 nets | new layout |
-| Spare cells | every site within 20 um of a cluster | 13 used, worst site 39.66 um (listed miss) | none used, worst site 38.31 um (listed miss) | none used, worst site 20.12 um (listed miss) |
+| Spare cells | every site within 20 um of a cluster | 13 used, worst site 39.66 um (listed miss) | none used, worst site 38.31 um (listed miss) | none used, worst site 18.68 um |
 | Abstract | takes the place of the release before | equal to 1.0's in all 14 items (`eco5-handoff`) | equal to 2.1's in all 14 items (`r22-handoff`) | not written yet; ports and pin order equal to 1.0's (`frozen`) |
 | Mutants | sign-off's bars | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass |
@@ -82,10 +85,11 @@ passes on 1.5, the locked bench passes on 1.5 with 1.5's patch of its reset chec
 3.0 equal to 1.5 in 47 runs ([Release 1.5: the reset edges](runs/eco5_reset_edges.rst)). 1.5 and 2.2 are ECOs of
 79 and 76 added cells on 1.4 and 2.1, so their timing and power are those of their starts.
 
-Release 3.0 was built again from its RTL with the repair. It keeps the edge hold margins itself (24.99 ps at the
-AXI handshake inputs and 33.83 ps at `obs_*`), so neither hold note of 2.0 applies to it, but it keeps only
-+5.8 ps of setup and 1.7 ps of clock slew to spare, and its spare coverage now misses by 0.12 um. Its release bars,
-hand-off views, a release run from a clean checkout and the lock of its die area are still to come.
+Release 3.0 was built again from its RTL with the repair, and with its spare clusters on their lattice places
+([Release 3.0: spare coverage held at the lattice](runs/release3_spares.rst)). It keeps the edge hold margins
+itself (26.36 ps at the AXI handshake inputs and 23.60 ps at `obs_*`), so neither hold note of 2.0 applies to it,
+but it keeps only +5.5 ps of hold at FF, 3.0 ps of clock slew and 0.027 mW of clock network power to spare. Its
+release bars, hand-off views, a release run from a clean checkout and the lock of its die area are still to come.
 
 The project's own checks pass but two, which [signoff/pending](signoff/pending) lists:
 
@@ -93,8 +97,7 @@ The project's own checks pass but two, which [signoff/pending](signoff/pending) 
   height at 167.94 um, and a 1.3:1 core of the area that 53% gives would be lower than one memory.
 - `spare_coverage` misses 20 um in the column seven sites wide between the capture memories u_obs and u_res of
   1.x and 2.x, which both memories and their halos keep at least 22.6 um from any complete cluster. In 1.4 and 1.5
-  the sites around the four clusters with a used spare miss it too, and in 3.0 25 sites lie up to 20.12 um from a
-  complete cluster.
+  the sites around the four clusters with a used spare miss it too.
 
 Release 2.2 keeps the weaknesses of 2.1. Setup at SS keeps +4.2 ps and hold at FF +6.1 ps, so a later fix has
 little room, and the chip keeps the 10 ps hold note at the `obs_*` inputs (integration notes, Release 2.1, Hold
