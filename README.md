@@ -114,7 +114,8 @@ It runs the testbench with coverage and mutants of 1.0, 1.1, 1.4, 1.5, 2.0 and 3
 1.5's), the unit benches of 1.0, 1.1, 1.4 and 1.5, the placed checks of 1.0, 2.0 and 3.0 (floorplan and scan,
 equivalence, early sign-off, and for 3.0 the aspect ratio and utilization at the floorplan), the four-state checks
 of 1.0, 1.5 and 3.0, and the lockstep benches of 2.0 against 1.4 and of 3.0 against 1.5 with their faulty copies.
-CI passed in 23 min 32 s on a clean clone of commit 09bf607, with the checks of 1.5 and the lockstep bench of 3.0 against 1.5.
+CI passed in 25 min 40 s on a clean clone of commit 09c1446, with the checks of 1.5 and the lockstep bench of 3.0
+against 1.5.
 
 `make signoff` builds 1.0, 2.0 and 3.0 to GDS, makes the ECOs of 1.1 to 1.5, 2.1 and 2.2 and the power recovery
 of 3.0, compares each layout with its digest, and runs on each the sign-off command, the own checks, the scan
