@@ -182,6 +182,9 @@ The same layout also passed:
 - ``make r3-xcheck-routed``: 12,688 cycles, no unknown control output;
 - ``make r3-equiv``: the routed netlist equivalent to the 3.0 RTL.
 
+2.0's tree step now reads ``MACRO_LEAD_REMEASURE``, which 2.0 leaves unset. A clean clone of commit 13d24e7
+rebuilt 2.0 with ``make r2-route`` and ``make r2-release-compare`` equal to its digest.
+
 ``make r3-digest`` wrote the new ``release3/release_3_0.digest``. A clean clone of commit 29ba8d8, with that digest
 copied in, rebuilt 3.0 with ``make r3-recovery`` and ``make r3-release-compare`` (8 threads) and matched it.
 
@@ -192,6 +195,4 @@ What was not checked
   slew and 0.027 mW of clock network power to spare.
 - The spares are placed, not held, after the tree stage. The guard judges the clusters before the tree is built;
   where they end is judged by the spare check of the routed layout, which passed here.
-- 2.0's tree step now reads ``MACRO_LEAD_REMEASURE``, unset for 2.0, so its steps are the same; 2.0 was not rebuilt
-  after the change.
 - Release bars, hand-off views and the die-area lock of 3.0 were not part of this work.
